@@ -1,0 +1,30 @@
+# Tool names and common options
+
+THREADS ?= 3
+
+# Synthesis
+SYNTH        ?= gatesyn
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_FLAGS  ?= --threads $(THREADS) --same-polarity --sdc-dir /opt/signoff
+
+# Place and route; the layout flow takes it as OPENROAD_EXE on its own command line
+PNR          ?= laypnr
+OPENROAD_EXE ?= $(or $(shell command -v $(PNR) 2>/dev/null),$(PNR))
+PNR_FLAGS    ?= -no_init -no_splash -exit -threads $(THREADS)
+
+# Simulation
+SIM          ?= poppy
+SIM_FLAGS    ?= sim --threads $(THREADS)
+
+# Equivalence
+EQUIV        ?= eqcheck
+EQUIV_FLAGS  ?= --threads $(THREADS)
+
+# Print each tool's version as the tool gives it
+tool-versions:
+	@$(SYNTH) --version
+	@$(PNR) --version
+	@$(SIM) --version
+	@$(EQUIV) --version
+
+.PHONY: tool-versions
