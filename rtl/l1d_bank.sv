@@ -267,10 +267,13 @@ module l1d_bank
   );
 
   // Tag array
+  // Write the tag entry on primary fills only
+  // A sector fill into a way whose entry went bad must not revive it: the way
+  // may already have been allocated again for the same tag.
   l1d_bank_tags u_tags (
     .clk        (clk),
     .c3_read    (c3_load || c3_store || c3_sweep),
-    .c3_install (c3_install),
+    .c3_install (c3_install && c3_primary),
     .c3_set     (c3_set),
     .c3_way     (c3_way),
     .c3_vtag    (c3_vtag),
