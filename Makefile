@@ -1,0 +1,145 @@
+# Zeolite-L1D build and checks
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON      ?= python3
+SIGNOFF     ?= signoff
+THREADS     ?= 3
+KIT_DIR     ?= build/kit/asap7
+SIGNOFF_OUT ?= build/signoff
+LEVELS      := l1d_bank l1d
+
+# CI limits: each step, and the whole sequence (seconds)
+CI_STEP_TIMEOUT ?= 3600
+CI_BUDGET       ?= 9000
+CI_LOGS         ?= build/ci
+
+export FLOW_HOME
+
+-include tools/tools.mk
+-include tools/synth.mk
+-include tools/equiv.mk
+-include tools/bench.mk
+-include tb/bench.mk
+-include model/model.mk
+-include flow/l1d_bank/flow.mk
+-include flow/l1d/flow.mk
+
+# Build products; a flow include may set them first
+BANK_BUILD         ?= build/l1d_bank
+TOP_BUILD          ?= build/l1d
+TOP_SYNTH_NETLIST  ?= $(TOP_BUILD)/synth/l1d.v
+BANK_PLACED_DEF    ?= $(BANK_BUILD)/results/asap7/l1d_bank/base/3_3_place_gp.def
+WITHDRAWN_SCAN     ?=
+
+.PHONY: help kit check-withdrawn check-withdrawn-kit check-withdrawn-bank \
+        design-json design-json-check signoff-validate \
+        signoff-function $(addprefix signoff-function-,$(LEVELS)) \
+        early $(addprefix early-,$(LEVELS)) synth ci
+
+help:
+	@echo "Targets:"
+	@echo "  kit                   run-time copy of the ASAP7 platform in $(KIT_DIR), without the withdrawn macro"
+	@echo "  check-withdrawn       look for the withdrawn macro in the kit copy and in $(BANK_BUILD) and $(TOP_BUILD)"
+	@echo "  design-json           write designs/l1d.json and designs/l1d_bank.json from rtl/ and tb/"
+	@echo "  design-json-check     fail if the committed design descriptions are not what the generator writes"
+	@echo "  signoff-validate      read both sign-off configurations, and compare the locked files"
+	@echo "  synth                 synthesize both levels"
+	@echo "  signoff-function      sign-off checks lock, design and bench on each level"
+	@echo "  early                 constraints and taps of the placed bank and of the synthesized top"
+	@echo "  ci                    the CI sequence, ending with a count of passed and failed steps"
+	@echo "  tool-versions         each tool's version (tools/README.rst names the tools)"
+	@echo "Variables: THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT)"
+
+# Kit copy
+kit:
+	@echo "== kit: copying the platform to $(KIT_DIR)"
+	scripts/kit_setup.sh $(KIT_DIR)
+
+# Withdrawn macro
+check-withdrawn:
+	@echo "== check-withdrawn: kit copy and layout builds"
+	scripts/check_withdrawn.sh $(KIT_DIR) $(wildcard $(BANK_BUILD) $(TOP_BUILD)) $(WITHDRAWN_SCAN)
+
+check-withdrawn-kit:
+	@echo "== check-withdrawn-kit: $(KIT_DIR)"
+	scripts/check_withdrawn.sh $(KIT_DIR)
+
+check-withdrawn-bank:
+	@echo "== check-withdrawn-bank: $(BANK_BUILD)"
+	scripts/check_withdrawn.sh $(BANK_BUILD)
+
+# Design descriptions (generated)
+design-json:
+	@echo "== design-json: writing designs/*.json"
+	$(PYTHON) scripts/design_json.py
+
+design-json-check:
+	@echo "== design-json-check: designs/*.json against the generator"
+	$(PYTHON) scripts/design_json.py --check
+
+# Sign-off configurations
+signoff-validate:
+	@echo "== signoff-validate: configurations and locked files"
+	$(foreach level,$(LEVELS),$(SIGNOFF) validate signoff/$(level).toml &&) $(SIGNOFF) lock
+
+# Synthesis of both levels (rules in the tools include)
+synth: synth-bank synth-top
+
+# Function checks from the sources
+signoff-function: $(addprefix signoff-function-,$(LEVELS))
+
+$(addprefix signoff-function-,$(LEVELS)): signoff-function-%:
+	@echo "== signoff-function-$*: lock, design and bench"
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/function_$*
+
+# Constraints and taps before routing
+early: $(addprefix early-,$(LEVELS))
+
+early-l1d_bank: $(BANK_PLACED_DEF)
+	@echo "== early-l1d_bank: constraints and taps on $<"
+	$(SIGNOFF) run signoff/l1d_bank.toml -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/early_l1d_bank
+
+early-l1d: $(TOP_SYNTH_NETLIST)
+	@echo "== early-l1d: constraints on $<"
+	$(SIGNOFF) run signoff/l1d.toml -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/early_l1d
+
+# CI sequence
+CI_STEPS := kit check-withdrawn-kit design-json-check signoff-validate \
+            signoff-function-l1d signoff-function-l1d_bank \
+            ci-place-bank check-withdrawn-bank ci-equiv-bank \
+            early-l1d_bank early-l1d ci-check-floorplan
+
+ci:
+	@mkdir -p $(CI_LOGS); \
+	passed=0; failed=0; number=0; start=$$SECONDS; \
+	for step in $(CI_STEPS); do \
+	    number=$$((number + 1)); \
+	    log=$(CI_LOGS)/$$number-$$step.log; \
+	    if (( SECONDS - start > $(CI_BUDGET) )); then \
+	        echo "ci: step $$number ($$step) not run, the time budget of $(CI_BUDGET) s is spent: failed"; \
+	        failed=$$((failed + 1)); continue; \
+	    fi; \
+	    echo "ci: step $$number, $$step"; \
+	    step_start=$$SECONDS; \
+	    timeout --kill-after=60 $(CI_STEP_TIMEOUT) $(MAKE) --no-print-directory $$step 2>&1 | tee $$log; \
+	    status=$${PIPESTATUS[0]}; \
+	    if grep -q "No rule to make target '$$step'" $$log; then \
+	        echo "ci: step $$number, $$step is not defined yet: failed"; \
+	        failed=$$((failed + 1)); \
+	    elif (( status == 124 || status == 137 )); then \
+	        echo "ci: step $$number, $$step timed out after $(CI_STEP_TIMEOUT) s: failed"; \
+	        failed=$$((failed + 1)); \
+	    elif (( status != 0 )); then \
+	        echo "ci: step $$number, $$step failed (exit $$status, $$((SECONDS - step_start)) s)"; \
+	        failed=$$((failed + 1)); \
+	    else \
+	        echo "ci: step $$number, $$step passed ($$((SECONDS - step_start)) s)"; \
+	        passed=$$((passed + 1)); \
+	    fi; \
+	done; \
+	echo "ci: logs in $(CI_LOGS), $$((SECONDS - start)) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	(( failed == 0 ))
