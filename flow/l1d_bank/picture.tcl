@@ -1,0 +1,13 @@
+# Bank partition layout picture
+
+set kit $::env(PLATFORM_DIR)
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} { read_lef $kit/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
+read_lef $kit/lef/fakeram_256x64.lef
+read_lef $kit/lef/fakeram_32x46.lef
+read_def $::env(PICTURE_DEF)
+
+# Leave out the grid, which would hide the cells
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE)
+puts "picture: wrote $::env(PICTURE)"
