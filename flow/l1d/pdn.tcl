@@ -1,0 +1,37 @@
+# Top power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps of the spine, M7 to M9 over the whole strip
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.2
+# VSS straps on M9 are centred at x = 3 + 8k um and VDD straps at x = 7 + 8k um, under the bump feed points.
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.2 -starts_with GROUND
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default V6 and V8 arrays break the kit's cut rules, so their pitch is set.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the partitions' M6 supply straps from the top's M7 straps
+define_pdn_grid -name partitions -macro -cells l1d_bank -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Cross the fill buffer's M4 supply pins with M5 straps of its own
+define_pdn_grid -name fill_buffer -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid fill_buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 1.728 -offset 0.5
+add_pdn_connect -grid fill_buffer -layers {M4 M5}
+add_pdn_connect -grid fill_buffer -layers {M5 M6}
