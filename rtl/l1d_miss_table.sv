@@ -1,0 +1,424 @@
+// Miss table
+module l1d_miss_table
+  import l1d_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // allocation by an L2 read
+  output logic                miss_available,
+  output logic [L2_ID_W-1:0]  miss_index,
+  input  logic                miss_write,
+  input  logic [L2_ID_W-1:0]  miss_write_index,
+  input  logic [1:0]          miss_port,
+  input  logic [RTAG_W-1:0]   miss_tag,
+  input  logic [1:0]          miss_bank,
+  input  logic [SET_W-1:0]    miss_set,
+  input  logic [WAY_W-1:0]    miss_way,
+  input  logic [SECTOR_W-1:0] miss_sector,
+  input  logic [TAG_W-1:0]    miss_vtag,
+  input  logic [NUMBER_W-1:0] miss_number,
+  input  logic                miss_install,
+  input  logic                miss_primary,
+  input  logic [ALLOC_W-1:0]  miss_alloc,
+
+  // fill at the pins, then registered
+  input  logic                fill_accept,
+  input  logic [L2_ID_W-1:0]  fill_accept_id,
+  input  logic [L2_ID_W-1:0]  fill_id,
+  input  logic [1:0]          fill_perm,
+  input  logic                fill_err,
+  output logic                fill_write,
+
+  // fill buffer read
+  output logic                read_enable,
+  output logic [L2_ID_W-1:0]  read_id,
+  output logic                stage_enable,
+
+  // response slots three cycles ahead
+  input  logic [PORTS-1:0]    response_open,
+  output logic [PORTS-1:0]    response_pending,
+  output logic [PORTS-1:0]    response_next,
+  output logic                response_valid,
+  output logic [1:0]          response_port,
+  output logic [RTAG_W-1:0]   response_tag,
+  output logic [1:0]          response_status,
+
+  // installs
+  output logic [BANKS-1:0]    install_next,
+  output logic                install_now,
+  output logic [1:0]          install_bank,
+  output logic [SET_W-1:0]    install_set,
+  output logic [WAY_W-1:0]    install_way,
+  output logic [SECTOR_W-1:0] install_sector,
+  output logic [TAG_W-1:0]    install_vtag,
+  output logic [NUMBER_W-1:0] install_number,
+  output logic [1:0]          install_perm,
+  output logic                install_drop,
+  output logic                install_primary,
+  output logic [ALLOC_W-1:0]  install_alloc,
+
+  // end of the request
+  output logic                dec_valid,
+  output logic [NUMBER_W-1:0] dec_number
+);
+
+  localparam int ENTRIES = MISS_ENTRIES;
+  localparam int INDEX_W = L2_ID_W;
+  localparam int FIELD_W     = RTAG_W + 2 + SET_W + WAY_W + SECTOR_W + TAG_W + NUMBER_W + 1 + 1 + ALLOC_W;
+  localparam int INSTALL_BIT = ALLOC_W + 1;
+  localparam int BANK_TOP    = FIELD_W - RTAG_W - 1;
+
+  // entry state
+  logic [ENTRIES-1:0]  busy;
+  logic [ENTRIES-1:0]  waiting;
+  logic [ENTRIES-1:0]  respond;
+  logic [ENTRIES-1:0]  install;
+  logic [FIELD_W-1:0]  field   [ENTRIES];
+  logic [1:0]          perm    [ENTRIES];
+  logic [ENTRIES-1:0]  failed;
+  logic [1:0]          port    [ENTRIES];
+
+  // allocation
+  logic [ENTRIES-1:0]  candidate;
+  logic [INDEX_W-1:0]  next_index;
+
+  // launch
+  logic [ENTRIES-1:0]  ready;
+  logic [ENTRIES-1:0]  respond_ready;
+  logic                fill_live;
+  logic [2:0]          pointer;
+  logic [7:0]          group_ready;
+  logic [7:0]          group_upper;
+  logic [7:0]          group_pick;
+  logic [ENTRIES-1:0]  fill_here;
+  logic [INDEX_W-1:0]  pick;
+  logic                launch;
+  logic                launch_install;
+  logic                launch_respond;
+  logic                launch_free;
+  logic                group_valid;
+  logic [2:0]          group_chosen;
+  logic [7:0]          chosen_ready;
+  logic [7:0]          chosen_install;
+  logic [7:0]          chosen_respond;
+  logic [7:0]          chosen_open;
+  logic [7:0]          chosen_pick;
+
+  // pipeline
+  logic                s1_valid;
+  logic [INDEX_W-1:0]  s1_index;
+  logic                s1_install;
+  logic                s1_respond;
+  logic                s1_free;
+  logic                s2_valid;
+  logic [INDEX_W-1:0]  s2_index;
+  logic                s2_install;
+  logic                s2_respond;
+  logic                s2_free;
+  logic [1:0]          s2_bank;
+  logic [1:0]          s2_port;
+  logic                s3_install;
+  logic                s3_respond;
+  logic                s3_free;
+
+  logic [1:0]          out_port;
+  logic [RTAG_W-1:0]   out_tag;
+  logic [1:0]          out_bank;
+  logic [SET_W-1:0]    out_set;
+  logic [WAY_W-1:0]    out_way;
+  logic [SECTOR_W-1:0] out_sector;
+  logic [TAG_W-1:0]    out_vtag;
+  logic [NUMBER_W-1:0] out_number;
+  logic                out_primary;
+  logic [ALLOC_W-1:0]  out_alloc;
+
+  localparam int GROUPS  = 8;
+  localparam int GROUP_W = ENTRIES / GROUPS;
+
+  // Keep the lowest set bit of eight
+  function automatic logic [7:0] lowest_of_eight(input logic [7:0] bits);
+    lowest_of_eight[0] = bits[0];
+    for (int k = 1; k < 8; k++) begin
+      lowest_of_eight[k] = bits[k] && !(|(bits & ((8'd1 << k) - 8'd1)));
+    end
+  endfunction
+
+  function automatic logic [2:0] encode_eight(input logic [7:0] one_hot);
+    encode_eight = '0;
+    for (int k = 0; k < 8; k++) begin
+      encode_eight = encode_eight | (3'(k) & {3{one_hot[k]}});
+    end
+  endfunction
+
+  // Find the lowest set bit in two levels of eight
+  function automatic logic [ENTRIES-1:0] lowest_one(input logic [ENTRIES-1:0] bits);
+    logic [GROUPS-1:0] group_any;
+    logic [GROUPS-1:0] group_low;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |bits[g*GROUP_W +: GROUP_W];
+    end
+    group_low = lowest_of_eight(group_any);
+    for (int g = 0; g < GROUPS; g++) begin
+      lowest_one[g*GROUP_W +: GROUP_W] = lowest_of_eight(bits[g*GROUP_W +: GROUP_W]) & {GROUP_W{group_low[g]}};
+    end
+  endfunction
+
+  function automatic logic [INDEX_W-1:0] encode(input logic [ENTRIES-1:0] one_hot);
+    logic [GROUPS-1:0] group_any;
+    logic [2:0]        low;
+    low = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |one_hot[g*GROUP_W +: GROUP_W];
+      low          = low | encode_eight(one_hot[g*GROUP_W +: GROUP_W]);
+    end
+    encode = {encode_eight(group_any), low};
+  endfunction
+
+  // Pick the next free entry, never the one offered now nor the one being written
+  assign candidate  = ~busy & ~(ENTRIES'(1) << miss_index) & ~({ENTRIES{miss_write}} & (ENTRIES'(1) << miss_write_index));
+  assign next_index = encode(lowest_one(candidate));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_available <= 1'b0;
+      miss_index     <= '0;
+    end else begin
+      miss_available <= |candidate;
+      miss_index     <= next_index;
+    end
+  end
+
+  // Look up the arriving fill, so that its write enable leaves a register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_live <= 1'b0;
+    end else begin
+      fill_live <= fill_accept && waiting[fill_accept_id] && !(fill_live && (fill_id == fill_accept_id));
+    end
+  end
+
+  assign fill_write = fill_live;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_fill
+    assign fill_here[i] = fill_live && (fill_id == INDEX_W'(i));
+  end
+
+  // Choose one entry a cycle for the fill buffer read, in two steps
+  // A group of eight is chosen round-robin a cycle ahead; the lowest ready entry of that group is launched.
+  // The entry launched a cycle ago is left out, since its flags clear only now.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_ready
+    assign respond_ready[i] = respond[i] && response_open[port[i]];
+    assign ready[i]         = (install[i] || respond_ready[i]) && !(s1_valid && (s1_index == INDEX_W'(i)));
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign group_ready[g] = |ready[g*GROUP_W +: GROUP_W];
+    assign group_upper[g] = group_ready[g] && (g >= int'(pointer));
+  end
+
+  assign group_pick = (|group_upper) ? lowest_of_eight(group_upper) : lowest_of_eight(group_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= |group_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_chosen <= encode_eight(group_pick);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (|group_ready) begin
+      pointer <= encode_eight(group_pick) + 3'd1;
+    end
+  end
+
+  // Launch the lowest ready entry of the chosen group, with what it can do now
+  assign chosen_ready   = ready[group_chosen*GROUP_W +: GROUP_W];
+  assign chosen_install = install[group_chosen*GROUP_W +: GROUP_W];
+  assign chosen_respond = respond[group_chosen*GROUP_W +: GROUP_W];
+  assign chosen_open    = respond_ready[group_chosen*GROUP_W +: GROUP_W];
+  assign chosen_pick    = lowest_of_eight(chosen_ready);
+
+  assign launch         = group_valid && (|chosen_ready);
+  assign pick           = {group_chosen, encode_eight(chosen_pick)};
+  assign launch_install = |(chosen_pick & chosen_install);
+  assign launch_respond = |(chosen_pick & chosen_open);
+  assign launch_free    = !(|(chosen_pick & chosen_respond)) || launch_respond;
+
+  // Update the entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy    <= '0;
+      waiting <= '0;
+      respond <= '0;
+      install <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (miss_write && (miss_write_index == INDEX_W'(i))) begin
+          busy[i]    <= 1'b1;
+          waiting[i] <= 1'b1;
+        end
+        if (fill_here[i]) begin
+          waiting[i] <= 1'b0;
+          respond[i] <= 1'b1;
+          install[i] <= field[i][INSTALL_BIT];
+        end
+        if (s1_valid && (s1_index == INDEX_W'(i))) begin
+          install[i] <= 1'b0;
+          if (s1_respond) begin
+            respond[i] <= 1'b0;
+          end
+        end
+        if (s2_valid && s2_free && (s2_index == INDEX_W'(i))) begin
+          busy[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Hold the request fields behind one clock gate per entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic               write;
+    logic               entry_clk;
+    logic [FIELD_W-1:0] field_value;
+    logic [1:0]         port_value;
+
+    assign write = miss_write && (miss_write_index == INDEX_W'(i));
+
+    l1d_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      field_value <= {miss_tag, miss_bank, miss_set, miss_way, miss_sector,
+                      miss_vtag, miss_number, miss_install, miss_primary, miss_alloc};
+      port_value  <= miss_port;
+    end
+
+    assign field[i] = field_value;
+    assign port[i]  = port_value;
+
+    always_ff @(posedge clk) begin
+      if (fill_here[i]) begin
+        perm[i]  <= fill_perm;
+        failed[i] <= fill_err;
+      end
+    end
+  end
+
+  // Report the ports with a response waiting
+  always_comb begin
+    response_pending = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (respond[i]) begin
+        response_pending[port[i]] = 1'b1;
+      end
+    end
+  end
+
+  // Stage 1: read the fill buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= launch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_index   <= pick;
+    s1_install <= launch_install;
+    s1_respond <= launch_respond;
+    s1_free    <= launch_free;
+  end
+
+  assign read_enable = s1_valid;
+  assign read_id     = s1_index;
+
+  // Stage 2: announce the install and the response slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_index   <= s1_index;
+    s2_install <= s1_install;
+    s2_respond <= s1_respond;
+    s2_free    <= s1_free;
+    s2_bank    <= field[s1_index][BANK_TOP -: 2];
+    s2_port    <= port[s1_index];
+  end
+
+  assign stage_enable = s2_valid;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_next_bank
+    assign install_next[b] = s2_valid && s2_install && (s2_bank == 2'(b));
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_next_port
+    assign response_next[p] = s2_valid && s2_respond && (s2_port == 2'(p));
+  end
+
+  // Stage 3: install, respond and end the request
+  assign {out_tag, out_bank, out_set, out_way, out_sector, out_vtag, out_number} = field[s2_index][FIELD_W-1:INSTALL_BIT+1];
+  assign out_primary = field[s2_index][ALLOC_W];
+  assign out_alloc   = field[s2_index][ALLOC_W-1:0];
+  assign out_port = port[s2_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_install <= 1'b0;
+      s3_respond <= 1'b0;
+      s3_free    <= 1'b0;
+    end else begin
+      s3_install <= s2_valid && s2_install;
+      s3_respond <= s2_valid && s2_respond;
+      s3_free    <= s2_valid && s2_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_port   <= out_port;
+    response_tag    <= out_tag;
+    response_status <= failed[s2_index] ? STATUS_L2_ERROR : (perm[s2_index][0] ? STATUS_OK : STATUS_FAULT);
+    install_bank    <= out_bank;
+    install_set     <= out_set;
+    install_way     <= out_way;
+    install_sector  <= out_sector;
+    install_vtag    <= out_vtag;
+    install_number  <= out_number;
+    install_perm    <= perm[s2_index];
+    install_drop    <= failed[s2_index];
+    install_primary <= out_primary;
+    install_alloc   <= out_alloc;
+  end
+
+  assign install_now    = s3_install;
+  assign response_valid = s3_respond;
+  assign dec_valid      = s3_free;
+  assign dec_number     = install_number;
+
+  // Check that a fill is written only into an allocated entry, and that a launch finds work
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(fill_write && !busy[fill_id]));
+      assert (!(s1_valid && !install[s1_index] && !respond[s1_index]));
+    end
+  end
+
+endmodule

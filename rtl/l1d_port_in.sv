@@ -1,0 +1,148 @@
+// Port request skid buffer
+module l1d_port_in
+  import l1d_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // request pins
+  input  logic                      req_valid,
+  output logic                      req_ready,
+  input  logic [1:0]                req_op,
+  input  logic [ADDR_W-1:5]         req_vaddr,
+  input  logic [1:0]                req_command,
+  input  logic [GID_W-1:0]          req_gid,
+  input  logic [DATA_W-1:0]         req_wdata,
+  input  logic [MASK_W-1:0]         req_wmask,
+  input  logic [RTAG_W-1:0]         req_tag,
+
+  // global IDs of the context table, and a rewritten entry to compare again
+  input  logic [CONTEXTS*GID_W-1:0] table_gid,
+  input  logic                      refresh,
+  input  logic [NUMBER_W-1:0]       refresh_number,
+  input  logic [GID_W-1:0]          refresh_gid,
+
+  // head of the buffer
+  output logic                      head_valid,
+  output logic [1:0]                head_op,
+  output logic [ADDR_W-1:5]         head_vaddr,
+  output logic [1:0]                head_command,
+  output logic [GID_W-1:0]          head_gid,
+  output logic [DATA_W-1:0]         head_wdata,
+  output logic [MASK_W-1:0]         head_wmask,
+  output logic [RTAG_W-1:0]         head_tag,
+  output logic [CONTEXTS-1:0]       head_match,
+  input  logic                      head_pop
+);
+
+  localparam int FIELDS_W = 2 + (ADDR_W - 5) + 2 + GID_W + RTAG_W;
+  localparam int STORE_W  = DATA_W + MASK_W;
+
+  logic [1:0]          count;
+  logic [1:0]          count_next;
+  logic                push;
+  logic                pop;
+  logic                load_head;
+  logic                load_second;
+  logic                head_from_input;
+  logic                head_clk;
+  logic                second_clk;
+  logic [FIELDS_W-1:0] input_fields;
+  logic [FIELDS_W-1:0] head_fields;
+  logic [FIELDS_W-1:0] second_fields;
+  logic [STORE_W-1:0]  head_store;
+  logic [STORE_W-1:0]  second_store;
+  logic [CONTEXTS-1:0] input_match;
+  logic [CONTEXTS-1:0] head_fresh;
+  logic [CONTEXTS-1:0] second_match;
+  logic [CONTEXTS-1:0] second_fresh;
+  logic [GID_W-1:0]    second_gid;
+
+  assign push = req_valid && req_ready;
+  assign pop  = head_pop && head_valid;
+
+  // Track the occupancy
+  always_comb begin
+    count_next = count;
+    if (push && !pop) begin
+      count_next = count + 2'd1;
+    end else if (pop && !push) begin
+      count_next = count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count      <= '0;
+      head_valid <= 1'b0;
+      req_ready  <= 1'b0;
+    end else begin
+      count      <= count_next;
+      head_valid <= (count_next != 2'd0);
+      req_ready  <= (count_next != 2'd2);
+    end
+  end
+
+  // Choose the entry writes
+  assign head_from_input = (count == 2'd0) || ((count == 2'd1) && pop);
+  assign load_head       = (push && head_from_input) || (pop && (count == 2'd2));
+  assign load_second     = push && (count == 2'd1) && !pop;
+
+  assign input_fields = {req_op, req_vaddr, req_command, req_gid, req_tag};
+
+  // Register the head and second entries
+  l1d_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (load_head),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (head_from_input) begin
+      head_fields <= input_fields;
+      head_store  <= {req_wdata, req_wmask};
+    end else begin
+      head_fields <= second_fields;
+      head_store  <= second_store;
+    end
+  end
+
+  l1d_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (load_second),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_fields <= input_fields;
+    second_store  <= {req_wdata, req_wmask};
+  end
+
+  assign {head_op, head_vaddr, head_command, head_gid, head_tag} = head_fields;
+  assign {head_wdata, head_wmask} = head_store;
+  assign second_gid = second_fields[RTAG_W +: GID_W];
+
+  // Compare the arriving global ID with the context table here, one cycle ahead of its use
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_match
+    assign input_match[i]  = (req_gid == table_gid[i*GID_W +: GID_W]);
+    assign head_fresh[i]   = (refresh && (refresh_number == NUMBER_W'(i))) ? (head_gid == refresh_gid) : head_match[i];
+    assign second_fresh[i] = (refresh && (refresh_number == NUMBER_W'(i))) ? (second_gid == refresh_gid) : second_match[i];
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      head_match <= head_from_input ? input_match : second_fresh;
+    end else begin
+      head_match <= head_fresh;
+    end
+    if (load_second) begin
+      second_match <= input_match;
+    end else begin
+      second_match <= second_fresh;
+    end
+  end
+
+endmodule

@@ -1,0 +1,265 @@
+// Response crossbar and port response registers
+module l1d_response_xbar
+  import l1d_pkg::*;
+#(
+  parameter int SLOTS = 8
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // bank load responses
+  input  logic [BANKS-1:0]          bank_valid,
+  input  logic [BANKS*2-1:0]        bank_port,
+  input  logic [BANKS*RTAG_W-1:0]   bank_tag,
+  input  logic [BANKS*DATA_W-1:0]   bank_data,
+  input  logic [BANKS*2-1:0]        bank_status,
+
+  // load grants in C1
+  input  logic [PORTS-1:0]          load_grant,
+  input  logic [PORTS*NUMBER_W-1:0] load_number,
+  output logic [PORTS-1:0]          block_load,
+
+  // miss responses
+  output logic [PORTS-1:0]          response_open,
+  input  logic [PORTS-1:0]          response_pending,
+  input  logic [PORTS-1:0]          response_next,
+  input  logic                      response_valid,
+  input  logic [1:0]                response_port,
+  input  logic [RTAG_W-1:0]         response_tag,
+  input  logic [1:0]                response_status,
+  input  logic [DATA_W-1:0]         response_data,
+
+  // store acknowledgements
+  input  logic [SLOTS-1:0]          ack_pending,
+  input  logic [SLOTS*2-1:0]        ack_port,
+  input  logic [SLOTS*RTAG_W-1:0]   ack_tag,
+  input  logic [SLOTS*2-1:0]        ack_status,
+  input  logic [SLOTS*NUMBER_W-1:0] ack_number,
+  output logic [SLOTS-1:0]          ack_launch,
+
+  // control and refusal acknowledgements
+  input  logic [PORTS-1:0]          misc_valid,
+  input  logic [PORTS*RTAG_W-1:0]   misc_tag,
+  input  logic [PORTS*2-1:0]        misc_status,
+  output logic [PORTS-1:0]          misc_launch,
+
+  // ends of in-flight requests
+  output logic [PORTS-1:0]          dec_valid,
+  output logic [PORTS*NUMBER_W-1:0] dec_number,
+
+  // port responses
+  output logic [PORTS-1:0]          rsp_valid,
+  output logic [PORTS*DATA_W-1:0]   rsp_data,
+  output logic [PORTS*RTAG_W-1:0]   rsp_tag,
+  output logic [PORTS*2-1:0]        rsp_status
+);
+
+  localparam int LAG        = 5;
+  localparam int WAIT_LIMIT = 4;
+
+  logic [PORTS-1:0]     grant_lag  [LAG];
+  logic [NUMBER_W-1:0]  number_lag [LAG][PORTS];
+
+  logic [PORTS-1:0]     ack_valid;
+  logic [RTAG_W-1:0]    ack_out_tag    [PORTS];
+  logic [1:0]           ack_out_status [PORTS];
+  logic [PORTS-1:0]     ack_out_store;
+  logic [NUMBER_W-1:0]  ack_out_number [PORTS];
+  logic [SLOTS-1:0]     ack_choice     [PORTS];
+  logic [PORTS-1:0]     ack_taken;
+
+  // Follow each load grant to its response slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < LAG; k++) begin
+        grant_lag[k] <= '0;
+      end
+    end else begin
+      grant_lag[0] <= load_grant;
+      for (int k = 1; k < LAG; k++) begin
+        grant_lag[k] <= grant_lag[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      number_lag[0][p] <= load_number[p*NUMBER_W +: NUMBER_W];
+      for (int k = 1; k < LAG; k++) begin
+        number_lag[k][p] <= number_lag[k-1][p];
+      end
+    end
+  end
+
+  // A miss response launched now lands three cycles later
+  assign response_open = ~grant_lag[1];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [SLOTS-1:0]    own_ack;
+    logic [SLOTS-1:0]    ack_pick;
+    logic                slot_free;
+    logic                take_store;
+    logic                take_misc;
+    logic [BANKS-1:0]    bank_hit;
+    logic                hit;
+    logic                miss_land;
+    logic                top_land;
+    logic [DATA_W-1:0]   hit_data;
+    logic [RTAG_W-1:0]   hit_tag;
+    logic [1:0]          hit_status;
+    logic [RTAG_W-1:0]   pick_tag;
+    logic [1:0]          pick_status;
+    logic [NUMBER_W-1:0] pick_number;
+    logic                pending;
+    logic [2:0]          wait_count;
+    logic                data_clk;
+    logic [DATA_W-1:0]   data_value;
+
+    // Choose a store or control acknowledgement for the next slot
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      assign own_ack[i] = ack_pending[i] && (ack_port[i*2 +: 2] == 2'(p));
+    end
+
+    always_comb begin
+      ack_pick    = '0;
+      pick_tag    = '0;
+      pick_status = '0;
+      pick_number = '0;
+      for (int i = SLOTS - 1; i >= 0; i--) begin
+        if (own_ack[i]) begin
+          ack_pick    = SLOTS'(1) << i;
+          pick_tag    = ack_tag[i*RTAG_W +: RTAG_W];
+          pick_status = ack_status[i*2 +: 2];
+          pick_number = ack_number[i*NUMBER_W +: NUMBER_W];
+        end
+      end
+    end
+
+    assign slot_free      = !grant_lag[3][p] && !response_next[p];
+    assign take_store     = slot_free && (|own_ack);
+    assign take_misc      = slot_free && !(|own_ack) && misc_valid[p];
+    assign misc_launch[p] = take_misc;
+    assign ack_choice[p]  = ack_pick;
+    assign ack_taken[p]   = take_store;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ack_valid[p]     <= 1'b0;
+        ack_out_store[p] <= 1'b0;
+      end else begin
+        ack_valid[p]     <= take_store || take_misc;
+        ack_out_store[p] <= take_store;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      ack_out_tag[p]    <= take_store ? pick_tag : misc_tag[p*RTAG_W +: RTAG_W];
+      ack_out_status[p] <= take_store ? pick_status : misc_status[p*2 +: 2];
+      ack_out_number[p] <= pick_number;
+    end
+
+    // Select the bank response for this port
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign bank_hit[b] = bank_valid[b] && (bank_port[b*2 +: 2] == 2'(p));
+    end
+
+    always_comb begin
+      hit_data   = '0;
+      hit_tag    = '0;
+      hit_status = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        hit_data   = hit_data | (bank_data[b*DATA_W +: DATA_W] & {DATA_W{bank_hit[b]}});
+        hit_tag    = hit_tag | (bank_tag[b*RTAG_W +: RTAG_W] & {RTAG_W{bank_hit[b]}});
+        hit_status = hit_status | (bank_status[b*2 +: 2] & {2{bank_hit[b]}});
+      end
+    end
+
+    assign hit       = |bank_hit;
+    assign miss_land = response_valid && (response_port == 2'(p));
+    assign top_land  = miss_land || ack_valid[p];
+
+    // Register the port response
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_valid[p] <= 1'b0;
+      end else begin
+        rsp_valid[p] <= hit || top_land;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (hit) begin
+        rsp_tag[p*RTAG_W +: RTAG_W] <= hit_tag;
+        rsp_status[p*2 +: 2]        <= hit_status;
+      end else if (miss_land) begin
+        rsp_tag[p*RTAG_W +: RTAG_W] <= response_tag;
+        rsp_status[p*2 +: 2]        <= response_status;
+      end else begin
+        rsp_tag[p*RTAG_W +: RTAG_W] <= ack_out_tag[p];
+        rsp_status[p*2 +: 2]        <= ack_out_status[p];
+      end
+    end
+
+    l1d_clock_gate u_data_gate (
+      .clk       (clk),
+      .enable    (hit || top_land),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (hit) begin
+        data_value <= hit_data;
+      end else if (miss_land && (response_status == STATUS_OK)) begin
+        data_value <= response_data;
+      end else begin
+        data_value <= '0;
+      end
+    end
+
+    assign rsp_data[p*DATA_W +: DATA_W] = data_value;
+
+    // End the request of a hit, or of an acknowledged store; one lands a cycle at most
+    assign dec_valid[p]                       = hit || (ack_valid[p] && ack_out_store[p]);
+    assign dec_number[p*NUMBER_W +: NUMBER_W] = hit ? number_lag[LAG-1][p] : ack_out_number[p];
+
+    // Block load grants once a top response has waited too long
+    assign pending = response_pending[p] || (|own_ack) || misc_valid[p];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wait_count    <= '0;
+        block_load[p] <= 1'b0;
+      end else if (top_land || !pending) begin
+        wait_count    <= '0;
+        block_load[p] <= 1'b0;
+      end else begin
+        if (wait_count != 3'(WAIT_LIMIT)) begin
+          wait_count <= wait_count + 3'd1;
+        end
+        block_load[p] <= (wait_count >= 3'(WAIT_LIMIT - 1));
+      end
+    end
+
+    // Check that a bank response lands only in its reserved slot
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(hit && !grant_lag[LAG-1][p]));
+        assert (!(hit && top_land));
+        assert (!(miss_land && ack_valid[p]));
+      end
+    end
+  end
+
+  // Launch the chosen store acknowledgements
+  always_comb begin
+    ack_launch = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ack_taken[p]) begin
+        ack_launch = ack_launch | ack_choice[p];
+      end
+    end
+  end
+
+endmodule
