@@ -88,6 +88,8 @@ module l1d
   localparam int EVENT_DEPTH = 6;
   localparam int SLOTS       = 8;
   localparam int SLOT_W      = 3;
+  localparam int ACKS        = 8;
+  localparam int ACK_W       = 3;
   localparam int DEC_SOURCES = PORTS + 1;
   localparam int VADDR_W     = ADDR_W - 5;
 
@@ -116,8 +118,15 @@ module l1d
   logic [PORTS*2-1:0]           head_command;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [PORTS*GID_W-1:0]       head_gid;
-  logic [PORTS*DATA_W-1:0]      head_wdata;
-  logic [PORTS*MASK_W-1:0]      head_wmask;
+  // Only port 0 carries control packets
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PORTS*4-1:0]           head_value;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [PORTS-1:0]             pin_partial;
+  logic [PORTS-1:0]             head_partial;
+  logic [PORTS-1:0]             push_store;
+  logic [PORTS-1:0]             slot_room;
+  logic [PORTS-1:0]             held_slot;
   logic [PORTS*RTAG_W-1:0]      head_tag;
   logic [PORTS-1:0]             head_needs_number;
   logic [PORTS-1:0]             leave;
@@ -155,13 +164,15 @@ module l1d
   logic [BANKS-1:0]             force_issued;
   logic [BANKS-1:0]             slot_busy;
   logic [PORTS-1:0]             load_grant;
-  logic [PORTS*NUMBER_W-1:0]    load_number;
+  logic [PORTS*2-1:0]           load_bank;
+  logic [BANKS-1:0]             event_pop;
+  logic                         flush_start;
+  logic                         flush_done;
+  logic [PORTS-1:0]             store_take;
   logic                         store_issue;
-  logic                         store_offer;
-  logic [1:0]                   store_issue_port;
   logic [1:0]                   store_issue_bank;
-  logic [RTAG_W-1:0]            store_issue_tag;
-  logic [NUMBER_W-1:0]          store_issue_number;
+  logic [SLOT_W-1:0]            store_issue_slot;
+  logic [ACK_W-1:0]             store_issue_ack;
   logic [DATA_W-1:0]            store_issue_data;
   logic [MASK_W-1:0]            store_issue_mask;
 
@@ -186,8 +197,6 @@ module l1d
   logic [SET_W-1:0]             wr_set;
   logic [WAY_W-1:0]             wr_way;
   logic [SECTOR_W-1:0]          wr_sector;
-  logic [TAG_W-1:0]             wr_vtag;
-  logic [NUMBER_W-1:0]          wr_number;
   logic [1:0]                   wr_perm;
   logic                         wr_drop;
   logic                         wr_primary;
@@ -213,19 +222,19 @@ module l1d
   logic [BANKS-1:0]             sweep_done;
 
   // store data buffer
-  logic                         slot_available;
-  logic [SLOT_W-1:0]            slot_index;
+  logic [PORTS-1:0]             ack_available;
+  logic [PORTS-1:0]             ack_index;
   logic [SLOTS-1:0]             store_read_select;
   logic [DATA_W-1:0]            store_read_data;
   logic [MASK_W-1:0]            store_read_mask;
-  logic [SLOTS-1:0]             store_accepted;
-  logic [SLOTS-1:0]             store_denied;
-  logic [SLOTS-1:0]             ack_pending;
-  logic [SLOTS*2-1:0]           ack_port;
-  logic [SLOTS*RTAG_W-1:0]      ack_tag;
-  logic [SLOTS*2-1:0]           ack_status;
-  logic [SLOTS*NUMBER_W-1:0]    ack_number;
-  logic [SLOTS-1:0]             ack_launch;
+  logic [SLOTS-1:0]             slot_release;
+  logic [ACKS-1:0]              ack_accepted;
+  logic [ACKS-1:0]              ack_denied;
+  logic [ACKS-1:0]              ack_pending;
+  logic [ACKS*RTAG_W-1:0]       ack_tag;
+  logic [ACKS*2-1:0]            ack_status;
+  logic [ACKS*NUMBER_W-1:0]     ack_number;
+  logic [ACKS-1:0]              ack_launch;
 
   // miss table and fill buffer
   logic                         miss_available;
@@ -238,7 +247,6 @@ module l1d
   logic [SET_W-1:0]             miss_set;
   logic [WAY_W-1:0]             miss_way;
   logic [SECTOR_W-1:0]          miss_sector;
-  logic [TAG_W-1:0]             miss_vtag;
   logic [NUMBER_W-1:0]          miss_number;
   logic                         miss_install;
   logic                         miss_primary;
@@ -250,8 +258,7 @@ module l1d
   logic                         fill_write;
   logic                         read_enable;
   logic [L2_ID_W-1:0]           read_id;
-  logic                         stage_enable;
-  logic [DATA_W-1:0]            staged_data;
+  logic [DATA_W-1:0]            fill_read_data;
   logic [PORTS-1:0]             response_open;
   logic [PORTS-1:0]             response_pending;
   logic [PORTS-1:0]             response_next;
@@ -261,12 +268,11 @@ module l1d
   logic [1:0]                   response_status;
   logic [BANKS-1:0]             install_next;
   logic                         install_now;
+  logic                         install_cancel;
   logic [1:0]                   install_bank;
   logic [SET_W-1:0]             install_set;
   logic [WAY_W-1:0]             install_way;
   logic [SECTOR_W-1:0]          install_sector;
-  logic [TAG_W-1:0]             install_vtag;
-  logic [NUMBER_W-1:0]          install_number;
   logic [1:0]                   install_perm;
   logic                         install_drop;
   logic                         install_primary;
@@ -326,9 +332,11 @@ module l1d
       .req_vaddr      (pin_vaddr[p*ADDR_W + 5 +: VADDR_W]),
       .req_command    (pin_vaddr[p*ADDR_W +: 2]),
       .req_gid        (pin_gid[p*GID_W +: GID_W]),
-      .req_wdata      (pin_wdata[p*DATA_W +: DATA_W]),
-      .req_wmask      (pin_wmask[p*MASK_W +: MASK_W]),
+      .req_value      (pin_wdata[p*DATA_W +: 4]),
+      .req_partial    (pin_partial[p]),
       .req_tag        (pin_tag[p*RTAG_W +: RTAG_W]),
+      .push_store     (push_store[p]),
+      .slot_room      (slot_room[p]),
       .table_gid      (table_gid),
       .refresh        (refresh),
       .refresh_number (refresh_number),
@@ -338,12 +346,14 @@ module l1d
       .head_vaddr     (head_vaddr[p*VADDR_W +: VADDR_W]),
       .head_command   (head_command[p*2 +: 2]),
       .head_gid       (head_gid[p*GID_W +: GID_W]),
-      .head_wdata     (head_wdata[p*DATA_W +: DATA_W]),
-      .head_wmask     (head_wmask[p*MASK_W +: MASK_W]),
+      .head_value     (head_value[p*4 +: 4]),
+      .head_partial   (head_partial[p]),
       .head_tag       (head_tag[p*RTAG_W +: RTAG_W]),
       .head_match     (head_match[p*CONTEXTS +: CONTEXTS]),
       .head_pop       (leave[p] || control_pop[p])
     );
+
+    assign pin_partial[p] = !(&pin_wmask[p*MASK_W +: MASK_W]);
 
     assign head_needs_number[p] = (head_op[p*2 +: 2] == OP_LOAD) || (head_op[p*2 +: 2] == OP_STORE);
   end
@@ -366,7 +376,9 @@ module l1d
     .translated        (translated),
     .control_mapped    (control_mapped),
     .number            (number),
-    .leave             (leave),
+    .store_leave       (store_take),
+    .read_sent         (miss_write),
+    .read_sent_number  (miss_number),
     .dec_valid         (dec_valid),
     .dec_number        (dec_number),
     .inv_space_request (inv_space_request),
@@ -375,6 +387,8 @@ module l1d
     .sweep_request     (sweep_request),
     .sweep_number      (sweep_request_number),
     .sweep_complete    (sweep_complete),
+    .flush_start       (flush_start),
+    .flush_done        (flush_done),
     .busy              (context_busy),
     .recycle_starting  (recycle_starting),
     .control_busy      (control_busy),
@@ -384,7 +398,9 @@ module l1d
 
   // Schedule requests onto the banks
   l1d_request_xbar #(
-    .EVENT_DEPTH (EVENT_DEPTH)
+    .EVENT_DEPTH (EVENT_DEPTH),
+    .SLOT_W      (SLOT_W),
+    .ACK_W       (ACK_W)
   ) u_request_xbar (
     .clk                (clk_root),
     .rst_n              (top_rst_n),
@@ -392,8 +408,7 @@ module l1d
     .head_valid         (head_valid),
     .head_op            (head_op),
     .head_vaddr         (head_vaddr),
-    .head_wdata         (head_wdata),
-    .head_wmask         (head_wmask),
+    .head_partial       (head_partial),
     .head_tag           (head_tag),
     .leave              (leave),
     .translated         (translated),
@@ -401,33 +416,36 @@ module l1d
     .block_load         (block_load),
     .event_count        (event_count),
     .event_push         (mem_valid),
-    .slot_available     (slot_available),
+    .event_pop          (event_pop),
+    .flush_start        (flush_start),
+    .flush_done         (flush_done),
+    .held_slot          (held_slot),
+    .ack_available      (ack_available),
+    .ack_index          (ack_index),
+    .store_take         (store_take),
     .install_next       (install_next),
     .install_now        (install_now),
+    .install_cancel     (install_cancel),
     .install_bank       (install_bank),
     .install_set        (install_set),
     .install_way        (install_way),
     .install_sector     (install_sector),
-    .install_vtag       (install_vtag),
-    .install_number     (install_number),
     .install_perm       (install_perm),
     .install_drop       (install_drop),
     .install_primary    (install_primary),
     .install_alloc      (install_alloc),
-    .install_data       (staged_data),
+    .install_data       (fill_read_data),
     .inv_all_request    (inv_all_request),
     .inv_all_issued     (inv_all_issued),
     .force_request      (force_request),
     .force_issued       (force_issued),
     .slot_busy          (slot_busy),
     .load_grant         (load_grant),
-    .load_number        (load_number),
+    .load_bank          (load_bank),
     .store_issue        (store_issue),
-    .store_offer        (store_offer),
-    .store_issue_port   (store_issue_port),
     .store_issue_bank   (store_issue_bank),
-    .store_issue_tag    (store_issue_tag),
-    .store_issue_number (store_issue_number),
+    .store_issue_slot   (store_issue_slot),
+    .store_issue_ack    (store_issue_ack),
     .store_issue_data   (store_issue_data),
     .store_issue_mask   (store_issue_mask),
     .bus_store          (bus_store),
@@ -448,8 +466,6 @@ module l1d
     .wr_set             (wr_set),
     .wr_way             (wr_way),
     .wr_sector          (wr_sector),
-    .wr_vtag            (wr_vtag),
-    .wr_number          (wr_number),
     .wr_perm            (wr_perm),
     .wr_drop            (wr_drop),
     .wr_primary         (wr_primary),
@@ -478,8 +494,6 @@ module l1d
     .wr_set           (wr_set),
     .wr_way           (wr_way),
     .wr_sector        (wr_sector),
-    .wr_vtag          (wr_vtag),
-    .wr_number        (wr_number),
     .wr_perm          (wr_perm),
     .wr_drop          (wr_drop),
     .wr_primary       (wr_primary),
@@ -530,8 +544,6 @@ module l1d
     .wr_set           (wr_set),
     .wr_way           (wr_way),
     .wr_sector        (wr_sector),
-    .wr_vtag          (wr_vtag),
-    .wr_number        (wr_number),
     .wr_perm          (wr_perm),
     .wr_drop          (wr_drop),
     .wr_primary       (wr_primary),
@@ -582,8 +594,6 @@ module l1d
     .wr_set           (wr_set),
     .wr_way           (wr_way),
     .wr_sector        (wr_sector),
-    .wr_vtag          (wr_vtag),
-    .wr_number        (wr_number),
     .wr_perm          (wr_perm),
     .wr_drop          (wr_drop),
     .wr_primary       (wr_primary),
@@ -634,8 +644,6 @@ module l1d
     .wr_set           (wr_set),
     .wr_way           (wr_way),
     .wr_sector        (wr_sector),
-    .wr_vtag          (wr_vtag),
-    .wr_number        (wr_number),
     .wr_perm          (wr_perm),
     .wr_drop          (wr_drop),
     .wr_primary       (wr_primary),
@@ -670,38 +678,45 @@ module l1d
   // Hold store data until L2 takes it
   l1d_store_buffer #(
     .SLOTS  (SLOTS),
-    .SLOT_W (SLOT_W)
+    .SLOT_W (SLOT_W),
+    .ACKS   (ACKS)
   ) u_store_buffer (
-    .clk                (clk_root),
-    .rst_n              (top_rst_n),
-    .scan_en            (scan_en),
-    .slot_available     (slot_available),
-    .slot_index         (slot_index),
-    .store_issue        (store_issue),
-    .store_offer        (store_offer),
-    .store_issue_port   (store_issue_port),
-    .store_issue_tag    (store_issue_tag),
-    .store_issue_number (store_issue_number),
-    .store_issue_data   (store_issue_data),
-    .store_issue_mask   (store_issue_mask),
-    .read_select        (store_read_select),
-    .read_data          (store_read_data),
-    .read_mask          (store_read_mask),
-    .accepted           (store_accepted),
-    .denied             (store_denied),
-    .ack_pending        (ack_pending),
-    .ack_port           (ack_port),
-    .ack_tag            (ack_tag),
-    .ack_status         (ack_status),
-    .ack_number         (ack_number),
-    .ack_launch         (ack_launch)
+    .clk            (clk_root),
+    .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
+    .push_store     (push_store),
+    .pin_wdata      (pin_wdata),
+    .pin_wmask      (pin_wmask),
+    .slot_room      (slot_room),
+    .held_slot      (held_slot),
+    .ack_available  (ack_available),
+    .ack_index      (ack_index),
+    .take           (store_take),
+    .head_tag       (head_tag),
+    .head_number    (number),
+    .issue_slot     (store_issue_slot),
+    .issue_data     (store_issue_data),
+    .issue_mask     (store_issue_mask),
+    .read_select    (store_read_select),
+    .read_data      (store_read_data),
+    .read_mask      (store_read_mask),
+    .slot_release   (slot_release),
+    .ack_accepted   (ack_accepted),
+    .ack_denied     (ack_denied),
+    .ack_pending    (ack_pending),
+    .ack_tag        (ack_tag),
+    .ack_status     (ack_status),
+    .ack_number     (ack_number),
+    .ack_launch     (ack_launch)
   );
 
   // Merge bank events into the L2 port
   l1d_l2_if #(
     .EVENT_DEPTH (EVENT_DEPTH),
     .SLOTS       (SLOTS),
-    .SLOT_W      (SLOT_W)
+    .SLOT_W      (SLOT_W),
+    .ACKS        (ACKS),
+    .ACK_W       (ACK_W)
   ) u_l2_if (
     .clk               (clk_root),
     .rst_n             (top_rst_n),
@@ -718,14 +733,17 @@ module l1d
     .mem_primary       (mem_primary),
     .mem_alloc         (mem_alloc),
     .event_count       (event_count),
+    .event_pop         (event_pop),
     .store_issue       (store_issue),
     .store_issue_bank  (store_issue_bank),
-    .store_issue_slot  (slot_index),
+    .store_issue_slot  (store_issue_slot),
+    .store_issue_ack   (store_issue_ack),
     .store_read_select (store_read_select),
     .store_read_data   (store_read_data),
     .store_read_mask   (store_read_mask),
-    .store_accepted    (store_accepted),
-    .store_denied      (store_denied),
+    .slot_release      (slot_release),
+    .ack_accepted      (ack_accepted),
+    .ack_denied        (ack_denied),
     .miss_available    (miss_available),
     .miss_index        (miss_index),
     .miss_write        (miss_write),
@@ -736,7 +754,6 @@ module l1d
     .miss_set          (miss_set),
     .miss_way          (miss_way),
     .miss_sector       (miss_sector),
-    .miss_vtag         (miss_vtag),
     .miss_number       (miss_number),
     .miss_install      (miss_install),
     .miss_primary      (miss_primary),
@@ -777,7 +794,6 @@ module l1d
     .miss_set           (miss_set),
     .miss_way           (miss_way),
     .miss_sector        (miss_sector),
-    .miss_vtag          (miss_vtag),
     .miss_number        (miss_number),
     .miss_install       (miss_install),
     .miss_primary       (miss_primary),
@@ -790,7 +806,6 @@ module l1d
     .fill_write         (fill_write),
     .read_enable        (read_enable),
     .read_id            (read_id),
-    .stage_enable       (stage_enable),
     .response_open      (response_open),
     .response_pending   (response_pending),
     .response_next      (response_next),
@@ -800,12 +815,11 @@ module l1d
     .response_status    (response_status),
     .install_next       (install_next),
     .install_now        (install_now),
+    .install_cancel     (install_cancel),
     .install_bank       (install_bank),
     .install_set        (install_set),
     .install_way        (install_way),
     .install_sector     (install_sector),
-    .install_vtag       (install_vtag),
-    .install_number     (install_number),
     .install_perm       (install_perm),
     .install_drop       (install_drop),
     .install_primary    (install_primary),
@@ -817,20 +831,18 @@ module l1d
   // Hold fill data for responses and installs
   l1d_fill_buffer u_fill_buffer (
     .clk          (clk_root),
-    .scan_en      (scan_en),
-    .fill_accept  (fill_accept),
-    .fill_data    (l2_fill_data),
     .write_enable (fill_write),
-    .write_id     (fill_id),
+    .write_id     (l2_fill_id),
+    .write_data   (l2_fill_data),
     .read_enable  (read_enable),
     .read_id      (read_id),
-    .stage_enable (stage_enable),
-    .staged_data  (staged_data)
+    .read_data    (fill_read_data)
   );
 
   // Return responses to the ports
   l1d_response_xbar #(
-    .SLOTS (SLOTS)
+    .ACKS  (ACKS),
+    .ACK_W (ACK_W)
   ) u_response_xbar (
     .clk                (clk_root),
     .rst_n              (top_rst_n),
@@ -841,7 +853,7 @@ module l1d
     .bank_data          (bank_rsp_data),
     .bank_status        (bank_rsp_status),
     .load_grant         (load_grant),
-    .load_number        (load_number),
+    .load_bank          (load_bank),
     .block_load         (block_load),
     .response_open      (response_open),
     .response_pending   (response_pending),
@@ -850,9 +862,8 @@ module l1d
     .response_port      (response_port),
     .response_tag       (response_tag),
     .response_status    (response_status),
-    .response_data      (staged_data),
+    .response_data      (fill_read_data),
     .ack_pending        (ack_pending),
-    .ack_port           (ack_port),
     .ack_tag            (ack_tag),
     .ack_status         (ack_status),
     .ack_number         (ack_number),
@@ -877,7 +888,7 @@ module l1d
     .head_op              (head_op),
     .head_tag             (head_tag),
     .head_command         (head_command[1:0]),
-    .head_value           (head_wdata[3:0]),
+    .head_value           (head_value[3:0]),
     .head_mapped          (control_mapped),
     .head_number          (number[NUMBER_W-1:0]),
     .pop                  (control_pop),

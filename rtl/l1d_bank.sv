@@ -31,8 +31,6 @@ module l1d_bank
   input  logic [SET_W-1:0]          wr_set,
   input  logic [WAY_W-1:0]          wr_way,
   input  logic [SECTOR_W-1:0]       wr_sector,
-  input  logic [TAG_W-1:0]          wr_vtag,
-  input  logic [NUMBER_W-1:0]       wr_number,
   input  logic [1:0]                wr_perm,
   input  logic                      wr_drop,
   input  logic                      wr_primary,
@@ -128,6 +126,8 @@ module l1d_bank
   logic [WAY_W-1:0]            alloc_load_way;
   logic                        alloc_free;
   logic [ALLOC_W-1:0]          alloc_free_index;
+  logic [TAG_W-1:0]            install_tag;
+  logic [NUMBER_W-1:0]         install_number;
   logic                        perm_write;
   logic [WAY_W-1:0]            perm_way;
   logic [1:0]                  perm_value;
@@ -235,8 +235,6 @@ module l1d_bank
     .wr_set           (wr_set),
     .wr_way           (wr_way),
     .wr_sector        (wr_sector),
-    .wr_vtag          (wr_vtag),
-    .wr_number        (wr_number),
     .wr_perm          (wr_perm),
     .wr_drop          (wr_drop),
     .wr_primary       (wr_primary),
@@ -267,19 +265,19 @@ module l1d_bank
   );
 
   // Tag array
-  // Write the tag entry on primary fills only
-  // A sector fill into a way whose entry went bad must not revive it: the way
-  // may already have been allocated again for the same tag.
+  // Write the tag entry on primary fills only, with the tag and number of the
+  // fill's allocation register. A sector fill into a way whose entry went bad
+  // must not revive it: the way may already have been allocated again for the same tag.
   l1d_bank_tags u_tags (
-    .clk        (clk),
-    .c3_read    (c3_load || c3_store || c3_sweep),
-    .c3_install (c3_install && c3_primary),
-    .c3_set     (c3_set),
-    .c3_way     (c3_way),
-    .c3_vtag    (c3_vtag),
-    .c3_number  (c3_number),
-    .c3_perm    (c3_perm),
-    .entry      (tag_entry)
+    .clk            (clk),
+    .c3_read        (c3_load || c3_store || c3_sweep),
+    .c3_install     (c3_install && c3_primary),
+    .c3_set         (c3_set),
+    .c3_way         (c3_way),
+    .install_tag    (install_tag),
+    .install_number (install_number),
+    .c3_perm        (c3_perm),
+    .entry          (tag_entry)
   );
 
   // Pipeline registers
@@ -358,6 +356,10 @@ module l1d_bank
     .c4_vtag          (c4_vtag),
     .c4_set           (c4_set),
     .c4_number        (c4_number),
+    .c3_fill_primary  (c3_install && c3_primary),
+    .c3_alloc         (c3_alloc),
+    .install_tag      (install_tag),
+    .install_number   (install_number),
     .entry            (tag_entry),
     .way_active       (way_active),
     .hit              (hit),

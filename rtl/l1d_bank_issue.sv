@@ -23,8 +23,6 @@ module l1d_bank_issue
   input  logic [SET_W-1:0]            wr_set,
   input  logic [WAY_W-1:0]            wr_way,
   input  logic [SECTOR_W-1:0]         wr_sector,
-  input  logic [TAG_W-1:0]            wr_vtag,
-  input  logic [NUMBER_W-1:0]         wr_number,
   input  logic [1:0]                  wr_perm,
   input  logic                        wr_drop,
   input  logic                        wr_primary,
@@ -116,10 +114,10 @@ module l1d_bank_issue
   always_ff @(posedge fields_clk) begin
     c3_port    <= req_issue_port;
     c3_tag     <= request_tag;
-    c3_vtag    <= wr_install ? wr_vtag : request_vtag;
+    c3_vtag    <= request_vtag;
     c3_set     <= wr_install ? wr_set : (sweep_step ? sweep_set : request_set);
     c3_sector  <= wr_install ? wr_sector : request_sector;
-    c3_number  <= wr_install ? wr_number : (sweep_step ? sweep_number : request_number);
+    c3_number  <= sweep_step ? sweep_number : request_number;
     c3_way     <= wr_way;
     c3_perm    <= wr_perm;
     c3_drop    <= wr_drop;

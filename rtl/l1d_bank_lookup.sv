@@ -12,6 +12,12 @@ module l1d_bank_lookup
   input  logic [SET_W-1:0]        c4_set,
   input  logic [NUMBER_W-1:0]     c4_number,
   input  logic [WAYS*ENTRY_W-1:0] entry,
+
+  // tag and number of a primary fill's allocation register, for its C3 tag write
+  input  logic                    c3_fill_primary,
+  input  logic [ALLOC_W-1:0]      c3_alloc,
+  output logic [TAG_W-1:0]        install_tag,
+  output logic [NUMBER_W-1:0]     install_number,
   input  logic [WAYS-1:0]         way_active,
 
   // lookup result
@@ -127,6 +133,17 @@ module l1d_bank_lookup
       end else if (perm_write && alloc_here[r] && (alloc_way[r] == perm_way)) begin
         alloc_perm[r] <= perm_value;
       end
+    end
+  end
+
+  // Read the register that a primary fill names
+  assign install_tag    = alloc_tag[c3_alloc];
+  assign install_number = alloc_number[c3_alloc];
+
+  // Check that a primary fill names a live register
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(c3_fill_primary && !live[c3_alloc]));
     end
   end
 

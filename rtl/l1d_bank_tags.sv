@@ -7,8 +7,8 @@ module l1d_bank_tags
   input  logic                     c3_install,
   input  logic [SET_W-1:0]         c3_set,
   input  logic [WAY_W-1:0]         c3_way,
-  input  logic [TAG_W-1:0]         c3_vtag,
-  input  logic [NUMBER_W-1:0]      c3_number,
+  input  logic [TAG_W-1:0]         install_tag,
+  input  logic [NUMBER_W-1:0]      install_number,
   input  logic [1:0]               c3_perm,
   output logic [WAYS*ENTRY_W-1:0]  entry
 );
@@ -19,7 +19,7 @@ module l1d_bank_tags
   logic [WAYS-1:0]    way_we;
 
   // Build the installed entry
-  assign write_bits  = {c3_perm, c3_number, c3_vtag};
+  assign write_bits  = {c3_perm, install_number, install_tag};
   assign write_entry = {entry_parity(write_bits), write_bits};
 
   // Read every way, or write the installed way

@@ -21,12 +21,18 @@ module l1d_context
   output logic                            control_mapped,
   output logic [PORTS*NUMBER_W-1:0]       number,
 
-  // requests that left their port
-  input  logic [PORTS-1:0]                leave,
+  // stores that left their port and reads sent to L2, which start their time in flight
+  input  logic [PORTS-1:0]                store_leave,
+  input  logic                            read_sent,
+  input  logic [NUMBER_W-1:0]             read_sent_number,
 
   // ends of in-flight requests
   input  logic [DEC_SOURCES-1:0]          dec_valid,
   input  logic [DEC_SOURCES*NUMBER_W-1:0] dec_number,
+
+  // flush of every request that has left its port
+  output logic                            flush_start,
+  input  logic                            flush_done,
 
   // invalidate one space
   input  logic                            inv_space_request,
@@ -48,7 +54,8 @@ module l1d_context
   output logic [GID_W-1:0]                read_gid
 );
 
-  localparam int COUNT_W = 8;
+  // Up to eight stores and 64 reads of one number are in flight
+  localparam int COUNT_W = 7;
   localparam int PAIRS   = CONTEXTS * (CONTEXTS - 1) / 2;
 
   typedef enum logic [1:0] {
@@ -90,12 +97,15 @@ module l1d_context
   logic [GID_W-1:0]            gid_write_value;
 
   logic [CONTEXTS-1:0]         touch     [PORTS];
+  logic [CONTEXTS-1:0]         use_mark  [PORTS];
+  logic [PORTS-1:0]            left;
   logic [DEC_SOURCES-1:0]      ended;
   logic [DEC_SOURCES*NUMBER_W-1:0] ended_number;
 
   logic [PAIRS-1:0]            age;
   logic [CONTEXTS-1:0]         older     [CONTEXTS];
-  logic [2:0]                  rank      [CONTEXTS];
+  logic [CONTEXTS-1:0]         used;
+  logic [CONTEXTS-1:0]         fresh;
 
   // Translate every head through its stored comparison
   for (genvar p = 0; p < PORTS; p++) begin : g_lookup
@@ -164,6 +174,7 @@ module l1d_context
   assign finish           = (state == STATE_SWEEP) && sweep_complete;
 
   assign busy             = (state != STATE_IDLE);
+  assign flush_start      = start_invalidate || start_recycle;
   assign recycle_starting = start_recycle;
 
   always_ff @(posedge clk) begin
@@ -188,7 +199,7 @@ module l1d_context
           end
         end
         STATE_DRAIN: begin
-          if (drained[op_number]) begin
+          if (drained[op_number] && flush_done) begin
             state         <= STATE_SWEEP;
             sweep_request <= 1'b1;
           end
@@ -290,15 +301,21 @@ module l1d_context
 
   assign read_gid = gid[read_number];
 
-  // Register the translations that left a port, one-hot by number
+  // Register every mapped head, one-hot by number, whether it leaves or waits
+  // The marks order the numbers by use: a head that waits keeps its number recent, so the
+  // number is never recycled under it. The marks of stores that left count them in flight.
   for (genvar p = 0; p < PORTS; p++) begin : g_touch
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        touch[p] <= '0;
+        use_mark[p] <= '0;
+        left[p]     <= 1'b0;
       end else begin
-        touch[p] <= head_match[p*CONTEXTS +: CONTEXTS] & mapped & {CONTEXTS{leave[p]}};
+        use_mark[p] <= head_match[p*CONTEXTS +: CONTEXTS] & mapped & {CONTEXTS{head_valid[p] && head_needs_number[p]}};
+        left[p]     <= store_leave[p];
       end
     end
+
+    assign touch[p] = use_mark[p] & {CONTEXTS{left[p]}};
   end
 
   // Register the ends of requests
@@ -314,13 +331,13 @@ module l1d_context
     ended_number <= dec_number;
   end
 
-  // Count the requests in flight for each number, through one change register
+  // Count the stores and reads in flight for each number
+  // Loads are not counted: the drain flushes every request that had left its port, and a
+  // load that misses is counted from its L2 read.
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_count
     logic [2:0]         increment;
     logic [3:0]         decrement;
     logic               touched;
-    logic [4:0]         change;
-    logic [4:0]         magnitude;
 
     always_comb begin
       increment = '0;
@@ -328,6 +345,10 @@ module l1d_context
       for (int p = 0; p < PORTS; p++) begin
         increment = increment + 3'(touch[p][i]);
         touched   = touched || touch[p][i];
+      end
+      if (read_sent && (read_sent_number == NUMBER_W'(i))) begin
+        increment = increment + 3'd1;
+        touched   = 1'b1;
       end
       decrement = '0;
       for (int k = 0; k < DEC_SOURCES; k++) begin
@@ -339,41 +360,36 @@ module l1d_context
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        change   <= '0;
         count[i] <= '0;
       end else begin
-        change   <= 5'(increment) - 5'(decrement);
-        count[i] <= count[i] + {{(COUNT_W-5){change[4]}}, change};
+        count[i] <= count[i] + COUNT_W'(increment) - COUNT_W'(decrement);
       end
     end
 
-    assign drained[i] = (count[i] == '0) && (change == '0) && !touched;
-    assign magnitude  = -change;
+    assign drained[i] = (count[i] == '0) && !touched;
 
     // Check against underflow
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!change[4] || (count[i] >= COUNT_W'(magnitude)));
+        assert ((COUNT_W+1)'(count[i]) + (COUNT_W+1)'(increment) >= (COUNT_W+1)'(decrement));
       end
     end
   end
 
-  // Rank the touches: ports in index order after a new mapping
-  for (genvar i = 0; i < CONTEXTS; i++) begin : g_rank
+  // Mark the numbers used in this cycle, and a new mapping, which becomes the most recent
+  // Numbers used in the same cycle keep their order among themselves.
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_use
     always_comb begin
-      rank[i] = '0;
-      if (refresh && (refresh_number == NUMBER_W'(i))) begin
-        rank[i] = 3'd1;
-      end
+      used[i] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        if (touch[p][i]) begin
-          rank[i] = 3'(p + 2);
-        end
+        used[i] = used[i] || use_mark[p][i];
       end
     end
+
+    assign fresh[i] = refresh && (refresh_number == NUMBER_W'(i));
   end
 
-  // Keep the age order of every pair, the lower index first
+  // Keep the age order of every pair: set when the lower index is the older
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_row
     for (genvar j = 0; j < CONTEXTS; j++) begin : g_column
       localparam int PAIR = (i < j) ? (i * CONTEXTS - (i * (i + 1)) / 2 + j - i - 1)
@@ -383,8 +399,10 @@ module l1d_context
         always_ff @(posedge clk) begin
           if (!rst_n) begin
             age[PAIR] <= 1'b1;
-          end else if ((rank[i] != '0) || (rank[j] != '0)) begin
-            age[PAIR] <= (rank[i] < rank[j]);
+          end else if (fresh[i] || fresh[j]) begin
+            age[PAIR] <= fresh[j];
+          end else if (used[i] != used[j]) begin
+            age[PAIR] <= used[j];
           end
         end
 

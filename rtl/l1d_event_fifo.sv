@@ -23,6 +23,11 @@ module l1d_event_fifo #(
   logic [WIDTH-1:0] entry [DEPTH];
   logic [PTR_W-1:0] after_ptr;
   logic [TOP_W-1:0] after_top;
+  logic [3:0]       count_up;
+  logic [3:0]       count_down;
+
+  assign count_up   = count + 4'd1;
+  assign count_down = count - 4'd1;
 
   // Advance the pointers
   always_ff @(posedge clk) begin
@@ -37,10 +42,11 @@ module l1d_event_fifo #(
       if (pop) begin
         read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
-      if (push && !pop) begin
-        count <= count + 4'd1;
-      end else if (pop && !push) begin
-        count <= count - 4'd1;
+      // Let the push, which comes late from the bank, only choose between prepared counts
+      if (push) begin
+        count <= pop ? count : count_up;
+      end else begin
+        count <= pop ? count_down : count;
       end
     end
   end

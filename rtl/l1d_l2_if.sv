@@ -4,7 +4,9 @@ module l1d_l2_if
 #(
   parameter int EVENT_DEPTH = 6,
   parameter int SLOTS       = 8,
-  parameter int SLOT_W      = 3
+  parameter int SLOT_W      = 3,
+  parameter int ACKS        = 8,
+  parameter int ACK_W       = 3
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -23,18 +25,21 @@ module l1d_l2_if
   input  logic [BANKS-1:0]          mem_primary,
   input  logic [BANKS*ALLOC_W-1:0]  mem_alloc,
   output logic [BANKS*4-1:0]        event_count,
+  output logic [BANKS-1:0]          event_pop,
 
   // issued stores
   input  logic                      store_issue,
   input  logic [1:0]                store_issue_bank,
   input  logic [SLOT_W-1:0]         store_issue_slot,
+  input  logic [ACK_W-1:0]          store_issue_ack,
 
   // store data buffer
   output logic [SLOTS-1:0]          store_read_select,
   input  logic [DATA_W-1:0]         store_read_data,
   input  logic [MASK_W-1:0]         store_read_mask,
-  output logic [SLOTS-1:0]          store_accepted,
-  output logic [SLOTS-1:0]          store_denied,
+  output logic [SLOTS-1:0]          slot_release,
+  output logic [ACKS-1:0]           ack_accepted,
+  output logic [ACKS-1:0]           ack_denied,
 
   // miss table allocation, and the entry write one cycle later
   input  logic                      miss_available,
@@ -47,7 +52,6 @@ module l1d_l2_if
   output logic [SET_W-1:0]          miss_set,
   output logic [WAY_W-1:0]          miss_way,
   output logic [SECTOR_W-1:0]       miss_sector,
-  output logic [TAG_W-1:0]          miss_vtag,
   output logic [NUMBER_W-1:0]       miss_number,
   output logic                      miss_install,
   output logic                      miss_primary,
@@ -79,12 +83,14 @@ module l1d_l2_if
   output logic                      fill_err
 );
 
-  localparam int EVENT_W   = 2 + 2 + RTAG_W + TAG_W + SET_W + SECTOR_W + WAY_W + NUMBER_W + 1 + ALLOC_W + SLOT_W;
+  localparam int EVENT_W   = 2 + 2 + RTAG_W + TAG_W + SET_W + SECTOR_W + WAY_W + NUMBER_W + 1 + ALLOC_W;
+  localparam int TAG_LSB   = EVENT_W - 4 - RTAG_W;
   localparam int STORE_LAG = 5;
 
   logic [STORE_LAG-1:0] lag_valid;
   logic [1:0]           lag_bank   [STORE_LAG];
   logic [SLOT_W-1:0]    lag_slot   [STORE_LAG];
+  logic [ACK_W-1:0]     lag_ack    [STORE_LAG];
 
   logic [BANKS-1:0]     head_valid;
   logic [EVENT_W-1:0]   head_data  [BANKS];
@@ -116,6 +122,7 @@ module l1d_l2_if
 
   logic                 request_store;
   logic [SLOT_W-1:0]    request_slot;
+  logic [ACK_W-1:0]     request_ack;
   logic                 request_clk;
   logic [1:0]           request_kind;
   logic [1:0]           request_port;
@@ -137,31 +144,36 @@ module l1d_l2_if
   always_ff @(posedge clk) begin
     lag_bank[0] <= store_issue_bank;
     lag_slot[0] <= store_issue_slot;
+    lag_ack[0]  <= store_issue_ack;
     for (int k = 1; k < STORE_LAG; k++) begin
       lag_bank[k] <= lag_bank[k-1];
       lag_slot[k] <= lag_slot[k-1];
+      lag_ack[k]  <= lag_ack[k-1];
     end
   end
 
   // Queue the events of each bank
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [EVENT_W-1:0] push_data;
+    logic [RTAG_W-1:0]  push_tag;
     logic               store_event;
 
     assign store_event = mem_valid[b] && mem_kind[b*2 + 1];
 
+    // Carry a store's slot and acknowledgement entry in the tag field, since the entry holds the tag
+    assign push_tag = mem_kind[b*2 + 1] ? RTAG_W'({lag_slot[STORE_LAG-1], lag_ack[STORE_LAG-1]}) : mem_tag[b*RTAG_W +: RTAG_W];
+
     assign push_data = {
       mem_kind[b*2 +: 2],
       mem_port[b*2 +: 2],
-      mem_tag[b*RTAG_W +: RTAG_W],
+      push_tag,
       mem_vtag[b*TAG_W +: TAG_W],
       mem_set[b*SET_W +: SET_W],
       mem_sector[b*SECTOR_W +: SECTOR_W],
       mem_way[b*WAY_W +: WAY_W],
       mem_number[b*NUMBER_W +: NUMBER_W],
       mem_primary[b],
-      mem_alloc[b*ALLOC_W +: ALLOC_W],
-      lag_slot[STORE_LAG-1]
+      mem_alloc[b*ALLOC_W +: ALLOC_W]
     };
 
     l1d_event_fifo #(
@@ -193,6 +205,8 @@ module l1d_l2_if
     end
   end
 
+  assign event_pop = pop;
+
   // Merge the banks round-robin into the L2 request port
   always_comb begin
     upper   = head_ready & (4'b1111 << pointer);
@@ -208,7 +222,8 @@ module l1d_l2_if
   assign send      = load && (|pick);
 
   assign {pick_kind, pick_port, pick_tag, pick_vtag, pick_set, pick_sector, pick_way,
-          pick_number, pick_primary, pick_alloc, pick_slot} = head_data[pick_bank];
+          pick_number, pick_primary, pick_alloc} = head_data[pick_bank];
+  assign pick_slot = pick_tag[ACK_W +: SLOT_W];
   assign pick_store = pick_kind[1];
 
   always_ff @(posedge clk) begin
@@ -247,7 +262,6 @@ module l1d_l2_if
     l2_req_addr     <= {pick_vtag, pick_set, pick_bank, pick_sector};
     l2_req_id       <= pick_store ? '0 : miss_index;
     request_store   <= pick_store;
-    request_slot    <= pick_slot;
     request_kind    <= pick_kind;
     request_port    <= pick_port;
     request_tag     <= pick_tag;
@@ -260,38 +274,43 @@ module l1d_l2_if
   // Register the store data and the global ID at the pins as well
   always_ff @(posedge request_clk) begin
     l2_req_gid   <= gid_value;
-    l2_req_wdata <= pick_store ? store_read_data : '0;
-    l2_req_wmask <= pick_store ? store_read_mask : '0;
+    l2_req_wdata <= store_read_data;
+    l2_req_wmask <= store_read_mask;
   end
 
   // Read the store data and the global ID of the picked event
-  assign store_read_select = SLOTS'(1) << pick_slot;
+  // A read selects no slot, so its data is zero.
+  assign store_read_select = pick_store ? (SLOTS'(1) << pick_slot) : '0;
   assign gid_number        = pick_number;
+
+  assign {request_slot, request_ack} = request_tag[SLOT_W+ACK_W-1:0];
 
   // Write the miss entry from the registered request
   assign miss_write_index = l2_req_id;
   assign miss_port        = request_port;
   assign miss_tag         = request_tag;
-  assign {miss_vtag, miss_set, miss_bank, miss_sector} = l2_req_addr;
+  assign {miss_set, miss_bank, miss_sector} = l2_req_addr[SET_W+BANK_W+SECTOR_W-1:0];
   assign miss_way         = request_way;
   assign miss_number      = request_number;
   assign miss_install     = (request_kind == EVENT_READ_INSTALL);
   assign miss_primary     = request_primary;
   assign miss_alloc       = request_alloc;
 
-  // Acknowledge stores once L2 has taken them
-  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    logic denied_here;
-
-    always_comb begin
-      denied_here = 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        denied_here = denied_here || (head_denied[b] && (head_data[b][SLOT_W-1:0] == SLOT_W'(i)));
+  // Release the slot and acknowledge a store once L2 has taken it, or once it is denied
+  always_comb begin
+    slot_release = '0;
+    ack_accepted = '0;
+    ack_denied   = '0;
+    if (l2_req_valid && l2_req_ready && request_store) begin
+      slot_release[request_slot] = 1'b1;
+      ack_accepted[request_ack]  = 1'b1;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (head_denied[b]) begin
+        slot_release[head_data[b][TAG_LSB+ACK_W +: SLOT_W]] = 1'b1;
+        ack_denied[head_data[b][TAG_LSB +: ACK_W]]           = 1'b1;
       end
     end
-
-    assign store_accepted[i] = l2_req_valid && l2_req_ready && request_store && (request_slot == SLOT_W'(i));
-    assign store_denied[i]   = denied_here;
   end
 
   // Accept every fill and register it

@@ -17,7 +17,6 @@ module l1d_miss_table
   input  logic [SET_W-1:0]    miss_set,
   input  logic [WAY_W-1:0]    miss_way,
   input  logic [SECTOR_W-1:0] miss_sector,
-  input  logic [TAG_W-1:0]    miss_vtag,
   input  logic [NUMBER_W-1:0] miss_number,
   input  logic                miss_install,
   input  logic                miss_primary,
@@ -34,7 +33,6 @@ module l1d_miss_table
   // fill buffer read
   output logic                read_enable,
   output logic [L2_ID_W-1:0]  read_id,
-  output logic                stage_enable,
 
   // response slots three cycles ahead
   input  logic [PORTS-1:0]    response_open,
@@ -45,15 +43,14 @@ module l1d_miss_table
   output logic [RTAG_W-1:0]   response_tag,
   output logic [1:0]          response_status,
 
-  // installs
+  // installs; one that loses its slot is launched again
   output logic [BANKS-1:0]    install_next,
   output logic                install_now,
+  input  logic                install_cancel,
   output logic [1:0]          install_bank,
   output logic [SET_W-1:0]    install_set,
   output logic [WAY_W-1:0]    install_way,
   output logic [SECTOR_W-1:0] install_sector,
-  output logic [TAG_W-1:0]    install_vtag,
-  output logic [NUMBER_W-1:0] install_number,
   output logic [1:0]          install_perm,
   output logic                install_drop,
   output logic                install_primary,
@@ -64,11 +61,13 @@ module l1d_miss_table
   output logic [NUMBER_W-1:0] dec_number
 );
 
-  localparam int ENTRIES = MISS_ENTRIES;
-  localparam int INDEX_W = L2_ID_W;
-  localparam int FIELD_W     = RTAG_W + 2 + SET_W + WAY_W + SECTOR_W + TAG_W + NUMBER_W + 1 + 1 + ALLOC_W;
+  localparam int ENTRIES     = MISS_ENTRIES;
+  localparam int INDEX_W     = L2_ID_W;
+  localparam int FIELD_W     = RTAG_W + 2 + SET_W + WAY_W + SECTOR_W + NUMBER_W + 1 + 1 + ALLOC_W;
   localparam int INSTALL_BIT = ALLOC_W + 1;
   localparam int BANK_TOP    = FIELD_W - RTAG_W - 1;
+  localparam int GROUPS      = 8;
+  localparam int GROUP_W     = ENTRIES / GROUPS;
 
   // entry state
   logic [ENTRIES-1:0]  busy;
@@ -87,10 +86,11 @@ module l1d_miss_table
   // launch
   logic [ENTRIES-1:0]  ready;
   logic [ENTRIES-1:0]  respond_ready;
+  logic [ENTRIES-1:0]  in_pipe;
   logic                fill_live;
   logic [2:0]          pointer;
+  logic [2:0]          member_pointer [GROUPS];
   logic [7:0]          group_ready;
-  logic [7:0]          group_upper;
   logic [7:0]          group_pick;
   logic [ENTRIES-1:0]  fill_here;
   logic [INDEX_W-1:0]  pick;
@@ -119,9 +119,12 @@ module l1d_miss_table
   logic                s2_free;
   logic [1:0]          s2_bank;
   logic [1:0]          s2_port;
+  logic                s3_valid;
+  logic [INDEX_W-1:0]  s3_index;
   logic                s3_install;
   logic                s3_respond;
   logic                s3_free;
+  logic                s3_end;
 
   logic [1:0]          out_port;
   logic [RTAG_W-1:0]   out_tag;
@@ -129,13 +132,9 @@ module l1d_miss_table
   logic [SET_W-1:0]    out_set;
   logic [WAY_W-1:0]    out_way;
   logic [SECTOR_W-1:0] out_sector;
-  logic [TAG_W-1:0]    out_vtag;
   logic [NUMBER_W-1:0] out_number;
   logic                out_primary;
   logic [ALLOC_W-1:0]  out_alloc;
-
-  localparam int GROUPS  = 8;
-  localparam int GROUP_W = ENTRIES / GROUPS;
 
   // Keep the lowest set bit of eight
   function automatic logic [7:0] lowest_of_eight(input logic [7:0] bits);
@@ -143,6 +142,13 @@ module l1d_miss_table
     for (int k = 1; k < 8; k++) begin
       lowest_of_eight[k] = bits[k] && !(|(bits & ((8'd1 << k) - 8'd1)));
     end
+  endfunction
+
+  // Keep the first set bit at or after the pointer, wrapping around
+  function automatic logic [7:0] after_pointer(input logic [7:0] bits, input logic [2:0] start);
+    logic [7:0] upper;
+    upper = bits & (8'hFF << start);
+    after_pointer = (|upper) ? lowest_of_eight(upper) : lowest_of_eight(bits);
   endfunction
 
   function automatic logic [2:0] encode_eight(input logic [7:0] one_hot);
@@ -190,35 +196,40 @@ module l1d_miss_table
     end
   end
 
-  // Look up the arriving fill, so that its write enable leaves a register
+  // Write an arriving fill for a waiting entry straight into the fill buffer, then set its flags
+  // A second fill for the same ID in the next cycle finds the entry still waiting, so it is
+  // dropped here.
+  assign fill_write = fill_accept && waiting[fill_accept_id] && !(fill_live && (fill_id == fill_accept_id));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_live <= 1'b0;
     end else begin
-      fill_live <= fill_accept && waiting[fill_accept_id] && !(fill_live && (fill_id == fill_accept_id));
+      fill_live <= fill_write;
     end
   end
-
-  assign fill_write = fill_live;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_fill
     assign fill_here[i] = fill_live && (fill_id == INDEX_W'(i));
   end
 
   // Choose one entry a cycle for the fill buffer read, in two steps
-  // A group of eight is chosen round-robin a cycle ahead; the lowest ready entry of that group is launched.
-  // The entry launched a cycle ago is left out, since its flags clear only now.
+  // A group of eight is chosen round-robin a cycle ahead, then a ready entry of that group,
+  // round-robin within the group. An entry that is still in the pipeline waits, since its
+  // flags and its end are settled only in the third stage.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_ready
+    assign in_pipe[i]       = (s1_valid && (s1_index == INDEX_W'(i)))
+                           || (s2_valid && (s2_index == INDEX_W'(i)))
+                           || (s3_valid && (s3_index == INDEX_W'(i)));
     assign respond_ready[i] = respond[i] && response_open[port[i]];
-    assign ready[i]         = (install[i] || respond_ready[i]) && !(s1_valid && (s1_index == INDEX_W'(i)));
+    assign ready[i]         = (install[i] || respond_ready[i]) && !in_pipe[i];
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     assign group_ready[g] = |ready[g*GROUP_W +: GROUP_W];
-    assign group_upper[g] = group_ready[g] && (g >= int'(pointer));
   end
 
-  assign group_pick = (|group_upper) ? lowest_of_eight(group_upper) : lowest_of_eight(group_ready);
+  assign group_pick = after_pointer(group_ready, pointer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -235,23 +246,34 @@ module l1d_miss_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
-    end else if (|group_ready) begin
-      pointer <= encode_eight(group_pick) + 3'd1;
+      for (int g = 0; g < GROUPS; g++) begin
+        member_pointer[g] <= '0;
+      end
+    end else begin
+      if (|group_ready) begin
+        pointer <= encode_eight(group_pick) + 3'd1;
+      end
+      if (launch) begin
+        member_pointer[group_chosen] <= encode_eight(chosen_pick) + 3'd1;
+      end
     end
   end
 
-  // Launch the lowest ready entry of the chosen group, with what it can do now
+  // Launch a ready entry of the chosen group, with what it can do now
   assign chosen_ready   = ready[group_chosen*GROUP_W +: GROUP_W];
   assign chosen_install = install[group_chosen*GROUP_W +: GROUP_W];
   assign chosen_respond = respond[group_chosen*GROUP_W +: GROUP_W];
   assign chosen_open    = respond_ready[group_chosen*GROUP_W +: GROUP_W];
-  assign chosen_pick    = lowest_of_eight(chosen_ready);
+  assign chosen_pick    = after_pointer(chosen_ready, member_pointer[group_chosen]);
 
   assign launch         = group_valid && (|chosen_ready);
   assign pick           = {group_chosen, encode_eight(chosen_pick)};
   assign launch_install = |(chosen_pick & chosen_install);
   assign launch_respond = |(chosen_pick & chosen_open);
   assign launch_free    = !(|(chosen_pick & chosen_respond)) || launch_respond;
+
+  // End the entry in the third stage, unless its install lost the slot
+  assign s3_end = s3_valid && s3_free && !(s3_install && install_cancel);
 
   // Update the entry state
   always_ff @(posedge clk) begin
@@ -272,12 +294,17 @@ module l1d_miss_table
           install[i] <= field[i][INSTALL_BIT];
         end
         if (s1_valid && (s1_index == INDEX_W'(i))) begin
-          install[i] <= 1'b0;
+          if (s1_install) begin
+            install[i] <= 1'b0;
+          end
           if (s1_respond) begin
             respond[i] <= 1'b0;
           end
         end
-        if (s2_valid && s2_free && (s2_index == INDEX_W'(i))) begin
+        if (s3_install && install_cancel && (s3_index == INDEX_W'(i))) begin
+          install[i] <= 1'b1;
+        end
+        if (s3_end && (s3_index == INDEX_W'(i))) begin
           busy[i] <= 1'b0;
         end
       end
@@ -302,7 +329,7 @@ module l1d_miss_table
 
     always_ff @(posedge entry_clk) begin
       field_value <= {miss_tag, miss_bank, miss_set, miss_way, miss_sector,
-                      miss_vtag, miss_number, miss_install, miss_primary, miss_alloc};
+                      miss_number, miss_install, miss_primary, miss_alloc};
       port_value  <= miss_port;
     end
 
@@ -311,7 +338,7 @@ module l1d_miss_table
 
     always_ff @(posedge clk) begin
       if (fill_here[i]) begin
-        perm[i]  <= fill_perm;
+        perm[i]   <= fill_perm;
         failed[i] <= fill_err;
       end
     end
@@ -327,7 +354,7 @@ module l1d_miss_table
     end
   end
 
-  // Stage 1: read the fill buffer
+  // Stage 1: read the bank and port of the entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -343,10 +370,8 @@ module l1d_miss_table
     s1_free    <= launch_free;
   end
 
-  assign read_enable = s1_valid;
-  assign read_id     = s1_index;
 
-  // Stage 2: announce the install and the response slot
+  // Stage 2: read the fill buffer, and announce the install and the response slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -364,7 +389,8 @@ module l1d_miss_table
     s2_port    <= port[s1_index];
   end
 
-  assign stage_enable = s2_valid;
+  assign read_enable = s2_valid;
+  assign read_id     = s2_index;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_next_bank
     assign install_next[b] = s2_valid && s2_install && (s2_bank == 2'(b));
@@ -375,24 +401,26 @@ module l1d_miss_table
   end
 
   // Stage 3: install, respond and end the request
-  assign {out_tag, out_bank, out_set, out_way, out_sector, out_vtag, out_number} = field[s2_index][FIELD_W-1:INSTALL_BIT+1];
+  assign {out_tag, out_bank, out_set, out_way, out_sector, out_number} = field[s2_index][FIELD_W-1:INSTALL_BIT+1];
   assign out_primary = field[s2_index][ALLOC_W];
   assign out_alloc   = field[s2_index][ALLOC_W-1:0];
-  assign out_port = port[s2_index];
+  assign out_port    = port[s2_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      s3_valid   <= 1'b0;
       s3_install <= 1'b0;
       s3_respond <= 1'b0;
-      s3_free    <= 1'b0;
     end else begin
+      s3_valid   <= s2_valid;
       s3_install <= s2_valid && s2_install;
       s3_respond <= s2_valid && s2_respond;
-      s3_free    <= s2_valid && s2_free;
     end
   end
 
   always_ff @(posedge clk) begin
+    s3_index        <= s2_index;
+    s3_free         <= s2_free;
     response_port   <= out_port;
     response_tag    <= out_tag;
     response_status <= failed[s2_index] ? STATUS_L2_ERROR : (perm[s2_index][0] ? STATUS_OK : STATUS_FAULT);
@@ -400,24 +428,25 @@ module l1d_miss_table
     install_set     <= out_set;
     install_way     <= out_way;
     install_sector  <= out_sector;
-    install_vtag    <= out_vtag;
-    install_number  <= out_number;
     install_perm    <= perm[s2_index];
     install_drop    <= failed[s2_index];
     install_primary <= out_primary;
     install_alloc   <= out_alloc;
+    dec_number      <= out_number;
   end
 
   assign install_now    = s3_install;
   assign response_valid = s3_respond;
-  assign dec_valid      = s3_free;
-  assign dec_number     = install_number;
+  assign dec_valid      = s3_end;
 
-  // Check that a fill is written only into an allocated entry, and that a launch finds work
+  // Check that a fill is written only into an allocated entry, that a launch finds work,
+  // and that a row is never read in the cycle it is written
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(fill_write && !busy[fill_id]));
+      assert (!(fill_write && !busy[fill_accept_id]));
       assert (!(s1_valid && !install[s1_index] && !respond[s1_index]));
+      assert (!(read_enable && fill_write && (read_id == fill_accept_id)));
+      assert (!(install_cancel && !install_now));
     end
   end
 

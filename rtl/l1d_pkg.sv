@@ -34,7 +34,7 @@ package l1d_pkg;
   localparam int ALLOC_W     = 2;
 
   // bank request queue depth per source port (accepted 2 to 8)
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
 
   // request opcodes
   localparam logic [1:0] OP_LOAD    = 2'd0;

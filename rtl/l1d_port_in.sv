@@ -13,9 +13,13 @@ module l1d_port_in
   input  logic [ADDR_W-1:5]         req_vaddr,
   input  logic [1:0]                req_command,
   input  logic [GID_W-1:0]          req_gid,
-  input  logic [DATA_W-1:0]         req_wdata,
-  input  logic [MASK_W-1:0]         req_wmask,
+  input  logic [3:0]                req_value,
+  input  logic                      req_partial,
   input  logic [RTAG_W-1:0]         req_tag,
+
+  // store data goes straight into a slot of the port
+  output logic                      push_store,
+  input  logic                      slot_room,
 
   // global IDs of the context table, and a rewritten entry to compare again
   input  logic [CONTEXTS*GID_W-1:0] table_gid,
@@ -29,20 +33,21 @@ module l1d_port_in
   output logic [ADDR_W-1:5]         head_vaddr,
   output logic [1:0]                head_command,
   output logic [GID_W-1:0]          head_gid,
-  output logic [DATA_W-1:0]         head_wdata,
-  output logic [MASK_W-1:0]         head_wmask,
+  output logic [3:0]                head_value,
+  output logic                      head_partial,
   output logic [RTAG_W-1:0]         head_tag,
   output logic [CONTEXTS-1:0]       head_match,
   input  logic                      head_pop
 );
 
-  localparam int FIELDS_W = 2 + (ADDR_W - 5) + 2 + GID_W + RTAG_W;
-  localparam int STORE_W  = DATA_W + MASK_W;
+  localparam int FIELDS_W = 2 + (ADDR_W - 5) + 2 + 4 + GID_W + RTAG_W;
 
   logic [1:0]          count;
   logic [1:0]          count_next;
   logic                push;
   logic                pop;
+  logic                store_held;
+  logic                store_held_next;
   logic                load_head;
   logic                load_second;
   logic                head_from_input;
@@ -51,16 +56,19 @@ module l1d_port_in
   logic [FIELDS_W-1:0] input_fields;
   logic [FIELDS_W-1:0] head_fields;
   logic [FIELDS_W-1:0] second_fields;
-  logic [STORE_W-1:0]  head_store;
-  logic [STORE_W-1:0]  second_store;
   logic [CONTEXTS-1:0] input_match;
   logic [CONTEXTS-1:0] head_fresh;
   logic [CONTEXTS-1:0] second_match;
   logic [CONTEXTS-1:0] second_fresh;
   logic [GID_W-1:0]    second_gid;
 
-  assign push = req_valid && req_ready;
-  assign pop  = head_pop && head_valid;
+  assign push       = req_valid && req_ready;
+  assign push_store = push && (req_op == OP_STORE);
+  assign pop        = head_pop && head_valid;
+
+  // Hold one store at a time: ready stays low from the cycle after a store is taken
+  // until that store has left, and while the port has no free slot for the next one.
+  assign store_held_next = (store_held || push_store) && !(pop && (head_op == OP_STORE));
 
   // Track the occupancy
   always_comb begin
@@ -77,10 +85,12 @@ module l1d_port_in
       count      <= '0;
       head_valid <= 1'b0;
       req_ready  <= 1'b0;
+      store_held <= 1'b0;
     end else begin
       count      <= count_next;
       head_valid <= (count_next != 2'd0);
-      req_ready  <= (count_next != 2'd2);
+      req_ready  <= (count_next != 2'd2) && !store_held_next && slot_room;
+      store_held <= store_held_next;
     end
   end
 
@@ -89,7 +99,7 @@ module l1d_port_in
   assign load_head       = (push && head_from_input) || (pop && (count == 2'd2));
   assign load_second     = push && (count == 2'd1) && !pop;
 
-  assign input_fields = {req_op, req_vaddr, req_command, req_gid, req_tag};
+  assign input_fields = {req_op, req_vaddr, req_command, req_value, req_gid, req_tag};
 
   // Register the head and second entries
   l1d_clock_gate u_head_gate (
@@ -102,10 +112,8 @@ module l1d_port_in
   always_ff @(posedge head_clk) begin
     if (head_from_input) begin
       head_fields <= input_fields;
-      head_store  <= {req_wdata, req_wmask};
     end else begin
       head_fields <= second_fields;
-      head_store  <= second_store;
     end
   end
 
@@ -118,12 +126,24 @@ module l1d_port_in
 
   always_ff @(posedge second_clk) begin
     second_fields <= input_fields;
-    second_store  <= {req_wdata, req_wmask};
   end
 
-  assign {head_op, head_vaddr, head_command, head_gid, head_tag} = head_fields;
-  assign {head_wdata, head_wmask} = head_store;
+  // Keep the mask kind of the one store in the buffer
+  always_ff @(posedge clk) begin
+    if (push_store) begin
+      head_partial <= req_partial;
+    end
+  end
+
+  assign {head_op, head_vaddr, head_command, head_value, head_gid, head_tag} = head_fields;
   assign second_gid = second_fields[RTAG_W +: GID_W];
+
+  // Check that a second store never arrives while one is held
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push_store && store_held));
+    end
+  end
 
   // Compare the arriving global ID with the context table here, one cycle ahead of its use
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_match

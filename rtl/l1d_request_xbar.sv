@@ -2,7 +2,9 @@
 module l1d_request_xbar
   import l1d_pkg::*;
 #(
-  parameter int EVENT_DEPTH = 6
+  parameter int EVENT_DEPTH = 6,
+  parameter int SLOT_W      = 3,
+  parameter int ACK_W       = 3
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -12,8 +14,7 @@ module l1d_request_xbar
   input  logic [PORTS-1:0]            head_valid,
   input  logic [PORTS*2-1:0]          head_op,
   input  logic [PORTS*(ADDR_W-5)-1:0] head_vaddr,
-  input  logic [PORTS*DATA_W-1:0]     head_wdata,
-  input  logic [PORTS*MASK_W-1:0]     head_wmask,
+  input  logic [PORTS-1:0]            head_partial,
   input  logic [PORTS*RTAG_W-1:0]     head_tag,
   output logic [PORTS-1:0]            leave,
 
@@ -25,17 +26,26 @@ module l1d_request_xbar
   input  logic [PORTS-1:0]            block_load,
   input  logic [BANKS*4-1:0]          event_count,
   input  logic [BANKS-1:0]            event_push,
-  input  logic                        slot_available,
+  input  logic [BANKS-1:0]            event_pop,
+
+  // flush of every request that has left its port, for the drain of a number
+  input  logic                        flush_start,
+  output logic                        flush_done,
+
+  // store data slot of each port's store, and the acknowledgement entry it takes as it leaves
+  input  logic [PORTS-1:0]            held_slot,
+  input  logic [PORTS-1:0]            ack_available,
+  input  logic [PORTS-1:0]            ack_index,
+  output logic [PORTS-1:0]            store_take,
 
   // fill installs
   input  logic [BANKS-1:0]            install_next,
   input  logic                        install_now,
+  output logic                        install_cancel,
   input  logic [1:0]                  install_bank,
   input  logic [SET_W-1:0]            install_set,
   input  logic [WAY_W-1:0]            install_way,
   input  logic [SECTOR_W-1:0]         install_sector,
-  input  logic [TAG_W-1:0]            install_vtag,
-  input  logic [NUMBER_W-1:0]         install_number,
   input  logic [1:0]                  install_perm,
   input  logic                        install_drop,
   input  logic                        install_primary,
@@ -51,15 +61,13 @@ module l1d_request_xbar
 
   // issued loads and stores
   output logic [PORTS-1:0]            load_grant,
-  output logic [PORTS*NUMBER_W-1:0]   load_number,
+  output logic [PORTS*2-1:0]          load_bank,
   output logic                        store_issue,
-  output logic                        store_offer,
-  output logic [1:0]                  store_issue_port,
   output logic [1:0]                  store_issue_bank,
-  output logic [RTAG_W-1:0]           store_issue_tag,
-  output logic [NUMBER_W-1:0]         store_issue_number,
-  output logic [DATA_W-1:0]           store_issue_data,
-  output logic [MASK_W-1:0]           store_issue_mask,
+  output logic [SLOT_W-1:0]           store_issue_slot,
+  output logic [ACK_W-1:0]            store_issue_ack,
+  input  logic [DATA_W-1:0]           store_issue_data,
+  input  logic [MASK_W-1:0]           store_issue_mask,
 
   // port request buses
   output logic [PORTS-1:0]            bus_store,
@@ -84,18 +92,22 @@ module l1d_request_xbar
   output logic [SET_W-1:0]            wr_set,
   output logic [WAY_W-1:0]            wr_way,
   output logic [SECTOR_W-1:0]         wr_sector,
-  output logic [TAG_W-1:0]            wr_vtag,
-  output logic [NUMBER_W-1:0]         wr_number,
   output logic [1:0]                  wr_perm,
   output logic                        wr_drop,
   output logic                        wr_primary,
   output logic [ALLOC_W-1:0]          wr_alloc
 );
 
-  localparam int COUNT_W  = $clog2(QUEUE_DEPTH + 1);
-  localparam int PTR_W    = (QUEUE_DEPTH > 4) ? 3 : ((QUEUE_DEPTH > 2) ? 2 : 1);
-  localparam int SHADOW_W = 1 + NUMBER_W;
-  localparam int WINDOW   = 5;
+  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
+  localparam int PTR_W   = (QUEUE_DEPTH > 4) ? 3 : ((QUEUE_DEPTH > 2) ? 2 : 1);
+  localparam int WINDOW  = 5;
+
+  typedef enum logic [1:0] {
+    FLUSH_IDLE,
+    FLUSH_QUEUES,
+    FLUSH_PIPE,
+    FLUSH_EVENTS
+  } flush_t;
 
   // Pick one request after the pointer, wrapping around
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] pointer);
@@ -118,21 +130,27 @@ module l1d_request_xbar
 
   // queue model
   logic [COUNT_W-1:0]       count        [BANKS][PORTS];
+  logic [COUNT_W-1:0]       count_next   [BANKS][PORTS];
   logic [BANKS-1:0]         queue_empty  [PORTS];
   logic [BANKS-1:0]         queue_room   [PORTS];
-  logic [PTR_W-1:0]         shadow_head  [BANKS][PORTS];
-  logic [SHADOW_W-1:0]      shadow       [BANKS][PORTS][QUEUE_DEPTH];
   logic [BANKS-1:0]         head_is_store [PORTS];
-  logic [NUMBER_W-1:0]      head_number  [BANKS][PORTS];
+  logic [BANKS-1:0]         pop          [PORTS];
 
-  // port store registers
+  // flush
+  flush_t                   flush_state;
+  logic [COUNT_W-1:0]       queue_left   [BANKS][PORTS];
+  logic [3:0]               event_left   [BANKS];
+  logic [2:0]               pipe_wait;
+  logic                     queues_clear;
+  logic                     events_clear;
+
+  // the one queued store of each port
   logic [PORTS-1:0]         store_queued;
   logic [1:0]               store_bank   [PORTS];
   logic [PORTS-1:0]         store_partial;
-  logic [RTAG_W-1:0]        store_tag    [PORTS];
-  logic [NUMBER_W-1:0]      store_number [PORTS];
-  logic [DATA_W-1:0]        store_data   [PORTS];
-  logic [MASK_W-1:0]        store_mask   [PORTS];
+  logic [PTR_W:0]           store_ahead  [PORTS];
+  logic [SLOT_W-1:0]        store_slot   [PORTS];
+  logic [ACK_W-1:0]         store_ack    [PORTS];
 
   // arbitration state
   logic [1:0]               port_pointer [PORTS];
@@ -145,23 +163,25 @@ module l1d_request_xbar
   logic [1:0]               head_bank    [PORTS];
   logic [PORTS-1:0]         head_load;
   logic [PORTS-1:0]         head_store;
-  logic [PORTS-1:0]         head_partial;
   logic [PORTS-1:0]         head_room;
   logic [PORTS-1:0]         leave_load;
-  logic [PORTS-1:0]         leave_store;
+  logic [PORTS-1:0]         store_want;
 
   // slot use
+  logic                     install_go;
+  logic                     store_turn;
   logic                     inv_all_now;
   logic [BANKS-1:0]         install_here;
   logic [BANKS-1:0]         force_now;
   logic [BANKS-1:0]         event_room;
+  logic [BANKS-1:0]         free;
   logic [BANKS-1:0]         open;
 
   // store choice
+  logic [PORTS-1:0]         store_waiting;
   logic [PORTS-1:0]         store_ready;
   logic [PORTS-1:0]         store_pick;
   logic [1:0]               store_pick_port;
-  logic [1:0]               store_pick_bank;
 
   // load choice and grants
   logic [BANKS-1:0]         queued_load  [PORTS];
@@ -181,24 +201,31 @@ module l1d_request_xbar
     assign head_bank[p]    = head_vaddr[p*(ADDR_W-5) + 2 +: BANK_W];
     assign head_load[p]    = head_valid[p] && (head_op[p*2 +: 2] == OP_LOAD);
     assign head_store[p]   = head_valid[p] && (head_op[p*2 +: 2] == OP_STORE);
-    assign head_partial[p] = !(&head_wmask[p*MASK_W +: MASK_W]);
     assign head_room[p]    = queue_room[p][head_bank[p]];
 
     // Leave the port into the queue, or straight onto the bus
-    assign leave_load[p]  = head_load[p] && translated[p] && head_room[p];
-    assign leave_store[p] = head_store[p] && translated[p] && head_room[p] && !store_queued[p];
-    assign leave[p]       = leave_load[p] || leave_store[p];
+    assign leave_load[p] = head_load[p] && translated[p] && head_room[p];
+    assign store_want[p] = head_store[p] && translated[p] && head_room[p] && !store_queued[p] && ack_available[p];
   end
 
-  // Claim slots for installs, invalidate-all and forced sweep steps
-  assign inv_all_now = inv_all_request && !install_now && !(|empty_slot);
+  assign store_take = store_want;
+  assign leave      = leave_load | store_take;
+
+  // Claim slots for invalidate-all, forced sweep steps and installs, in that order
+  // An install that meets a pending invalidate-all, a due forced step in its bank, or a
+  // store that lost the write bus to an install in the last cycle is cancelled, and the
+  // miss table launches it again.
+  assign inv_all_now    = inv_all_request && !(|empty_slot);
+  assign install_go     = install_now && !inv_all_request && !force_request[install_bank] && !store_turn;
+  assign install_cancel = install_now && !install_go;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_slot
     logic [2:0] window_count;
     logic [4:0] event_total;
+    logic [2:0] room_by_case;
 
-    assign install_here[b] = install_now && (install_bank == 2'(b));
-    assign force_now[b]    = force_request[b] && !empty_slot[b] && !install_here[b] && !inv_all_now;
+    assign install_here[b] = install_go && (install_bank == 2'(b));
+    assign force_now[b]    = force_request[b] && !empty_slot[b] && !inv_all_now;
 
     // Count next cycle's events in flight, leaving out this cycle's grant
     always_comb begin
@@ -209,19 +236,30 @@ module l1d_request_xbar
     end
 
     // Register the room for one more event; a pop is seen a cycle late, which only errs on the safe side
-    assign event_total = 5'(event_count[b*4 +: 4]) + 5'(event_push[b]) + 5'(window_count);
+    // The room is prepared for no, one and two more events, so that the bank's event and
+    // this cycle's grant, which both come late, only choose among them.
+    assign event_total = 5'(event_count[b*4 +: 4]) + 5'(window_count);
+
+    always_comb begin
+      for (int k = 0; k < 3; k++) begin
+        room_by_case[k] = (event_total + 5'(k) < 5'(EVENT_DEPTH));
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         event_room[b] <= 1'b0;
-      end else if (bank_granted[b]) begin
-        event_room[b] <= (event_total + 5'd1 < 5'(EVENT_DEPTH));
       end else begin
-        event_room[b] <= (event_total < 5'(EVENT_DEPTH));
+        case ({event_push[b], bank_granted[b]})
+          2'b00:   event_room[b] <= room_by_case[0];
+          2'b11:   event_room[b] <= room_by_case[2];
+          default: event_room[b] <= room_by_case[1];
+        endcase
       end
     end
 
-    assign open[b] = !empty_slot[b] && !install_here[b] && !force_now[b] && !inv_all_now && event_room[b];
+    assign free[b] = !empty_slot[b] && !force_now[b] && !inv_all_request && event_room[b];
+    assign open[b] = free[b] && !install_here[b];
   end
 
   assign inv_all_issued = inv_all_now;
@@ -229,18 +267,24 @@ module l1d_request_xbar
 
   // Choose one queued store for the write-data bus
   for (genvar p = 0; p < PORTS; p++) begin : g_store
-    assign store_ready[p] = store_queued[p]
-                         && head_is_store[p][store_bank[p]]
-                         && !queue_empty[p][store_bank[p]]
-                         && open[store_bank[p]]
-                         && slot_available
-                         && !install_now
-                         && !(store_partial[p] && install_next[store_bank[p]]);
+    assign store_waiting[p] = store_queued[p]
+                           && head_is_store[p][store_bank[p]]
+                           && free[store_bank[p]]
+                           && !(store_partial[p] && install_next[store_bank[p]]);
+    assign store_ready[p]   = store_waiting[p] && !install_go;
+  end
+
+  // Give the write bus and the bank to a store after it has lost them to an install once
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_turn <= 1'b0;
+    end else begin
+      store_turn <= install_go && (|store_waiting);
+    end
   end
 
   assign store_pick      = round_robin(store_ready, store_pointer);
   assign store_pick_port = encode(store_pick);
-  assign store_pick_bank = store_bank[store_pick_port];
 
   // Choose one bank per port for a load: a queued head, or the port head directly
   for (genvar p = 0; p < PORTS; p++) begin : g_load
@@ -259,6 +303,7 @@ module l1d_request_xbar
   for (genvar b = 0; b < BANKS; b++) begin : g_grant
     for (genvar p = 0; p < PORTS; p++) begin : g_port
       assign bank_request[b][p] = port_pick[p][b] || (store_pick[p] && (store_bank[p] == 2'(b)));
+      assign pop[p][b]          = grant[b][p] && !queue_empty[p][b];
     end
 
     assign grant[b]        = round_robin(bank_request[b], bank_pointer[b]);
@@ -277,75 +322,56 @@ module l1d_request_xbar
 
   assign slot_busy = bank_granted | install_here | {BANKS{inv_all_now}};
 
-  // Check that an install never lands in the slot after a partial store
+  // Check that an install never lands in the slot after a partial store, nor beside a forced step
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(|(install_here & empty_slot)));
+      assert (!(|(install_here & force_now)));
     end
   end
 
-  // Report the issued loads with their numbers, taken from the port's own pick ahead of the grant
+  // Report the issued loads and their banks
   for (genvar p = 0; p < PORTS; p++) begin : g_issued
     always_comb begin
-      load_grant[p]                       = 1'b0;
-      load_number[p*NUMBER_W +: NUMBER_W] = '0;
+      load_grant[p] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         load_grant[p] = load_grant[p] || (grant[b][p] && port_pick[p][b]);
-        if (port_pick[p][b]) begin
-          load_number[p*NUMBER_W +: NUMBER_W] = queue_empty[p][b] ? number[p*NUMBER_W +: NUMBER_W] : head_number[b][p];
-        end
       end
     end
+
+    assign load_bank[p*2 +: 2] = encode(port_pick[p]);
   end
 
-  assign store_issue        = |bank_store;
-  assign store_offer        = |store_pick;
-  assign store_issue_port   = store_pick_port;
-  assign store_issue_bank   = store_pick_bank;
-  assign store_issue_tag    = store_tag[store_pick_port];
-  assign store_issue_number = store_number[store_pick_port];
-  assign store_issue_data   = store_data[store_pick_port];
-  assign store_issue_mask   = store_mask[store_pick_port];
+  assign store_issue      = |bank_store;
+  assign store_issue_bank = store_bank[store_pick_port];
+  assign store_issue_slot = store_slot[store_pick_port];
+  assign store_issue_ack  = store_ack[store_pick_port];
 
   // Follow each bank queue exactly
   for (genvar b = 0; b < BANKS; b++) begin : g_model_bank
     for (genvar p = 0; p < PORTS; p++) begin : g_model_port
-      logic               arrive;
-      logic               depart;
-      logic               pop;
-      logic [COUNT_W-1:0] count_next;
-      logic [COUNT_W-1:0] count_up;
-      logic [COUNT_W-1:0] count_down;
-      logic               empty_next;
-      logic               room_next;
-      logic [PTR_W-1:0]   tail;
-      logic [PTR_W:0]     tail_sum;
-      logic [SHADOW_W-1:0] shadow_out;
-      logic [PTR_W-1:0]   after_head;
-      logic               after_store;
-      logic               head_store_kind;
+      logic                arrive;
+      logic                depart;
+      logic                empty_next;
+      logic                room_next;
 
       assign arrive = leave[p] && (head_bank[p] == 2'(b));
       assign depart = grant[b][p];
-      assign pop    = grant[b][p] && !queue_empty[p][b];
 
       // Prepare the count and flags for either change; the grant picks one late
-      assign count_up   = count[b][p] + 1'b1;
-      assign count_down = count[b][p] - 1'b1;
-
       always_comb begin
         if (arrive && !depart) begin
-          count_next = count_up;
-          empty_next = 1'b0;
-          room_next  = (count[b][p] != COUNT_W'(QUEUE_DEPTH - 1));
+          count_next[b][p] = count[b][p] + 1'b1;
+          empty_next       = 1'b0;
+          room_next        = (count[b][p] != COUNT_W'(QUEUE_DEPTH - 1));
         end else if (depart && !arrive) begin
-          count_next = count_down;
-          empty_next = (count[b][p] == COUNT_W'(1));
-          room_next  = 1'b1;
+          count_next[b][p] = count[b][p] - 1'b1;
+          empty_next       = (count[b][p] == COUNT_W'(1));
+          room_next        = 1'b1;
         end else begin
-          count_next = count[b][p];
-          empty_next = queue_empty[p][b];
-          room_next  = queue_room[p][b];
+          count_next[b][p] = count[b][p];
+          empty_next       = queue_empty[p][b];
+          room_next        = queue_room[p][b];
         end
       end
 
@@ -354,63 +380,15 @@ module l1d_request_xbar
           count[b][p]       <= '0;
           queue_empty[p][b] <= 1'b1;
           queue_room[p][b]  <= 1'b1;
-          shadow_head[b][p] <= '0;
         end else begin
-          count[b][p]       <= count_next;
+          count[b][p]       <= count_next[b][p];
           queue_empty[p][b] <= empty_next;
           queue_room[p][b]  <= room_next;
-          if (pop) begin
-            shadow_head[b][p] <= (shadow_head[b][p] == PTR_W'(QUEUE_DEPTH - 1)) ? '0 : shadow_head[b][p] + 1'b1;
-          end
         end
       end
 
-      // Write every arrival at the tail; a bypassed one is never read
-      always_comb begin
-        tail_sum = {1'b0, shadow_head[b][p]} + (PTR_W+1)'(count[b][p]);
-        if (tail_sum >= (PTR_W+1)'(QUEUE_DEPTH)) begin
-          tail_sum = tail_sum - (PTR_W+1)'(QUEUE_DEPTH);
-        end
-        tail = tail_sum[PTR_W-1:0];
-      end
-
-      always_ff @(posedge clk) begin
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          if (arrive && (tail == PTR_W'(i))) begin
-            shadow[b][p][i] <= {head_store[p], number[p*NUMBER_W +: NUMBER_W]};
-          end
-        end
-      end
-
-      // Read the head without indexing past the last entry
-      always_comb begin
-        shadow_out = '0;
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          shadow_out = shadow_out | (shadow[b][p][i] & {SHADOW_W{shadow_head[b][p] == PTR_W'(i)}});
-        end
-      end
-
-      assign head_number[b][p] = shadow_out[NUMBER_W-1:0];
-
-      // Keep the kind of the head in a register of its own, off the read multiplexer
-      assign after_head = (shadow_head[b][p] == PTR_W'(QUEUE_DEPTH - 1)) ? '0 : shadow_head[b][p] + 1'b1;
-
-      always_comb begin
-        after_store = 1'b0;
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          after_store = after_store | (shadow[b][p][i][SHADOW_W-1] && (after_head == PTR_W'(i)));
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (pop && (count[b][p] > COUNT_W'(1))) begin
-          head_store_kind <= after_store;
-        end else if (arrive && ((count[b][p] == '0) || (pop && (count[b][p] == COUNT_W'(1))))) begin
-          head_store_kind <= head_store[p];
-        end
-      end
-
-      assign head_is_store[p][b] = head_store_kind;
+      // The head is the port's store when nothing is left ahead of it
+      assign head_is_store[p][b] = store_queued[p] && (store_bank[p] == 2'(b)) && (store_ahead[p] == '0);
 
       // Check that the model never overflows
       always_ff @(posedge clk) begin
@@ -422,48 +400,137 @@ module l1d_request_xbar
     end
   end
 
-  // Hold one queued store per port
+  // Follow the one queued store of each port to its issue
   for (genvar p = 0; p < PORTS; p++) begin : g_store_register
+    logic             issued;
+    logic [PTR_W:0]   ahead_at_take;
+    logic             pop_at_store_bank;
+
+    assign issued            = store_issue && (store_pick_port == 2'(p));
+    assign pop_at_store_bank = pop[p][store_bank[p]];
+
+    // Count the entries ahead of a store as it arrives, less one that issues now
+    always_comb begin
+      ahead_at_take = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (head_bank[p] == 2'(b)) begin
+          ahead_at_take = (PTR_W+1)'(count[b][p]) - (PTR_W+1)'(pop[p][b]);
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         store_queued[p] <= 1'b0;
-      end else if (leave_store[p]) begin
+      end else if (store_take[p]) begin
         store_queued[p] <= 1'b1;
-      end else if (store_issue && (store_pick_port == 2'(p))) begin
+      end else if (issued) begin
         store_queued[p] <= 1'b0;
       end
     end
 
-    logic                store_clk;
-    logic [1:0]          bank_value;
-    logic                partial_value;
-    logic [RTAG_W-1:0]   tag_value;
-    logic [NUMBER_W-1:0] number_value;
-    logic [DATA_W-1:0]   data_value;
-    logic [MASK_W-1:0]   mask_value;
-
-    l1d_clock_gate u_store_gate (
-      .clk       (clk),
-      .enable    (leave_store[p]),
-      .scan_en   (scan_en),
-      .gated_clk (store_clk)
-    );
-
-    always_ff @(posedge store_clk) begin
-      bank_value    <= head_bank[p];
-      partial_value <= head_partial[p];
-      tag_value     <= head_tag[p*RTAG_W +: RTAG_W];
-      number_value  <= number[p*NUMBER_W +: NUMBER_W];
-      data_value    <= head_wdata[p*DATA_W +: DATA_W];
-      mask_value    <= head_wmask[p*MASK_W +: MASK_W];
+    // Count down the entries ahead of the store as they leave the queue
+    always_ff @(posedge clk) begin
+      if (store_take[p]) begin
+        store_ahead[p] <= ahead_at_take;
+      end else if (pop_at_store_bank && (store_ahead[p] != '0)) begin
+        store_ahead[p] <= store_ahead[p] - 1'b1;
+      end
     end
 
-    assign store_bank[p]    = bank_value;
-    assign store_partial[p] = partial_value;
-    assign store_tag[p]     = tag_value;
-    assign store_number[p]  = number_value;
-    assign store_data[p]    = data_value;
-    assign store_mask[p]    = mask_value;
+    always_ff @(posedge clk) begin
+      if (store_take[p]) begin
+        store_bank[p]    <= head_bank[p];
+        store_partial[p] <= head_partial[p];
+        store_slot[p]    <= {2'(p), held_slot[p]};
+        store_ack[p]     <= {2'(p), ack_index[p]};
+      end
+    end
+
+    // Check that a store issues only from the head of its queue
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(issued && !store_queued[p]));
+        assert (!(store_queued[p] && queue_empty[p][store_bank[p]]));
+      end
+    end
+  end
+
+  // Flush every request that had left its port when a drain starts
+  // The entries then in the bank queues are counted down as they issue. Five cycles after
+  // the last of them issued, its event is in the event FIFO, and the events then queued
+  // are counted down as they leave. A read has by then reached the miss table, which counts
+  // it in flight by number, and a store is counted from its departure to its acknowledgement.
+  always_comb begin
+    queues_clear = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        queues_clear = queues_clear && (queue_left[b][p] == '0);
+      end
+    end
+    events_clear = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      events_clear = events_clear && (event_left[b] == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_state <= FLUSH_IDLE;
+      pipe_wait   <= '0;
+    end else begin
+      case (flush_state)
+        FLUSH_IDLE: begin
+          if (flush_start) begin
+            flush_state <= FLUSH_QUEUES;
+          end
+        end
+        FLUSH_QUEUES: begin
+          if (queues_clear) begin
+            flush_state <= FLUSH_PIPE;
+            pipe_wait   <= 3'd4;
+          end
+        end
+        FLUSH_PIPE: begin
+          if (pipe_wait == '0) begin
+            flush_state <= FLUSH_EVENTS;
+          end else begin
+            pipe_wait <= pipe_wait - 3'd1;
+          end
+        end
+        default: begin
+          if (events_clear) begin
+            flush_state <= FLUSH_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (flush_start) begin
+          queue_left[b][p] <= count_next[b][p];
+        end else if (pop[p][b] && (queue_left[b][p] != '0)) begin
+          queue_left[b][p] <= queue_left[b][p] - 1'b1;
+        end
+      end
+      if ((flush_state == FLUSH_PIPE) && (pipe_wait == '0)) begin
+        event_left[b] <= event_count[b*4 +: 4] - 4'(event_pop[b]);
+      end else if (event_pop[b] && (event_left[b] != '0)) begin
+        event_left[b] <= event_left[b] - 4'd1;
+      end
+    end
+  end
+
+  assign flush_done = (flush_state == FLUSH_IDLE) && !flush_start;
+
+  // Check that a drain starts only when none is under way
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(flush_start && (flush_state != FLUSH_IDLE)));
+    end
   end
 
   // Advance the round-robin pointers
@@ -573,7 +640,7 @@ module l1d_request_xbar
 
   // Register the write-data and install bus
   always_ff @(posedge clk) begin
-    if (install_now) begin
+    if (install_go) begin
       wr_data <= install_data;
       wr_mask <= '1;
     end else begin
@@ -583,8 +650,6 @@ module l1d_request_xbar
     wr_set     <= install_set;
     wr_way     <= install_way;
     wr_sector  <= install_sector;
-    wr_vtag    <= install_vtag;
-    wr_number  <= install_number;
     wr_perm    <= install_perm;
     wr_drop    <= install_drop;
     wr_primary <= install_primary;

@@ -2,7 +2,8 @@
 module l1d_response_xbar
   import l1d_pkg::*;
 #(
-  parameter int SLOTS = 8
+  parameter int ACKS  = 8,
+  parameter int ACK_W = 3
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -15,9 +16,9 @@ module l1d_response_xbar
   input  logic [BANKS*DATA_W-1:0]   bank_data,
   input  logic [BANKS*2-1:0]        bank_status,
 
-  // load grants in C1
+  // load grants in C1, with the bank of each
   input  logic [PORTS-1:0]          load_grant,
-  input  logic [PORTS*NUMBER_W-1:0] load_number,
+  input  logic [PORTS*2-1:0]        load_bank,
   output logic [PORTS-1:0]          block_load,
 
   // miss responses
@@ -30,13 +31,12 @@ module l1d_response_xbar
   input  logic [1:0]                response_status,
   input  logic [DATA_W-1:0]         response_data,
 
-  // store acknowledgements
-  input  logic [SLOTS-1:0]          ack_pending,
-  input  logic [SLOTS*2-1:0]        ack_port,
-  input  logic [SLOTS*RTAG_W-1:0]   ack_tag,
-  input  logic [SLOTS*2-1:0]        ack_status,
-  input  logic [SLOTS*NUMBER_W-1:0] ack_number,
-  output logic [SLOTS-1:0]          ack_launch,
+  // store acknowledgements, two entries a port in port order
+  input  logic [ACKS-1:0]          ack_pending,
+  input  logic [ACKS*RTAG_W-1:0]   ack_tag,
+  input  logic [ACKS*2-1:0]        ack_status,
+  input  logic [ACKS*NUMBER_W-1:0] ack_number,
+  output logic [ACKS-1:0]          ack_launch,
 
   // control and refusal acknowledgements
   input  logic [PORTS-1:0]          misc_valid,
@@ -59,15 +59,16 @@ module l1d_response_xbar
   localparam int WAIT_LIMIT = 4;
 
   logic [PORTS-1:0]     grant_lag  [LAG];
-  logic [NUMBER_W-1:0]  number_lag [LAG][PORTS];
+  logic [1:0]           bank_lag   [LAG][PORTS];
 
   logic [PORTS-1:0]     ack_valid;
   logic [RTAG_W-1:0]    ack_out_tag    [PORTS];
   logic [1:0]           ack_out_status [PORTS];
   logic [PORTS-1:0]     ack_out_store;
   logic [NUMBER_W-1:0]  ack_out_number [PORTS];
-  logic [SLOTS-1:0]     ack_choice     [PORTS];
+  logic [ACKS-1:0]      ack_choice     [PORTS];
   logic [PORTS-1:0]     ack_taken;
+  logic [PORTS-1:0]     miss_hold;
 
   // Follow each load grant to its response slot
   always_ff @(posedge clk) begin
@@ -83,25 +84,35 @@ module l1d_response_xbar
     end
   end
 
+  // Follow the bank of each load grant, so that the response selects are ready ahead of the data
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      number_lag[0][p] <= load_number[p*NUMBER_W +: NUMBER_W];
+      bank_lag[0][p] <= load_bank[p*2 +: 2];
       for (int k = 1; k < LAG; k++) begin
-        number_lag[k][p] <= number_lag[k-1][p];
+        bank_lag[k][p] <= bank_lag[k-1][p];
       end
     end
   end
 
   // A miss response launched now lands three cycles later
-  assign response_open = ~grant_lag[1];
+  // A port whose acknowledgement has lost its slot to a miss response takes no new miss
+  // response until the acknowledgement is out, so at most three go ahead of it.
+  assign response_open = ~grant_lag[1] & ~miss_hold;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    logic [SLOTS-1:0]    own_ack;
-    logic [SLOTS-1:0]    ack_pick;
+    logic [ACKS-1:0]     own_ack;
+    logic [ACKS-1:0]     ack_upper;
+    logic [ACKS-1:0]     ack_source;
+    logic [ACKS-1:0]     ack_pick;
+    logic [ACK_W-1:0]    ack_pointer;
+    logic                misc_turn;
+    logic                ack_waiting;
     logic                slot_free;
     logic                take_store;
     logic                take_misc;
     logic [BANKS-1:0]    bank_hit;
+    logic [BANKS-1:0]    route;
+    logic                expect_hit;
     logic                hit;
     logic                miss_land;
     logic                top_land;
@@ -117,18 +128,22 @@ module l1d_response_xbar
     logic [DATA_W-1:0]   data_value;
 
     // Choose a store or control acknowledgement for the next slot
-    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-      assign own_ack[i] = ack_pending[i] && (ack_port[i*2 +: 2] == 2'(p));
+    for (genvar i = 0; i < ACKS; i++) begin : g_slot
+      assign own_ack[i] = ack_pending[i] && ((i * PORTS / ACKS) == p);
     end
+
+    // Take the port's acknowledgements round-robin
+    assign ack_upper  = own_ack & ({ACKS{1'b1}} << ack_pointer);
+    assign ack_source = (|ack_upper) ? ack_upper : own_ack;
 
     always_comb begin
       ack_pick    = '0;
       pick_tag    = '0;
       pick_status = '0;
       pick_number = '0;
-      for (int i = SLOTS - 1; i >= 0; i--) begin
-        if (own_ack[i]) begin
-          ack_pick    = SLOTS'(1) << i;
+      for (int i = ACKS - 1; i >= 0; i--) begin
+        if (ack_source[i]) begin
+          ack_pick    = ACKS'(1) << i;
           pick_tag    = ack_tag[i*RTAG_W +: RTAG_W];
           pick_status = ack_status[i*2 +: 2];
           pick_number = ack_number[i*NUMBER_W +: NUMBER_W];
@@ -136,12 +151,40 @@ module l1d_response_xbar
       end
     end
 
+    // Alternate store and control acknowledgements when both wait
+    assign ack_waiting    = (|own_ack) || misc_valid[p];
     assign slot_free      = !grant_lag[3][p] && !response_next[p];
-    assign take_store     = slot_free && (|own_ack);
-    assign take_misc      = slot_free && !(|own_ack) && misc_valid[p];
+    assign take_misc      = slot_free && misc_valid[p] && (!(|own_ack) || misc_turn);
+    assign take_store     = slot_free && (|own_ack) && !take_misc;
     assign misc_launch[p] = take_misc;
     assign ack_choice[p]  = ack_pick;
     assign ack_taken[p]   = take_store;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ack_pointer  <= '0;
+        misc_turn    <= 1'b0;
+        miss_hold[p] <= 1'b0;
+      end else begin
+        if (take_store) begin
+          for (int i = 0; i < ACKS; i++) begin
+            if (ack_pick[i]) begin
+              ack_pointer <= ACK_W'(i + 1);
+            end
+          end
+        end
+        if (take_misc) begin
+          misc_turn <= 1'b0;
+        end else if (take_store && misc_valid[p]) begin
+          misc_turn <= 1'b1;
+        end
+        if (take_store || take_misc) begin
+          miss_hold[p] <= 1'b0;
+        end else if (ack_waiting && response_next[p]) begin
+          miss_hold[p] <= 1'b1;
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -159,8 +202,14 @@ module l1d_response_xbar
       ack_out_number[p] <= pick_number;
     end
 
-    // Select the bank response for this port
+    // Select the bank that this port's load was granted five cycles ago
+    // The select comes from the grant history, not from the bank's outputs, so only the
+    // data itself crosses the crossbar late. A load that missed loads the bank's idle outputs
+    // into the data register, which is not valid in that cycle.
+    assign expect_hit = grant_lag[LAG-1][p];
+
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign route[b]    = expect_hit && (bank_lag[LAG-1][p] == 2'(b));
       assign bank_hit[b] = bank_valid[b] && (bank_port[b*2 +: 2] == 2'(p));
     end
 
@@ -168,14 +217,15 @@ module l1d_response_xbar
       hit_data   = '0;
       hit_tag    = '0;
       hit_status = '0;
+      hit        = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        hit_data   = hit_data | (bank_data[b*DATA_W +: DATA_W] & {DATA_W{bank_hit[b]}});
-        hit_tag    = hit_tag | (bank_tag[b*RTAG_W +: RTAG_W] & {RTAG_W{bank_hit[b]}});
-        hit_status = hit_status | (bank_status[b*2 +: 2] & {2{bank_hit[b]}});
+        hit_data   = hit_data | (bank_data[b*DATA_W +: DATA_W] & {DATA_W{route[b]}});
+        hit_tag    = hit_tag | (bank_tag[b*RTAG_W +: RTAG_W] & {RTAG_W{route[b]}});
+        hit_status = hit_status | (bank_status[b*2 +: 2] & {2{route[b]}});
+        hit        = hit || (bank_valid[b] && route[b]);
       end
     end
 
-    assign hit       = |bank_hit;
     assign miss_land = response_valid && (response_port == 2'(p));
     assign top_land  = miss_land || ack_valid[p];
 
@@ -189,7 +239,7 @@ module l1d_response_xbar
     end
 
     always_ff @(posedge clk) begin
-      if (hit) begin
+      if (expect_hit) begin
         rsp_tag[p*RTAG_W +: RTAG_W] <= hit_tag;
         rsp_status[p*2 +: 2]        <= hit_status;
       end else if (miss_land) begin
@@ -203,13 +253,13 @@ module l1d_response_xbar
 
     l1d_clock_gate u_data_gate (
       .clk       (clk),
-      .enable    (hit || top_land),
+      .enable    (expect_hit || top_land),
       .scan_en   (scan_en),
       .gated_clk (data_clk)
     );
 
     always_ff @(posedge data_clk) begin
-      if (hit) begin
+      if (expect_hit) begin
         data_value <= hit_data;
       end else if (miss_land && (response_status == STATUS_OK)) begin
         data_value <= response_data;
@@ -220,9 +270,9 @@ module l1d_response_xbar
 
     assign rsp_data[p*DATA_W +: DATA_W] = data_value;
 
-    // End the request of a hit, or of an acknowledged store; one lands a cycle at most
-    assign dec_valid[p]                       = hit || (ack_valid[p] && ack_out_store[p]);
-    assign dec_number[p*NUMBER_W +: NUMBER_W] = hit ? number_lag[LAG-1][p] : ack_out_number[p];
+    // End the request of an acknowledged store
+    assign dec_valid[p]                       = ack_valid[p] && ack_out_store[p];
+    assign dec_number[p*NUMBER_W +: NUMBER_W] = ack_out_number[p];
 
     // Block load grants once a top response has waited too long
     assign pending = response_pending[p] || (|own_ack) || misc_valid[p];
@@ -245,8 +295,8 @@ module l1d_response_xbar
     // Check that a bank response lands only in its reserved slot
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(hit && !grant_lag[LAG-1][p]));
-        assert (!(hit && top_land));
+        assert (!(|(bank_hit & ~route)));
+        assert (!(expect_hit && top_land));
         assert (!(miss_land && ack_valid[p]));
       end
     end
