@@ -110,7 +110,7 @@ early-l1d: $(TOP_SYNTH_NETLIST)
 CI_STEPS := kit check-withdrawn-kit design-json-check signoff-validate \
             signoff-function-l1d signoff-function-l1d_bank \
             ci-place-bank check-withdrawn-bank ci-equiv-bank \
-            early-l1d_bank early-l1d ci-check-floorplan
+            early-l1d_bank abstract-bank-early early-l1d ci-check-floorplan
 
 ci:
 	@mkdir -p $(CI_LOGS); \
