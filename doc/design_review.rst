@@ -4,17 +4,40 @@ Zeolite-L1D design review
 
 The plan was reviewed before design work against the requirements alone. Each
 row below is a fault that was shown with a concrete case, together with the fix
-that the specification carries and the test or run that must show that the fix
-holds. Rows R1 to R11 come from the first review. Rows S1 to S5 come from a
-second review of the revised plan. Row S4A records the architecture change that
-the fix of S4 made. A test or run marked "planned" does not exist yet.
+that the design carries and the test or run that covers it.
 
-Bench runs are named by their ``+test=`` plusarg. ``make model`` runs the two
-protocol models.
+- Rows R1 to R11 come from the first review of the plan, and rows S1 to S5
+  from a second review of the revised plan. Row S4A records the architecture
+  change that the fix of S4 made.
+- Rows Q1 to Q15 come from a review of the specification after that change,
+  made before the RTL by a reader who had only the requirements and the
+  specification.
+- Rows M1 to M3 are the counterexamples that the protocol models found. M1 and
+  M3 are the same faults as Q3 and Q8, and their fixes and tests are given
+  there.
+
+Tests are named as follows:
+
+- ``test=NAME`` is a testbench run chosen by its plusarg. ``make bench`` runs
+  all ten in Verilator and ``make bench-sim`` in the simulator. At commit
+  41c5367 all ten pass in Verilator at seed 1. Figures quoted below are from
+  those runs.
+- ``tests/cases/NAME.txt`` is a directed case that ``test=review`` plays, and
+  ``+test=review +case=NAME`` plays it alone. The files
+  ``model_alloc_perm.txt``, ``model_install_after_partial_store.txt`` and
+  ``model_parity_second_way.txt`` describe model counterexamples in prose. The
+  review run does not play them.
+- ``make model`` runs the two protocol models. A model check is named by its
+  invariant.
+- ``runs/NN_NAME.rst`` is the record of a flow run, and a commit named for a
+  cell count is the RTL whose synthesis gave it.
+
+"planned:" marks a test or run that does not exist yet, and "not covered yet"
+marks a fix that no test checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 7 30 25
+   :widths: 5 30 7 30 28
 
    * - Id
      - Failing case
@@ -27,11 +50,11 @@ protocol models.
        installed data older than the store. Two misses to one set in adjacent
        slots chose the same victim, so one way held two lines.
      - high
-     - All line state is read and written in C4, so each operation sees the
-       one before it. A fill carries its set, way and sector.
-     - planned: ``test=review`` (miss, store and fill in adjacent slots, and
-       two misses to one set in adjacent slots). planned: ``make model``
-       (one way holds one line).
+     - Each operation sees the state update of the one before it, which the
+       bank forwards from C4 into the state read in C3. A fill carries its
+       set, way and sector.
+     - ``tests/cases/r1_fill_after_store.txt``. ``make model`` (one way holds
+       one line).
    * - R2
      - A sector miss on a line that was present or being allocated took a
        second way. The four sectors of one cold line filled all four ways with
@@ -39,9 +62,9 @@ protocol models.
      - high
      - Only a tag miss allocates. A sector miss sets the pending bit in the way
        that matched.
-     - planned: ``test=misses`` (four sectors of one cold line, then every
-       sector hits in one way). planned: ``make model`` (no tag twice in a
-       set).
+     - ``tests/cases/r2_sector_miss.txt``. ``test=misses`` (four lines in
+       every set, all of which hit on reload). ``make model`` (no tag twice in
+       a set).
    * - R3
      - The sweep read only the tag macros, and the in-flight count ended with
        the response. A miss of the old global ID, waiting in an allocation
@@ -50,12 +73,13 @@ protocol models.
        the same gap.
      - high
      - The count runs until the fill is installed or dropped. A number is
-       swept only when its count is zero. The sweep compares the effective
-       tags, allocation registers included, and poisons pending sectors.
-     - planned: ``test=recycle`` (recycle with a slow fill outstanding).
-       planned: ``test=control`` (invalidate-one-space with a miss in flight).
-       planned: ``make model`` (no hit across global IDs, no reuse before
-       sweep and drain).
+       swept only when it has drained. The sweep compares the effective tags,
+       allocation registers included, and poisons pending sectors.
+     - ``tests/cases/r3_recycle_and_invalidate.txt``. ``test=recycle``
+       (recycle with a slow fill outstanding). ``test=control``
+       (invalidate-one-space with a miss in flight). ``make model`` (no line
+       filled for a number's earlier space). See Q2 for what the bench does
+       not check.
    * - R4
      - Top responses used only free response slots. A port's stream of hits
        booked every slot, so a miss on that port waited as long as the stream
@@ -63,9 +87,9 @@ protocol models.
        number.
      - medium
      - A top response that has waited 4 cycles blocks its port's load grants.
-       Fill installs have the first claim on a bank's slot.
-     - planned: ``test=conflicts`` (peak hit stream on one port with a miss
-       outstanding, with a bound on the miss latency). planned: ``make model``
+       Fill installs go ahead of port requests in a bank's slot.
+     - ``tests/cases/r4_miss_under_hits.txt`` (a miss under a stream of 300
+       hits on its port is answered within 60 cycles). ``make model``
        (deadlock).
    * - R5
      - A one-bit generation in the read ID repeated after every reset. A fill
@@ -75,9 +99,11 @@ protocol models.
      - The L2 side is reset with the cache. The read ID is the 6-bit
        miss-table entry, and a fill whose ID is not outstanding is accepted
        and dropped.
-     - planned: ``test=reset`` (reset in mid-traffic, an access in the first
-       cycle after it, a fill with an ID that is not outstanding). planned:
-       four-state simulation after reset.
+     - ``tests/cases/r5_reset_and_stray_fill.txt``. ``test=reset`` (three
+       resets in mid-traffic, an access offered in the first cycle after each,
+       a fill for a read sent before it). ``test=misses`` (fills with IDs
+       that are not outstanding, in traffic and idle). planned: four-state
+       simulation after reset.
    * - R6
      - An allocation register was freed only by a fill that installed. Four
        misses followed by stores to their sectors, or by an invalidate-all,
@@ -85,19 +111,18 @@ protocol models.
        allocated again until reset.
      - high
      - Every primary fill frees its register, whether it installs or not.
-       The plan also freed every register at invalidate-all. The
-       specification keeps them instead and lets their primary fills free
+       Invalidate-all keeps the registers and lets their primary fills free
        them (see S2).
-     - planned: ``test=review`` (four misses, then invalidate-all or a store
-       to each sector, then new misses allocate and later hit).
+     - ``tests/cases/r6_allocation_registers.txt`` (invalidate-all, and a
+       store to each pending sector, then new lines allocate and hit).
    * - R7
      - A fill with ``l2_fill_err`` installed a valid line. The next load hit
        and returned the bad data with status OK.
      - high
      - An error fill installs no data, answers its load with status L2 error
        and clears the pending bit.
-     - planned: ``test=errors`` (the response carries the error, and the next
-       load to the sector misses).
+     - ``tests/cases/r7_l2_error.txt``. ``test=errors`` (the response
+       carries the error, and the next load to the sector misses).
    * - R8
      - With each port's pins in a segment of its own, the widest spine cut,
        inside the cluster, was about 2,000 wires against about 1,580 that a
@@ -106,8 +131,10 @@ protocol models.
      - high
      - The load/store pins are interleaved by byte across the four ports. The
        strip is 150 um tall, with a 57 um spine and 93 um partitions.
-     - planned: first placement and global route of ``l1d`` (congestion map
-       and overflow against the cut counts of the specification).
+     - ``runs/top_03_route_first_placement.rst``: not met on the 44,574-cell
+       top of that run. The partition nets fit the spine, but the top's own
+       nets brought the west cut to 161% of its usable tracks. planned: the
+       same route on the top of commit 41c5367.
    * - R9
      - The four fill-buffer macros, 28 um tall with M1 to M4 blocked, could
        not sit in the cluster without blocking spine tracks where the cut is
@@ -115,8 +142,9 @@ protocol models.
      - high
      - The fill buffer stands two by two in the east column beside the
        ``l2_fill`` pins.
-     - planned: first placement and global route of ``l1d`` (no overflow in
-       the east column or at the cluster).
+     - ``runs/top_03_route_first_placement.rst``: the east column overflowed
+       by 8 vertical tracks under the fill buffer stack. planned: the same
+       route on the top of commit 41c5367.
    * - R10
      - The top's earlier 2% share of static drop was estimated at 1.6% to
        3.3% over the data macro row, which draws about 3 W/mm².
@@ -124,8 +152,9 @@ protocol models.
      - 0.6% in a partition, fed on all its M6 straps, and 2.4% in the top,
        with dense M8 and M9 over the data row and via stacks onto every
        partition M6 strap.
-     - planned: static IR on the first complete grid of ``l1d_bank`` and of
-       ``l1d``.
+     - ``runs/06_bank_first_signoff.rst`` (partition: 0.42% on VDD and 0.39%
+       on VSS). ``runs/top_03_route_first_placement.rst`` (top: 1.72% worst,
+       at the typical corner and without the clock tree's current).
    * - R11
      - The top's estimate of 16,000 cells and 10,000 flops was below what its
        own structures need, before spine repeaters and hold buffers at the
@@ -133,10 +162,11 @@ protocol models.
      - low
      - The plan gives 16,000 to 20,000 cells at synthesis and counts
        repeaters and hold buffers apart. The specification's ceiling is
-       unchanged. The specification's own estimate has since risen (see
-       S4A).
-     - planned: cell count at the first synthesis of each level, recorded
-       in runs/.
+       unchanged.
+     - Synthesis of commit b06b8c5 (top: 42,927 cells, over the ceiling) and
+       of commit 41c5367 (top: 31,027 cells, under the ceiling of 32,000 but
+       above the plan's range). Repeaters and hold buffers of the top:
+       planned, at its next placement and clock tree.
    * - S1
      - A tag miss gave way 2 of a set to line B while the tag macro still
        held line A. Lookups compared the macro entries as well as the
@@ -146,8 +176,8 @@ protocol models.
      - high
      - An allocation register replaces its way's macro entry while it is
        live, and a way matches only when it has a valid or pending sector.
-     - planned: ``test=review`` (load to the replaced line while the new
-       line's miss is outstanding). planned: ``make model``.
+     - ``tests/cases/s1_stale_tag.txt``. ``make model`` (one way holds one
+       line).
    * - S2
      - A tag miss gave way 1 to line B, and a second load made another sector
        of B pending in that way. The primary fill was dropped, because a store
@@ -158,9 +188,9 @@ protocol models.
      - Every primary fill writes its tag, also when its data is dropped for a
        poison or an L2 error, and frees its register. Invalidate-all keeps
        the allocation registers, so every primary fill still finds its own.
-     - planned: ``test=review`` (dropped primary fill followed by a fill of
-       another sector of the line). planned: ``test=errors`` (primary fill
-       with an L2 error).
+     - ``tests/cases/s2_dropped_fill_tag.txt`` (poisoned and L2 error
+       primary fills, and four primaries across an invalidate-all).
+       ``make model``.
    * - S3
      - The plan did not say when a store is acknowledged. A store acknowledged
        as it left the port could still wait in a bank queue, so a fence that
@@ -170,8 +200,9 @@ protocol models.
      - A store is acknowledged only after the L2 has accepted it. A denied
        store is acknowledged when its event reaches the head of the bank's
        event FIFO.
-     - planned: ``test=stores`` (acknowledgement after the L2 transfer, and a
-       load on another port after the acknowledgement sees the store).
+     - ``tests/cases/s3_store_acknowledge.txt``. ``test=stores``
+       (no acknowledgement while the L2 takes no request, and loads on every
+       port see the stores afterwards).
    * - S4
      - Four ports send loads to bank 0 and then to other banks. With one
        request a cycle into each bank's single FIFO, three ports wait at
@@ -182,9 +213,12 @@ protocol models.
      - Each bank has a queue for each source port, and the top keeps an exact
        count of each. A request that meets a busy bank waits in that bank's
        queue, and the port's later requests go on to other banks.
-     - planned: ``test=conflicts`` (sustained rate under bank conflicts).
-       planned: ``test=workload`` (peak rate of conflict-free hits).
-       planned: ``make model``.
+     - ``tests/cases/s4_conflict_queue.txt``. ``test=conflicts`` (983 loads
+       per 1,000 cycles from one bank, a later load to another bank within
+       8 cycles, 3,461 loads per 1,000 cycles with random banks).
+       ``test=workload`` (4,000 sectors per 1,000 cycles of conflict-free
+       hits). ``make model``. The rise of the sustained rate with the queue
+       depth: not covered yet.
    * - S5
      - A load missed and the L2 returned the fill without read permission, or
        a store hit a line without write permission. The plan gave neither
@@ -197,24 +231,230 @@ protocol models.
        permission fault. Stores that miss or meet a pending sector go to the
        L2, which enforces the permission and sends no response (a known
        limitation).
-     - planned: ``test=errors`` (fills without read permission, loads and
-       stores on lines without permission). planned: ``test=stores``.
+     - ``tests/cases/s5_miss_permission.txt``. ``test=errors`` (fills
+       without read permission, loads and stores on lines without
+       permission, mixed traffic over them).
    * - S4A
      - Not a failing case. The fix of S4 changes the request crossbar, which
        now drives four port request buses to every bank plus a command for
        each bank, and the bank queues, which are now four in each bank.
      - change
      - The budgets it touches are recomputed in the specification. The
-       widest spine cut grows to 1,561 wires and keeps about 3.5 um of the
-       spine. The partition's queues shrink, while the top gains store
-       registers and a store-data buffer. Both are estimates until the runs
-       named here exist.
-     - planned: first placement and global route of ``l1d``. planned: cell
-       count at the first synthesis of each level. planned:
-       ``test=conflicts``. planned: ``make model``.
+       store-data structures it first added to the top were later replaced
+       by two slots for each port (Q4, Q5).
+     - ``runs/top_03_route_first_placement.rst`` (the partition nets fit the
+       spine). Synthesis of commit 41c5367. ``test=conflicts``. ``make
+       model``.
+   * - Q1
+     - A bank's event FIFO was checked for room when a request was granted,
+       but the event of that request arrives five cycles later. With the L2
+       holding its ready low and a miss granted in each of those cycles, more
+       events arrived than the FIFO had places, and the lost events left
+       loads unanswered and stores unacknowledged.
+     - high
+     - Room is held for every port request granted in the five cycles before
+       and for the event arriving now. The FIFO is 6 deep, the least that
+       keeps one grant a cycle with a stream of hits.
+     - ``test=conflicts`` (loads and partial stores on one bank with L2
+       back-pressure, and misses on one bank with the L2 mostly stalled).
+       ``tests/cases/s3_store_acknowledge.txt`` (L2 held). The event FIFO
+       asserts against overflow in every run.
+   * - Q2
+     - The in-flight count ran from translation to the response, but a
+       bank's load-hit response carries no local number, so the top could not
+       count a hit down. The queue model did not know whether a queue head
+       was a store, which the write-data bus needs. A number could be swept
+       while a request of its old space still waited in a bank queue, and the
+       request could then hit a line of the new space.
+     - high
+     - Loads are not counted. When a drain starts, the top flushes every
+       request that had left its port, first through the bank queues and then
+       through the event FIFOs. Stores are counted from leaving the port to
+       the acknowledgement, reads from the L2 request to the end of the
+       miss-table entry. The number is drained when the flush is done and its
+       count is zero. The top follows the one queued store of each port with
+       the number of entries ahead of it.
+     - ``test=recycle``, ``test=control`` and
+       ``tests/cases/r3_recycle_and_invalidate.txt`` run drains under
+       traffic. Not covered yet: the bench does not check that nothing of a
+       swept number is left in a bank queue, the bank pipeline, an event
+       FIFO, the miss table or an acknowledgement entry when its sweep
+       starts, so a drain that ends too early can pass every run.
+   * - Q3
+     - A load allocated a way, and a second load to another sector of the
+       line took a sector miss through the allocation register. L2 answered
+       the second read first. Its sector became valid, but the register,
+       which stands for the line until the primary fill, still had no
+       permissions. A load to that sector faulted, and a store to it was
+       denied and lost.
+     - high
+     - Every install, primary or not, dropped or not, copies its permissions
+       into a live allocation register of its set and way. The line then
+       takes the permissions of its primary fill.
+     - ``tests/cases/m1_sector_fill_before_primary.txt``. ``make model``
+       (both models: permission fault on a readable line).
+   * - Q4
+     - A denied store goes no further than its event FIFO, and the event
+       carried no store-data slot. Its slot stayed busy, and after eight
+       denied stores no store could issue.
+     - high
+     - Each port owns two slots. A store's slot and acknowledgement entry
+       numbers follow it to its event, and a denied store frees its slot when
+       its event reaches the head of the FIFO.
+     - ``test=errors`` (stores to lines without write permission, and mixed
+       traffic over them). ``tests/cases/s5_miss_permission.txt``. The store
+       buffer asserts that every release finds its slot busy, and a leaked
+       slot stops its port, which the stall watchdog of every run reports.
+   * - Q5
+     - A store acknowledgement needs a response slot of its port. Once the
+       L2 had taken the store and its slot was freed, the acknowledgement had
+       no place to wait while a stream of responses held the port's slots.
+     - medium
+     - Two acknowledgement entries for each port hold the tag and number from
+       the store's departure until the acknowledgement is sent. A store leaves
+       its port only with a free entry.
+     - ``test=stores`` (every store-data slot in use with the L2 stalled,
+       then released). ``tests/cases/s3_store_acknowledge.txt``. The store
+       buffer asserts that every outcome and launch finds its entry.
+   * - Q6
+     - Invalidate-all needed one cycle in which all four banks were free of
+       installs and empty slots, while port grants went on. Under steady
+       traffic it could wait without bound.
+     - medium
+     - While it is pending, no port request is granted and installs are
+       cancelled and launched again. It issues in the first cycle in which no
+       bank has the empty slot after a partial store.
+     - ``test=control`` (acknowledged after 4 cycles, limit 40, with no other
+       traffic). ``test=random`` (control packets among traffic, under the
+       watchdog). ``tests/cases/r6_allocation_registers.txt`` and
+       ``s2_dropped_fill_tag.txt`` (invalidate-all with misses outstanding).
+   * - Q7
+     - The specification gave no order, and no bound, for a port's choice
+       among banks, for installs against stores on the write-data bus, for
+       responses against installs on the fill buffer's one read port, and for
+       several top responses of one port. A stream of installs could keep a
+       store off the bus, holding its slot and any drain waiting for it.
+     - medium
+     - Round-robin choices with stated bounds: three grants for a queued
+       load, the next cycle for a store that lost to an install, 64 launches
+       for a miss-table entry, three miss responses ahead of an
+       acknowledgement (specification, section Bounds).
+     - The stall watchdog of every run and the bound of
+       ``tests/cases/r4_miss_under_hits.txt``. The stated bounds themselves:
+       not covered yet.
+   * - Q8
+     - A parity error cleared a way and poisoned its pending sectors, and a
+       new miss to the same line allocated a second way. A sector fill to the
+       first way still rewrote its tag entry with good parity, and the line
+       then matched in two ways.
+     - high
+     - Only a primary fill writes the tag entry, from its allocation
+       register (commit 20ab532). The bank has no install tag input.
+     - ``make model`` (pipeline model: tag matches in two ways at lookup).
+       Bench: not covered yet, since the bench cannot inject a tag parity
+       error.
+   * - Q9
+     - A forced sweep step had to wait behind installs. Installs back to back
+       in one bank could break the one step in eight slots that the
+       requirements ask of a sweep.
+     - medium
+     - A due forced step takes its bank's slot, and an install that meets it
+       is cancelled and launched again.
+     - ``test=control`` (invalidate-one-space under load at sweep intervals
+       1, 2 and 8, within 32 *N* + 40 cycles). The scheduler asserts that no
+       install is issued beside a forced step. A sweep under a stream of
+       installs: not covered yet.
+   * - Q10
+     - The partition's 330 ps port budget left the top 330 ps for C2 and C6,
+       but the spine to the far bank needs about 340 to 430 ps at SS.
+     - high
+     - 400 ps in and out for the partition, which leaves it 522 ps, against
+       the review's proposal of about 450 ps. The far bank's estimate of up
+       to 430 ps stays above the top's 400 ps.
+     - ``runs/06_bank_first_signoff.rst`` (partition at 400 ps: +43.1 ps at
+       SS, queue depth 4). Synthesis of commit 41c5367 (top against a budget
+       model of the partition: 2 ps to spare). Top placement and flat timing
+       of both levels: planned.
+   * - Q11
+     - The load/store pins alternated between M3 and M5 at one 0.096 um
+       pitch, which is no denser than one layer. The field became 243 um
+       wide, wider than the partition above it, and spread the cluster.
+     - medium
+     - Each layer takes a pin on every second of its own tracks, both at
+       once, about 24 pins to the um, so the field is about 104 um wide.
+     - planned: the next placement of the top.
+   * - Q12
+     - A fill was written into the fill buffer and its row could be read for
+       the response in the same cycle, when the register file returns the old
+       contents.
+     - high
+     - A fill is written at the pins in the cycle of its transfer, and its
+       row is read no earlier than the third cycle after.
+     - The miss table asserts in every run that no row is read in the cycle
+       of its write. ``tests/cases/r1_fill_after_store.txt`` (fills one cycle
+       after the L2 takes the read). ``test=random`` (short fill
+       latencies).
+   * - Q13
+     - Parity was checked on a way whose allocation register was live. The
+       macro contents are not reset, so a cold way after reset cleared itself
+       and dropped its fill.
+     - medium
+     - A way with a live allocation register is not checked for parity.
+     - ``make model`` (the models ignore the entry under a live register).
+       Bench: not covered yet (no tag error injection).
+   * - Q14
+     - A new mapping ranked below the ports' uses of that cycle. With more
+       spaces in use than numbers, the number just mapped for a waiting
+       request could be the least recently used one and be recycled again
+       before that request used it, without end.
+     - high
+     - A new mapping becomes the most recently used number. Every mapped head
+       that waits at a port marks its number used in each cycle, and the
+       request that waited for the mapping is the first to use it.
+     - ``test=recycle`` (twenty global IDs on shared addresses, and the
+       least recently used ID is the one recycled). ``test=random`` (18 IDs).
+       Both under the stall watchdog.
+   * - Q15
+     - The specification did not say what happens to a request accepted
+       between ``rst_n`` falling and the reset reaching the ports, whose ready
+       was still high.
+     - medium
+     - The reset goes through three stages to the top logic and every bank in
+       the same cycle. A request accepted before it takes effect, with its
+       store data, is dropped with the skid buffers, slots, entries, queues
+       and miss table, and gets no response.
+     - ``test=reset`` (ready low while in reset and high 4 cycles after
+       release, three resets in mid-traffic).
+       ``tests/cases/r5_reset_and_stray_fill.txt``. A request offered on
+       purpose while the reset is on its way: not covered yet.
+   * - M1
+     - The same fault as Q3, found by both protocol models.
+     - high
+     - See Q3.
+     - See Q3.
+   * - M2
+     - A fill install could take the slot left empty after a partial store
+       hit. Its C4 data write fell in the cycle of the store's write-back, and
+       the data macros have one port, so one of the two writes was lost.
+     - high
+     - Nothing is issued to a bank in the cycle after a partial store, fill
+       installs included. An install claims its slot three cycles ahead, and
+       a partial store to that bank is held back the cycle before.
+     - ``make model`` (pipeline model: two data array accesses in one
+       cycle). The bank and the scheduler assert it in every run, and
+       ``test=conflicts``, ``test=stores`` and ``test=random`` mix partial
+       stores with fills. A directed case: not covered yet.
+   * - M3
+     - The same fault as Q8, found by the pipeline model.
+     - high
+     - See Q8.
+     - See Q8.
 
 The first review also fixed a minor point. The range of the strip's aspect is
 bounded by the data macro row, about 178 um a partition, and not by a margin on
 cell area. It also noted two rules that the plan did not give, the answer to a
 control packet on ports 1 to 3 and the outcome of a tag parity error. The
-specification settles both in its section Decisions settled here.
+review of the specification listed ten outcomes that it left open, among them
+the priority of invalidate-all, the permissions of error fills, response data
+between responses and when a miss ID is taken. The specification settles all
+of these in its section Decisions settled here.

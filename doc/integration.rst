@@ -5,11 +5,12 @@ Zeolite-L1D integration notes
 Zeolite-L1D is a strip 150 um tall that you place between the load/store unit
 and register file on its south side and the texture unit on its north side.
 The L2 network stop lies beyond its east end. Its length follows from the
-partition width, about 794 um at the planned size (estimate). The exact outline
-comes with the top's GDS. The block is one hard macro for you, with four bank
-partitions and 52 SRAM macros inside it, one clock at a time and one supply
-pair. The ports and their rules are in the interface document, and the design
-is in the specification.
+partition width, about 795 um with the partition of the latest routed layout
+(``runs/05_bank_route_and_pair_gaps.rst``). The exact outline comes with the
+top's GDS. The block is one hard macro for you, with four bank partitions and
+52 SRAM macros inside it, one clock at a time and one supply pair. The ports
+and their rules are in the interface document, and the design is in the
+specification.
 
 Views handed over
 =================
@@ -49,6 +50,27 @@ Views handed over
      - ``scripts/kit_setup.sh`` copies the ASAP7 platform for the build and
        removes the withdrawn ``fakeram_256x128`` from it.
 
+The partition's views are written from its routed layout for the top's flow.
+No view of the top exists yet, and none of the views is signed off.
+
+Partition pins and budgets
+==========================
+
+You need this section only if you time or route against the partition
+abstract. The partition has 892 signal pins on M5 along its south edge, in the
+order of the spine from west to east: the four port request buses, the bank
+command, the write-data and install bus, the response bus, the event bus, the
+sweep controls and the scan pins, with ``clk`` and ``rst_n`` in the middle of
+the row. The write-data and install bus no longer carries an install tag or
+local number. The pins ``wr_vtag[34:0]`` and ``wr_number[3:0]`` are gone, since
+a primary fill now writes its tag entry from its allocation register. An
+abstract that still has them is out of date, and the top leaves its 156 inputs
+(four partitions of 39) open against it.
+
+Every partition pin has an input or output delay of 400 ps in the functional
+mode and 3 ns in shift, counted from the mean clock arrival at the partition's
+registers. The specification derives the split in its section Timing budgets.
+
 Pins
 ====
 
@@ -56,8 +78,11 @@ South edge
 ----------
 
 The load/store pins form one field of 2,532 pins, centered under ``u_bank2``.
-The pins alternate between M3 and M5, starting with M3 at the west end, at a
-pitch of 0.096 um. From west to east the field holds these groups:
+The field uses M3 and M5 at once, M3 with a pin on every second track
+(0.072 um) and M5 with a pin on every second track (0.096 um), so it is about
+104 um wide. Each pin goes to the layer whose next free place lies further
+west, so the order below holds along the edge. From west to east the field
+holds these groups:
 
 1. the byte groups of bytes 0 to 15, in ascending order
 2. the control pins of port 0, then of port 1
@@ -82,6 +107,13 @@ with every bus in ascending bit order:
 The load/store unit must place its own pins in the same order, so that each
 byte of every port meets its pins without crossing.
 
+The scan pins are on the south edge too, on M5. Each partition's chains have
+their block pins straight under the partition's own scan pins, so that
+``scan_in[8b+k]`` and ``scan_out[8b+k]`` of partition *b* sit under bank *b*.
+``scan_en`` and the top's chains, ``scan_in[39:32]`` and ``scan_out[39:32]``,
+stand just west of the load/store field at a pitch of 0.192 um, ``scan_en``
+first and then the input and output of each chain in turn.
+
 East edge
 ---------
 
@@ -96,15 +128,6 @@ they are ``l2_req_valid``, ``l2_req_ready``, ``l2_req_op``, ``l2_req_id[5:0]``,
 ``l2_req_gid[15:0]`` and ``l2_req_addr[43:0]``, followed by 32 byte groups.
 The group of byte *b* is ``l2_req_wdata[8b]`` to ``l2_req_wdata[8b+7]`` and
 then ``l2_req_wmask[b]``. Every bus is in ascending bit order.
-
-West edge
----------
-
-The scan pins are on M4 at the west end of the spine, centered in its height,
-at a pitch of 0.384 um. From south to north they are ``scan_en`` and then, for
-each group *g* from 0 to 4, ``scan_in[8g]`` to ``scan_in[8g+7]`` followed by
-``scan_out[8g]`` to ``scan_out[8g+7]``. Groups 0 to 3 are the chains of
-``u_bank0`` to ``u_bank3``, and group 4 holds the top's chains.
 
 Supply
 ======
@@ -130,8 +153,10 @@ block's insertion delay.
 ``rst_n`` is synchronous to ``clk`` and is timed like the other load/store
 pins. Keep ``clk`` running while it is low, and hold it low for at least one
 rising edge. Reset the L2 network stop together with the cache, because a fill
-for a read sent before the reset must never arrive after it. The ready outputs
-rise some cycles after ``rst_n`` rises, and your logic must wait for them.
+for a read sent before the reset must never arrive after it. The cache keeps
+accepting requests for a few cycles after ``rst_n`` falls and drops them, and
+its ready outputs rise some cycles after ``rst_n`` rises. The interface
+document gives both counts, and your logic must wait for ready.
 
 Modes
 =====
@@ -148,16 +173,31 @@ clock root. A scan test leaves the cache in an arbitrary state, so assert
 ``rst_n`` in ``func`` mode before normal operation. Capture cycles run with
 ``test_mode`` high and ``scan_en`` low on ``scan_clk``.
 
-What is not signed off yet
-==========================
+What is and is not signed off
+=============================
 
-Sign-off has not run yet at either level, and none of the views above exists.
-The README keeps the table of targets and measured results. Until those
-results exist, these points stay open:
+Sign-off has not passed at any level yet. The README keeps the table of
+targets and measured results.
 
-- Every size, power and timing figure in the specification is an estimate.
+- The partition's one sign-off run (``runs/06_bank_first_signoff.rst``) failed.
+  Its layout passed timing, clocks, placement, routing, DRC and LVS, and after
+  a fix of the scan buffer names also equivalence, structure, crossings,
+  parasitics, power and IR. The gate simulation and the RTL check still
+  failed, and its netlist has the queue at depth 4, so the partition at
+  depth 8 must be rebuilt and run again.
+- The top has not been through sign-off. Its only placement and global route
+  (``runs/top_03_route_first_placement.rst``) were of an earlier netlist of
+  44,574 cells, which overflowed the spine and missed setup. The top of
+  commit 41c5367 has been synthesized but not placed.
+- Flat timing across both levels, the scan shift simulation of the top and the
+  four-state simulation after reset have not been run.
+
+Until those results exist, these points stay open:
+
+- Every size, power and timing figure in the specification that is not named
+  by a run or a commit is an estimate.
 - The macro timing comes from abstract models with a typical view only, which
-  take a 10% derate.
+  take a 10% derate, so every timing figure is an estimate.
 - Capture with ``test_mode`` high and ``scan_en`` low is not timed as a mode of
   its own.
 - The IR analysis of the block assumes the feed pattern above, not your bump

@@ -139,14 +139,27 @@ A transfer takes place at each rising edge of ``clk`` at which valid and ready
 are both high. ``req{p}_ready`` is a register output and never depends on
 ``req{p}_valid`` in the same cycle. Ready can be low in any cycle. The cache
 puts no rule on a request that has not been accepted, so the load/store unit
-and the L2 may change or withdraw it. In the same way the cache may change or
-withdraw an L2 request that has not been accepted, and only the fields at the
-transfer count.
+and the L2 may change or withdraw it. Only the fields at the transfer count.
+The cache itself holds an L2 request unchanged from the cycle in which it
+presents it until the L2 accepts it.
 
-``l2_fill_ready`` can be low in any cycle (back-pressure). When the L2 holds
-``l2_req_ready`` low, the bank event FIFOs fill up, and the banks concerned
-stop taking loads and stores, hits included, until the L2 takes requests
-again.
+``l2_fill_ready`` is high in every cycle out of reset in this design, but the
+L2 must still wait for it. When the L2 holds ``l2_req_ready`` low, the bank
+event FIFOs fill up, and the banks concerned stop taking loads and stores,
+hits included, until the L2 takes requests again.
+
+Stores at the ports
+-------------------
+
+Each port has two store-data slots of its own. The cache takes a store's data
+and mask into one of them in the cycle of its transfer, and frees the slot when
+the L2 accepts the store, or when the store is denied. ``req{p}_ready`` falls
+in the cycle after a store's transfer and stays low until that store has left
+the port, at least one cycle. It also stays low while both of the port's slots
+are busy, which bounds one port's store rate (specification, section Store
+path). A port with two stores held by the L2 accepts no request of any kind,
+loads included, until the L2 takes one of them. A port that sends no store
+keeps ready high while its skid buffer has room.
 
 Responses
 =========
@@ -155,8 +168,10 @@ Every request accepted on a port gets exactly one response on that port, with
 the request's tag. Responses on one port can come in any order, and loads that
 hit overtake earlier misses. The cache does not check tags, so the load/store
 unit must keep the tags of a port's outstanding requests distinct if it needs
-to tell their responses apart. ``rsp{p}_data`` is zero for every response
-other than a load with status OK.
+to tell their responses apart. ``rsp{p}_data`` means something only in a cycle
+in which ``rsp{p}_valid`` is high. It is zero then for every response other
+than a load with status OK. Between responses it holds whatever was last
+loaded, which can be a bank's idle output, and you must not use it.
 
 .. list-table::
    :header-rows: 1
@@ -216,10 +231,10 @@ A load that hits with nothing in its way answers in exactly 6 cycles from the
 port register to the port response register. If it is accepted at edge *t*,
 ``rsp{p}_valid`` is driven from edge *t* + 6 and sampled by the load/store unit
 at edge *t* + 7. Nothing is in its way when its global ID has a local number,
-its port has no queued request in that bank and no other load granted in that
-cycle, no fill install, forced sweep step or other port takes the bank's slot,
-the slot does not follow a partial store in that bank, the port's response
-slot is free and the bank's event FIFO has room.
+its port has no queued request in that bank, no invalidate-all is pending, no
+fill install, forced sweep step or other port takes the bank's slot, the slot
+does not follow a partial store in that bank, no top response of that port has
+waited 4 cycles, and the bank's event FIFO has room.
 
 A store that misses, or that meets a pending sector, is sent to the L2 and
 acknowledged with status OK even if the L2 refuses it, because the L2 sends no
@@ -228,16 +243,33 @@ response to a store.
 A tag parity error in the cache is not reported. The access behaves as a miss
 and reads the sector again from the L2.
 
+Permissions
+-----------
+
+A line that the cache holds has the permissions that the L2 returned with the
+fill of the read that allocated it, also when that fill had ``l2_fill_err``.
+Until that fill arrives, a sector of the line that an earlier fill has made
+valid is checked against the permissions of the latest fill of the line. Later
+fills of other sectors do not change the line's permissions. The L2 should
+return the same permissions for every sector of a line. Where it does not, the
+rule above gives the outcome.
+
 L2 requests
 -----------
 
-A load miss sends one read (``l2_req_op`` 0) with its own read ID, which stays
+A load miss sends one read (``l2_req_op`` 0) with its own read ID and zero
+data and mask. The ID is taken when the read is presented, and it stays
 outstanding until its fill has been accepted. A store that is performed or
 forwarded sends one write-through store (``l2_req_op`` 1) with ID 0 and the
 request's data and mask unchanged. A denied store sends nothing. Requests from
 one bank reach the L2 in the order in which the bank ran them. The L2 must
 perform the requests to one sector in the order in which it accepts them. The
 L2 returns exactly one fill for each read, in any order, and none for a store.
+
+``l2_req_gid`` carries the global ID that the request's local number had when
+the request was made. A number being recycled keeps its old global ID until
+its recycle has ended, so the requests of the old space that are still on
+their way carry the old ID.
 
 Order and conflicts
 ===================
@@ -289,9 +321,10 @@ Order and conflicts
        global ID. A later request for the old global ID is handled as one
        with no number.
    * - Invalidate-all against traffic
-     - A request that runs in a bank before the invalidate-all can hit. A
-       request accepted after the acknowledgement misses, unless a miss that
-       ran after the invalidate-all has filled the sector again.
+     - While the invalidate-all is pending, no load or store is granted in
+       any bank. A request that runs in a bank before the invalidate-all can
+       hit. A request accepted after the acknowledgement misses, unless a miss
+       that ran after the invalidate-all has filled the sector again.
    * - Invalidate-one-space against traffic
      - Requests for that global ID that reach a port head while the packet is
        carried out wait there until its acknowledgement, and so do the
@@ -300,10 +333,9 @@ Order and conflicts
        acknowledgement misses, unless a miss that ran after the sweep has
        filled the sector again. Other global IDs are not affected.
    * - Control packet against port 0 traffic
-     - The packet waits at port 0's head until it can be carried out, and the
+     - The packet stays at port 0's head until it is acknowledged, and the
        requests behind it on port 0 wait too. Only one recycle or invalidate
-       runs at a time. Whether port 0 stays held for the whole of an
-       invalidate-one-space is not fixed, and no outcome above depends on it.
+       runs at a time, and an invalidate-all waits while one runs.
    * - Set-sweep-interval against traffic
      - The data seen by requests does not change, only the rate of forced
        sweep steps.
@@ -313,22 +345,27 @@ Reset
 
 ``rst_n`` is sampled on ``clk``, and ``clk`` must run while it is low. Hold it
 low for at least one rising edge. The reset reaches the top logic and the
-banks through a reset pipeline of two or three stages.
+banks in the same cycle through a reset pipeline of three stages, so it takes
+effect at the third rising edge after the one that first samples ``rst_n``
+low.
 
-While any level of the cache is in reset, every ``req{p}_ready`` and
-``l2_fill_ready`` is low, and ``rsp{p}_valid`` and ``l2_req_valid`` are low
-from the cycle in which the top logic is in reset. Valid inputs are ignored
-meanwhile. No port therefore accepts a transfer while the logic behind it is
-in reset. The ready outputs rise only after every level has left reset. Wait
-for them instead of counting cycles.
+While the logic is in reset, every ``req{p}_ready``, ``l2_fill_ready``,
+``rsp{p}_valid`` and ``l2_req_valid`` is low, and valid inputs are ignored.
+No port therefore accepts a transfer while the logic behind it is in reset.
+The ready outputs rise at the third rising edge after the one that first
+samples ``rst_n`` high, so the first transfer can take place at the fourth.
+Wait for ready instead of counting cycles.
 
-A reset in the middle of traffic ends every request in flight. A request
-accepted before ``rst_n`` went low gets a response only if it completes before
-the reset reaches the top logic. After the reset no response, L2 request or
-acknowledgement belongs to a request from before it. The L2 side must be reset
-with the cache and must return no fill for a read sent before the reset. A
-fill that comes anyway is dropped while its ID is not outstanding, but once a
-new read has taken that ID the fill would be taken as its answer.
+A reset in the middle of traffic ends every request in flight. The ports keep
+accepting transfers until the reset takes effect. A request accepted at the
+edge that first samples ``rst_n`` low, or at one of the three edges after it,
+is dropped and gets no response. An earlier request gets a response only if
+it completes before the reset takes effect. After the reset no response, L2
+request or acknowledgement belongs to a request from before it. The L2 side
+must be reset with the cache and must return no fill for a read sent before
+the reset. A fill that comes anyway is dropped while its ID is not
+outstanding, but once a new read has taken that ID the fill would be taken as
+its answer.
 
 After the reset every line is invalid, every global ID is unmapped and every
 local number is free, and the sweep interval is 8. The macro contents are kept
@@ -407,12 +444,12 @@ Pin                      Width Function
 ``wr_set``               5     install set
 ``wr_way``               2     install way
 ``wr_sector``            2     install sector
-``wr_vtag``              35    install tag
-``wr_number``            4     install local number
 ``wr_perm``              2     permissions from the fill
 ``wr_drop``              1     the fill had an L2 error, so install no data
-``wr_primary``           1     the fill answers the miss that allocated the way
-``wr_alloc``             2     allocation register of a primary fill
+``wr_primary``           1     the fill answers the miss that allocated the way,
+                               and writes the tag entry
+``wr_alloc``             2     allocation register of a primary fill, which
+                               gives the tag and local number written
 ``sweep_start``          1     pulse, start a sweep of all 32 sets
 ``sweep_number``         4     local number to sweep, read with ``sweep_start``
 ``sweep_force``          1     take a sweep step in this slot
@@ -477,23 +514,34 @@ issued in cycle *k* + 1 sees every change made by the one issued in cycle *k*.
 ``req_issue`` or of ``wr_install``. A store that waits in a queue carries no
 data, and its data comes with its issue.
 
+The bank has no input for an install's tag or local number. A primary fill
+writes its tag entry in C3 from the allocation register that ``wr_alloc``
+names, which is live from its miss's C4 until this fill's C4. A fill that is
+not primary writes no tag entry. Every install copies ``wr_perm`` into a live
+allocation register of its set and way.
+
 Rules for the top
 -----------------
 
-The bank does not check these rules, except the first, which the RTL may
-assert.
+The bank RTL asserts the rules marked (A). The others are not checked in the
+bank.
 
 - At most one of ``req_issue``, ``wr_install``, ``sweep_force`` and ``inv_all``
-  is high in a cycle.
+  is high in a cycle (A).
 - ``req_issue_bypass`` is set only when port ``req_issue_port``'s queue in the
   bank is empty and ``req_enq`` is low for that port in the same cycle.
-- ``req_enq`` never writes a full queue, which the top's count of each queue
-  ensures. The head of a queue is popped by ``req_issue`` with
-  ``req_issue_port`` equal to the queue's port and ``req_issue_bypass`` low.
-- The cycle after the issue of a store with a partial mask carries none of
-  the four operations.
+- ``req_enq`` never writes a full queue, except in the cycle in which the same
+  queue is popped (A). The top's count of each queue ensures it, and the top
+  does not use that exception. The head of a queue is popped by ``req_issue``
+  with ``req_issue_port`` equal to the queue's port and ``req_issue_bypass``
+  low, and never when the queue is empty (A).
+- The cycle after the issue of a store with a partial mask carries no
+  ``req_issue``, ``wr_install``, ``sweep_force`` or ``inv_all``. The bank
+  asserts it for ``req_issue`` and ``wr_install`` (A).
+- ``wr_alloc`` of a primary fill names a live allocation register (A).
 - ``sweep_start`` is pulsed only when no sweep runs, and ``sweep_force`` is set
   only while a sweep runs.
 
 In every cycle in which none of the four operations is issued and a sweep
-runs, the bank takes a sweep step by itself.
+runs, the bank takes a sweep step by itself, the cycle after a partial store
+included. The first step can come in the cycle after ``sweep_start``.

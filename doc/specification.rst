@@ -105,7 +105,11 @@ way[1] and its row is {set[4:0], way[0], sector[1:0]}, so one sector is one row
 in the four slices of one half.
 
 The fill buffer is four ``fakeregfile_64x64`` macros side by side, one 64-bit
-slice each, and holds 64 sectors. Its row is the L2 read ID.
+slice each, and holds 64 sectors. Its row is the L2 read ID. A fill is written
+into it from the ``l2_fill_data`` pins in the cycle in which it is accepted. A
+row is read no earlier than the third cycle after its write, so the register
+file never has to return a row that it writes in the same cycle. The read data
+holds between reads and is used in the next cycle without a staging register.
 
 Load hit pipeline
 =================
@@ -113,16 +117,17 @@ Load hit pipeline
 ============ ============= ============================================= ===========================================
 Cycle        Place         Work                                          Register at the end of the cycle
 ============ ============= ============================================= ===========================================
-C0           top, port     pins                                          port skid buffer (two entries)
+C0           top, port     pins, global ID compare                       port skid buffer (two entries)
 C1           top           translate the global ID, decode the bank,     port request buses, per-bank command
                            update the queue model, choose each bank's    registers, write-data and install bus
-                           operation, book the response slot             register
+                           operation                                     register
 C2           spine         transport to the bank                         bank input register, queue writes
-C3           bank          tag macros read the set (an install writes    tag macro outputs
-                           its tag entry instead)
-C4           bank          compare, parity, number, permission, read and data macro outputs, state flops
-                           update the state, select the way, data macro
-                           read or write
+C3           bank          tag macros read the set (a primary fill       tag macro outputs, state of the set
+                           install writes its tag entry instead), read
+                           the state flops of the set
+C4           bank          compare, parity, number, permission, update   data macro outputs, state flops
+                           the state, select the way, data macro read
+                           or write
 C5           bank          depth multiplexer of the two halves, partial  bank response register, event register
                            store merge and write-back
 C6           spine, top    transport, response multiplexer of each port  port response register
@@ -130,22 +135,24 @@ C6           spine, top    transport, response multiplexer of each port  port re
 
 A load hit takes exactly 6 cycles from the port register (end of C0) to the
 port response register (end of C6) when nothing stands in its way. The
-testbench measures it on the RTL and on every netlist. The bank
-input register holds the operation that the top issued, which is either the
-head of a port's queue, the port's request bus directly (a bypass), a fill
-install, a forced sweep step or an invalidate-all.
+testbench measures it on the RTL and on every netlist. The bank input register
+holds the operation that the top issued, which is either the head of a port's
+queue, the port's request bus directly (a bypass), a fill install, a forced
+sweep step or an invalidate-all.
 
-All line state is read and written in C4. This covers the valid, pending and
-poison bits, the pseudo-LRU bits and the allocation registers. Each operation's
-C4 follows the C4 of the operation before it by one cycle, and the flops are
-written at the end of C4, so every operation sees the updates of every earlier
-one without a forwarding path.
+The line state of a set is read in C3 into a register for C4 and written at the
+end of C4. This covers the valid, pending and poison bits and the pseudo-LRU
+bits. When the operation in C4 writes the set that C3 reads, its new state is
+forwarded into that register. Each operation's C4 follows the C4 of the
+operation before it by one cycle, so every operation sees the updates of every
+earlier one. The allocation registers are read and written in C4.
 
 A store with a partial byte mask that hits reads the sector in C4, merges the
-new bytes in C5 and writes the sector back in C5. The top leaves the bank's
-next issue slot empty after any partial store, because the write-back uses the
-data macros in the cycle in which that slot would read them. A store whose mask
-is all ones writes in C4 and needs no empty slot.
+new bytes in C5 and writes the sector back in C5. Nothing is issued to the bank
+in the cycle after a partial store, not even a fill install, because the
+write-back uses the data macros in the cycle in which that operation would use
+them. Only the bank's own sweep step, which touches no data macro, can take
+that slot. A store whose mask is all ones writes in C4 and needs no empty slot.
 
 Units
 =====
@@ -160,27 +167,34 @@ Top
    * - Module
      - Function
    * - ``l1d_port_in``
-     - Two-entry skid buffer of one request port, with a registered ready.
-       Four instances.
+     - Two-entry skid buffer of one request port with a registered ready, and
+       the compare of the arriving global ID with the context table. Four
+       instances.
    * - ``l1d_context``
-     - Context table of 16 entries (global ID, mapped flag, LRU order,
-       in-flight count), recycling and the blocks on waiting global IDs.
+     - Context table of 16 entries (global ID, mapped flag, age order,
+       in-flight count), mapping, recycling and the drain of a number.
    * - ``l1d_request_xbar``
-     - Queue model, choice of each bank's operation, port store registers,
-       request buses, bank commands and the write-data and install bus.
+     - Queue model, choice of each bank's operation, the queued store of each
+       port, request buses, bank commands, the write-data and install bus, and
+       the flush that a drain waits for.
+   * - ``l1d_store_buffer``
+     - Store-data slots and store acknowledgement entries, two of each for
+       every port.
    * - ``l1d_response_xbar``
      - Response multiplexer of each port over the four banks and the top's own
-       responses, with the response slot bookings.
+       responses, the choice of acknowledgements and the block of load grants
+       after a long wait.
    * - ``l1d_miss_table``
      - 64 entries, one for each outstanding L2 read. The entry number is the L2
-       read ID and the fill buffer row.
+       read ID and the fill buffer row. Launches responses and installs.
    * - ``l1d_fill_buffer``
-     - Four ``l1d_fill_ram`` wrappers and the staging register for fill data.
+     - Four ``l1d_fill_ram`` wrappers.
    * - ``l1d_l2_if``
-     - One event FIFO for each bank, a round-robin merge into the L2 request
-       port, the store-data buffer of 8 slots, and fill input.
+     - One ``l1d_event_fifo`` for each bank, a round-robin merge into the L2
+       request port, the release of store-data slots and the fill input.
    * - ``l1d_control``
-     - Control packets, the sweep scheduler and the sweep interval register.
+     - Control packets, refusals, the sweep scheduler and the sweep interval
+       register.
    * - ``l1d_reset``
      - Reset pipeline to the top logic and to each bank.
    * - ``l1d_clock_mux``
@@ -214,21 +228,30 @@ The bank queues
 ---------------
 
 Each bank has one queue for each source port, four in all, each
-``QUEUE_DEPTH`` entries deep (planned 4, accepted 2 to 8). An entry holds the
-store flag, the response tag, the address tag, set, sector and local number of
-a request. Store data is not queued. The top keeps one counter for each queue,
-16 in all, that follows the bank exactly, since the bank writes and pops its
-queues only when the top tells it to.
+``QUEUE_DEPTH`` entries deep. ``QUEUE_DEPTH`` is 8 in ``l1d_pkg``, which both
+levels read. An entry holds the store flag, the response tag, the address tag,
+set, sector and local number of a request. Store data is not queued. The top
+keeps one counter for each queue, 16 in all, that follows the bank exactly,
+since the bank writes and pops its queues only when the top tells it to.
+
+The requirements plan a depth of 4 and accept 2 to 8, with a partition of
+about 24,000 cells. At synthesis the partition is 12,284 cells at depth 4
+(commit cf88cc6) and 14,561 cells at depth 8 (section Size). Depth 8 is the
+nearest the planned size, and the partition's width is set by its data macro
+row at either depth (section Partition width). The deeper queue therefore costs
+no length of the strip, and it gives the most room that the requirements
+accept for requests that meet a busy bank.
 
 In C1 each port's skid buffer head is a candidate, and its bank is address bits
 [8:7]. The head leaves the port, and the port's request bus register is written
 with it, when its global ID has been translated to a local number that is not
-blocked and one of these holds:
+blocked and the port's queue in that bank has room. A store needs more (section
+Store path). A load whose queue is empty can be granted straight from the bus
+in the same cycle (a bypass). Every other request that leaves is written into
+its queue (``req_enq``).
 
-- The bank grants it in this cycle straight from the bus, which is allowed
-  when the port's queue in that bank is empty (a bypass).
-- The port's queue in that bank has room, and the request is written into it
-  (``req_enq``).
+The room of each queue is registered. A request can enter a queue that was
+full in the cycle after the pop that made room, not in the cycle of the pop.
 
 A request that meets a busy bank therefore waits in the bank's queue for its
 port, and the port's later requests go on to other banks. The sustained rate
@@ -248,31 +271,96 @@ Choosing each bank's operation
 In every cycle each bank receives at most one of these operations, in this
 order of priority:
 
-1. a fill install, which has the first claim on the bank's slot
-2. a forced sweep step, when the sweep scheduler asks for one
-3. a port request, chosen round-robin among the ports that have a queued head
-   or a bypass candidate for this bank
+1. an invalidate-all
+2. a forced sweep step that is due
+3. a fill install
+4. a port request
+
+While an invalidate-all is pending, no port request is granted in any bank
+and every install that reaches its slot is cancelled. The invalidate-all
+issues in all four banks in the first cycle in which no bank has the empty
+slot after a partial store.
+
+A forced sweep step takes its bank's slot whenever the sweep scheduler asks
+for one, except in the empty slot after a partial store. An install that meets
+a due forced step is cancelled.
+
+A fill install claims its bank's slot three cycles ahead. A partial store to
+that bank is held back in the cycle before, so the install never meets the
+empty slot. An install is also cancelled when a store lost the write-data bus
+to an install in the cycle before (see Bounds). The miss table launches a
+cancelled install again.
 
 A port request is granted only when all of these hold:
 
-- The port has no other load granted in this cycle, so its response slot 5
-  cycles later is unique.
-- The port's response slot 5 cycles later is not held for a top response.
-- No other store or install uses the write-data and install bus in this cycle,
-  in any bank.
-- This slot is not the empty slot after a partial store in this bank.
-- The bank's event FIFO has room for the event that the operation may produce
-  (loads and stores).
-- A store needs a free slot in the store-data buffer.
+- The slot is not the empty slot after a partial store in this bank, and no
+  invalidate-all, forced step or install takes it.
+- The bank's event FIFO has room (section Misses, L2 and the fill buffer).
+- For a load, the port is not blocked by a top response that has waited
+  (section Responses), and the port has no other load granted in this cycle,
+  so its response slot 5 cycles later is its own.
+- For a store, no install and no other store uses the write-data and install
+  bus in this cycle in any bank, and the store is the head of its queue.
 
-Store data
+Each port picks one bank among those that could take one of its loads in this
+cycle (a queued head or the bypass candidate), round-robin from the bank after
+its last load grant. Each bank grants one port among those that pick it,
+round-robin. Stores take the write-data bus one a cycle, round-robin among the
+ports.
+
+Bounds
+------
+
+The priorities above give these bounds.
+
+- A queued load that stays ready is granted after at most three grants of its
+  port at other banks and three grants of its bank to other ports, counting
+  cycles in which the bank is open.
+- A store that loses the write-data bus or its bank's slot to an install gets
+  them in the next cycle. That install is cancelled and launched again.
+- The fill buffer has one read port. The miss table launches one entry a
+  cycle, and each launch serves both the entry's response and its install. It
+  chooses groups of eight entries round-robin and the entries within a group
+  round-robin, so an entry that stays ready is launched within 64 launches.
+- A forced sweep step that is due goes ahead of any install, so a stream of
+  installs cannot stretch a sweep.
+- An invalidate-all waits at most for the empty slots after partial stores
+  that were already issued. In the testbench's control run, with no other
+  traffic, it was acknowledged 4 cycles after the packet's port register
+  (``test=control``, seed 1, commit 41c5367).
+
+Store path
 ----------
 
-Each port holds the data of at most one queued store in its port store
-register. A second store waits at the port head until the first has issued.
-When a store issues, its data and byte mask go onto the write-data bus and into
-a free slot of the store-data buffer, which keeps them until the L2 accepts the
-store.
+Each port owns two store-data slots, eight in all. A store's data and byte mask
+are written from the port's pins into a free slot of that port in the cycle in
+which the port accepts the store. The skid buffer holds no store data.
+
+``req{p}_ready`` is low from the cycle after a store is accepted until that
+store has left the port, and while both of the port's slots are busy. A port
+therefore holds at most one store in its skid buffer. Loads use both skid
+entries, and a port with no store outstanding keeps ready high.
+
+At most one store of a port is in the bank queues. A store leaves its port only
+when the port has a free acknowledgement entry, two of which each port owns.
+The entry is written with the request tag and local number as the store
+leaves. Stores never bypass their queue. A store issues from the head of its
+queue, and its data goes from the slot onto the write-data bus. Its slot and
+entry numbers follow it to its bank event, five cycles after the issue, and
+travel in the event's tag field.
+
+The slot is released when the L2 accepts the store, or when the store's denied
+event reaches the head of its event FIFO. The acknowledgement entry is marked
+done at the same moment, with status OK or permission fault, and is freed when
+the acknowledgement is launched. A slot or entry is therefore never held by a
+store that has finished, and no acknowledgement is lost while the port's
+response slots are taken.
+
+A port holds at most two stores between acceptance and the L2 transfer. One
+port can sustain about 0.2 stores a cycle when the L2 takes every request
+(estimate: two slots over a round trip of about ten cycles from acceptance to
+the L2 transfer). A port with two stores held by a stalled L2 accepts nothing,
+loads included, until the L2 takes one of them.
 
 Order
 -----
@@ -287,17 +375,33 @@ Responses
 =========
 
 A load that hits returns its response from the bank, and it lands in the port's
-response register exactly 5 cycles after its grant in C1. The top sends the
-other responses itself: miss data from the fill buffer, store
-acknowledgements and control acknowledgements. A top response takes the port's
-response register in a cycle in which no bank response arrives for that port.
-Once a top response has waited 4 cycles, it blocks the load grants of its port
-in C1, so the slot 5 cycles later is free for it. A stream of hits on one port
-therefore cannot hold back a miss response on that port.
+response register exactly 5 cycles after its grant in C1. The top follows each
+load grant for those 5 cycles, so the response multiplexer of each port is set
+from the grant history and only the data crosses it late. The top sends the
+other responses itself: miss data from the fill buffer, store acknowledgements
+and control acknowledgements. A top response takes the port's response register
+in a cycle with no load grant for that port 5 cycles before.
+
+- A miss response is placed three cycles ahead, an acknowledgement one cycle
+  ahead.
+- Once an acknowledgement has lost its slot to a miss response, the miss table
+  launches no new response for that port until an acknowledgement has gone, so
+  at most three miss responses go ahead of it.
+- The port's two store acknowledgements are taken round-robin, and a store
+  acknowledgement and a control acknowledgement alternate when both wait.
+- Once a top response has waited 4 cycles, it blocks the load grants of its
+  port in C1, so a slot 5 cycles later is free for it. A stream of hits on one
+  port therefore cannot hold back a top response on that port.
 
 Every request gets exactly one response on its own port, with its own tag.
 Responses on one port can come in any order, since loads that hit overtake
 earlier misses.
+
+The port's response data register is loaded in the response slot of every
+load grant, also when the load missed, in which case it takes the bank's idle
+outputs and the valid bit stays low. Response data therefore means something
+only while the response is valid. It is zero then for stores, control
+packets, permission faults and L2 errors.
 
 Bank operations
 ===============
@@ -309,13 +413,12 @@ Way *w* of the set matches a request when its effective tag equals the
 request's {tag, local number} and the way has at least one valid or pending
 sector. The effective tag of a way is the tag in its allocation register when
 one is live for that set and way, and otherwise the macro entry, provided that
-its parity is good. An allocation register replaces its way's macro entry, so
-the old tag in the macro cannot match after the way has been given to a new
-line.
+its parity is good. An allocation register replaces its way's macro entry,
+its permissions included, so the old tag in the macro cannot match after the
+way has been given to a new line.
 
 Note that the tag macros hold unknown contents after power-up. A way with no
-valid or pending sector never matches, and its parity result has nothing to
-act on, so these contents have no effect.
+valid or pending sector never matches, so these contents have no effect.
 
 Misses
 ------
@@ -337,9 +440,9 @@ allocates a way.
 A secondary miss (a way matches and the sector is pending) sends a read without
 install. It is answered by its own fill.
 
-Any access that matches a way touches the set's pseudo-LRU bits. A bank
-operation produces at most one event, so a bank produces at most one event a
-cycle.
+A hit that is not refused for lack of permission, and an allocation, point the
+set's pseudo-LRU bits away from that way. A bank operation produces at most
+one event, so a bank produces at most one event a cycle.
 
 Load hits and permissions
 -------------------------
@@ -347,6 +450,14 @@ Load hits and permissions
 A load hit (a way matches and the sector is valid) on a line with read
 permission returns the sector with status OK. A load hit on a line without read
 permission returns status permission fault with zero data and changes no state.
+
+A line takes the permissions of its primary fill, which writes them into the
+tag entry. Until then the allocation register stands for the line. It starts
+with no permissions, and every fill of that way, primary or not, with or
+without an L2 error, copies its permissions into it. A sector that a
+non-primary fill made valid before the primary fill arrived can therefore be
+read and written with the permissions of that fill (design review, row Q3).
+An L2 error fill carries the permissions that the L2 delivered with it.
 
 Stores
 ------
@@ -373,13 +484,25 @@ Fill install
 ------------
 
 A fill for a read with install comes back to the bank as an install operation
-with set, way, sector, tag, local number, permissions and two flags. In C3 the
-install writes the tag entry {tag, local number, permissions, parity} into its
-way's macro at its set. A primary fill writes its tag in every case, also when
-it had an L2 error or its sector was poisoned, and frees its allocation
-register. In C4 the install writes the data and sets the valid bit only when
-the sector is pending, is not poisoned and the fill had no error. In every case
-it clears the sector's pending and poison bits.
+with set, way, sector, permissions, the drop and primary flags and, for a
+primary fill, its allocation register. Only a primary fill writes the tag
+entry. In C3 it writes {tag, local number, permissions, parity} into its way's
+macro at its set, taking the tag and number from the allocation register that
+it names and the permissions from the fill. That register is live from the
+miss's C4 until this fill's C4, so its contents are stable in the fill's C3. A
+primary fill writes its tag in every case, also when it had an L2 error or its
+sector was poisoned, and frees its allocation register in C4.
+
+A fill that is not primary writes no tag entry. Its way's entry already holds
+its line, or a live allocation register stands for the line until the primary
+fill writes it. If every fill rewrote the entry, a fill into a way that had
+lost its entry to a parity error could bring the line back beside a second
+copy in another way (design review, row Q8).
+
+In C4 every install writes the data and sets the valid bit only when the
+sector is pending, is not poisoned and the fill had no error. In every case it
+clears the sector's pending and poison bits, and it copies its permissions into
+a live allocation register of its set and way.
 
 Tag parity errors
 -----------------
@@ -389,18 +512,27 @@ its way's valid bits and poisons its pending sectors, and the access carries on
 as if the entry were absent. The error is not reported at the ports. The next
 access to the line misses and reads it again from the L2.
 
+Parity is not checked on a way whose allocation register is live, because the
+register replaces the entry. The macro contents are not reset, so checking
+them there would drop the fill of a cold way after reset.
+
 Sweep step
 ----------
 
 A sweep clears every line of one local number in a bank. The top starts it
 with ``sweep_start``, which loads the number and sets the bank's set counter to
-0. A sweep step reads the four tags of the current set in C3, and in C4 clears
-the valid bits of every way whose effective tag has the swept number and
-poisons that way's pending sectors. The counter then advances, and after the
-step for set 31 the bank pulses ``sweep_done`` once. While a sweep runs, the
-bank takes a step in every slot in which the top issued nothing, and in every
-slot with ``sweep_force``. Steps in idle slots do not disturb the top's queue model,
-because the top issued nothing there.
+0. The first step can come in the cycle after ``sweep_start``. A sweep step
+reads the four tags of the current set in C3, and in C4 clears the valid bits
+of every way whose effective tag has the swept number and poisons that way's
+pending sectors. A way whose macro entry has bad parity is cleared in the same
+way, as if it matched. The counter then advances, and once the step for set 31
+has passed C4 the bank pulses ``sweep_done`` once.
+
+While a sweep runs, the bank takes a step in every slot in which the top issued
+nothing, and in every slot with ``sweep_force``. Steps in idle slots do not
+disturb the top's queue model, because the top issued nothing there. The top
+follows each bank's set counter and forces steps only while that bank's sweep
+runs.
 
 Invalidate-all
 --------------
@@ -412,22 +544,35 @@ later by its primary fill, which still writes its tag.
 Misses, L2 and the fill buffer
 ==============================
 
-Every bank event goes into that bank's event FIFO in the top (depth 4 or more).
+Every bank event goes into that bank's event FIFO in the top, 6 entries deep.
+A port request is granted only when the FIFO has a place for its event after
+the events already in it, the event arriving from the bank and the events that
+the bank's port requests granted in the five cycles before may still produce.
+The check counts every granted load and store, since whether it produces an
+event is known only in C4. It is registered, so a pop is seen a cycle late,
+which only errs on the safe side. The FIFO therefore never overflows. A stream
+of hits holds five places, so depth 6 is the least that keeps one grant a
+cycle in every bank.
+
 The FIFOs are merged round-robin into the L2 request port, so the events of one
 bank reach the L2 in issue order, and requests to one address are ordered at
-the L2. A read takes a free miss-table entry when it goes out, and the entry
-number is the L2 read ID. While no entry is free, the read waits at the head.
-A store goes out with its data from the store-data buffer, and the slot is freed
-when the L2 accepts it.
+the L2. A read takes a free miss-table entry when it is loaded into the L2
+request register, since ``l2_req_id`` must hold while the request is presented.
+The entry is written in the next cycle. While no entry is free, the read waits
+at the head of its FIFO. A store goes out with its data and mask from its slot.
+A read selects no slot, so its data and mask are zero. A denied store leaves
+its FIFO without an L2 request. An L2 request, once presented, stays unchanged
+until the L2 accepts it.
 
-A miss-table entry holds the port, response tag, bank, set, way, sector,
-address tag, local number, the install and primary flags, the allocation
-register number and its own state.
+A miss-table entry holds the response tag, port, bank, set, way, sector, local
+number, the install and primary flags and the allocation register number, and
+from its fill the permissions and the L2 error flag. Four flags give its state
+(busy, waiting for the fill, response to send, install to send).
 
-The fill port accepts a fill whenever ``l2_fill_ready`` is high, and writes its
-data into the fill buffer row given by its ID. A fill whose ID is not
-outstanding is accepted and dropped. The top answers each miss from the fill
-buffer with this status:
+``l2_fill_ready`` is high in every cycle out of reset. A fill for an entry that
+waits for it is written into the fill buffer row given by its ID. A fill whose
+ID is not outstanding, or a second fill for the same ID, is accepted and
+dropped. The top answers each miss from the fill buffer with this status:
 
 - L2 error, when the fill has ``l2_fill_err``
 - permission fault, when the fill lacks read permission
@@ -438,53 +583,91 @@ zero whenever the status is not OK.
 
 An entry for a read with install also sends an install to its bank on the
 write-data and install bus, error fills included (with the drop flag set). An
-install has the first claim on its bank's slot. An entry is freed when its
-response has been sent and its install, if any, has issued. That also ends its
-local number's in-flight count. The fill buffer has one read port, which the
-miss responses and the installs share.
+entry is freed when its response has been sent and its install, if any, has
+issued.
 
 Context table and recycling
 ===========================
 
 The context table has 16 entries, one for each local number. An entry holds
-the global ID, a mapped flag, its place in the LRU order and an in-flight
-count. The count runs for each request from its translation until its response
-has been sent and any fill has been installed or dropped, and for a store until
-its acknowledgement.
+the global ID, a mapped flag, its place in the age order and an in-flight
+count. The count covers stores from the cycle in which they leave their port
+until their acknowledgement, and reads from their L2 request until their
+miss-table entry is freed. A load is counted only once it sends an L2 read.
 
-A global ID that is not mapped takes a free local number. When none is free,
-the least recently used mapped number is recycled:
+The compare of a global ID with the table is made as the request enters its
+skid buffer, one cycle ahead of its use. A global ID that is not mapped takes a
+free local number. When none is free, the least recently used mapped number is
+recycled:
 
 1. Its mapping is removed at once.
-2. When its in-flight count reaches zero, the top starts a sweep of that number
-   in all four banks.
-3. When every bank has pulsed ``sweep_done``, the number is mapped to the new
+2. The number is drained (below).
+3. The top sweeps that number in all four banks.
+4. When every bank has pulsed ``sweep_done``, the number is mapped to the new
    global ID.
 
 Requests for the new global ID wait at their port head until then. Only one
-recycle or invalidate runs at a time. A local number is therefore never reused
-before its sweep has finished and its misses have drained.
+recycle or invalidate-one-space runs at a time, and one unmapped global ID is
+taken up at a time. A local number is therefore never reused before its sweep
+has finished and its requests have drained.
+
+Drain of a number
+-----------------
+
+When a recycle or an invalidate-one-space starts, the top flushes every
+request that had left its port by then, whatever its number:
+
+1. The entries then in the bank queues are counted down as they issue.
+2. Five cycles after the last of them issued, its event is in its event FIFO.
+   The events then in the FIFOs are counted down as they leave.
+3. A read has then reached the miss table, and a store has its
+   acknowledgement entry, and both are in the in-flight count.
+
+The number is drained when the flush is complete and its count is zero. Only
+then does the sweep start. A drain is longer under load, since it waits for the
+queued requests and events of every number.
+
+Age order and mapping
+---------------------
+
+The numbers are kept in an exact age order. Every mapped head that is at a
+port marks its number as used in each cycle, whether it leaves or waits, so the
+number that a waiting request needs is never the least recently used one.
+Numbers used in the same cycle keep their order among themselves. A new mapping
+becomes the most recently used number, and the request that waited for it is
+at the head of its port and the first to use it.
+
+A number's global ID register keeps the old global ID until the new one is
+written at the end of the recycle, after the drain and the sweep. Every L2
+request of the old number therefore carries the old global ID.
+
+Sweep rate
+----------
 
 While a sweep runs, the sweep scheduler forces a step in each bank at least
 every *N* cycles, counting only cycles in which the bank had no idle slot. *N*
 is the sweep interval, 1 to 8, set by a control packet. A sweep therefore ends
-within about 32 *N* cycles of its start.
+within about 32 *N* cycles of its start. In the control run an
+invalidate-one-space under load from three ports took 51, 83 and 147 cycles at
+*N* = 1, 2 and 8 (``test=control``, seed 1, commit 41c5367), against the run's
+limits of 32 *N* + 40 cycles.
 
 Control packets
 ===============
 
 A control packet is a request with the control opcode on port 0. Its command
 is in address bits [1:0]. A packet waits at port 0's head until it can be
-carried out, and its acknowledgement is an ordinary response with the packet's
-tag.
+carried out and stays there until it is acknowledged, so the requests behind it
+on port 0 wait too. Its acknowledgement is an ordinary response with the
+packet's tag.
 
 - Invalidate-all issues the invalidate-all operation in all four banks in one
-  cycle and is acknowledged once it has issued.
+  cycle and is acknowledged once it has issued. It waits while a recycle or an
+  invalidate-one-space runs.
 - Invalidate-one-space takes the global ID from the packet. Requests for that
-  ID wait at their port heads. When its number's in-flight count is zero, the
-  top sweeps all banks, and the packet is acknowledged when every bank has
-  pulsed ``sweep_done``. The mapping is kept. A global ID that is not mapped is
-  acknowledged at once.
+  ID wait at their port heads. The top drains the number, sweeps all banks,
+  and acknowledges the packet when every bank has pulsed ``sweep_done``. The
+  mapping is kept. A global ID that is not mapped is acknowledged at once.
 - Set-sweep-interval loads the interval from the packet's data bits [3:0] and
   is acknowledged at once. The values 0 and 9 to 15 set 8.
 - The fourth command is refused.
@@ -498,24 +681,30 @@ Reset
 
 The block has one clock domain, so a reset always takes in the whole block,
 the four partitions included. Reset is synchronous to ``clk``. The pin
-``rst_n`` goes through a reset pipeline of two or three flop stages to all top
-logic and to each bank's ``rst_n``. While any level is in reset, every
-``req{p}_ready`` and ``l2_fill_ready`` is low. These rise only after the last
-stage has released, so no port accepts a transfer while the logic behind it is
-in reset.
+``rst_n`` goes through a reset pipeline of three flop stages, whose last stage
+drives the top logic and each bank's ``rst_n`` in the same cycle. While the
+logic is in reset, every ``req{p}_ready`` and ``l2_fill_ready`` is low. These
+rise only after the last stage has released, so no port accepts a transfer
+while the logic behind it is in reset.
+
+The logic is reset at the third rising edge after the one that first samples
+``rst_n`` low, and until then the ports still accept transfers. A request
+accepted at any of these four edges, and the store data written into its slot,
+are dropped with the skid buffers, slots, acknowledgement entries, queues and
+miss table, and get no response.
 
 A reset clears the bank's valid, pending and poison bits, pseudo-LRU bits,
 allocation registers, queue pointers, pipeline valid bits and sweep state. In
 the top it clears the skid buffers, queue counters, context table, miss table,
-event FIFOs, store registers and store-data buffer, response registers and
-booked slots, and sets the sweep interval to 8. The macro contents are not
-reset.
+event FIFOs, store-data slots and acknowledgement entries, response registers
+and waiting counts, and sets the sweep interval to 8. The macro contents are
+not reset.
 
 The L2 is reset with the cache and returns no fill for a read sent before the
-reset. A fill whose ID is not outstanding is dropped, which covers a stale
-fill only until a new read takes its ID. After the reset the cache is empty, every global ID is unmapped
-and every local number is free. The first request that is accepted is handled
-like any other and misses.
+reset. A fill whose ID is not outstanding is dropped, which covers a stale fill
+only until a new read takes its ID. After the reset the cache is empty, every
+global ID is unmapped and every local number is free. The first request that is
+accepted is handled like any other and misses.
 
 Protocol models
 ===============
@@ -524,11 +713,26 @@ Two protocol models cover the miss, store and context rules. One follows the
 messages between the banks, the miss table, the context table and the L2, and
 treats a message that a state does not expect as an error. The other follows
 the bank pipeline cycle by cycle, with its state flops, allocation registers
-and queues. They must show that one way holds one line, that no tag appears
-twice in a set, that no load hits a line filled for another global ID, that no
-local number is reused before its sweep and drain, that one port's requests to
-one address keep their order, and that nothing deadlocks. ``make model`` runs
-them. No result is recorded here yet.
+and queues. They check that one way holds one line, that no tag appears twice
+in a set, that no load hits a line filled for another global ID, that no local
+number is reused before its sweep and drain, that one port's requests to one
+address keep their order, and that nothing deadlocks. ``make model`` runs them,
+and the protocol models document gives what they cover and what they leave
+out.
+
+The models found three faults in the rules as first written, and this
+specification carries the fixes (design review, rows M1 to M3):
+
+- The zero permissions of an allocation register hid a sector that a
+  non-primary fill had made valid. Every fill now copies its permissions into
+  the live register.
+- A fill install could take the empty slot after a partial store. Nothing is
+  issued to a bank in that slot.
+- A sector fill rewrote the tag entry of a way that a parity error had cleared,
+  and the line then sat in two ways. Only a primary fill writes the tag entry.
+
+Their writer also settled that a way with a live allocation register is not
+checked for parity.
 
 Clocking
 ========
@@ -555,21 +759,32 @@ Every flop is a scan flop (SDFH), and no flop has an asynchronous reset.
 Each partition has 8 chains and the top has 8, 40 in all at the block's pins.
 Partition *b* uses ``scan_in[8b+7:8b]`` and ``scan_out[8b+7:8b]``, and the top
 uses bits [39:32]. The chains are stitched by location after placement. In the
-RTL a partition's ``scan_out`` is tied low. The shift mode drives ``test_mode``
-and ``scan_en`` high. Every clock gate is open in shift, since its SE pin is
-connected to ``scan_en``. The longest chain is in the top, at about 1,800 flops
-(estimate).
+RTL a partition's ``scan_out`` and the top's own chain outputs are tied low.
+The shift mode drives ``test_mode`` and ``scan_en`` high. Every clock gate is
+open in shift, since its SE pin is connected to ``scan_en``.
 
 Clock gating
 ============
 
-``l1d_clock_gate`` wraps ``ICGx1_ASAP7_75t_R`` (pins CLK, ENA, SE, GCLK). It
-gates these groups:
+``l1d_clock_gate`` wraps ``ICGx1_ASAP7_75t_R`` (pins CLK, ENA, SE, GCLK). Each
+gate is enabled by the write of the register group behind it. Synthesis of
+commit 41c5367 gives 38 gates in a partition and 137 in the top.
 
-- each queue entry of a bank, enabled by its write
-- the C3, C4 and C5 pipeline data registers of a bank, enabled by the stage's
-  valid bit, and the bank's response data register
-- the staging register of the fill buffer in the top
+================================================== =====================================
+Level                                              Gated register groups
+================================================== =====================================
+partition                                          each queue entry, the C3 address
+                                                   fields and data, the C4 fields and
+                                                   data, the C5 fields, the response data
+top                                                each skid buffer entry, each port
+                                                   request bus, each store-data slot and
+                                                   acknowledgement entry, each event FIFO
+                                                   entry, each miss-table entry, each
+                                                   global ID register, the L2 request
+                                                   register, each port's response data
+================================================== =====================================
+
+The fill buffer macros have their own read and write enables.
 
 Floorplan
 =========
@@ -590,29 +805,35 @@ With a partition *W* um wide, the strip is 4 *W* + 54 um long.
 Partition width
 ---------------
 
-The partition core is sized so that its cells, taps and macros fill 54% of it.
+The requirements size a partition core so that its cells, taps and macros fill
+54% of it. The data macro row sets a lower bound on the width. Four pairs of
+macros, each two macros (33.44 um) with a 10 um channel between them, a 2 um
+halo at each end and at least 1 um in each of the five gaps of the row (both
+ends and between the pairs) make a core of 182.76 um. Pairs closer than that
+left the macros' M4 edge shapes within spacing of each other
+(``runs/05_bank_route_and_pair_gaps.rst``).
 
 ======================================================== =================
-Item                                                      Area (um²)
+Item at queue depth 8                                    Area (um²)
 ======================================================== =================
-8 data macros, 16.72 x 42.00                              5,618
-4 tag macros, 6.08 x 11.20                                272
-about 4,240 scan flops at 0.3645 (SDFHx1)                 1,545 (estimate)
-about 19,760 other cells at 0.09 on average               1,778 (estimate)
-taps, one in every 25 um of each row                      100 (estimate)
-total                                                     9,313
+8 data macros, 16.72 x 42.00                             5,618
+4 tag macros, 6.08 x 11.20                               272
+cells at synthesis of commit 41c5367                     2,341
+taps, one in every 25 um of each row                     100 (estimate)
+total                                                    8,331
 ======================================================== =================
 
-At 54% the core needs 17,246 um², and 93 um of height gives a partition about
-185 um wide. The strip is then about 794 x 150 um, an aspect of 5.3:1. Each
-step of ``QUEUE_DEPTH`` adds 220 flops to a partition and about 2 um to its
-width (estimate).
+At 54% these need 15,428 um², a core about 166 um wide at 93 um. That is less
+than the data macro row, so the row sets the width, and the partition's
+utilization stays below 54%, at about 49% with the synthesized cells
+(estimate, before the placement's buffers). The plan's 24,000 cells would have
+filled it. The placed partition of ``runs/05_bank_route_and_pair_gaps.rst``
+(queue depth 4) is 185.328 x 93 um. On the earlier 180.144 um outline, placement
+reached 52.1% at queue depth 4 (``runs/02_bank_outline_and_channel_grid.rst``).
+No partition at depth 8 has been placed yet.
 
-The data macro row sets the narrowest partition. Four pairs of macros, each
-two macros (33.44 um) with a 10 um channel between them, and a 2 um halo at
-each end make about 178 um, which gives 5.1:1. A partition of 211 um makes the
-strip 900 um long and reaches 6:1. The queue depth and the synthesized area
-must keep the partition width between these two bounds.
+With 185.328 um partitions the strip is about 795 x 150 um, an aspect of
+5.3:1. A partition of 211 um would make the strip 900 um long and reach 6:1.
 
 Inside a partition
 ------------------
@@ -623,7 +844,7 @@ edge, M4) face a shared 10 um channel. The depth multiplexer of each slice sits
 at the mouth of its channel. The row with its halo takes about 44 um, leaving
 a logic band of about 49 um. The four tag macros sit in the middle of the logic
 band. The queues, the issue stage and the response register sit along the south
-edge, where all the partition's pins are (M5). A partition has about 930 pins,
+edge, where all the partition's pins are (M5). A partition has 892 pins, about
 5 to the um.
 
 A partition routes signals on M1 to M6.
@@ -634,11 +855,11 @@ The top and the spine
 The four partition abstracts stand in a row. The fill buffer stands two by two
 in the east column, about 21 x 60 um with halos, beside the ``l2_fill`` pins,
 so that no macro blocks the spine. The port pins, both crossbars, the context
-table and the miss table sit in a cluster under bank 2, spread over the whole
+table and the miss table sit in a cluster under bank 2, spread over the
 load/store pin field. The field is interleaved by byte across the four ports.
-Each byte slice of both crossbars then sits over its own
-pins, and no port's data crosses the field. The order of the pins is given in
-the integration notes.
+Each byte slice of both crossbars then sits over its own pins, and no port's
+data crosses the field. The order of the pins is given in the integration
+notes.
 
 The top routes signals on M1 to M7, and the spine's east-west wires use the
 horizontal layers M2, M4 and M6.
@@ -661,7 +882,7 @@ table in the interface document.
      - 4 x 55
      - cluster and every bank
    * - Write-data and install bus, shared
-     - 342
+     - 303
      - cluster and every bank
    * - Sweep start and number, and ``scan_en``, shared
      - 6
@@ -679,12 +900,6 @@ table in the interface document.
    * - Event bus
      - 64 a bank
      - bank and cluster
-   * - Partition scan chains
-     - 16 a bank
-     - west edge and the bank
-   * - Top scan chains
-     - 16
-     - west edge and the cluster
    * - L2 request port
      - 357
      - cluster and east edge
@@ -695,29 +910,31 @@ table in the interface document.
      - 256 + 7
      - east column and cluster
 
+The scan chains of each partition run straight down the spine to their pins on
+the south edge, and the top's chains end west of the load/store field, so no
+scan wire crosses a cut.
+
 Three cuts are counted. The west cut, at the channel between banks 1 and 2,
-carries everything for banks 0 and 1 and the scan chains of banks 2 and 3 and
-the top. The east cut, at the channel between banks 2 and 3, carries everything
-for bank 3 and the east column. The middle cut lies at the middle of the field.
-A byte-sliced bus crosses it with the half of its bytes that lie on the other
-side. For example, bytes 16 to 31 of the responses of banks 0 and 1 cross it
-eastward. A partition's scan pins are at the east end of its pin row.
+carries everything for banks 0 and 1. The east cut, at the channel between
+banks 2 and 3, carries everything for bank 3 and the east column. The middle
+cut lies at the middle of the field. A byte-sliced bus crosses it with the half
+of its bytes that lie on the other side. For example, bytes 16 to 31 of the
+responses of banks 0 and 1 cross it eastward.
 
 ============================= ========= ========= ========
 Wires in the cut (estimate)   West      Middle    East
 ============================= ========= ========= ========
-Shared buses                  568       568       568
+Shared buses                  529       529       529
 Bank commands, sweep done     26        26        13
 Responses                     538       422       269
 Events                        128       128       64
 L2 request and fill           0         272       631
-Scan chains                   48        48        16
-Total                         1,308     1,464     1,561
+Total                         1,221     1,377     1,506
 ============================= ========= ========= ========
 
-The middle column assumes that the store-data buffer is byte-sliced under the
-field, and that bank 2's response and write-data pins stand over the byte
-slices of the field.
+The middle column assumes that the store-data slots are byte-sliced under the
+field, where the port pins write them, and that bank 2's response and
+write-data pins stand over the byte slices of the field.
 
 Spine tracks
 ------------
@@ -732,24 +949,28 @@ All three                                       29.2
 =========== ============ ============== ======= ===============
 
 M2 has seven tracks in each 0.27 um row, and the one on the row's supply rail is
-not counted. The widest cut, the east cut with 1,561 wires, needs about
-53.5 um of the 57 um spine on all three layers. On M4 and M6 alone (24.8 tracks
-per um) it would need 63 um, so the east cut depends on the M2 share. The
-margin is smaller than in the earlier plan (1,350 wires in about 45 um),
-because the request buses are now broadcast and the write-data bus also carries
-the install fields. The first global route of the top checks it.
+not counted. The widest cut, the east cut with 1,506 wires, needs about
+51.6 um of the 57 um spine on all three layers. On M4 and M6 alone (24.8 tracks
+per um) it would need 61 um, so the east cut depends on the M2 share.
+
+These counts cover only the wires between the levels and the L2 port. The first
+global route of the top (``runs/top_03_route_first_placement.rst``) found the
+partition nets close to these counts and within the tracks, but the top's own
+nets across the cuts on a netlist of 44,574 cells overflowed the spine.
 
 Pin fields
 ----------
 
 The load/store field holds 2,532 pins, 632 for each port and the four clock,
-reset and test-mode pins. One vertical layer at every other track would hold
-10.4 pins to the um (M5), which is too few for a field under bank 2. The pins
-therefore
-alternate between M3 and M5 at a pitch of 0.096 um, which makes the field
-243 um wide. The 624 L2 pins are on the east edge, on M6 beside the fill
-buffer macros and on M4 and M6 elsewhere. The scan pins and ``scan_en`` are
-on the west edge, within the spine.
+reset and test-mode pins. It uses two vertical layers at once, M3 with a pin on
+every second track (0.072 um) and M5 with a pin on every second track
+(0.096 um), about 24 pins to the um, which makes the field about 104 um wide
+under bank 2. Each pin goes to the layer whose next free place lies further
+west, so the order holds along the edge. The 624 L2 pins are on the east edge,
+on M6 beside the fill buffer macros and on M4 and M6 elsewhere. The scan pins
+are on the south edge on M5: those of each partition's chains straight under
+the partition's own scan pins, and ``scan_en`` with the top's chains just west
+of the field.
 
 Power grid and IR drop
 ----------------------
@@ -782,7 +1003,7 @@ Ports                           Mode         Input delay    Output delay
 top, ``l2_*``                   func         475 ps         475 ps
 top, load/store and other pins  func         380 ps         380 ps
 top, every pin                  shift        3 ns           3 ns
-partition, every pin            func         330 ps         330 ps
+partition, every pin            func         400 ps         400 ps
 partition, every pin            shift        3 ns           3 ns
 =============================== ============ ============== ==============
 
@@ -790,22 +1011,34 @@ Minimum delays are zero. The partition's budgets come from the spine
 transport. Cycle C2 runs from a top register in the cluster to the bank input
 register, and cycle C6 runs from the bank response register to the port
 response register. Out of the 922 ps that a cycle leaves after setup
-uncertainty, the top needs about 330 ps for its part (estimate). This is about
-60 ps from clock to output of the sending flop, about 200 ps for up to 400 um
-of buffered M4 wire between the far end of the field and the far bank's pins,
-and about 70 ps for the broadcast fan-out or the response multiplexer and the
-clock skew between the levels. The partition keeps the other 592 ps for its
-path from a pin to its first register, or from its last register to a pin.
-That path is short, because the pins are along the south edge beside the
-queues and the response register. In shift the partition takes the top's
-3 ns. The spine adds up to about 0.5 ns on the scan paths of the farthest
-partition, which the 10 ns period absorbs. Flat timing across both levels
-checks the sums.
+uncertainty, the top's part is about 60 ps from clock to output of the sending
+flop, 200 to 300 ps for up to 400 um of buffered M4 wire between the far end of
+the field and the far bank's pins, and about 70 ps for the broadcast fan-out
+or the response multiplexer and the clock skew between the levels, 340 to
+430 ps in all (estimate). The budget gives the top 400 ps and the partition the
+other 522 ps for its path from a pin to its first register, or from its last
+register to a pin. That path is short, because the pins are along the south
+edge beside the queues and the response register.
+
+Both sides have been timed against this split, the partition after routing and
+the top only at synthesis:
+
+- The routed partition met setup at SS with +43.1 ps at queue depth 4
+  (``runs/06_bank_first_signoff.rst``).
+- The top of commit 41c5367, synthesized against a budget model of the
+  partition (inputs need their data 552 ps after the clock, outputs deliver it
+  552 ps after the clock) and with the scan pass-through left out, met the
+  synthesis timing estimate with 2 ps to spare, with its latest path in C1.
+
+The transport to the far bank can take longer than the top's share, so it is
+the top's tightest path. Flat timing across both levels checks
+the sums. In shift the partition takes the top's 3 ns, and the 10 ns period
+absorbs the spine on the scan paths.
 
 The slow paths expected at SS are these:
 
-- C1, with lookup of the context table, the response slot booking and the
-  choice of each bank's operation
+- C1, with the translation of the heads, the choice of each bank's operation
+  and the event FIFO room
 - C4, with the tag macro's clock to output (218 ps with a 10% derate), the
   compare and the address to the farthest data macro
 - C2 and C6, with the spine transport
@@ -815,58 +1048,34 @@ The target for the first placement is a worst setup slack at SS no worse than
 included. The specification's limit on SLVT cells is 25% of the instances at
 each level.
 
-Expected size
-=============
+Size
+====
 
-The figures below are estimates from the structures of this specification. The
-cell counts at first synthesis will replace them.
+===================== ============== ========== =========================================
+Level                 Cells          Flops      Source
+===================== ============== ========== =========================================
+partition, depth 8    14,561         4,794      synthesis of commit 41c5367
+top                   31,027         10,443     synthesis of commit 41c5367
+top, first RTL        42,927         17,120     synthesis of commit b06b8c5
+===================== ============== ========== =========================================
 
-================================================ ===============
-Partition flops                                  Count
-================================================ ===============
-valid, pending and poison bits                   1,536
-pseudo-LRU bits                                  96
-allocation registers, 4 x 49                     196
-request queues, 16 x 55, and pointers            904
-bank input register                              about 400
-C3 and C4 registers                              about 760
-response and event registers                     333
-sweep engine                                     about 11
-total                                            about 4,240
-================================================ ===============
-
-A partition is about 24,000 cells. The specification's ceiling is 48,000.
-
-================================================ ===============
-Top flops                                        Count
-================================================ ===============
-skid buffers, 4 x 2 x 363                        2,904
-port store registers, 4 x 288                    1,152
-request bus, command and write-data registers    606
-store-data buffer, 8 x 288                       2,304
-event FIFOs, 4 x 4 x 64                          1,024
-miss table, 64 x about 67                        4,288
-context table, 16 x 29                           464
-port response registers, 4 x 267                 1,068
-fill staging register                            267
-queue model, control and reset (estimate)        200
-total                                            about 14,300
-================================================ ===============
-
-The top's count is higher than the earlier plan's 10,000 to 11,000 flops,
-because the port store registers and the store-data buffer were added. Spine
-repeaters and hold buffers at the 52 macros' inputs come on top after
-placement. The top's cell count depends on how its held registers are built.
-With a hold multiplexer in front of every flop that keeps its value (about
-12,000), the top comes to about 36,000 cells, above the specification's
-ceiling of 32,000. With those register groups clock-gated, it comes to about
-24,000 (rough estimates). The first synthesis of the top decides this.
+The specification's ceilings are 48,000 cells for a partition and 32,000 for
+the top. The queue at depth 8 holds 888 flops more than at depth 4
+(``runs/06_bank_first_signoff.rst``), 222 for each step of ``QUEUE_DEPTH``. The
+top came under its ceiling when the store data moved from port store registers
+and a shared buffer into the port slots written at the pins, the miss table
+stopped holding the address tag and the drain of a number stopped tracking the
+number of every queued entry. At synthesis of commit 41c5367 the cells are 93.6% RVT, 3.7% LVT
+and 2.7% SLVT in a partition, and 93.3% RVT, 3.8% LVT and 2.9% SLVT in the
+top. Spine repeaters and hold buffers at the 52 macros' inputs come on top
+after placement.
 
 Decisions settled here
 ======================
 
 The earlier plan left these points open, or settled them in a way that a
-review showed to fail. The design review table gives the failing cases.
+review or a protocol model showed to fail. The design review table gives the
+failing cases.
 
 .. list-table::
    :header-rows: 1
@@ -876,26 +1085,56 @@ review showed to fail. The design review table gives the failing cases.
      - Settled as
    * - Bank request queue
      - One queue for each source port in each bank, with the top's exact count
-       model, in place of one FIFO for each bank.
+       model, in place of one FIFO for each bank. ``QUEUE_DEPTH`` is 8.
+   * - Enqueue into a full queue in the cycle of its pop
+     - Not done. The room is registered, so the request enters in the next
+       cycle.
    * - When a new tag reaches the tag macro
-     - It stays in its allocation register until its primary fill writes it.
-       Every primary fill writes its tag and frees its register, also when the
-       data is dropped.
+     - It stays in its allocation register until its primary fill writes it,
+       with the tag and number of that register. Every primary fill writes its
+       tag and frees its register, also when the data is dropped.
+   * - Which fills write a tag entry
+     - Only primary fills. The bank has no install tag or number input.
    * - Which tag a lookup compares
      - The allocation register replaces its way's macro entry, and a way
        matches only with a valid or pending sector.
+   * - Permissions of a line
+     - Those of its primary fill. Every fill copies its permissions into a live
+       allocation register of its way. Error fills carry the L2's permissions.
    * - Allocation registers at invalidate-all
      - Kept, and freed by their primary fills.
    * - When a store is acknowledged
      - After the L2 accepts it. A denied store is acknowledged when its event
        reaches the head of the event FIFO.
+   * - Store data
+     - Two store-data slots and two acknowledgement entries for each port,
+       written at the pins and as the store leaves its port. At most one store
+       of a port in its skid buffer and one in the bank queues.
+   * - Event FIFO
+     - One for each bank, with room held for every port request granted but
+       not yet reported.
+   * - Priorities in a bank's slot
+     - Invalidate-all, then a due forced sweep step, then a fill install, then
+       port requests. A cancelled install is launched again. Bounds as in
+       section Bounds.
+   * - Miss ID
+     - Taken when the read is loaded into the L2 request register, not at its
+       acceptance.
+   * - Fill buffer read
+     - No earlier than three cycles after the row's write, with no staging
+       register.
+   * - Response data between responses
+     - Not defined. Response data means something only while the response is
+       valid.
    * - Permission failures
      - A load without read permission, hit or miss, gets status permission
        fault and zero data. A store to a valid sector without write permission
        writes nothing, is not sent and gets status permission fault.
    * - Tag parity errors
      - The entry matches nothing, its way's valid bits are cleared and its
-       pending sectors are poisoned. Nothing is reported.
+       pending sectors are poisoned. Nothing is reported. A way with a live
+       allocation register is not checked. A sweep step clears a bad entry as
+       if it matched.
    * - Control packets on ports 1 to 3, reserved opcode, fourth command
      - Answered with status refused, with no effect.
    * - Status codes
@@ -903,31 +1142,48 @@ review showed to fail. The design review table gives the failing cases.
    * - Sweep rate
      - The sweep interval register, 1 to 8 cycles, reset to 8 and set by a
        control packet.
+   * - First sweep step
+     - In the cycle after ``sweep_start`` at the earliest, and the top's model
+       of the sweep starts with it.
+   * - In-flight count
+     - Stores from leaving the port to the acknowledgement, reads from the L2
+       request to the end of the miss-table entry. A load counts only as an L2
+       read.
+   * - Drain of a recycled or invalidated number
+     - A flush of every request that had left its port, then a zero count.
+   * - Age order of the numbers
+     - Every mapped head at a port marks its number each cycle, leaving or
+       waiting. A new mapping is the most recent number.
+   * - Global ID of a recycled number
+     - Kept until the recycle ends, so every L2 request of the old number
+       carries the old global ID.
    * - Invalidate-one-space
-     - Waits for its number to drain, then sweeps, and keeps the mapping.
-   * - Store data
-     - One queued store for each port, and a store-data buffer of 8 slots.
+     - Drains its number, then sweeps, and keeps the mapping. Port 0 holds the
+       packet until the acknowledgement.
+   * - Invalidate-all
+     - First priority. It stops port grants and cancels installs until it
+       issues in all four banks in one cycle.
+   * - Reset pipeline
+     - Three stages to the top logic and every bank in the same cycle.
+       Requests accepted before the reset takes effect are dropped without a
+       response.
    * - Partition port budgets
-     - 330 ps in and out against the partition clock.
+     - 400 ps in and out against the partition clock.
 
 Points not settled yet
 ======================
 
-- The reset pipeline has two or three stages, so the cycle in which the ready
-  outputs rise after ``rst_n`` is released is not fixed. A testbench must wait
-  for ready.
-- The rule for a sweep step that reads a tag entry with bad parity is not
-  given.
-- The top's cell count may exceed its ceiling unless the held register groups
-  of the top (skid buffers, store registers, store-data buffer, event FIFOs and
-  miss table) are clock-gated.
-- The widest spine cut has a margin of about 3.5 um. If the first global route
-  overflows east of the cluster, the store-data buffer can be placed beside the
-  east column and fed from the write-data bus register, which already crosses
-  that cut. This takes 288 wires out of the east cut and 144 out of the
-  middle.
+- No partition at queue depth 8 and no top of commit 41c5367 has been placed.
+  The spine cut counts are estimates, and the top's own nets across the cuts
+  were too many on its first placement.
+- The top meets its budget against the partition only at synthesis (section
+  Timing budgets). Flat timing across both levels has not been run.
 - The partition pin order groups each bus. Bank 2's response data and part of
   its write data then stand east of the middle of the field, away from their
-  byte slices, which adds about 180 wires to the middle cut (estimate) and
-  leaves it about 1 um of margin. Interleaving the partition's data pins by
-  byte, in the order of the field, would remove them.
+  byte slices, which adds about 180 wires to the middle cut (estimate).
+  Interleaving the partition's data pins by byte, in the order of the field,
+  would remove them.
+- The sustained rate at queue depth 8 has been measured only with random
+  banks: 3,461 loads per 1,000 cycles (``test=conflicts``, seed 1, commit
+  41c5367), the same figure as at depth 4 (commit b691bb0). No run measures
+  the rate against the depth.
