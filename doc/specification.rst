@@ -712,8 +712,8 @@ Protocol models
 Two protocol models cover the miss, store and context rules. One follows the
 messages between the banks, the miss table, the context table and the L2, and
 treats a message that a state does not expect as an error. The other follows
-the bank pipeline cycle by cycle, with its state flops, allocation registers
-and queues. They check that one way holds one line, that no tag appears twice
+the bank pipeline cycle by cycle, with its state flops and allocation
+registers. They check that one way holds one line, that no tag appears twice
 in a set, that no load hits a line filled for another global ID, that no local
 number is reused before its sweep and drain, that one port's requests to one
 address keep their order, and that nothing deadlocks. ``make model`` runs them,

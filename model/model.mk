@@ -1,0 +1,16 @@
+# Protocol models (run outside CI)
+
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 2
+MODEL_LIMIT ?= 300
+MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) \
+	MODEL_LIMIT=$(MODEL_LIMIT) sh model/check_model.sh
+
+.PHONY: model
+model:
+	@status=0; \
+	$(MODEL_CHECK) messages model/l1d_messages.m || status=1; \
+	$(MODEL_CHECK) pipeline model/l1d_bank_pipeline.m || status=1; \
+	$(MODEL_CHECK) pipeline_parity model/l1d_bank_pipeline.m \
+		NUMBERS=1 PARTIAL_STORES=false UPSETS=true PENDING_LIMIT=4 || status=1; \
+	exit $$status
