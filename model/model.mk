@@ -6,8 +6,12 @@ MODEL_LIMIT ?= 300
 MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) \
 	MODEL_LIMIT=$(MODEL_LIMIT) sh model/check_model.sh
 
-.PHONY: model
-model:
+.PHONY: model model-tools
+model-tools:
+	@command -v rumur > /dev/null || { echo "model: installing rumur"; \
+	    apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }
+
+model: model-tools
 	@status=0; \
 	$(MODEL_CHECK) messages model/l1d_messages.m || status=1; \
 	$(MODEL_CHECK) pipeline model/l1d_bank_pipeline.m || status=1; \
