@@ -514,17 +514,10 @@ module l1d_bank
   );
 
   // Check one operation a slot
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ((int'(req_issue) + int'(wr_install) + int'(sweep_force) + int'(inv_all)) <= 1);
-    end
-  end
+  assert property (@(posedge clk) 1'b1 |=>
+                   !rst_n || ((int'(req_issue) + int'(wr_install) + int'(sweep_force) + int'(inv_all)) <= 1));
 
   // Check that the slot after a partial store is empty
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(c5_writeback && (c4_load || c4_store || c4_install)));
-    end
-  end
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(c5_writeback && (c4_load || c4_store || c4_install)));
 
 endmodule

@@ -141,20 +141,13 @@ module l1d_bank_lookup
   assign install_number = alloc_number[c3_alloc];
 
   // Check that a primary fill names a live register
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(c3_fill_primary && !live[c3_alloc]));
-    end
-  end
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(c3_fill_primary && !live[c3_alloc]));
 
   // Check that no set and way has two live registers
   for (genvar a = 0; a < ALLOC_REGS; a++) begin : g_check_a
     for (genvar b = a + 1; b < ALLOC_REGS; b++) begin : g_check_b
-      always_ff @(posedge clk) begin
-        if (rst_n) begin
-          assert (!(live[a] && live[b] && (alloc_set[a] == alloc_set[b]) && (alloc_way[a] == alloc_way[b])));
-        end
-      end
+      assert property (@(posedge clk) 1'b1 |=>
+                       !rst_n || !(live[a] && live[b] && (alloc_set[a] == alloc_set[b]) && (alloc_way[a] == alloc_way[b])));
     end
   end
 

@@ -70,11 +70,7 @@ module l1d_bank_queue
   assign head = entry[read_ptr];
 
   // Check against overflow and underflow
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push && !pop && (count == COUNT_W'(DEPTH))));
-      assert (!(pop && (count == '0)));
-    end
-  end
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(push && !pop && (count == COUNT_W'(DEPTH))));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(pop && (count == '0)));
 
 endmodule

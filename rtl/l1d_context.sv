@@ -369,11 +369,8 @@ module l1d_context
     assign drained[i] = (count[i] == '0) && !touched;
 
     // Check against underflow
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert ((COUNT_W+1)'(count[i]) + (COUNT_W+1)'(increment) >= (COUNT_W+1)'(decrement));
-      end
-    end
+    assert property (@(posedge clk) 1'b1 |=>
+                     !rst_n || ((COUNT_W+1)'(count[i]) + (COUNT_W+1)'(increment) >= (COUNT_W+1)'(decrement)));
   end
 
   // Mark the numbers used in this cycle, and a new mapping, which becomes the most recent

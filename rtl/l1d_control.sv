@@ -232,11 +232,7 @@ module l1d_control
     end
 
     // Check that a step is forced only while the bank sweeps
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!(force_issued[b] && !model_active[b]));
-      end
-    end
+    assert property (@(posedge clk) 1'b1 |=> !rst_n || !(force_issued[b] && !model_active[b]));
   end
 
 endmodule

@@ -99,11 +99,7 @@ module l1d_event_fifo #(
   end
 
   // Check against overflow and underflow
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push && !pop && (count == 4'(DEPTH))));
-      assert (!(pop && (count == '0)));
-    end
-  end
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(push && !pop && (count == 4'(DEPTH))));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(pop && (count == '0)));
 
 endmodule

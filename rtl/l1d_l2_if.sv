@@ -198,11 +198,8 @@ module l1d_l2_if
     assign pop[b]         = head_denied[b] || (send && pick[b]);
 
     // Check that every store event meets its issue
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (store_event == (lag_valid[STORE_LAG-1] && (lag_bank[STORE_LAG-1] == 2'(b))));
-      end
-    end
+    assert property (@(posedge clk) 1'b1 |=>
+                     !rst_n || (store_event == (lag_valid[STORE_LAG-1] && (lag_bank[STORE_LAG-1] == 2'(b)))));
   end
 
   assign event_pop = pop;
@@ -250,17 +247,27 @@ module l1d_l2_if
     end
   end
 
+  // Open the request register in reset too
+  // The opcode and ID are control outputs, so they are reset and never left unknown.
   l1d_clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (send),
+    .enable    (send || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    l2_req_op       <= pick_store ? L2_OP_STORE : L2_OP_READ;
+    if (!rst_n) begin
+      l2_req_op <= L2_OP_READ;
+      l2_req_id <= '0;
+    end else begin
+      l2_req_op <= pick_store ? L2_OP_STORE : L2_OP_READ;
+      l2_req_id <= pick_store ? '0 : miss_index;
+    end
+  end
+
+  always_ff @(posedge request_clk) begin
     l2_req_addr     <= {pick_vtag, pick_set, pick_bank, pick_sector};
-    l2_req_id       <= pick_store ? '0 : miss_index;
     request_store   <= pick_store;
     request_kind    <= pick_kind;
     request_port    <= pick_port;

@@ -441,13 +441,10 @@ module l1d_miss_table
 
   // Check that a fill is written only into an allocated entry, that a launch finds work,
   // and that a row is never read in the cycle it is written
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(fill_write && !busy[fill_accept_id]));
-      assert (!(s1_valid && !install[s1_index] && !respond[s1_index]));
-      assert (!(read_enable && fill_write && (read_id == fill_accept_id)));
-      assert (!(install_cancel && !install_now));
-    end
-  end
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(fill_write && !busy[fill_accept_id]));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(s1_valid && !install[s1_index] && !respond[s1_index]));
+  assert property (@(posedge clk) 1'b1 |=>
+                   !rst_n || !(read_enable && fill_write && (read_id == fill_accept_id)));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(install_cancel && !install_now));
 
 endmodule

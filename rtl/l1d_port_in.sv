@@ -139,11 +139,7 @@ module l1d_port_in
   assign second_gid = second_fields[RTAG_W +: GID_W];
 
   // Check that a second store never arrives while one is held
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push_store && store_held));
-    end
-  end
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(push_store && store_held));
 
   // Compare the arriving global ID with the context table here, one cycle ahead of its use
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_match

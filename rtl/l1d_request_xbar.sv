@@ -323,12 +323,8 @@ module l1d_request_xbar
   assign slot_busy = bank_granted | install_here | {BANKS{inv_all_now}};
 
   // Check that an install never lands in the slot after a partial store, nor beside a forced step
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(|(install_here & empty_slot)));
-      assert (!(|(install_here & force_now)));
-    end
-  end
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(|(install_here & empty_slot)));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(|(install_here & force_now)));
 
   // Report the issued loads and their banks
   for (genvar p = 0; p < PORTS; p++) begin : g_issued
@@ -391,12 +387,9 @@ module l1d_request_xbar
       assign head_is_store[p][b] = store_queued[p] && (store_bank[p] == 2'(b)) && (store_ahead[p] == '0);
 
       // Check that the model never overflows
-      always_ff @(posedge clk) begin
-        if (rst_n) begin
-          assert (!(depart && !arrive && (count[b][p] == '0)));
-          assert (!(arrive && !depart && (count[b][p] == COUNT_W'(QUEUE_DEPTH))));
-        end
-      end
+      assert property (@(posedge clk) 1'b1 |=> !rst_n || !(depart && !arrive && (count[b][p] == '0)));
+      assert property (@(posedge clk) 1'b1 |=>
+                       !rst_n || !(arrive && !depart && (count[b][p] == COUNT_W'(QUEUE_DEPTH))));
     end
   end
 
@@ -448,12 +441,8 @@ module l1d_request_xbar
     end
 
     // Check that a store issues only from the head of its queue
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!(issued && !store_queued[p]));
-        assert (!(store_queued[p] && queue_empty[p][store_bank[p]]));
-      end
-    end
+    assert property (@(posedge clk) 1'b1 |=> !rst_n || !(issued && !store_queued[p]));
+    assert property (@(posedge clk) 1'b1 |=> !rst_n || !(store_queued[p] && queue_empty[p][store_bank[p]]));
   end
 
   // Flush every request that had left its port when a drain starts
@@ -527,11 +516,7 @@ module l1d_request_xbar
   assign flush_done = (flush_state == FLUSH_IDLE) && !flush_start;
 
   // Check that a drain starts only when none is under way
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(flush_start && (flush_state != FLUSH_IDLE)));
-    end
-  end
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(flush_start && (flush_state != FLUSH_IDLE)));
 
   // Advance the round-robin pointers
   always_ff @(posedge clk) begin

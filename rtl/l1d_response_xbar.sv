@@ -241,13 +241,26 @@ module l1d_response_xbar
     always_ff @(posedge clk) begin
       if (expect_hit) begin
         rsp_tag[p*RTAG_W +: RTAG_W] <= hit_tag;
-        rsp_status[p*2 +: 2]        <= hit_status;
       end else if (miss_land) begin
         rsp_tag[p*RTAG_W +: RTAG_W] <= response_tag;
-        rsp_status[p*2 +: 2]        <= response_status;
       end else begin
         rsp_tag[p*RTAG_W +: RTAG_W] <= ack_out_tag[p];
-        rsp_status[p*2 +: 2]        <= ack_out_status[p];
+      end
+    end
+
+    // Hold the status at OK between responses
+    // The status is a control output, so it is reset and never left unknown.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_status[p*2 +: 2] <= STATUS_OK;
+      end else if (hit) begin
+        rsp_status[p*2 +: 2] <= hit_status;
+      end else if (miss_land) begin
+        rsp_status[p*2 +: 2] <= response_status;
+      end else if (ack_valid[p]) begin
+        rsp_status[p*2 +: 2] <= ack_out_status[p];
+      end else begin
+        rsp_status[p*2 +: 2] <= STATUS_OK;
       end
     end
 
@@ -293,13 +306,9 @@ module l1d_response_xbar
     end
 
     // Check that a bank response lands only in its reserved slot
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!(|(bank_hit & ~route)));
-        assert (!(expect_hit && top_land));
-        assert (!(miss_land && ack_valid[p]));
-      end
-    end
+    assert property (@(posedge clk) 1'b1 |=> !rst_n || !(|(bank_hit & ~route)));
+    assert property (@(posedge clk) 1'b1 |=> !rst_n || !(expect_hit && top_land));
+    assert property (@(posedge clk) 1'b1 |=> !rst_n || !(miss_land && ack_valid[p]));
   end
 
   // Launch the chosen store acknowledgements

@@ -98,12 +98,9 @@ module l1d_store_buffer
     end
 
     // Check that a store arrives only with a free slot, and leaves only with a free entry
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!(push_store[p] && (&slot_busy[p*OWN +: OWN])));
-        assert (!(take[p] && (!ack_available[p] || ack_busy[p*OWN + int'(ack_index[p])])));
-      end
-    end
+    assert property (@(posedge clk) 1'b1 |=> !rst_n || !(push_store[p] && (&slot_busy[p*OWN +: OWN])));
+    assert property (@(posedge clk) 1'b1 |=>
+                     !rst_n || !(take[p] && (!ack_available[p] || ack_busy[p*OWN + int'(ack_index[p])])));
   end
 
   // Hold each slot from the store's arrival until L2 takes it or it is denied
@@ -202,12 +199,9 @@ module l1d_store_buffer
   end
 
   // Check that every release and outcome finds its slot or entry in use
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(|(slot_release & ~slot_busy)));
-      assert (!(|((ack_accepted | ack_denied) & ~(ack_busy & ~ack_done))));
-      assert (!(|(ack_launch & ~ack_pending)));
-    end
-  end
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(|(slot_release & ~slot_busy)));
+  assert property (@(posedge clk) 1'b1 |=>
+                   !rst_n || !(|((ack_accepted | ack_denied) & ~(ack_busy & ~ack_done))));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(|(ack_launch & ~ack_pending)));
 
 endmodule
