@@ -419,8 +419,8 @@ marks a fix that no test checks.
        between ``rst_n`` falling and the reset reaching the ports, whose ready
        was still high.
      - medium
-     - The reset goes through three stages to the top logic and every bank in
-       the same cycle. A request accepted before it takes effect, with its
+     - The pin resets the reset pipeline at once, and the reset reaches the
+       top logic and every bank in the same cycle, one edge later. A request accepted before it takes effect, with its
        store data, is dropped with the skid buffers, slots, entries, queues
        and miss table, and gets no response.
      - ``test=reset`` (ready low while in reset and high 4 cycles after

@@ -345,9 +345,9 @@ Reset
 
 ``rst_n`` is sampled on ``clk``, and ``clk`` must run while it is low. Hold it
 low for at least one rising edge. The reset reaches the top logic and the
-banks in the same cycle through a reset pipeline of three stages, so it takes
-effect at the third rising edge after the one that first samples ``rst_n``
-low.
+banks in the same cycle through a reset pipeline, which the pin resets at
+once, so the reset takes effect at the rising edge after the one that first
+samples ``rst_n`` low. Release goes through the pipeline's three stages.
 
 While the logic is in reset, every ``req{p}_ready``, ``l2_fill_ready``,
 ``rsp{p}_valid`` and ``l2_req_valid`` is low, and valid inputs are ignored.
@@ -358,7 +358,7 @@ Wait for ready instead of counting cycles.
 
 A reset in the middle of traffic ends every request in flight. The ports keep
 accepting transfers until the reset takes effect. A request accepted at the
-edge that first samples ``rst_n`` low, or at one of the three edges after it,
+edge that first samples ``rst_n`` low, or at the edge after it,
 is dropped and gets no response. An earlier request gets a response only if
 it completes before the reset takes effect. After the reset no response, L2
 request or acknowledgement belongs to a request from before it. The L2 side

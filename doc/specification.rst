@@ -681,15 +681,16 @@ Reset
 
 The block has one clock domain, so a reset always takes in the whole block,
 the four partitions included. Reset is synchronous to ``clk``. The pin
-``rst_n`` goes through a reset pipeline of three flop stages, whose last stage
-drives the top logic and each bank's ``rst_n`` in the same cycle. While the
+``rst_n`` resets every flop of a short reset pipeline at once and is released
+through three flop stages, whose last stage drives the top logic and each
+bank's ``rst_n`` in the same cycle. While the
 logic is in reset, every ``req{p}_ready`` and ``l2_fill_ready`` is low. These
 rise only after the last stage has released, so no port accepts a transfer
 while the logic behind it is in reset.
 
-The logic is reset at the third rising edge after the one that first samples
+The logic is reset at the rising edge after the one that first samples
 ``rst_n`` low, and until then the ports still accept transfers. A request
-accepted at any of these four edges, and the store data written into its slot,
+accepted at either of these two edges, and the store data written into its slot,
 are dropped with the skid buffers, slots, acknowledgement entries, queues and
 miss table, and get no response.
 
@@ -1164,7 +1165,7 @@ failing cases.
      - First priority. It stops port grants and cancels installs until it
        issues in all four banks in one cycle.
    * - Reset pipeline
-     - Three stages to the top logic and every bank in the same cycle.
+     - Reset by the pin at once, released through three stages to the top logic and every bank in the same cycle.
        Requests accepted before the reset takes effect are dropped without a
        response.
    * - Partition port budgets
