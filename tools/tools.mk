@@ -12,6 +12,9 @@ PNR          ?= laypnr
 OPENROAD_EXE ?= $(or $(shell command -v $(PNR) 2>/dev/null),$(PNR))
 PNR_FLAGS    ?= -no_init -no_splash -exit -threads $(THREADS)
 
+# Option of the tree builder that bounds the skew; a layout flow adds its own limit after it
+PNR_CTS_SKEW_OPTION ?= -max_skew
+
 # Simulation
 SIM          ?= poppy
 SIM_FLAGS    ?= sim --threads $(THREADS)
