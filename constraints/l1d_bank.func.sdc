@@ -32,10 +32,10 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every pin faces the spine. A top register (about 60 ps clock to output at SS), up to 400 um
-# of buffered spine wire (about 200 ps at SS) and 70 ps for skew between the levels leave
-# 330 ps outside the partition, on the way in and on the way out.
-set spine_budget 330
+# Every pin faces the spine. The top's part of cycles C2 and C6 is 400 ps at SS, on the way
+# in and on the way out: clock to output of the top register, up to 400 um of buffered spine
+# wire to the far bank, the broadcast fan-out or response mux, and the skew between levels.
+set spine_budget 400
 
 # Request buses and issue command
 set request_inputs [get_ports {req_enq* req_store* req_tag* req_vtag* req_set* req_sector* req_number* req_issue req_issue_port* req_issue_bypass}]
@@ -43,7 +43,7 @@ set_input_delay {*}$outside -max $spine_budget $request_inputs
 set_input_delay {*}$outside -min 0 $request_inputs
 
 # Write data and fill install bus
-set install_inputs [get_ports {wr_install wr_data* wr_mask* wr_set* wr_way* wr_sector* wr_vtag* wr_number* wr_perm* wr_drop wr_primary wr_alloc*}]
+set install_inputs [get_ports {wr_install wr_data* wr_mask* wr_set* wr_way* wr_sector* wr_perm* wr_drop wr_primary wr_alloc*}]
 set_input_delay {*}$outside -max $spine_budget $install_inputs
 set_input_delay {*}$outside -min 0 $install_inputs
 

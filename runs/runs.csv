@@ -4,3 +4,9 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 top_01_floorplan_and_grid,2026-12-21,global route (development netlist),n/a,n/a,n/a,20,not run,n/a,9223
 top_02_first_design_run,2026-12-21,global route after clock tree,-684.2,-696440,-9.2,93282,not run,14532.1,114928
 top_03_route_first_placement,2026-12-21,global route of the placement,-911.5,-927087.9,5.2,17447,not run,9888.9,73586
+04_bank_clock_tree_and_memory_clocks,2026-12-21,clock tree and repair (placement wires),30.0,0.0,10.0,not run,not run,n/a,16508
+05_bank_route_and_pair_gaps,2026-12-21,routed and extracted (flow report),39.1,0.0,8.6,0,0,2697.6,17405
+06_bank_first_signoff,2026-12-21,sign-off (RTL during revision),43.1,0.0,7.9,0,0,2697.6,17405
+07_bank_checks_on_bad_inputs,2026-12-21,scan shift and target checks on bad inputs,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+08_bank_revised_rtl_signoff,2026-12-21,sign-off (revised RTL),39.3,0.0,6.5,0,0,3142.9,19072
+09_bank_signoff_target,2026-12-21,sign-off target from synthesis (revised RTL),39.3,0.0,6.5,0,0,3142.9,19072

@@ -12,9 +12,21 @@ puts "floorplan: checking $::env(CHECK_DEF)"
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set core [$block getCoreArea]
 set failures 0
+
+# Take the core from the die and the rows
+# A DEF holds no core box, and the rows are cut under macros and blockages, so the core is
+# the die less the margin of the lowest and leftmost rows, in whole rows.
+set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set margin_x [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] xMin }]]
+set margin_y [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] yMin }]]
+set margin_x [expr {$margin_x - [$die xMin]}]
+set margin_y [expr {$margin_y - [$die yMin]}]
+set core_height [expr {(([$die dy] - 2 * $margin_y) / $row_height) * $row_height}]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + $margin_x}] [expr {[$die yMin] + $margin_y}] \
+    [expr {[$die xMax] - $margin_x}] [expr {[$die yMin] + $margin_y + $core_height}]
 
 proc um {value} {
     global dbu
@@ -36,7 +48,8 @@ set height [um [$die dy]]
 verdict "height" [expr {abs($height - 93.0) > 0.0005}] [format "%.3f um (93 um)" $height]
 
 # Check utilization of cells, taps and macros over the core
-# Below 54% the core may be no wider than the data macro row with its 2 um end halos.
+# Below 54% the core may be no wider than the data macro row with its 2 um end halos and
+# 1 um gaps.
 set area 0.0
 set row_width 0.0
 foreach inst [$block getInsts] {
@@ -46,7 +59,7 @@ foreach inst [$block getInsts] {
         set row_width [expr {$row_width + [um [$master getWidth]]}]
     }
 }
-set narrowest [expr {$row_width + 4 * 10.0 + 2 * 2.0}]
+set narrowest [expr {$row_width + 4 * 10.0 + 2 * 2.0 + 5 * 1.0}]
 set core_width [um [$core dx]]
 set utilization [expr {100 * $area / ($core_width * [um [$core dy]])}]
 if {abs($utilization - 54.0) <= 2.0} {
@@ -75,7 +88,8 @@ foreach inst [$block getInsts] {
 verdict "macro count" [expr {[dict size $data] != 4 || [dict size $tags] != 4}] \
     "[dict size $data] data slices, [dict size $tags] tag ways"
 
-# Check the data row: one row on the north edge, pairs with a 10 um channel, half 0 mirrored
+# Check the data row: one row on the north edge, pairs with a 10 um channel, half 0 mirrored,
+# pairs at least 0.9 um apart (1 um less the site snap)
 set problems {}
 set row_y [[[dict get $data 0 0] getBBox] yMin]
 set previous_x [$core xMin]
@@ -90,6 +104,8 @@ for {set slice 0} {$slice < 4} {incr slice} {
     set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
     if {$channel < 10.0 || $channel > 10.1} { lappend problems [format "slice %d channel is %.3f um" $slice $channel] }
     if {[[$west getBBox] xMin] < $previous_x} { lappend problems "slice $slice is out of order" }
+    set gap [um [expr {[[$west getBBox] xMin] - $previous_x}]]
+    if {$slice > 0 && $gap < 0.9} { lappend problems [format "slice %d is %.3f um from slice %d" $slice $gap [expr {$slice - 1}]] }
     set previous_x [[$east getBBox] xMax]
 }
 set top_gap [um [expr {[$core yMax] - [[[dict get $data 0 0] getBBox] yMax]}]]

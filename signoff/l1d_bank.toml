@@ -23,8 +23,8 @@ sdc = ["constraints/l1d_bank.shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.330]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -141,6 +141,7 @@ proc split_group {points limit} {
 
 # Build the scan_en buffer tree by location
 # The leaves take 32 SE pins each and every higher level 8 buffers, up to one root at the port.
+# A net never takes its driver's name, which Verilator refuses in the written netlist.
 set sinks {}
 set dead {}
 set root [port_net $block scan_en]
@@ -162,7 +163,7 @@ while {1} {
         set name "scan_en_tree_${level}_[llength $tree]"
         set cell [odb::dbInst_create $block $buffer $name]
         lappend tree $name
-        set net [output_net $block $cell Y $name]
+        set net [output_net $block $cell Y "${name}_out"]
         set xs [lmap point $group {lindex $point 0}]
         set ys [lmap point $group {lindex $point 1}]
         set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs])}]

@@ -4,7 +4,11 @@ BANK_DIR := flow/l1d_bank
 BANK_BUILD := build/l1d_bank
 BANK_RESULTS := $(BANK_BUILD)/results/asap7/l1d_bank/base
 BANK_REPORTS := $(BANK_BUILD)/reports/asap7/l1d_bank/base
+BANK_LOGS := $(BANK_BUILD)/logs/asap7/l1d_bank/base
 BANK_PLACED := $(BANK_RESULTS)/3_3_place_gp
+BANK_VIEWS := $(BANK_BUILD)/abstract
+BANK_SIGNOFF := build/signoff/l1d_bank
+BANK_CORNERS := SS TT FF
 
 # The platform's list is replaced on the command line, where DFFHQx4 joins it, since the
 # platform would overwrite a list in the design's settings.
@@ -13,7 +17,7 @@ BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 BANK_PNR_PATH = $(or $(OPENROAD_EXE),$(shell command -v $(PNR)))
 BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(BANK_DIR)/stages.mk \
 	DESIGN_CONFIG=$(abspath $(BANK_DIR)/config.mk) OPENROAD_EXE=$(BANK_PNR_PATH) \
-	DONT_USE_CELLS='$(BANK_DONT_USE)' \
+	DONT_USE_CELLS='$(BANK_DONT_USE)' CTS_SKEW_OPTION='$(PNR_CTS_SKEW_OPTION)' \
 	-o $(abspath $(BANK_RESULTS))/1_2_yosys.v -o $(abspath $(BANK_RESULTS))/1_2_yosys.sdc
 
 # Settings for sessions of our own on the flow's results
@@ -31,10 +35,13 @@ $(BANK_RESULTS)/1_2_yosys.sdc: constraints/l1d_bank.func.sdc constraints/l1d_ban
 	echo "source $(abspath constraints/l1d_bank.func.sdc)" > $@
 	rm -f $(BANK_RESULTS)/1_synth.odb
 
+.PHONY: bank-kit
+bank-kit:
+	@test -f $(KIT_DIR)/config.mk || bash scripts/kit_setup.sh $(KIT_DIR)
+
 # Floorplan, grid, scan and global placement
 .PHONY: place-bank
-place-bank: $(BANK_RESULTS)/1_2_yosys.v $(BANK_RESULTS)/1_2_yosys.sdc
-	@test -f $(KIT_DIR)/config.mk || bash scripts/kit_setup.sh $(KIT_DIR)
+place-bank: $(BANK_RESULTS)/1_2_yosys.v $(BANK_RESULTS)/1_2_yosys.sdc bank-kit
 	$(BANK_FLOW) $(abspath $(BANK_PLACED)).odb
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BANK_REPORTS)/place_ir.rpt
 	@cat $(BANK_REPORTS)/outline.rpt $(BANK_REPORTS)/place_cells.rpt
@@ -45,9 +52,100 @@ $(BANK_PLACED).def: | place-bank
 
 # Static IR drop of the first complete grid
 $(BANK_REPORTS)/place_ir.rpt: $(BANK_PLACED).odb $(BANK_DIR)/ir.tcl
-	$(BANK_SESSION) $(PNR) -exit -no_init -threads 4 $(BANK_DIR)/ir.tcl > $(BANK_BUILD)/ir.log 2>&1 \
+	IR_STAGE=3_3_place_gp IR_REPORT=$(abspath $@) $(BANK_SESSION) \
+		$(PNR) -exit -no_init -threads 4 $(BANK_DIR)/ir.tcl > $(BANK_BUILD)/ir.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/ir.log; exit 1)
 	@grep -i "drop\|worst" $@
+
+# Clock tree, with setup and hold repair against the built tree
+.PHONY: cts-bank
+cts-bank: place-bank
+	$(BANK_FLOW) $(abspath $(BANK_RESULTS))/4_cts.odb
+	@cat $(BANK_REPORTS)/4_clock.rpt
+	@grep -h "^clock:\|worst slack\|^tns" $(BANK_LOGS)/4_1_cts.log | tail -12
+
+# Global and detailed routing and fill
+.PHONY: route-bank
+route-bank: cts-bank
+	$(BANK_FLOW) $(abspath $(BANK_RESULTS))/5_route.odb
+	@grep -h "Total  *[0-9]" $(BANK_LOGS)/5_1_grt.log | tail -1
+	@grep -h "Number of violations" $(BANK_LOGS)/5_2_route.log | tail -1
+
+# Final database, DEF, netlist, parasitics, timing at both corners and GDS
+.PHONY: gds-bank
+gds-bank: route-bank
+	$(BANK_FLOW) $(abspath $(BANK_RESULTS))/6_final.gds $(abspath $(BANK_RESULTS))/6_final.v
+	@head -3 $(BANK_REPORTS)/6_timing.rpt
+	@cat $(BANK_REPORTS)/6_clock.rpt
+
+$(BANK_RESULTS)/6_final.def $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.v: | gds-bank
+	@true
+
+# Views for the top: LEF, Liberty and parasitics at each corner, each in a session of its own
+# With several corners loaded, every timing view would take the slow clock to output.
+.PHONY: views-bank
+views-bank: $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/l1d_bank_$(corner).lib) $(BANK_VIEWS)/l1d_bank.v
+
+$(BANK_VIEWS)/l1d_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(BANK_DIR)/views.tcl flow/common/libraries.tcl \
+		constraints/l1d_bank.func.sdc
+	@mkdir -p $(@D)
+	LIBRARY_CORNER=$* L1D_SKIP_DRIVERS=1 VIEWS_DIR=$(abspath $(BANK_VIEWS)) $(BANK_SESSION) \
+		$(PNR) -exit -no_init -threads 4 $(BANK_DIR)/views.tcl > $(BANK_VIEWS)/views_$*.log 2>&1 \
+		|| (tail -20 $(BANK_VIEWS)/views_$*.log; exit 1)
+	@grep "^views:" $(BANK_VIEWS)/views_$*.log
+
+$(BANK_VIEWS)/l1d_bank.v: $(BANK_RESULTS)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Static IR drop on the final grid, at TT with the macros at full rate
+.PHONY: ir-bank
+ir-bank: $(BANK_REPORTS)/final_ir.rpt
+
+$(BANK_REPORTS)/final_ir.rpt: $(BANK_RESULTS)/6_final.odb $(BANK_DIR)/ir.tcl
+	IR_STAGE=6_final IR_REPORT=$(abspath $@) LIBRARY_CORNER=TT $(BANK_SESSION) \
+		$(PNR) -exit -no_init -threads 4 $(BANK_DIR)/ir.tcl > $(BANK_BUILD)/final_ir.log 2>&1 \
+		|| (tail -20 $(BANK_BUILD)/final_ir.log; exit 1)
+	@grep -i "drop\|worst" $@
+
+# Scan shift through every chain of the final netlist
+.PHONY: scan-sim-bank
+scan-sim-bank: $(BANK_RESULTS)/6_final.v
+	SCAN_NETLIST=$(abspath $<) SCAN_CHAINS=$(abspath $(BANK_REPORTS))/scan_chains.rpt \
+		SCAN_WORK=$(abspath $(BANK_BUILD))/scan_sim PLATFORM_DIR=$(abspath $(KIT_DIR)) \
+		bash scripts/scan_shift_sim.sh
+
+# Targets that sign-off does not measure
+.PHONY: check-targets-bank
+check-targets-bank: $(BANK_RESULTS)/6_final.def $(BANK_REPORTS)/final_ir.rpt
+	CHECK_DEF=$(abspath $(BANK_RESULTS))/6_final.def CLOCK_REPORT=$(abspath $(BANK_REPORTS))/6_clock.rpt \
+		IR_REPORT=$(abspath $(BANK_REPORTS))/final_ir.rpt PLATFORM_DIR=$(abspath $(KIT_DIR)) \
+		openroad -exit -no_init -threads 4 scripts/check_targets.tcl
+
+# Picture of the routed partition
+.PHONY: picture-bank-routed
+picture-bank-routed: $(BANK_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $(BANK_BUILD))/l1d_bank_routed.png PICTURE_WIDTH=800 \
+		PLATFORM_DIR=$(abspath $(KIT_DIR)) openroad -exit -no_init flow/l1d_bank/picture.tcl
+
+# Sign-off of the partition, rebuilt from synthesis
+# The command's verdict and the two scripts of the partition are all run, and the target
+# fails if any of them failed. The machine takes one whole sign-off run at a time.
+.PHONY: signoff-bank clean-bank
+clean-bank:
+	rm -rf $(BANK_BUILD)/synth/l1d_bank.v $(BANK_RESULTS) $(BANK_REPORTS) $(BANK_LOGS) \
+		$(BANK_BUILD)/objects $(BANK_VIEWS)/l1d_bank_*.lib $(BANK_VIEWS)/l1d_bank_*.spef
+
+signoff-bank: clean-bank
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-bank
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-bank views-bank ir-bank
+	@while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
+		echo "signoff-bank: another whole sign-off run is going, waiting"; sleep 60; done
+	status=0; \
+	$(SIGNOFF) run signoff/l1d_bank.toml -j 4 --out $(BANK_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim-bank || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets-bank || status=1; \
+	exit $$status
 
 # The same for CI, with the checks that stop a landing
 .PHONY: ci-place-bank

@@ -73,8 +73,12 @@ set tag_width [expr {double([$tag_master getWidth]) / $dbu}]
 set tag_height [expr {double([$tag_master getHeight]) / $dbu}]
 set band_middle [expr {($core_ly + $data_y - 2.0) / 2}]
 
-# Stack them at a multiple of 2.16 um, the common step of rows and M4 tracks
-set stack_pitch [expr {2.16 * ceil($tag_height / 2.16)}]
+# Stack them at a multiple of 2.16 um, the common step of rows and M4 tracks, with at least
+# 3.5 um between the two macros of a column
+# Over a tag macro only M5 and M6 are free, so the wires that cross the cluster from west to
+# east run on M6 or in the gap between the stacked macros on M2 and M4. With the least
+# pitch (a 1.76 um gap) global routing overflowed there.
+set stack_pitch [expr {2.16 * ceil(($tag_height + 3.5) / 2.16)}]
 set tag_y [on_track [expr {$band_middle - ($stack_pitch + $tag_height) / 2}] $core_ly]
 set middle [expr {($core_lx + $core_ux) / 2}]
 set west_x [snap [expr {$middle - $channel / 2 - $tag_width}]]

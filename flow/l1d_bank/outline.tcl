@@ -42,11 +42,13 @@ set used [expr {$cell_area + $scan_extra + $macro_area + $tap_fixed}]
 set core_width [expr {$used / ($target * $core_height - $tap_per_um)}]
 
 # Keep the data macro row inside the core: four pairs of two 256x64 macros with a 10 um
-# channel, and a 2 um halo at each end
+# channel, a 2 um halo at each end, and at least 1 um in each of the five gaps that the
+# macro placement shares out (both ends and between the pairs)
+# Pairs that nearly abut leave their M4 edge shapes within spacing of each other.
 set data_macro [$db findMaster fakeram_256x64]
 set data_width [expr {double([$data_macro getWidth]) / $dbu}]
 set row_width [expr {4 * (2 * $data_width + 10.0)}]
-set narrowest [expr {$row_width + 2 * 2.0}]
+set narrowest [expr {$row_width + 2 * 2.0 + 5 * 1.0}]
 set width_source utilization
 if {$core_width < $narrowest} {
     set core_width $narrowest

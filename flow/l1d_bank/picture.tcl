@@ -8,6 +8,7 @@ read_lef $kit/lef/fakeram_32x46.lef
 read_def $::env(PICTURE_DEF)
 
 # Leave out the grid, which would hide the cells
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(PICTURE)
 puts "picture: wrote $::env(PICTURE)"

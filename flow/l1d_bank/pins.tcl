@@ -24,8 +24,8 @@ for {set slice 0} {$slice < 4} {incr slice} {
     lappend order {*}[bus wr_mask 8 [expr {8 * $slice}]]
     lappend order {*}[bus wr_data 64 [expr {64 * $slice}]]
 }
-lappend order {*}[bus wr_set 5] {*}[bus wr_way 2] {*}[bus wr_sector 2] {*}[bus wr_vtag 35]
-lappend order {*}[bus wr_number 4] {*}[bus wr_perm 2] wr_drop wr_primary {*}[bus wr_alloc 2]
+lappend order {*}[bus wr_set 5] {*}[bus wr_way 2] {*}[bus wr_sector 2]
+lappend order {*}[bus wr_perm 2] wr_drop wr_primary {*}[bus wr_alloc 2]
 lappend order rsp_valid {*}[bus rsp_port 2] {*}[bus rsp_tag 8] {*}[bus rsp_status 2]
 lappend order {*}[bus rsp_data 256]
 lappend order mem_valid {*}[bus mem_kind 2] {*}[bus mem_port 2] {*}[bus mem_tag 8]
