@@ -88,7 +88,8 @@
       "+test=errors",
       "+test=reset",
       "+test=review",
-      "+test=random"
+      "+test=random",
+      "+test=state"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,7 +83,8 @@
       "+test=errors",
       "+test=reset",
       "+test=review",
-      "+test=random"
+      "+test=random",
+      "+test=state"
     ],
     "instance": "dut.u_bank0"
   },

@@ -10,6 +10,7 @@ ROOT = Path(__file__).resolve().parent.parent
 PACKAGE = "rtl/l1d_pkg.sv"
 MODEL_DIR = "rtl/models"
 GENERATOR = "scripts/design_json.py"
+BENCH_TOP = "l1d_tb"
 
 PLUSARGS = [
     "+test=workload",
@@ -22,6 +23,7 @@ PLUSARGS = [
     "+test=reset",
     "+test=review",
     "+test=random",
+    "+test=state",
 ]
 
 LEVELS = {
@@ -51,6 +53,7 @@ def read_unit(path):
         "path": path.relative_to(ROOT).as_posix(),
         "modules": re.findall(r"^\s*module\s+(?:automatic\s+|static\s+)?(\w+)", text, re.M),
         "packages": re.findall(r"^\s*package\s+(\w+)", text, re.M),
+        "interfaces": re.findall(r"^\s*interface\s+(\w+)", text, re.M),
         "words": set(re.findall(r"\b\w+\b", text)),
         "text": text,
     }
@@ -95,6 +98,25 @@ def reachable(top, owner):
     return seen
 
 
+def bench_of(top, units):
+    """Bench files that the bench top reaches through its modules, interfaces and packages."""
+    names = {}
+    for unit in units:
+        for name in unit["modules"] + unit["interfaces"] + unit["packages"]:
+            names[name] = unit
+    if top not in names:
+        sys.exit(f"design_json: no bench top {top} in tb/")
+    seen = []
+    pending = [names[top]]
+    while pending:
+        unit = pending.pop(0)
+        if unit in seen:
+            continue
+        seen.append(unit)
+        pending += [other for name, other in names.items() if name in unit["words"] and other not in seen]
+    return [unit for unit in units if unit in seen]
+
+
 def order_bench(units):
     """Packages first, each after those it imports, then the modules, the bench's top last."""
     packages = [u for u in units if u["packages"]]
@@ -110,7 +132,7 @@ def order_bench(units):
         ordered.append(ready[0])
         packages.remove(ready[0])
     others = sorted((u for u in units if not u["packages"]),
-                    key=lambda unit: ("l1d_tb" in unit["modules"], unit["path"]))
+                    key=lambda unit: (BENCH_TOP in unit["modules"], unit["path"]))
     return ordered + others
 
 
@@ -141,7 +163,7 @@ def describe(level, rtl_units, model_units, bench_units, owner):
         clocks.append({"port": "scan_clk", "period_ns": scan_period, "target_ns": 10.0})
 
     bench = {
-        "top": "l1d_tb",
+        "top": BENCH_TOP,
         "files": bench_files,
         "inc": ["tb"] if has_headers("tb") else [],
         "data": ["tests/cases"] if (ROOT / "tests/cases").is_dir() else [],
@@ -177,7 +199,7 @@ def main():
     check = "--check" in sys.argv[1:]
     rtl_units = [read_unit(p) for p in sources("rtl")]
     model_units = [read_unit(p) for p in sources(MODEL_DIR)]
-    bench_units = [read_unit(p) for p in sources("tb")]
+    bench_units = bench_of(BENCH_TOP, [read_unit(p) for p in sources("tb")])
     if not any(u["path"] == PACKAGE for u in rtl_units):
         sys.exit(f"design_json: {PACKAGE} is missing")
     owner = index_modules(rtl_units)

@@ -4,7 +4,7 @@ BENCH_DIR       ?= build/bench
 BENCH_SEED      ?= 1
 BENCH_PERIOD_NS ?= 0.952
 BENCH_JOBS      ?= 2
-BENCH_RUNS      ?= workload conflicts misses stores recycle control errors reset review random
+BENCH_RUNS      ?= workload conflicts misses stores recycle control errors reset review random state
 
 BENCH_RTL := rtl/l1d_pkg.sv $(filter-out rtl/l1d_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/models/*.v))
 BENCH_TB  := tb/l1d_tb_pkg.sv tb/l1d_tb_scoreboard_pkg.sv tb/l1d_tb_env_pkg.sv \

@@ -8,6 +8,9 @@ module l1d_tb;
   logic        clk = 1'b0;
   logic        scan_clk = 1'b0;
   logic        rst_n;
+  logic        test_mode;
+  logic        clk_stop;
+  logic        dut_clk;
   logic [39:0] scan_out;
   real         period_ns = 0.952;
 
@@ -24,6 +27,9 @@ module l1d_tb;
   initial
     forever #5.0 scan_clk = ~scan_clk;
 
+  // The runs stop the functional clock at the pin while the root runs on scan_clk
+  assign dut_clk = clk && !clk_stop;
+
   // Edge count, stable from one falling edge to the next
   always @(negedge clk) begin
     env.cycle++;
@@ -31,10 +37,10 @@ module l1d_tb;
   end
 
   l1d dut (
-    .clk           (clk),
+    .clk           (dut_clk),
     .scan_clk      (scan_clk),
     .rst_n         (rst_n),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (40'b0),
     .scan_out      (scan_out),
@@ -177,8 +183,13 @@ module l1d_tb;
   );
 
   l1d_tb_runs u_runs (
-    .clk   (clk),
-    .rst_n (rst_n)
+    .clk           (clk),
+    .scan_clk      (scan_clk),
+    .req_ready     (req_ready),
+    .l2_fill_ready (l2_bus.fill_ready),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .clk_stop      (clk_stop)
   );
 
 endmodule

@@ -13,6 +13,7 @@ package l1d_tb_env_pkg;
     longint seed;
     longint cycle;
     bit     judge;
+    bit     test_mode;
     longint cycle_limit;
     int     stall_limit;
 
@@ -49,6 +50,7 @@ package l1d_tb_env_pkg;
       seed = 1;
       cycle = 0;
       judge = 0;
+      test_mode = 0;
       cycle_limit = 20000;
       stall_limit = 3000;
       for (int port = 0; port < PORTS; port++) begin

@@ -20,8 +20,12 @@ module l1d_tb_reset_checker
   bit [PORTS:0]     risen = '0;
   int               resets = 0;
 
+  // The test-mode phase of the reset run checks its own reset on scan clock edges
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (env.test_mode) begin
+      low_edges = 0;
+      release_edge = -1;
+    end else if (!rst_n) begin
       if (low_edges == 0) begin
         env.board.reset();
         resets++;

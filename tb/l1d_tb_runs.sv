@@ -4,8 +4,13 @@ module l1d_tb_runs
   import l1d_tb_scoreboard_pkg::*;
   import l1d_tb_env_pkg::*;
 (
-  input  logic clk,
-  output logic rst_n
+  input  logic             clk,
+  input  logic             scan_clk,
+  input  logic [PORTS-1:0] req_ready,
+  input  logic             l2_fill_ready,
+  output logic             rst_n,
+  output logic             test_mode,
+  output logic             clk_stop
 );
 
   localparam bit [15:0] PROBE_GID = 16'hBEE5;
@@ -25,8 +30,11 @@ module l1d_tb_runs
   // Reset changes at a falling edge and reaches rst_n at the next rising edge
   bit reset_hold = 0;
 
-  initial
+  initial begin
     rst_n = 1'b0;
+    test_mode = 1'b0;
+    clk_stop = 1'b0;
+  end
 
   always @(posedge clk)
     rst_n <= reset_hold;
@@ -517,7 +525,7 @@ module l1d_tb_runs
     l1d_request newcomer;
     l1d_request returning;
     l1d_request touches[$];
-    env.cycle_limit = 16000;
+    env.cycle_limit = 30000;
     env.set_l2(10, 40, 100, 100);
     shared = make_vaddr(spread(35'h07FF), 9, 2, 1);
 
@@ -605,6 +613,101 @@ module l1d_tb_runs
         end
       end
     drain("twenty IDs", 8000);
+    recycle_behind_stalled_bank();
+  endtask
+
+  function automatic bit [48:0] home_line(int serial, int bank);
+    return make_vaddr(spread(35'h0E00 + 35'(serial)), 24 + serial % 8, bank, 1);
+  endfunction
+
+  function automatic bit [48:0] filler_line(int round, int line, int bank, int sector);
+    return make_vaddr(spread(35'h1000 + 35'(round * 32 + line)), 1 + line % 16, bank, sector);
+  endfunction
+
+  function automatic bit [48:0] victim_line(int round, int bank);
+    return make_vaddr(spread(35'h1800 + 35'(round)), 0, bank, 0);
+  endfunction
+
+  // A recycle starts while a load of the victim ID waits in one bank queue,
+  // behind misses that a held L2 keeps out of a full event FIFO. Misses of two
+  // other ports join the bank's queues after the drain has started, so that the
+  // queue stays busy for long after the L2 is released. The drain before the
+  // sweep must wait for the victim's load, whichever bank and port hold it.
+  task automatic recycle_behind_stalled_bank();
+    bit [15:0] ids[CONTEXTS];
+    int serial[CONTEXTS];
+    l1d_request victim;
+    l1d_request newcomer;
+    l1d_request again;
+    reset_cache(16);
+    tick(12);
+    env.set_l2(10, 20, 100, 100);
+    timed_control(COMMAND_SWEEP_INTERVAL, 16'h0, 4'd1, 16, "sweep interval 1");
+
+    phase("map 16 IDs, each with a line in every bank");
+    for (int index = 0; index < CONTEXTS; index++) begin
+      ids[index] = 16'hC100 + 16'(index);
+      serial[index] = index;
+    end
+    for (int first = 0; first < CONTEXTS; first += 4) begin
+      for (int index = first; index < first + 4; index++)
+        for (int bank = 0; bank < BANKS; bank++)
+          void'(env.load(bank, ids[index], home_line(serial[index], bank)));
+      drain("map");
+    end
+
+    for (int round = 0; round < BANKS * PORTS; round++) begin
+      int bank;
+      int port;
+      int slot;
+      bit [15:0] filler_gid;
+      bit [15:0] new_gid;
+      bank = round / PORTS;
+      port = round % PORTS;
+      slot = round % CONTEXTS;
+      filler_gid = ids[(round + 1) % CONTEXTS];
+      new_gid = 16'hC200 + 16'(round);
+      phase($sformatf("recycle with a load of the victim waiting in bank %0d, port %0d", bank, port));
+
+      // Stall the bank with the victim's load queued behind misses
+      env.hold_requests = 1;
+      tick(4);
+      for (int line = 0; line < 12; line++)
+        void'(env.load(port, filler_gid, filler_line(round, line, bank, 0)));
+      victim = env.load(port, ids[slot], victim_line(round, bank));
+
+      // Use every other ID after it, then bring a new one
+      for (int index = 1; index < CONTEXTS; index++)
+        void'(env.load((port + 1) % PORTS, ids[(slot + index) % CONTEXTS],
+                       home_line(serial[(slot + index) % CONTEXTS], (bank + 1) % BANKS), index == 1 ? 20 : 0));
+      newcomer = env.load((port + 1) % PORTS, new_gid, victim_line(round, bank));
+
+      // Misses of two other ports reach the bank after the drain has started
+      for (int other = 2; other < PORTS; other++)
+        for (int line = 0; line < 8; line++)
+          void'(env.load((port + other) % PORTS, filler_gid, filler_line(round, 12 + (other - 2) * 8 + line, bank, 1),
+                         line == 0 ? 50 : 0));
+      tick(80);
+      check(victim.accepted && !victim.done, $sformatf("%s: not waiting in its bank queue", victim.describe()));
+      check(!newcomer.done, $sformatf("%s: answered while the L2 was held", newcomer.describe()));
+      env.set_l2(10, 20, 20, 100);
+      env.hold_requests = 0;
+      drain("recycle behind a stalled bank", 4000);
+      env.set_l2(10, 20, 100, 100);
+      check(newcomer.response_cycle > victim.response_cycle,
+            $sformatf("%s answered before the queued load of the recycled ID, %s", newcomer.describe(), victim.describe()));
+      check(newcomer.read_seen, $sformatf("%s hit the line of the recycled ID", newcomer.describe()));
+      again = env.load((port + 1) % PORTS, new_gid, victim_line(round, bank));
+      drain("the new ID again");
+      check(!again.read_seen, $sformatf("%s missed after the new ID loaded its line", again.describe()));
+
+      // The new ID takes the victim's place
+      ids[slot] = new_gid;
+      serial[slot] = CONTEXTS + round;
+      for (int other = 0; other < BANKS; other++)
+        void'(env.load(other, ids[slot], home_line(serial[slot], other)));
+      drain("lines of the new ID");
+    end
   endtask
 
   // Control run
@@ -900,6 +1003,187 @@ module l1d_tb_runs
       drain("after reset");
     end
     env.set_l2(8, 40, 100, 100);
+    test_mode_reset();
+    random_traffic(gid, 60, 20);
+    drain("after test mode");
+  endtask
+
+  // Reset and release with the clock root on scan_clk. The functional clock is
+  // stopped at the pin meanwhile, so ready can only rise on scan clock edges.
+  task automatic test_mode_reset();
+    int edges;
+    phase("reset and release in test mode, functional clock stopped");
+    assert_reset();
+    tick(8);
+    env.test_mode = 1;
+    @(negedge clk);
+    test_mode = 1'b1;
+    clk_stop = 1'b1;
+    repeat (6)
+      @(negedge scan_clk);
+    check(req_ready === '0 && l2_fill_ready === 1'b0, "ready high in reset in test mode");
+
+    // Release between scan clock edges, then count edges until every ready is high
+    reset_hold = 1;
+    edges = 0;
+    while (edges < 8 && !(req_ready === '1 && l2_fill_ready === 1'b1)) begin
+      @(negedge scan_clk);
+      edges++;
+    end
+    if (req_ready === '1 && l2_fill_ready === 1'b1)
+      $display("[%0d] ready %0d scan clock edges after the release in test mode", env.cycle, edges);
+    check(req_ready === '1 && l2_fill_ready === 1'b1,
+          $sformatf("ready %b, fill ready %b, 8 scan clock edges after the release in test mode", req_ready, l2_fill_ready));
+    check(edges >= 3, $sformatf("ready rose %0d scan clock edges after the release in test mode, expected 3 or more", edges));
+
+    // Reset again on the scan clock, then hand the root back to clk
+    reset_hold = 0;
+    repeat (6)
+      @(negedge scan_clk);
+    check(req_ready === '0 && l2_fill_ready === 1'b0, "ready high after a reset in test mode");
+    @(negedge clk);
+    test_mode = 1'b0;
+    clk_stop = 1'b0;
+    env.test_mode = 0;
+    tick(16);
+    release_reset();
+    tick(12);
+  endtask
+
+  // State run
+
+  function automatic bit [48:0] state_line(int line, int set, int bank, int sector);
+    return make_vaddr(spread(35'h9_0000 + 35'(line * SETS + set)), set, bank, sector);
+  endfunction
+
+  // Lines in every way of one set
+  task automatic fill_set(bit [15:0] gid, int set, int lines, string what);
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int line = 0; line < lines; line++)
+        void'(env.load(bank, gid, state_line(line, set, bank, 0)));
+    drain(what);
+  endtask
+
+  task automatic run_state();
+    bit [15:0] gid;
+    l1d_request loads[$];
+    l1d_request request;
+    int reads_before;
+    gid = 16'h57A7;
+    env.cycle_limit = 12000;
+    env.set_l2(30, 30, 100, 100);
+
+    // Tag macros that were never written hold random entries, whose parity is
+    // almost always bad. Only a lookup may act on that parity.
+    phase("a fill install after a read of a cold set leaves the other ways alone");
+    fill_set(gid, 30, 4, "four lines in set 30");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      void'(env.load(bank, gid, state_line(0, 30, bank, 1)));
+      void'(env.load(bank, gid, state_line(4, 31, bank, 0)));
+    end
+    drain("a sector miss, then a read of a cold set");
+    loads.delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int line = 0; line < 4; line++)
+        loads.push_back(env.load(bank, gid, state_line(line, 30, bank, 0)));
+      loads.push_back(env.load(bank, gid, state_line(0, 30, bank, 1)));
+    end
+    drain("set 30 again");
+    check(count_missed(loads) == 0, $sformatf("%0d of %0d lines of set 30 missed after the installs", count_missed(loads), loads.size()));
+
+    phase("after a reset, four lines take the four ways of every set");
+    reset_cache(16);
+    tick(12);
+    env.set_l2(10, 20, 100, 100);
+    for (int set = 0; set < SETS; set++)
+      fill_set(gid, set, 4, $sformatf("four lines in set %0d", set));
+    loads.delete();
+    for (int set = 0; set < SETS; set++)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int line = 0; line < 4; line++)
+          loads.push_back(env.load(bank, gid, state_line(line, set, bank, 0)));
+    drain("every line again");
+    check(count_missed(loads) == 0, $sformatf("%0d of %0d lines missed with four lines a set", count_missed(loads), loads.size()));
+
+    // The first line of each set took way 0 from the reset state of the replacement
+    // bits. The fifth line comes a few cycles after the touch, so that it reads the
+    // replacement bits from the set and not from the touch in the cycle before.
+    phase("a miss never evicts the most recently used line of its set");
+    for (int first = 0; first < SETS; first += 4) begin
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int set = first; set < first + 4; set++)
+          void'(env.load(bank, gid, state_line(0, set, bank, 0)));
+      tick(12);
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int set = first; set < first + 4; set++)
+          void'(env.load(bank, gid, state_line(5, set, bank, 0)));
+      drain("a fifth line");
+      loads.delete();
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int set = first; set < first + 4; set++)
+          loads.push_back(env.load(bank, gid, state_line(0, set, bank, 0)));
+      drain("the most recently used line");
+      check(count_missed(loads) == 0,
+            $sformatf("sets %0d to %0d: %0d most recently used lines were evicted", first, first + 3, count_missed(loads)));
+    end
+
+    // Invalidate-all of the first half clears the second half's lines too, so
+    // each half loads its lines again, four sets a bank at a time
+    phase("invalidate-all poisons the pending sectors of every set");
+    for (int half = 0; half < 2; half++) begin
+      for (int first = half * 16; first < half * 16 + 16; first += 4) begin
+        for (int set = first; set < first + 4; set++)
+          for (int bank = 0; bank < BANKS; bank++)
+            void'(env.load(bank, gid, state_line(0, set, bank, 0)));
+        drain("a line a set");
+      end
+      env.hold_fills = 1;
+      for (int set = half * 16; set < half * 16 + 16; set++)
+        for (int bank = 0; bank < BANKS; bank++)
+          void'(env.load(bank, gid, state_line(0, set, bank, 2)));
+      for (int step = 0; step < 400 && env.reads_open < 64; step++)
+        tick();
+      check(env.reads_open == 64, $sformatf("%0d L2 reads open before invalidate-all, expected 64", env.reads_open));
+      timed_control(COMMAND_INVALIDATE_ALL, 16'h0, 4'h0, 40, "invalidate-all with 64 sectors pending");
+      env.hold_fills = 0;
+      drain("pending sectors after invalidate-all");
+      loads.delete();
+      for (int set = half * 16; set < half * 16 + 16; set++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          loads.push_back(env.load(bank, gid, state_line(0, set, bank, 2)));
+          loads.push_back(env.load(bank, gid, state_line(0, set, bank, 0)));
+        end
+      drain("reload after invalidate-all");
+      check(count_missed(loads) == loads.size(),
+            $sformatf("sets %0d to %0d: %0d of %0d sectors hit after invalidate-all", half * 16, half * 16 + 15,
+                      loads.size() - count_missed(loads), loads.size()));
+    end
+
+    // Four tag misses a bank take the four allocation registers in turn
+    phase("every allocation register takes the permissions of a fill ahead of its primary fill");
+    drain("before the allocation registers");
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int line = 0; line < 4; line++)
+        env.set_slow_sector(gid, state_line(8 + line, 4 + line, bank, 0), 300);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int line = 0; line < 4; line++)
+        void'(env.load(bank, gid, state_line(8 + line, 4 + line, bank, 0)));
+      for (int line = 0; line < 4; line++)
+        void'(env.load(bank, gid, state_line(8 + line, 4 + line, bank, 1)));
+    end
+    tick(120);
+    loads.delete();
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int line = 0; line < 4; line++) begin
+        loads.push_back(env.load(bank, gid, state_line(8 + line, 4 + line, bank, 1)));
+        request = env.store(bank, gid, state_line(8 + line, 4 + line, bank, 1), env.rng.wide(), 32'hFFFF_FFFF);
+        request.expect_status = STATUS_OK;
+      end
+    tick(100);
+    foreach (loads[index])
+      check(loads[index].done && loads[index].status == STATUS_OK && !loads[index].read_seen,
+            $sformatf("%s: not a hit with status 0 while its line's primary fill was out", loads[index].describe()));
+    drain("primary fills");
   endtask
 
   // Random run
@@ -1285,6 +1569,7 @@ module l1d_tb_runs
       "reset":     run_reset();
       "review":    run_review();
       "random":    run_random();
+      "state":     run_state();
       default:     env.abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
