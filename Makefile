@@ -13,6 +13,7 @@ LEVELS      := l1d_bank l1d
 
 # CI limits: each step, and the whole sequence (seconds)
 CI_STEP_TIMEOUT ?= 3600
+CI_THREADS      ?= 8
 CI_BUDGET       ?= 9000
 CI_LOGS         ?= build/ci
 
@@ -47,7 +48,14 @@ help:
 	@echo "  design-json-check     fail if the committed design descriptions are not what the generator writes"
 	@echo "  signoff-validate      read both sign-off configurations, and compare the locked files"
 	@echo "  synth                 synthesize both levels"
-	@echo "  signoff-function      sign-off checks lock, design and bench on each level"
+	@echo "  signoff-function      sign-off checks lock, design, bench and mutants on each level"
+	@echo "  bench, bench-sim      every testbench run in Verilator, or in the simulator"
+	@echo "  four-state            four-state simulation: no control output unknown after reset"
+	@echo "  model                 the two protocol models (outside CI)"
+	@echo "  place-bank, place-top each level through placement (the top through global route)"
+	@echo "  signoff-bank          bank partition from synthesis to GDS and views, its sign-off run, scan shift and targets"
+	@echo "  views-bank            LEF, Liberty at SS, TT and FF, netlist and SPEF of the routed partition"
+	@echo "  signoff               every level from a clean build through its sign-off run"
 	@echo "  early                 constraints and taps of the placed bank and of the synthesized top"
 	@echo "  ci                    the CI sequence, ending with a count of passed and failed steps"
 	@echo "  tool-versions         each tool's version (tools/README.rst names the tools)"
@@ -92,8 +100,8 @@ synth: synth-bank synth-top
 signoff-function: $(addprefix signoff-function-,$(LEVELS))
 
 $(addprefix signoff-function-,$(LEVELS)): signoff-function-%:
-	@echo "== signoff-function-$*: lock, design and bench"
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/function_$*
+	@echo "== signoff-function-$*: lock, design, bench and mutants"
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_$*
 
 # Constraints and taps before routing
 early: $(addprefix early-,$(LEVELS))
@@ -110,7 +118,7 @@ early-l1d: $(TOP_SYNTH_NETLIST)
 CI_STEPS := kit check-withdrawn-kit design-json-check signoff-validate \
             signoff-function-l1d signoff-function-l1d_bank \
             ci-place-bank check-withdrawn-bank ci-equiv-bank \
-            early-l1d_bank abstract-bank-early early-l1d ci-check-floorplan
+            early-l1d_bank abstract-bank-early early-l1d ci-check-floorplan four-state
 
 ci:
 	@mkdir -p $(CI_LOGS); \
@@ -124,7 +132,7 @@ ci:
 	    fi; \
 	    echo "ci: step $$number, $$step"; \
 	    step_start=$$SECONDS; \
-	    timeout --kill-after=60 $(CI_STEP_TIMEOUT) $(MAKE) --no-print-directory $$step 2>&1 | tee $$log; \
+	    timeout --kill-after=60 $(CI_STEP_TIMEOUT) $(MAKE) --no-print-directory THREADS=$(CI_THREADS) $$step 2>&1 | tee $$log; \
 	    status=$${PIPESTATUS[0]}; \
 	    if grep -q "No rule to make target '$$step'" $$log; then \
 	        echo "ci: step $$number, $$step is not defined yet: failed"; \
@@ -143,3 +151,7 @@ ci:
 	echo "ci: logs in $(CI_LOGS), $$((SECONDS - start)) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	(( failed == 0 ))
+
+# Every level from a clean build through sign-off
+.PHONY: signoff
+signoff: signoff-bank
