@@ -102,8 +102,8 @@ marks a fix that no test checks.
      - ``tests/cases/r5_reset_and_stray_fill.txt``. ``test=reset`` (three
        resets in mid-traffic, an access offered in the first cycle after each,
        a fill for a read sent before it). ``test=misses`` (fills with IDs
-       that are not outstanding, in traffic and idle). planned: four-state
-       simulation after reset.
+       that are not outstanding, in traffic and idle). ``make four-state``
+       (``runs/four_state_check.rst``: no control output unknown after reset).
    * - R6
      - An allocation register was freed only by a fill that installed. Four
        misses followed by stores to their sectors, or by an invalidate-all,
@@ -133,8 +133,10 @@ marks a fix that no test checks.
        strip is 150 um tall, with a 57 um spine and 93 um partitions.
      - ``runs/top_03_route_first_placement.rst``: not met on the 44,574-cell
        top of that run. The partition nets fit the spine, but the top's own
-       nets brought the west cut to 161% of its usable tracks. planned: the
-       same route on the top of commit 41c5367.
+       nets brought the west cut to 161% of its usable tracks.
+       ``runs/top_04_field_density_regions.rst``: on the 31,027-cell top,
+       2,061 edges over capacity remain, all in the cluster under partition 2.
+       Not met yet.
    * - R9
      - The four fill-buffer macros, 28 um tall with M1 to M4 blocked, could
        not sit in the cluster without blocking spine tracks where the cut is
@@ -143,8 +145,8 @@ marks a fix that no test checks.
      - The fill buffer stands two by two in the east column beside the
        ``l2_fill`` pins.
      - ``runs/top_03_route_first_placement.rst``: the east column overflowed
-       by 8 vertical tracks under the fill buffer stack. planned: the same
-       route on the top of commit 41c5367.
+       by 8 vertical tracks under the fill buffer stack.
+       ``runs/top_04_field_density_regions.rst``: none in the east column.
    * - R10
      - The top's earlier 2% share of static drop was estimated at 1.6% to
        3.3% over the data macro row, which draws about 3 W/mm².
@@ -373,8 +375,9 @@ marks a fix that no test checks.
        to 430 ps stays above the top's 400 ps.
      - ``runs/06_bank_first_signoff.rst`` (partition at 400 ps: +43.1 ps at
        SS, queue depth 4). Synthesis of commit 41c5367 (top against a budget
-       model of the partition: 2 ps to spare). Top placement and flat timing
-       of both levels: planned.
+       model of the partition: 2 ps to spare).
+       ``runs/top_04_field_density_regions.rst`` (top placement: +13.5 ps at
+       SS). Flat timing of both levels: planned.
    * - Q11
      - The load/store pins alternated between M3 and M5 at one 0.096 um
        pitch, which is no denser than one layer. The field became 243 um
@@ -382,7 +385,11 @@ marks a fix that no test checks.
      - medium
      - Each layer takes a pin on every second of its own tracks, both at
        once, about 24 pins to the um, so the field is about 104 um wide.
-     - planned: the next placement of the top.
+     - ``runs/top_04_field_density_regions.rst``: the packed field was
+       placed and overflowed more than the 243 um field (103,658 against
+       17,651 edges at the same density), because its wires spread sideways
+       in the lowest part of the spine. The field stays 243 um wide, and the
+       finding stands open.
    * - Q12
      - A fill was written into the fill buffer and its row could be read for
        the response in the same cycle, when the register file returns the old

@@ -78,11 +78,8 @@ South edge
 ----------
 
 The load/store pins form one field of 2,532 pins, centered under ``u_bank2``.
-The field uses M3 and M5 at once, M3 with a pin on every second track
-(0.072 um) and M5 with a pin on every second track (0.096 um), so it is about
-104 um wide. Each pin goes to the layer whose next free place lies further
-west, so the order below holds along the edge. From west to east the field
-holds these groups:
+The pins alternate between M3 and M5 at a pitch of 0.096 um, so the field is
+about 243 um wide. From west to east the field holds these groups:
 
 1. the byte groups of bytes 0 to 15, in ascending order
 2. the control pins of port 0, then of port 1

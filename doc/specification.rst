@@ -963,11 +963,11 @@ Pin fields
 ----------
 
 The load/store field holds 2,532 pins, 632 for each port and the four clock,
-reset and test-mode pins. It uses two vertical layers at once, M3 with a pin on
-every second track (0.072 um) and M5 with a pin on every second track
-(0.096 um), about 24 pins to the um, which makes the field about 104 um wide
-under bank 2. Each pin goes to the layer whose next free place lies further
-west, so the order holds along the edge. The 624 L2 pins are on the east edge,
+reset and test-mode pins. The pins alternate between M3 and M5 at a pitch of
+0.096 um, so the field is about 243 um wide, centered under bank 2. A denser
+field of about 104 um (M3 and M5 each on every second of their own tracks)
+was placed once and crowded the spine's lowest tracks far more, so it was not
+kept (``runs/top_04_field_density_regions.rst``). The 624 L2 pins are on the east edge,
 on M6 beside the fill buffer macros and on M4 and M6 elsewhere. The scan pins
 are on the south edge on M5: those of each partition's chains straight under
 the partition's own scan pins, and ``scan_en`` with the top's chains just west
