@@ -33,11 +33,10 @@ foreach flavor $flavors {
 
 # Read the macros last, since the first library sets the units
 set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_32x46.lib]
+# The top reads the partition as a black box without a timing view, so that its netlist
+# does not depend on whether the partition's views have been built yet.
 if {$level eq "l1d"} {
-    foreach extra [list $lib_dir/fakeregfile_64x64.lib \
-                       [file join $root build l1d_bank abstract l1d_bank.lib]] {
-        if {[file exists $extra]} { lappend macro_libs $extra }
-    }
+    lappend macro_libs $lib_dir/fakeregfile_64x64.lib
 }
 foreach lib $macro_libs {
     if {[string match *fakeram_256x128* $lib]} {
@@ -100,6 +99,8 @@ set area [dict create all 0.0 cells 0.0 macros 0.0]
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set size [get_property $cell area]
+    # A black box without a timing view has no area
+    if {$size eq ""} { set size 0.0 }
     dict set area all [expr {[dict get $area all] + $size}]
     if {[get_property $cell is_macro] || [get_property $cell is_memory] || $master eq "l1d_bank"} {
         dict incr counts macros
