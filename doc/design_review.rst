@@ -220,7 +220,8 @@ marks a fix that no test checks.
        8 cycles, 3,461 loads per 1,000 cycles with random banks).
        ``test=workload`` (4,000 sectors per 1,000 cycles of conflict-free
        hits). ``make model``. The rise of the sustained rate with the queue
-       depth: not covered yet.
+       depth: ``runs/queue_depth_rate.rst`` (2,901, 3,176 and 3,461 loads
+       per 1,000 cycles at depth 2, 4 and 8).
    * - S5
      - A load missed and the L2 returned the fill without read permission, or
        a store hit a line without write permission. The plan gave neither

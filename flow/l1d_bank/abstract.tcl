@@ -21,5 +21,5 @@ estimate_parasitics -placement
 
 # Write the LEF and the SS timing view
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/l1d_bank.lef
-write_timing_model -library_name l1d_bank_ss -cell_name l1d_bank $::env(ABSTRACT_DIR)/l1d_bank.lib
-puts "abstract: wrote $::env(ABSTRACT_DIR)/l1d_bank.lef and l1d_bank.lib"
+write_timing_model -library_name l1d_bank_ss -cell_name l1d_bank $::env(ABSTRACT_DIR)/l1d_bank_SS.lib
+puts "abstract: wrote $::env(ABSTRACT_DIR)/l1d_bank.lef and l1d_bank_SS.lib"

@@ -161,10 +161,11 @@ ci-check-floorplan: place-bank
 		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 # Early abstract for the top: LEF of the placed partition and a timing view at SS
+# It has a folder of its own, so that it never stands in for the routed partition's views.
 .PHONY: abstract-bank-early
 abstract-bank-early: place-bank
-	@mkdir -p $(BANK_BUILD)/abstract
-	L1D_SKIP_DRIVERS=1 ABSTRACT_DIR=$(abspath $(BANK_BUILD)/abstract) $(BANK_SESSION) \
+	@mkdir -p $(BANK_BUILD)/abstract_early
+	L1D_SKIP_DRIVERS=1 ABSTRACT_DIR=$(abspath $(BANK_BUILD)/abstract_early) $(BANK_SESSION) \
 		$(PNR) -exit -no_init -threads 4 $(BANK_DIR)/abstract.tcl
 
 # Layout picture of the placed partition
