@@ -152,6 +152,36 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	(( failed == 0 ))
 
-# Every level from a clean build through sign-off
+# Every level from a clean build through sign-off, the partition first
 .PHONY: signoff
-signoff: signoff-bank
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-bank || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	exit $$status
+
+# Hand-off views of both levels, from the final layouts
+HANDOFF ?= build/handoff
+HANDOFF_MODES := func shift
+
+.PHONY: handoff
+handoff: views-bank $(TOP_RESULTS)/6_final.gds
+	@echo "== handoff: views in $(HANDOFF)"
+	mkdir -p $(HANDOFF)
+	cp $(BANK_VIEWS)/l1d_bank.lef $(BANK_VIEWS)/l1d_bank.v $(HANDOFF)/
+	cp $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/l1d_bank_$(corner).lib $(BANK_VIEWS)/l1d_bank_$(corner).spef) $(HANDOFF)/
+	cp $(BANK_RESULTS)/6_final.gds $(HANDOFF)/l1d_bank.gds
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/l1d.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/l1d.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/l1d.spef
+	$(foreach mode,$(HANDOFF_MODES),\
+		HANDOFF_LEVEL=l1d_bank HANDOFF_MODE=$(mode) HANDOFF_NETLIST=$(abspath $(BANK_RESULTS))/6_final.v \
+		HANDOFF_SPEF=$(abspath $(BANK_VIEWS))/l1d_bank_SS.spef HANDOFF_SDC=$(abspath $(HANDOFF))/l1d_bank.$(mode).sdc \
+		PLATFORM_DIR=$(abspath $(KIT_DIR)) sta -no_init -no_splash -exit scripts/handoff_sdc.tcl \
+		> $(HANDOFF)/l1d_bank.$(mode).log 2>&1 || (tail -5 $(HANDOFF)/l1d_bank.$(mode).log; exit 1);\
+		HANDOFF_LEVEL=l1d HANDOFF_MODE=$(mode) HANDOFF_NETLIST=$(abspath $(TOP_RESULTS))/6_final.v \
+		HANDOFF_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef HANDOFF_SDC=$(abspath $(HANDOFF))/l1d.$(mode).sdc \
+		HANDOFF_BANK_LIB=$(abspath $(BANK_VIEWS))/l1d_bank_SS.lib \
+		PLATFORM_DIR=$(abspath $(KIT_DIR)) sta -no_init -no_splash -exit scripts/handoff_sdc.tcl \
+		> $(HANDOFF)/l1d.$(mode).log 2>&1 || (tail -5 $(HANDOFF)/l1d.$(mode).log; exit 1);)
+	@ls -l $(HANDOFF)

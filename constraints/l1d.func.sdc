@@ -12,7 +12,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_clk]
 
 # Scan enable is held low in functional operation, so the scan inputs of the flops carry no functional path.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow leaves it free (L1D_SCAN_FREE), so that the shift paths get hold repair.
+if {![info exists ::env(L1D_SCAN_FREE)] || !$::env(L1D_SCAN_FREE)} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -51,53 +51,59 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched by location after global placement. Functional comparisons hold scan_en and test_mode low."
 
-# Bump feed points, every 40 um in x and y on each rail's M9 straps (VDD straps at
-# x = 4 + 8k um, VSS at x = 8k um) over the 794 x 150 um strip. The lists were written
-# by this loop, with offset 4 for VDD and 24 for VSS:
-#   [["M9", offset + 40 * i, 15 + 40 * j] for i in range(20) for j in range(4)]
+# Bump feed points, every 40 um in x and y on each rail's M9 straps, the two rails 20 um
+# apart (VDD straps are centred at x = 7 + 8k um and VSS straps at x = 3 + 8k um). The lists
+# were written by this loop over the 795.312 x 150 um strip, with offset 7 for VDD and 27 for VSS:
+#   [["M9", offset + 40 * i, 15 + 40 * j] for i while offset + 40 * i < 795.312 for j in range(4)]
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["M9", 4.0, 15.0], ["M9", 4.0, 55.0], ["M9", 4.0, 95.0], ["M9", 4.0, 135.0],
-    ["M9", 44.0, 15.0], ["M9", 44.0, 55.0], ["M9", 44.0, 95.0], ["M9", 44.0, 135.0],
-    ["M9", 84.0, 15.0], ["M9", 84.0, 55.0], ["M9", 84.0, 95.0], ["M9", 84.0, 135.0],
-    ["M9", 124.0, 15.0], ["M9", 124.0, 55.0], ["M9", 124.0, 95.0], ["M9", 124.0, 135.0],
-    ["M9", 164.0, 15.0], ["M9", 164.0, 55.0], ["M9", 164.0, 95.0], ["M9", 164.0, 135.0],
-    ["M9", 204.0, 15.0], ["M9", 204.0, 55.0], ["M9", 204.0, 95.0], ["M9", 204.0, 135.0],
-    ["M9", 244.0, 15.0], ["M9", 244.0, 55.0], ["M9", 244.0, 95.0], ["M9", 244.0, 135.0],
-    ["M9", 284.0, 15.0], ["M9", 284.0, 55.0], ["M9", 284.0, 95.0], ["M9", 284.0, 135.0],
-    ["M9", 324.0, 15.0], ["M9", 324.0, 55.0], ["M9", 324.0, 95.0], ["M9", 324.0, 135.0],
-    ["M9", 364.0, 15.0], ["M9", 364.0, 55.0], ["M9", 364.0, 95.0], ["M9", 364.0, 135.0],
-    ["M9", 404.0, 15.0], ["M9", 404.0, 55.0], ["M9", 404.0, 95.0], ["M9", 404.0, 135.0],
-    ["M9", 444.0, 15.0], ["M9", 444.0, 55.0], ["M9", 444.0, 95.0], ["M9", 444.0, 135.0],
-    ["M9", 484.0, 15.0], ["M9", 484.0, 55.0], ["M9", 484.0, 95.0], ["M9", 484.0, 135.0],
-    ["M9", 524.0, 15.0], ["M9", 524.0, 55.0], ["M9", 524.0, 95.0], ["M9", 524.0, 135.0],
-    ["M9", 564.0, 15.0], ["M9", 564.0, 55.0], ["M9", 564.0, 95.0], ["M9", 564.0, 135.0],
-    ["M9", 604.0, 15.0], ["M9", 604.0, 55.0], ["M9", 604.0, 95.0], ["M9", 604.0, 135.0],
-    ["M9", 644.0, 15.0], ["M9", 644.0, 55.0], ["M9", 644.0, 95.0], ["M9", 644.0, 135.0],
-    ["M9", 684.0, 15.0], ["M9", 684.0, 55.0], ["M9", 684.0, 95.0], ["M9", 684.0, 135.0],
-    ["M9", 724.0, 15.0], ["M9", 724.0, 55.0], ["M9", 724.0, 95.0], ["M9", 724.0, 135.0],
-    ["M9", 764.0, 15.0], ["M9", 764.0, 55.0], ["M9", 764.0, 95.0], ["M9", 764.0, 135.0],
+    ["M9", 7.0, 15.0], ["M9", 7.0, 55.0], ["M9", 7.0, 95.0], ["M9", 7.0, 135.0],
+    ["M9", 47.0, 15.0], ["M9", 47.0, 55.0], ["M9", 47.0, 95.0], ["M9", 47.0, 135.0],
+    ["M9", 87.0, 15.0], ["M9", 87.0, 55.0], ["M9", 87.0, 95.0], ["M9", 87.0, 135.0],
+    ["M9", 127.0, 15.0], ["M9", 127.0, 55.0], ["M9", 127.0, 95.0], ["M9", 127.0, 135.0],
+    ["M9", 167.0, 15.0], ["M9", 167.0, 55.0], ["M9", 167.0, 95.0], ["M9", 167.0, 135.0],
+    ["M9", 207.0, 15.0], ["M9", 207.0, 55.0], ["M9", 207.0, 95.0], ["M9", 207.0, 135.0],
+    ["M9", 247.0, 15.0], ["M9", 247.0, 55.0], ["M9", 247.0, 95.0], ["M9", 247.0, 135.0],
+    ["M9", 287.0, 15.0], ["M9", 287.0, 55.0], ["M9", 287.0, 95.0], ["M9", 287.0, 135.0],
+    ["M9", 327.0, 15.0], ["M9", 327.0, 55.0], ["M9", 327.0, 95.0], ["M9", 327.0, 135.0],
+    ["M9", 367.0, 15.0], ["M9", 367.0, 55.0], ["M9", 367.0, 95.0], ["M9", 367.0, 135.0],
+    ["M9", 407.0, 15.0], ["M9", 407.0, 55.0], ["M9", 407.0, 95.0], ["M9", 407.0, 135.0],
+    ["M9", 447.0, 15.0], ["M9", 447.0, 55.0], ["M9", 447.0, 95.0], ["M9", 447.0, 135.0],
+    ["M9", 487.0, 15.0], ["M9", 487.0, 55.0], ["M9", 487.0, 95.0], ["M9", 487.0, 135.0],
+    ["M9", 527.0, 15.0], ["M9", 527.0, 55.0], ["M9", 527.0, 95.0], ["M9", 527.0, 135.0],
+    ["M9", 567.0, 15.0], ["M9", 567.0, 55.0], ["M9", 567.0, 95.0], ["M9", 567.0, 135.0],
+    ["M9", 607.0, 15.0], ["M9", 607.0, 55.0], ["M9", 607.0, 95.0], ["M9", 607.0, 135.0],
+    ["M9", 647.0, 15.0], ["M9", 647.0, 55.0], ["M9", 647.0, 95.0], ["M9", 647.0, 135.0],
+    ["M9", 687.0, 15.0], ["M9", 687.0, 55.0], ["M9", 687.0, 95.0], ["M9", 687.0, 135.0],
+    ["M9", 727.0, 15.0], ["M9", 727.0, 55.0], ["M9", 727.0, 95.0], ["M9", 727.0, 135.0],
+    ["M9", 767.0, 15.0], ["M9", 767.0, 55.0], ["M9", 767.0, 95.0], ["M9", 767.0, 135.0],
 ]
 sources.VSS = [
-    ["M9", 24.0, 15.0], ["M9", 24.0, 55.0], ["M9", 24.0, 95.0], ["M9", 24.0, 135.0],
-    ["M9", 64.0, 15.0], ["M9", 64.0, 55.0], ["M9", 64.0, 95.0], ["M9", 64.0, 135.0],
-    ["M9", 104.0, 15.0], ["M9", 104.0, 55.0], ["M9", 104.0, 95.0], ["M9", 104.0, 135.0],
-    ["M9", 144.0, 15.0], ["M9", 144.0, 55.0], ["M9", 144.0, 95.0], ["M9", 144.0, 135.0],
-    ["M9", 184.0, 15.0], ["M9", 184.0, 55.0], ["M9", 184.0, 95.0], ["M9", 184.0, 135.0],
-    ["M9", 224.0, 15.0], ["M9", 224.0, 55.0], ["M9", 224.0, 95.0], ["M9", 224.0, 135.0],
-    ["M9", 264.0, 15.0], ["M9", 264.0, 55.0], ["M9", 264.0, 95.0], ["M9", 264.0, 135.0],
-    ["M9", 304.0, 15.0], ["M9", 304.0, 55.0], ["M9", 304.0, 95.0], ["M9", 304.0, 135.0],
-    ["M9", 344.0, 15.0], ["M9", 344.0, 55.0], ["M9", 344.0, 95.0], ["M9", 344.0, 135.0],
-    ["M9", 384.0, 15.0], ["M9", 384.0, 55.0], ["M9", 384.0, 95.0], ["M9", 384.0, 135.0],
-    ["M9", 424.0, 15.0], ["M9", 424.0, 55.0], ["M9", 424.0, 95.0], ["M9", 424.0, 135.0],
-    ["M9", 464.0, 15.0], ["M9", 464.0, 55.0], ["M9", 464.0, 95.0], ["M9", 464.0, 135.0],
-    ["M9", 504.0, 15.0], ["M9", 504.0, 55.0], ["M9", 504.0, 95.0], ["M9", 504.0, 135.0],
-    ["M9", 544.0, 15.0], ["M9", 544.0, 55.0], ["M9", 544.0, 95.0], ["M9", 544.0, 135.0],
-    ["M9", 584.0, 15.0], ["M9", 584.0, 55.0], ["M9", 584.0, 95.0], ["M9", 584.0, 135.0],
-    ["M9", 624.0, 15.0], ["M9", 624.0, 55.0], ["M9", 624.0, 95.0], ["M9", 624.0, 135.0],
-    ["M9", 664.0, 15.0], ["M9", 664.0, 55.0], ["M9", 664.0, 95.0], ["M9", 664.0, 135.0],
-    ["M9", 704.0, 15.0], ["M9", 704.0, 55.0], ["M9", 704.0, 95.0], ["M9", 704.0, 135.0],
-    ["M9", 744.0, 15.0], ["M9", 744.0, 55.0], ["M9", 744.0, 95.0], ["M9", 744.0, 135.0],
-    ["M9", 784.0, 15.0], ["M9", 784.0, 55.0], ["M9", 784.0, 95.0], ["M9", 784.0, 135.0],
+    ["M9", 27.0, 15.0], ["M9", 27.0, 55.0], ["M9", 27.0, 95.0], ["M9", 27.0, 135.0],
+    ["M9", 67.0, 15.0], ["M9", 67.0, 55.0], ["M9", 67.0, 95.0], ["M9", 67.0, 135.0],
+    ["M9", 107.0, 15.0], ["M9", 107.0, 55.0], ["M9", 107.0, 95.0], ["M9", 107.0, 135.0],
+    ["M9", 147.0, 15.0], ["M9", 147.0, 55.0], ["M9", 147.0, 95.0], ["M9", 147.0, 135.0],
+    ["M9", 187.0, 15.0], ["M9", 187.0, 55.0], ["M9", 187.0, 95.0], ["M9", 187.0, 135.0],
+    ["M9", 227.0, 15.0], ["M9", 227.0, 55.0], ["M9", 227.0, 95.0], ["M9", 227.0, 135.0],
+    ["M9", 267.0, 15.0], ["M9", 267.0, 55.0], ["M9", 267.0, 95.0], ["M9", 267.0, 135.0],
+    ["M9", 307.0, 15.0], ["M9", 307.0, 55.0], ["M9", 307.0, 95.0], ["M9", 307.0, 135.0],
+    ["M9", 347.0, 15.0], ["M9", 347.0, 55.0], ["M9", 347.0, 95.0], ["M9", 347.0, 135.0],
+    ["M9", 387.0, 15.0], ["M9", 387.0, 55.0], ["M9", 387.0, 95.0], ["M9", 387.0, 135.0],
+    ["M9", 427.0, 15.0], ["M9", 427.0, 55.0], ["M9", 427.0, 95.0], ["M9", 427.0, 135.0],
+    ["M9", 467.0, 15.0], ["M9", 467.0, 55.0], ["M9", 467.0, 95.0], ["M9", 467.0, 135.0],
+    ["M9", 507.0, 15.0], ["M9", 507.0, 55.0], ["M9", 507.0, 95.0], ["M9", 507.0, 135.0],
+    ["M9", 547.0, 15.0], ["M9", 547.0, 55.0], ["M9", 547.0, 95.0], ["M9", 547.0, 135.0],
+    ["M9", 587.0, 15.0], ["M9", 587.0, 55.0], ["M9", 587.0, 95.0], ["M9", 587.0, 135.0],
+    ["M9", 627.0, 15.0], ["M9", 627.0, 55.0], ["M9", 627.0, 95.0], ["M9", 627.0, 135.0],
+    ["M9", 667.0, 15.0], ["M9", 667.0, 55.0], ["M9", 667.0, 95.0], ["M9", 667.0, 135.0],
+    ["M9", 707.0, 15.0], ["M9", 707.0, 55.0], ["M9", 707.0, 95.0], ["M9", 707.0, 135.0],
+    ["M9", 747.0, 15.0], ["M9", 747.0, 55.0], ["M9", 747.0, 95.0], ["M9", 747.0, 135.0],
+    ["M9", 787.0, 15.0], ["M9", 787.0, 55.0], ["M9", 787.0, 95.0], ["M9", 787.0, 135.0],
 ]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "l1d_context"
+text = ["default: begin"]
+reason = "The state register of the recycle and invalidate sequencer is 2 bits wide and holds one of three codes (idle, drain, sweep). Reset loads idle and every transition goes to one of the three, so no input sequence reaches the fourth code that the default arm handles."

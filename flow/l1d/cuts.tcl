@@ -19,7 +19,7 @@ set field_west [$die xMax]
 set field_east [$die xMin]
 foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
-  if {[$box yMin] == [$die yMin]} {
+  if {[$box yMin] == [$die yMin] && ![string match scan_* [$bterm getName]]} {
     set field_west [expr {min($field_west, [$box xMin])}]
     set field_east [expr {max($field_east, [$box xMax])}]
   }

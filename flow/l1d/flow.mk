@@ -9,14 +9,18 @@ KIT_DIR           ?= build/kit/asap7
 FLOW_HOME         ?= /opt/orfs/flow
 PYTHON            ?= python3
 
-# Partition abstract: early LEF and slow-corner Liberty of the placed partition
+# Partition views: the routed partition's LEF, timing views at each corner and GDS
 BANK_ABSTRACT ?= build/l1d_bank/abstract
 BANK_LEF      ?= $(BANK_ABSTRACT)/l1d_bank.lef
-BANK_LIB      ?= $(BANK_ABSTRACT)/l1d_bank.lib
+BANK_LIB      ?= $(BANK_ABSTRACT)/l1d_bank_SS.lib
+BANK_GDS      ?= build/l1d_bank/results/asap7/l1d_bank/base/6_final.gds
+TOP_BANK_CORNERS = SS TT FF
 
-# The run takes a copy of the abstract, so that a new one written meanwhile changes no stage
-TOP_BANK_LEF = $(TOP_BUILD)/abstract/l1d_bank.lef
-TOP_BANK_LIB = $(TOP_BUILD)/abstract/l1d_bank.lib
+# The run takes a copy of the views, so that new ones written meanwhile change no stage
+TOP_BANK_DIR = $(TOP_BUILD)/abstract
+TOP_BANK_LEF = $(TOP_BANK_DIR)/l1d_bank.lef
+TOP_BANK_GDS = $(TOP_BANK_DIR)/l1d_bank.gds
+TOP_BANK_LIBS = $(foreach corner,$(TOP_BANK_CORNERS),$(TOP_BANK_DIR)/l1d_bank_$(corner).lib)
 
 # Strip width: west end, four partitions, three channels and the east column
 TOP_BANK_WIDTH  = $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(TOP_BANK_LEF))
@@ -25,6 +29,7 @@ TOP_STRIP_HEIGHT = 150
 
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/l1d/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/l1d/base
+TOP_LOGS    = $(TOP_BUILD)/logs/asap7/l1d/base
 TOP_IMAGES  = $(TOP_BUILD)/images
 
 TOP_ORFS = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set: include the tools make file)) \
@@ -33,18 +38,29 @@ TOP_ORFS = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set: include the to
 	WORK_HOME=$(abspath $(TOP_BUILD)) \
 	PLATFORM_DIR=$(abspath $(KIT_DIR)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	CTS_SKEW_OPTION='$(PNR_CTS_SKEW_OPTION)' \
 	SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH_NETLIST)) \
 	SDC_FILE=$(abspath $(TOP_RESULTS)/1_2_yosys.sdc) \
+	TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
 	DIE_AREA="0 0 $(TOP_STRIP_WIDTH) $(TOP_STRIP_HEIGHT)" \
 	BANK_LEF=$(abspath $(TOP_BANK_LEF)) \
-	BANK_LIB=$(if $(BANK_LIB),$(abspath $(TOP_BANK_LIB)))
+	BANK_LIB=$(abspath $(TOP_BANK_DIR)/l1d_bank_SS.lib) \
+	BANK_LIB_FAST=$(abspath $(TOP_BANK_DIR)/l1d_bank_FF.lib) \
+	BANK_GDS=$(abspath $(TOP_BANK_GDS))
+
+# The platform's list is replaced on the command line, where DFFHQx4 joins it, since the
+# platform would overwrite a list in the design's settings.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Run a script on a saved stage, with the flow's libraries and settings
 top_run = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: place-top ir-top top-images clean-top-floorplan clean-top-place clean-top-grt
+.PHONY: place-top cts-top route-top final-top gds-top ir-top top-images top-images-routed \
+        timing-top clock-report-top check-targets-top flat-timing-top signoff-top \
+        clean-top-floorplan clean-top-place clean-top-cts clean-top-route clean-top-final
 
-place-top: synth-top $(foreach stage,2_floorplan 3_place 4_grt,$(TOP_RESULTS)/$(stage).def) \
+place-top: synth-top $(foreach stage,2_floorplan 3_place 3_grt,$(TOP_RESULTS)/$(stage).def) \
            $(TOP_REPORTS)/timing_place_ss.rpt $(TOP_REPORTS)/spine_cuts.rpt top-images
 
 # Synthesized netlist and constraints
@@ -57,22 +73,39 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
 	echo "source $(abspath $(TOP_SDC))" > $@
 
-$(TOP_BANK_LEF): $(BANK_LEF)
-	mkdir -p $(@D)
-	cp $< $@
+# Partition views
+# The copies have no prerequisites of their own, so that this make never reaches the
+# partition's rules; `make top-bank-views` takes the partition's current views.
+.PHONY: top-bank-views
+top-bank-views:
+	rm -f $(TOP_BANK_LEF) $(TOP_BANK_LIBS) $(TOP_BANK_GDS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_BANK_LEF) $(TOP_BANK_LIBS) $(TOP_BANK_GDS)
 
-$(TOP_BANK_LIB): $(BANK_LIB)
+$(TOP_BANK_LEF):
+	@test -f $(BANK_LEF) || (echo "no partition LEF $(BANK_LEF)"; exit 1)
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(BANK_LEF) $@
+
+$(TOP_BANK_DIR)/l1d_bank_%.lib:
+	@test -f $(BANK_ABSTRACT)/l1d_bank_$*.lib || (echo "no partition view $(BANK_ABSTRACT)/l1d_bank_$*.lib"; exit 1)
+	mkdir -p $(@D)
+	cp $(BANK_ABSTRACT)/l1d_bank_$*.lib $@
+
+$(TOP_BANK_GDS):
+	@test -f $(BANK_GDS) || (echo "no partition GDS $(BANK_GDS)"; exit 1)
+	mkdir -p $(@D)
+	cp $(BANK_GDS) $@
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_BANK_LEF) \
-                            $(if $(BANK_LIB),$(TOP_BANK_LIB)) | $(KIT_DIR)
+                            $(TOP_BANK_LIBS) | $(KIT_DIR)
 	@echo "== place-top: strip $(TOP_STRIP_WIDTH) x $(TOP_STRIP_HEIGHT) um from a partition $(TOP_BANK_WIDTH) um wide"
 	$(TOP_ORFS) do-1_synth
 
-# Floorplan, macros, taps and grid
-$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_DIR)/pins.tcl $(TOP_FLOW_DIR)/strip.tcl
-	@echo "== place-top: floorplan and pins"
+# Floorplan, scan flops, L2 region, macros, taps and grid
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_DIR)/config.mk \
+		$(addprefix $(TOP_FLOW_DIR)/,pins.tcl strip.tcl floorplan_finish.tcl clock_plan.tcl flow_constraints.tcl) \
+		flow/common/scan_swap.tcl
+	@echo "== place-top: floorplan, pins and scan flops"
 	$(TOP_ORFS) do-2_1_floorplan
 
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_FLOW_DIR)/macros.tcl $(TOP_FLOW_DIR)/tapcell.tcl
@@ -83,17 +116,18 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_2_floorplan_macro.odb $(TOP_FLO
 	@echo "== place-top: power grid"
 	$(TOP_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-# Global placement, repair and legalization
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+# Global placement, scan stitching, repair and legalization
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(TOP_FLOW_DIR)/,anchors.tcl anchors_release.tcl place_finish.tcl) $(TOP_FLOW_DIR)/scan_chains.tcl $(TOP_FLOW_DIR)/place_repair.tcl \
+		$(TOP_FLOW_DIR)/wire_rc.tcl
 	@echo "== place-top: placement"
 	$(TOP_ORFS) do-place
 
 # Global route of the placement, with its timing, layer overflow and congestion map
-$(TOP_RESULTS)/4_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/congestion.tcl
-	@echo "== place-top: global route"
-	$(call top_run,$(TOP_FLOW_DIR)/global_route.tcl,4_grt)
+$(TOP_RESULTS)/3_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/congestion.tcl $(TOP_FLOW_DIR)/fastroute.tcl
+	@echo "== place-top: global route of the placement"
+	$(call top_run,$(TOP_FLOW_DIR)/global_route.tcl,3_grt)
 
-$(TOP_REPORTS)/congestion.tsv: $(TOP_RESULTS)/4_grt.odb
+$(TOP_REPORTS)/congestion.tsv: $(TOP_RESULTS)/3_grt.odb
 
 # DEF of each stage
 $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
@@ -109,7 +143,7 @@ $(TOP_REPORTS)/spine_cuts.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/cuts.t
 	CUTS_REPORT=$(abspath $@) $(call top_run,$(TOP_FLOW_DIR)/cuts.tcl,3_spine_cuts)
 
 # Pictures of the placement and of its congestion
-top-images: $(TOP_RESULTS)/4_grt.def $(TOP_REPORTS)/congestion.tsv
+top-images: $(TOP_RESULTS)/3_grt.def $(TOP_REPORTS)/congestion.tsv
 	@echo "== place-top: pictures in $(TOP_IMAGES)"
 	mkdir -p $(TOP_IMAGES)
 	$(PYTHON) $(TOP_FLOW_DIR)/pictures.py congestion $(TOP_REPORTS)/congestion.tsv $(TOP_IMAGES)/congestion.png
@@ -117,15 +151,99 @@ top-images: $(TOP_RESULTS)/4_grt.def $(TOP_REPORTS)/congestion.tsv
 	  $(foreach lef,$(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TOP_BANK_LEF) $(KIT_DIR)/lef/fakeregfile_64x64.lef,--lef $(lef)) \
 	  $(TOP_IMAGES)/placement.png
 
-# Static drop on the first complete grid, with the placed cells at the typical corner
-ir-top: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/ir.tcl
+# Clock tree: register tree, fill buffer and partition clock pins, then setup and hold repair
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/clock_prepare.tcl $(TOP_FLOW_DIR)/clock_finish.tcl $(TOP_FLOW_DIR)/port_hold.tcl $(TOP_FLOW_DIR)/timing_groups.tcl \
+		scripts/clock_report_top.tcl $(TOP_SDC)
+	@echo "== cts-top: clock tree"
+	$(TOP_ORFS) do-cts
+	@cat $(TOP_REPORTS)/4_clock.rpt
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+# Global route with repair, detailed route and fill cells
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	@echo "== route-top: global and detailed route"
+	$(TOP_ORFS) do-route
+	@grep -h "Total  *[0-9]" $(TOP_LOGS)/5_1_grt.log | tail -1
+	@grep -h "Number of violations\|Total wire length\|Total number of vias" $(TOP_LOGS)/5_2_route.log | tail -3
+
+route-top: $(TOP_RESULTS)/5_route.odb
+
+# Final database, DEF, netlist, parasitics and reports at both corners
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/final_prepare.tcl $(TOP_FLOW_DIR)/final_reports.tcl
+	@echo "== final-top: final database and reports"
+	$(TOP_ORFS) do-finish
+	@cat $(TOP_REPORTS)/6_timing.rpt | head -4
+	@cat $(TOP_REPORTS)/6_clock.rpt
+
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v: $(TOP_RESULTS)/6_final.odb
+
+final-top: $(TOP_RESULTS)/6_final.odb
+
+# GDS merged with the partitions' GDS
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_BANK_GDS)
+	@echo "== gds-top: merge with the partition GDS"
+	$(TOP_ORFS) do-gds
+
+gds-top: $(TOP_RESULTS)/6_final.gds
+
+# Static drop on the final grid, fed at the bumps, at the typical corner
+$(TOP_REPORTS)/final_ir.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW_DIR)/ir.tcl signoff/l1d.toml
 	@echo "== ir-top: static drop from the bumps"
-	IR_REPORT=$(abspath $(TOP_REPORTS))/ir.rpt $(call top_run,$(TOP_FLOW_DIR)/ir.tcl,3_ir) CORNER=TC
+	IR_STAGE=6_final IR_REPORT=$(abspath $@) IR_SOURCES=$(abspath signoff/l1d.toml) \
+		$(call top_run,$(TOP_FLOW_DIR)/ir.tcl,6_ir) CORNERS= CORNER=TC
+
+ir-top: $(TOP_REPORTS)/final_ir.rpt
+
+# Picture of the routed top
+top-images-routed: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(TOP_IMAGES)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $(TOP_IMAGES))/routed.png \
+		PICTURE_LEFS="$(abspath $(TOP_BANK_LEF)) $(abspath $(KIT_DIR))/lef/fakeregfile_64x64.lef" \
+		PLATFORM_DIR=$(abspath $(KIT_DIR)) openroad -exit -no_init $(TOP_FLOW_DIR)/picture.tcl
+
+# Flat timing across both levels, at SS and FF, in both modes
+flat-timing-top: $(TOP_RESULTS)/6_final.v
+	FLAT_TOP_NETLIST=$(abspath $(TOP_RESULTS))/6_final.v FLAT_TOP_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef \
+		FLAT_BANK_NETLIST=$(abspath build/l1d_bank/results/asap7/l1d_bank/base)/6_final.v \
+		FLAT_BANK_SPEF_DIR=$(abspath $(BANK_ABSTRACT)) FLAT_REPORT=$(abspath $(TOP_REPORTS))/flat_timing.rpt \
+		PLATFORM_DIR=$(abspath $(KIT_DIR)) sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Targets that sign-off does not measure
+check-targets-top: $(TOP_RESULTS)/6_final.def $(TOP_REPORTS)/final_ir.rpt
+	CHECK_DEF=$(abspath $(TOP_RESULTS))/6_final.def CLOCK_REPORT=$(abspath $(TOP_REPORTS))/6_clock.rpt \
+		IR_REPORT=$(abspath $(TOP_REPORTS))/final_ir.rpt BANK_LEF=$(abspath $(TOP_BANK_LEF)) \
+		PLATFORM_DIR=$(abspath $(KIT_DIR)) openroad -exit -no_init -threads 4 scripts/check_targets_top.tcl
+
+# Sign-off of the top, rebuilt from synthesis on the partition's current views
+# The command's verdict and the top's own scripts are all run, and the target fails if any
+# of them failed. The machine takes one whole sign-off run at a time.
+.PHONY: clean-top
+clean-top:
+	rm -rf $(TOP_SYNTH_NETLIST) $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS) $(TOP_BUILD)/objects $(TOP_BANK_DIR) $(TOP_IMAGES)
+
+signoff-top: clean-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-bank-views
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-top ir-top top-images-routed
+	@while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
+		echo "signoff-top: another whole sign-off run is going, waiting"; sleep 60; done
+	status=0; \
+	$(SIGNOFF) run signoff/l1d.toml -j 4 --out build/signoff/l1d || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets-top || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-top || status=1; \
+	exit $$status
 
 # Restart from a stage after a change of its settings
-clean-top-grt:
-	rm -f $(TOP_RESULTS)/4_* $(TOP_REPORTS)/congestion* $(TOP_REPORTS)/timing_grt_ss.rpt
-clean-top-place: clean-top-grt
-	rm -f $(TOP_RESULTS)/3_* $(TOP_REPORTS)/timing_place_ss.rpt $(TOP_REPORTS)/spine_cuts.rpt
+clean-top-final:
+	rm -f $(TOP_RESULTS)/6_* $(TOP_REPORTS)/6_* $(TOP_REPORTS)/final_ir.rpt
+clean-top-route: clean-top-final
+	rm -f $(TOP_RESULTS)/5_* $(TOP_REPORTS)/5_*
+clean-top-cts: clean-top-route
+	rm -f $(TOP_RESULTS)/4_* $(TOP_REPORTS)/4_*
+clean-top-place: clean-top-cts
+	rm -f $(TOP_RESULTS)/3_* $(TOP_REPORTS)/timing_place_ss.rpt $(TOP_REPORTS)/spine_cuts.rpt \
+		$(TOP_REPORTS)/congestion* $(TOP_REPORTS)/timing_grt_ss.rpt
 clean-top-floorplan: clean-top-place
 	rm -f $(TOP_RESULTS)/2_*

@@ -13,7 +13,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -allow_c
 estimate_parasitics -global_routing
 set report $::env(REPORTS_DIR)/timing_grt_ss.rpt
 set out [open $report w]
-puts $out "Stage 4_grt, wires estimated from the global route, clocks ideal"
+puts $out "Stage 3_grt, wires estimated from the global route, clocks ideal"
 close $out
 report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
@@ -22,5 +22,5 @@ report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
 
 source [file join [file dirname [info script]] congestion.tcl]
 
-write_guides $::env(RESULTS_DIR)/4_grt.guide
-write_db $::env(RESULTS_DIR)/4_grt.odb
+write_guides $::env(RESULTS_DIR)/3_grt.guide
+write_db $::env(RESULTS_DIR)/3_grt.odb

@@ -1,12 +1,11 @@
 # Static drop from the bumps
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "6_final"}]
+load_design $stage.odb $stage.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
-set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set supply 0.70
 set limit_pct 2.4
 set partition_power 0.033
@@ -28,51 +27,71 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Price the top's own cells at an activity of 0.2 on every net
+# Price the top's own cells at an activity of 0.2 on every net, the clock tree included
+set_propagated_clock [all_clocks]
 set_power_activity -global -activity 0.2
 report_power
 
-# Take the power of the clock drivers (the root and the clock gates) out of the drop. Before the
-# clock tree each drives all its registers alone, and that current will be spread over the tree's
-# buffers; left on one cell it sags the rail under it by up to 100 mV.
-set root_drivers {}
-foreach net [$block getNets] {
-  set clock_pins 0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
-      incr clock_pins
-    } elseif {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getName]
-    }
+# Read the feed points of each rail from the sign-off configuration
+# Each line of sources.VDD and sources.VSS holds entries ["M9", x, y].
+proc feed_points {config net} {
+  set file [open $config]
+  set text [read $file]
+  close $file
+  if {![regexp "sources\\.$net = \\\[(.*?)\n\\\]" $text -> body]} {
+    utl::error FLW 61 "no sources.$net in $config"
   }
-  if {$clock_pins > 16 && $driver ne ""} {
-    lappend root_drivers $driver
-    set_pdnsim_inst_power -inst $driver -power 0.0
+  set points {}
+  foreach {all layer x y} [regexp -all -inline {\["(M\d)", ([0-9.]+), ([0-9.]+)\]} $body] {
+    lappend points [list $layer $x $y]
   }
+  return $points
 }
 
-# Put a feed point of each rail on its M9 strap every 40 um in x and y, the rails 20 um apart.
-# VDD straps are centred at x = 7 + 8k um and VSS straps at x = 3 + 8k um.
-set out_dir [file dirname $::env(IR_REPORT)]
-foreach net {VDD VSS} first_x {7.0 27.0} volts [list $supply 0.0] {
-  set sources [open $out_dir/bumps_$net.csv w]
-  set count 0
-  for {set x $first_x} {$x < $die_width} {set x [expr {$x + 40.0}]} {
-    for {set y 15.0} {$y < $die_height} {set y [expr {$y + 40.0}]} {
-      puts $sources "$x, $y, 1.6, $volts"
-      incr count
+# Find the rectangles of a net's wires on a layer
+proc strap_boxes {net layer_name} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      if {[[$wire getTechLayer] getName] ne $layer_name} continue
+      lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
     }
   }
+  return $boxes
+}
+
+# Check every feed point against its rail's straps, and write the source files
+set out_dir [file dirname $::env(IR_REPORT)]
+set misplaced {}
+foreach net {VDD VSS} volts [list $supply 0.0] {
+  set points [feed_points $::env(IR_SOURCES) $net]
+  set sources [open $out_dir/bumps_$net.csv w]
+  foreach point $points {
+    lassign $point layer x y
+    set on_strap 0
+    foreach box [strap_boxes $net $layer] {
+      lassign $box lx ly ux uy
+      if {$x * $dbu >= $lx && $x * $dbu <= $ux && $y * $dbu >= $ly && $y * $dbu <= $uy} {
+        set on_strap 1
+        break
+      }
+    }
+    if {!$on_strap} { lappend misplaced "$net ($x, $y)" }
+    puts $sources "$x, $y, 1.6, $volts"
+  }
   close $sources
-  puts "$net: $count feed points on M9"
+  puts "ir: $net: [llength $points] feed points on $layer"
+}
+if {[llength $misplaced]} {
+  utl::error FLW 62 "[llength $misplaced] feed points are on no strap of their rail, first [lrange $misplaced 0 3]"
 }
 
 # Solve each rail, then find the worst drop at the partitions, the fill buffer and the top's cells
 set out [open $::env(IR_REPORT) w]
-puts $out [format "Supply %.2f V, limit %.1f%% (%.1f mV); partitions %.0f mW each at their M6 pins, fill buffer macros %.0f mW each" \
-  $supply $limit_pct [expr {10.0 * $supply * $limit_pct}] [expr {1e3 * $partition_power}] [expr {1e3 * $fill_ram_power}]]
-puts $out "Clock drivers left out before the tree: [llength $root_drivers]"
+puts $out [format "Stage %s, supply %.2f V, limit %.1f%% (%.1f mV); partitions %.0f mW each at their M6 pins, fill buffer macros %.0f mW each" \
+  $stage $supply $limit_pct [expr {10.0 * $supply * $limit_pct}] [expr {1e3 * $partition_power}] [expr {1e3 * $fill_ram_power}]]
+puts $out "Feed points from $::env(IR_SOURCES), each on an M9 strap of its rail"
 puts $out [format "%-4s %-10s %8s %8s  %s" net group drop_mV drop_% worst]
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]

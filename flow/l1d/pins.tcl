@@ -52,12 +52,12 @@ for {set byte 16} {$byte < 32} {incr byte} {
 }
 
 # Spread the field under the third partition, alternating M3 and M5
+# A denser field (M3 at 0.072 um and M5 at 0.096 um, about 104 um wide) was tried and
+# crowded the spine's horizontal tracks around it far more (runs/top_04_field_density_regions.rst).
 set field_pitch 0.096
 set field_width [expr {[llength $field] * $field_pitch}]
-set field_west [expr {[lindex $bank_x 2] + $bank_width / 2.0 - $field_width / 2.0}]
-puts [format "Load/store field: %d pins from x = %.3f to %.3f um" \
-  [llength $field] $field_west [expr {$field_west + $field_width}]]
-set x [expr {$field_west + $field_pitch / 2.0}]
+set field_west [snap [expr {[lindex $bank_x 2] + $bank_width / 2.0 - $field_width / 2.0}] 0.288]
+set x [expr {$field_west + 0.012}]
 set index 0
 foreach pin $field {
   set layer [expr {$index % 2 == 0 ? "M3" : "M5"}]
@@ -65,6 +65,7 @@ foreach pin $field {
   set x [expr {$x + $field_pitch}]
   incr index
 }
+puts [format "Load/store field: %d pins from x = %.3f to %.3f um" [llength $field] $field_west $x]
 
 # L2 fill pins on M6 beside the fill buffer, from the south
 set fill_pins {}
@@ -101,20 +102,59 @@ foreach pin $request_pins {
 puts [format "L2 request pins: %d on M4 and M6 from y = %.3f to %.3f um" \
   [llength $request_pins] $request_south [expr {$spine_height - $request_south}]]
 
-# Scan pins on the west edge of the spine, each partition's chains together
-set scan_pins [list scan_en]
-for {set chain_group 0} {$chain_group < 5} {incr chain_group} {
-  set low [expr {8 * $chain_group}]
-  lappend scan_pins {*}[lrange [port_bits scan_in] $low [expr {$low + 7}]]
-  lappend scan_pins {*}[lrange [port_bits scan_out] $low [expr {$low + 7}]]
+# Scan pins on the south edge on M5, each partition's chains straight under the partition's own
+# scan pins, so that the functional-mode paths through the partition's scan_in and scan_out
+# arcs are short. A group that would fall in the load/store field moves to the nearer side of
+# it, and scan_en with the top's chains stands west of the field, outside any other group.
+set bank_master_pins [dict create]
+foreach mterm [$bank_master getMTerms] {
+  set box [$mterm getBBox]
+  dict set bank_master_pins [$mterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
 }
-set scan_pitch 0.384
-set y [expr {$spine_height / 2.0 - [llength $scan_pins] * $scan_pitch / 2.0}]
-foreach pin $scan_pins {
-  place_pin -pin_name $pin -layer M4 -location [list 0 $y] -force_to_die_boundary
-  set y [expr {$y + $scan_pitch}]
+set scan_pitch 0.192
+set field_east $x
+set west_edge [expr {$field_west - 2.016}]
+set east_edge [expr {$field_east + 2.016}]
+set groups {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  set pins {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set chain [expr {8 * $bank + $bit}]
+    lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set natural [expr {[lindex $bank_x $bank] + [dict get $bank_master_pins "scan_in\[0\]"]}]
+  lappend groups [list $natural $pins]
 }
-puts [format "Scan pins: %d on M4 at the west end of the spine" [llength $scan_pins]]
+set top_pins [list scan_en]
+for {set chain 32} {$chain < 40} {incr chain} {
+  lappend top_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+foreach group $groups {
+  lassign $group natural pins
+  set span [expr {[llength $pins] * $scan_pitch}]
+  if {$natural + $span < $west_edge || $natural > $east_edge} {
+    set start $natural
+  } elseif {$natural - $field_west < $field_east - $natural} {
+    set west_edge [expr {$west_edge - $span}]
+    set start $west_edge
+    set west_edge [expr {$west_edge - 2.016}]
+  } else {
+    set start $east_edge
+    set east_edge [expr {$east_edge + $span + 2.016}]
+  }
+  set x [expr {[snap $start 0.048] + 0.012}]
+  foreach pin $pins {
+    place_pin -pin_name $pin -layer M5 -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + $scan_pitch}]
+  }
+  puts [format "Scan pins: %s to %s from x = %.3f um" [lindex $pins 0] [lindex $pins end] $start]
+}
+set x [expr {[snap [expr {$west_edge - [llength $top_pins] * $scan_pitch}] 0.048] + 0.012}]
+foreach pin $top_pins {
+  place_pin -pin_name $pin -layer M5 -location [list $x 0] -force_to_die_boundary
+  set x [expr {$x + $scan_pitch}]
+}
+puts [format "Scan pins: scan_en and the top's chains west of the field, to x = %.3f um" $x]
 
 # Stop if a port was left out of the order
 set unplaced {}

@@ -1,0 +1,44 @@
+# Top clock tree completion
+
+# Record the tree as built
+estimate_parasitics -placement
+set ::env(CLOCK_REPORT) $::env(REPORTS_DIR)/4_clock_tree.rpt
+source $::env(CLOCK_REPORT_TCL)
+
+# Read the constraints again, so that the port budgets follow the built tree
+set ::clock_tree_built 1
+estimate_parasitics -placement
+source $::env(TOP_SDC_FILE)
+source [file join [file dirname [info script]] flow_constraints.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Record the tree against the constraints, before repair
+set ::env(CLOCK_REPORT) $::env(REPORTS_DIR)/4_clock.rpt
+source $::env(CLOCK_REPORT_TCL)
+
+# Record the failing ends by unit before repair
+source [file join [file dirname [info script]] timing_groups.tcl]
+write_timing_groups max $::env(REPORTS_DIR)/4_setup_groups.rpt
+write_timing_groups min $::env(REPORTS_DIR)/4_hold_groups.rpt
+
+# Pad the inputs for hold ahead of the repair
+# The HB delay cells, which the platform's list of cells not to use takes in with the weak
+# ones, are freed for it and for the repair.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+source [file join [file dirname [info script]] port_hold.tcl]
+estimate_parasitics -placement
+
+# Repair setup and hold against both corners, then legalize
+# The hold buffer cap is raised from the 20% default, and the repair leaves the tree as
+# built (-skip_last_gasp), so that the port registers stay near the mean.
+repair_timing -setup_margin 10 -hold_margin 5 -repair_tns 100 -max_buffer_percent 40 -skip_last_gasp -verbose
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
