@@ -20,6 +20,7 @@ TOP_BANK_CORNERS = SS TT FF
 TOP_BANK_DIR = $(TOP_BUILD)/abstract
 TOP_BANK_LEF = $(TOP_BANK_DIR)/l1d_bank.lef
 TOP_BANK_GDS = $(TOP_BANK_DIR)/l1d_bank.gds
+TOP_BANK_NETLIST = $(TOP_BANK_DIR)/l1d_bank.v
 TOP_BANK_LIBS = $(foreach corner,$(TOP_BANK_CORNERS),$(TOP_BANK_DIR)/l1d_bank_$(corner).lib)
 
 # Strip width: west end, four partitions, three channels and the east column
@@ -78,8 +79,9 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 # partition's rules; `make top-bank-views` takes the partition's current views.
 .PHONY: top-bank-views
 top-bank-views:
-	rm -f $(TOP_BANK_LEF) $(TOP_BANK_LIBS) $(TOP_BANK_GDS)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_BANK_LEF) $(TOP_BANK_LIBS) $(TOP_BANK_GDS)
+	rm -f $(TOP_BANK_LEF) $(TOP_BANK_LIBS) $(TOP_BANK_GDS) $(TOP_BANK_NETLIST)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_BANK_LEF) $(TOP_BANK_LIBS) $(TOP_BANK_GDS) \
+		$(TOP_BANK_NETLIST)
 
 $(TOP_BANK_LEF):
 	@test -f $(BANK_LEF) || (echo "no partition LEF $(BANK_LEF)"; exit 1)
@@ -90,6 +92,11 @@ $(TOP_BANK_DIR)/l1d_bank_%.lib:
 	@test -f $(BANK_ABSTRACT)/l1d_bank_$*.lib || (echo "no partition view $(BANK_ABSTRACT)/l1d_bank_$*.lib"; exit 1)
 	mkdir -p $(@D)
 	cp $(BANK_ABSTRACT)/l1d_bank_$*.lib $@
+
+$(TOP_BANK_NETLIST):
+	@test -f $(BANK_ABSTRACT)/l1d_bank.v || (echo "no partition netlist $(BANK_ABSTRACT)/l1d_bank.v"; exit 1)
+	mkdir -p $(@D)
+	cp $(BANK_ABSTRACT)/l1d_bank.v $@
 
 $(TOP_BANK_GDS):
 	@test -f $(BANK_GDS) || (echo "no partition GDS $(BANK_GDS)"; exit 1)
@@ -205,9 +212,19 @@ top-images-routed: $(TOP_RESULTS)/6_final.def
 # Flat timing across both levels, at SS and FF, in both modes
 flat-timing-top: $(TOP_RESULTS)/6_final.v
 	FLAT_TOP_NETLIST=$(abspath $(TOP_RESULTS))/6_final.v FLAT_TOP_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef \
-		FLAT_BANK_NETLIST=$(abspath build/l1d_bank/results/asap7/l1d_bank/base)/6_final.v \
+		FLAT_BANK_NETLIST=$(abspath $(TOP_BANK_NETLIST)) \
 		FLAT_BANK_SPEF_DIR=$(abspath $(BANK_ABSTRACT)) FLAT_REPORT=$(abspath $(TOP_REPORTS))/flat_timing.rpt \
 		PLATFORM_DIR=$(abspath $(KIT_DIR)) sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Scan shift through every chain of both levels, from the block's pins
+# The partition netlist is the one whose views the top was built on.
+.PHONY: scan-sim-top
+scan-sim-top: $(TOP_RESULTS)/6_final.v $(TOP_BANK_NETLIST)
+	SCAN_TOP_NETLIST=$(abspath $<) SCAN_TOP_CHAINS=$(abspath $(TOP_REPORTS))/scan_chains.rpt \
+		SCAN_BANK_NETLIST=$(abspath $(TOP_BANK_NETLIST)) \
+		SCAN_BANK_CHAINS=$(abspath build/l1d_bank/reports/asap7/l1d_bank/base/scan_chains.rpt) \
+		SCAN_WORK=$(abspath $(TOP_BUILD))/scan_sim PLATFORM_DIR=$(abspath $(KIT_DIR)) \
+		bash scripts/scan_shift_sim_top.sh
 
 # Targets that sign-off does not measure
 check-targets-top: $(TOP_RESULTS)/6_final.def $(TOP_REPORTS)/final_ir.rpt
@@ -233,6 +250,7 @@ signoff-top: clean-top
 	$(SIGNOFF) run signoff/l1d.toml -j 4 --out build/signoff/l1d || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets-top || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-top || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim-top || status=1; \
 	exit $$status
 
 # Restart from a stage after a change of its settings
