@@ -42,6 +42,9 @@ export POST_PDN_TCL = $(DESIGN_DIR)/grid_check.tcl
 
 # Placement: L2 anchors, scan stitching after global placement, setup repair after legalization
 export PLACE_DENSITY          = 0.45
+# Two sites of padding each side in global placement thin out the cluster's pin access on
+# M2 and M4 (runs/top_07_spine_congestion.rst).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/anchors.tcl
@@ -76,10 +79,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # The route is kept with the overflow that the repair leaves, so that the detailed router,
 # not the global router's reserve, decides (runs/top_06_route_and_final.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Detailed routing stops after ten passes: on the crowded cluster the violations fell from
-# 327,006 to 108,615 in the first five passes and each later pass gained less
-# (runs/top_06_first_route.rst).
-export DETAILED_ROUTE_END_ITERATION = 10
+# Detailed routing stops after 24 passes. On the crowded spine of runs/top_06 the violations
+# fell from 327,006 to 92,688 in ten passes and each later pass gained less; once the spine
+# was relieved (runs/top_07) the route was clean at its tenth pass.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # Final reports
 export PRE_FINAL_REPORT_TCL  = $(DESIGN_DIR)/final_prepare.tcl

@@ -2,7 +2,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "6_final"}]
-load_design $stage.odb $stage.sdc
+# Read the project's constraints, since the stage's own name the slow corner's libraries
+load_design $stage.odb 1_2_yosys.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

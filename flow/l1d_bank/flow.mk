@@ -84,7 +84,16 @@ $(BANK_RESULTS)/6_final.def $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.
 # Views for the top: LEF, Liberty and parasitics at each corner, each in a session of its own
 # With several corners loaded, every timing view would take the slow clock to output.
 .PHONY: views-bank
-views-bank: $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/l1d_bank_$(corner).lib) $(BANK_VIEWS)/l1d_bank.v
+views-bank: $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/l1d_bank_$(corner).lib) $(BANK_VIEWS)/l1d_bank.v \
+	$(BANK_VIEWS)/l1d_bank.lef
+
+# The abstract closes every layer that the partition uses, M6 included. The top's
+# horizontal wires need M6 over the partitions, where only the supply straps and a tenth
+# of the tracks are the partition's, so M6 is opened to the partition's own shapes
+# (runs/top_07_spine_congestion.rst).
+$(BANK_VIEWS)/l1d_bank.lef: $(BANK_VIEWS)/l1d_bank_SS.lib $(BANK_RESULTS)/6_final.def scripts/open_abstract_layer.py
+	$(PYTHON) scripts/open_abstract_layer.py --layer M6 $(BANK_VIEWS)/l1d_bank_closed.lef \
+		$(BANK_RESULTS)/6_final.def $@
 
 $(BANK_VIEWS)/l1d_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(BANK_DIR)/views.tcl flow/common/libraries.tcl \
 		constraints/l1d_bank.func.sdc

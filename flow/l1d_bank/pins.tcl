@@ -1,7 +1,8 @@
 # Bank partition pins
 
 # Every signal pin sits on the south edge on M5, in the order of the top's spine
-# from west to east: port buses, commands, write bus, response, event, sweep, scan.
+# from west to east: port buses, commands, write and response controls, the data of both
+# buses by byte, events, sweep, scan.
 # clk and rst_n go to the middle of the row.
 proc bus {name width {low 0}} {
     set bits {}
@@ -20,14 +21,18 @@ for {set port 0} {$port < 4} {incr port} {
     lappend order {*}[bus req_number 4 [expr {4 * $port}]]
 }
 lappend order req_issue {*}[bus req_issue_port 2] req_issue_bypass wr_install sweep_force inv_all
-for {set slice 0} {$slice < 4} {incr slice} {
-    lappend order {*}[bus wr_mask 8 [expr {8 * $slice}]]
-    lappend order {*}[bus wr_data 64 [expr {64 * $slice}]]
-}
 lappend order {*}[bus wr_set 5] {*}[bus wr_way 2] {*}[bus wr_sector 2]
 lappend order {*}[bus wr_perm 2] wr_drop wr_primary {*}[bus wr_alloc 2]
 lappend order rsp_valid {*}[bus rsp_port 2] {*}[bus rsp_tag 8] {*}[bus rsp_status 2]
-lappend order {*}[bus rsp_data 256]
+
+# Interleave the write and response data by byte, as the top's load/store field is
+# Byte k of both buses then stands under byte slice k of the crossbars for the partition
+# over the field, and no data bus crosses the spine's middle in a block.
+for {set byte 0} {$byte < 32} {incr byte} {
+    lappend order "wr_mask\[$byte\]"
+    lappend order {*}[bus wr_data 8 [expr {8 * $byte}]]
+    lappend order {*}[bus rsp_data 8 [expr {8 * $byte}]]
+}
 lappend order mem_valid {*}[bus mem_kind 2] {*}[bus mem_port 2] {*}[bus mem_tag 8]
 lappend order {*}[bus mem_vtag 35] {*}[bus mem_set 5] {*}[bus mem_sector 2] {*}[bus mem_way 2]
 lappend order {*}[bus mem_number 4] mem_primary {*}[bus mem_alloc 2]

@@ -27,8 +27,8 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name l1d_bank_[string tolower $corner] -cell_name l1d_bank \
     $views/l1d_bank_$corner.lib
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/l1d_bank.lef
-    puts "views: wrote $views/l1d_bank.lef"
+    write_abstract_lef -bloat_occupied_layers $views/l1d_bank_closed.lef
+    puts "views: wrote $views/l1d_bank_closed.lef"
 }
 puts [format "views: wrote l1d_bank_%s.lib and l1d_bank_%s.spef (setup %.1f ps, hold %.1f ps with ideal input edges)" \
     $corner $corner [worst_slack -max] [worst_slack -min]]
