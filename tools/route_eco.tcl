@@ -1,0 +1,23 @@
+# Routed timing repair of the top
+
+# Load the routed design with the constraints against the built tree
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+source [file join $::env(DESIGN_DIR) flow_constraints.tcl]
+set_propagated_clock [all_clocks]
+
+# Repair hold, slew and load on the extracted wires, then setup where rounds pay
+# The HB delay cells, which the platform's list of cells not to use takes in with the weak
+# ones, are freed for the hold repair, as in the tree's repair.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_routed_timing -setup_margin 5 -hold_margin 3 \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Replace the routed database
+write_db $::env(RESULTS_DIR)/5_route.odb
+puts "route repair: wrote $::env(RESULTS_DIR)/5_route.odb"
