@@ -168,11 +168,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/clock_prepa
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
 # Global route with repair, detailed route and fill cells
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(PNR_ROUTE_ECO)
 	@echo "== route-top: global and detailed route"
 	$(TOP_ORFS) do-route
 	@grep -h "Total  *[0-9]" $(TOP_LOGS)/5_1_grt.log | tail -1
 	@grep -h "Number of violations\|Total wire length\|Total number of vias" $(TOP_LOGS)/5_2_route.log | tail -3
+	@echo "== route-top: repair on the routed wires"
+	cp $@ $(TOP_RESULTS)/5_3_route_before_repair.odb
+	$(call top_run,$(PNR_ROUTE_ECO),5_4_route_repair)
+	@grep -q "^route repair: wrote" $(TOP_LOGS)/5_4_route_repair.log \
+		|| (echo "route-top: the repair on the routed wires did not finish"; exit 1)
+	@grep -h "^worst slack\|^tns" $(TOP_LOGS)/5_4_route_repair.log
 
 route-top: $(TOP_RESULTS)/5_route.odb
 
