@@ -13,6 +13,7 @@ set bank_netlist [setting FLAT_BANK_NETLIST $root/build/l1d_bank/results/asap7/l
 set bank_spef_dir [setting FLAT_BANK_SPEF_DIR $root/build/l1d_bank/abstract]
 set report_file [setting FLAT_REPORT $root/build/l1d/reports/asap7/l1d/base/flat_timing.rpt]
 set cases {{SS func} {SS shift} {FF func} {FF shift}}
+set timer [setting FLAT_TIMER sta]
 
 # Run every corner and mode in a session of its own, then judge them together
 # One corner a session keeps the fast corner's clock arrivals its own.
@@ -23,7 +24,7 @@ if {![info exists ::env(FLAT_CORNER)]} {
         lassign $case corner mode
         set log [file rootname $report_file]_${corner}_$mode.log
         puts "flat: timing $mode at $corner, log in $log"
-        set status [catch {exec env FLAT_CORNER=$corner FLAT_MODE=$mode sta -no_init -no_splash -exit \
+        set status [catch {exec env FLAT_CORNER=$corner FLAT_MODE=$mode {*}$timer -no_init -no_splash -exit \
             [info script] > $log 2>@1} message]
         set result ""
         if {[file readable $log]} {

@@ -220,7 +220,8 @@ flat-timing-top: $(TOP_RESULTS)/6_final.v
 	FLAT_TOP_NETLIST=$(abspath $(TOP_RESULTS))/6_final.v FLAT_TOP_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef \
 		FLAT_BANK_NETLIST=$(abspath $(TOP_BANK_NETLIST)) \
 		FLAT_BANK_SPEF_DIR=$(abspath $(BANK_ABSTRACT)) FLAT_REPORT=$(abspath $(TOP_REPORTS))/flat_timing.rpt \
-		PLATFORM_DIR=$(abspath $(KIT_DIR)) sta -no_init -no_splash -exit scripts/flat_timing.tcl
+		PLATFORM_DIR=$(abspath $(KIT_DIR)) FLAT_TIMER='$(PNR) -threads 4' \
+		$(PNR) -no_init -no_splash -exit scripts/flat_timing.tcl
 
 # Scan shift through every chain of both levels, from the block's pins
 # The partition netlist is the one whose views the top was built on.
