@@ -59,9 +59,12 @@ Partition pins and budgets
 You need this section only if you time or route against the partition
 abstract. The partition has 892 signal pins on M5 along its south edge, in the
 order of the spine from west to east: the four port request buses, the bank
-command, the write-data and install bus, the response bus, the event bus, the
-sweep controls and the scan pins, with ``clk`` and ``rst_n`` in the middle of
-the row. The write-data and install bus no longer carries an install tag or
+command, the controls of the write-data and install bus and of the response
+bus, the data of both buses interleaved by byte (``wr_mask[k]``,
+``wr_data[8k+7:8k]``, ``rsp_data[8k+7:8k]`` for k from 0 to 31), the event bus,
+the sweep controls and the scan pins, with ``clk`` and ``rst_n`` in the middle
+of the row. The abstract blocks M1 to M5 over the whole partition and M6 only
+where the partition has M6 wires, vias and supply straps. The write-data and install bus no longer carries an install tag or
 local number. The pins ``wr_vtag[34:0]`` and ``wr_number[3:0]`` are gone, since
 a primary fill now writes its tag entry from its allocation register. An
 abstract that still has them is out of date, and the top leaves its 156 inputs

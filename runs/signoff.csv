@@ -2,15 +2,15 @@ name,figure,value
 l1d_bank,bench_hit_latency_cycles,6
 l1d_bank,bench_peak_sectors_per_kcycle,4000
 l1d_bank,bench_sustained_loads_per_kcycle,3461
-l1d_bank,cell_area_um2,3142.94
+l1d_bank,cell_area_um2,3136.96
 l1d_bank,core_area_um2,10336.2
 l1d_bank,die_area_um2,17235.5
 l1d_bank,excepted_endpoints,0
 l1d_bank,exceptions,2
-l1d_bank,hold_slack_ns,0.006476
+l1d_bank,hold_slack_ns,0.00789
 l1d_bank,period_ns,0.952
-l1d_bank,power_mw,69.7804
-l1d_bank,setup_slack_ns,0.03925
+l1d_bank,power_mw,69.7395
+l1d_bank,setup_slack_ns,0.030597
 l1d_bank,synth_cells,14561
 l1d_bank,timed_endpoints,21542
-l1d_bank,wire_length_um,179436
+l1d_bank,wire_length_um,168533
