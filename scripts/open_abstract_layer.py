@@ -29,7 +29,6 @@ def routed_shapes(def_path, layer, margin):
             pads.setdefault(name, []).append((int(x1), int(y1), int(x2), int(y2)))
     # Walk each routed statement, where "*" repeats the last coordinate
     shapes = []
-    pads_placed = []
     statement = re.compile(r"(?:\+ ROUTED|NEW) (\S+)(.*?)(?=\+ ROUTED|NEW |;)", re.S)
     token = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)|(\S+)")
     vias = 0
@@ -39,11 +38,11 @@ def routed_shapes(def_path, layer, margin):
             if word:
                 if word in pads and last is not None:
                     for x1, y1, x2, y2 in pads[word]:
-                        pads_placed.append((last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
+                        shapes.append((last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
                     vias += 1
                 elif word.startswith("VIA") and last is not None and layer in word_layers(word):
                     # A library via with no pad in the DEF gets a square round its point
-                    pads_placed.append((last[0] - 90, last[1] - 90, last[0] + 90, last[1] + 90))
+                    shapes.append((last[0] - 90, last[1] - 90, last[0] + 90, last[1] + 90))
                     vias += 1
                 continue
             x = last[0] if x_text == "*" else int(x_text)
@@ -51,11 +50,12 @@ def routed_shapes(def_path, layer, margin):
             if wire_layer == layer and last is not None and (x, y) != last:
                 shapes.append((min(x, last[0]), min(y, last[1]), max(x, last[0]), max(y, last[1])))
             last = (x, y)
-    # Wires grow by half their width round the centre line; pads are exact
+    # Grow every shape by the margin, which covers a wire's half width and keeps the top's
+    # wires clear of the partition's own (with exact shapes, the top's route stalled on a
+    # partition pin, runs/top_08_first_signoff.rst)
     pad = margin * scale
-    rects = [((a - pad) / scale, (b - pad) / scale, (c + pad) / scale, (d + pad) / scale) for a, b, c, d in shapes]
-    rects += [(a / scale, b / scale, c / scale, d / scale) for a, b, c, d in pads_placed]
-    return rects, vias
+    return [((a - pad) / scale, (b - pad) / scale, (c + pad) / scale, (d + pad) / scale)
+            for a, b, c, d in shapes], vias
 
 
 def main():
@@ -64,8 +64,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("output")
     parser.add_argument("--layer", default="M6")
-    parser.add_argument("--half-width", dest="margin", type=float, default=0.016,
-                        help="half the layer's wire width in um, added round each wire's centre line")
+    parser.add_argument("--margin", type=float, default=0.05, help="um added round each shape")
     args = parser.parse_args()
     lef = open(args.lef).read()
     if "  OBS" not in lef:
