@@ -831,7 +831,10 @@ utilization stays below 54%, at about 49% with the synthesized cells
 filled it. The placed partition of ``runs/05_bank_route_and_pair_gaps.rst``
 (queue depth 4) is 185.328 x 93 um. On the earlier 180.144 um outline, placement
 reached 52.1% at queue depth 4 (``runs/02_bank_outline_and_channel_grid.rst``).
-No partition at depth 8 has been placed yet.
+At queue depth 8 the routed partition holds 19,072 cells and fills 54.7% of the
+185.328 x 93 um outline, with the scan flops, clock tree and repair buffers in
+(``runs/09_bank_signoff_target.rst``). That outline is the one stated at RTL
+freeze.
 
 With 185.328 um partitions the strip is about 795 x 150 um, an aspect of
 5.3:1. A partition of 211 um would make the strip 900 um long and reach 6:1.
@@ -846,9 +849,14 @@ at the mouth of its channel. The row with its halo takes about 44 um, leaving
 a logic band of about 49 um. The four tag macros sit in the middle of the logic
 band. The queues, the issue stage and the response register sit along the south
 edge, where all the partition's pins are (M5). A partition has 892 pins, about
-5 to the um.
+5 to the um. The write and response data pins are interleaved by byte, in the
+order of the load/store field, so that byte k of partition 2's buses stands
+over byte slice k of the crossbars.
 
-A partition routes signals on M1 to M6.
+A partition routes signals on M1 to M6. Its M6 holds the supply straps and
+about a tenth of its tracks in signal wire, so the partition's abstract blocks
+M6 only where the partition has M6 shapes, and the top can run east-west
+wires over the partitions on M6 between them.
 
 The top and the spine
 ---------------------
@@ -862,8 +870,11 @@ Each byte slice of both crossbars then sits over its own pins, and no port's
 data crosses the field. The order of the pins is given in the integration
 notes.
 
-The top routes signals on M1 to M7, and the spine's east-west wires use the
-horizontal layers M2, M4 and M6.
+The top routes signals on M1 to M7. Its east-west wires use the horizontal
+layers M2, M4 and M6 of the spine, and M6 over the partitions, which they
+reach on M7. Global placement pads every cell by two sites on each side, which
+keeps the cluster's pins from crowding M2 and M4
+(``runs/top_07_spine_congestion.rst``).
 
 Spine cuts
 ----------
@@ -1171,20 +1182,35 @@ failing cases.
    * - Partition port budgets
      - 400 ps in and out against the partition clock.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 070e6ad. Both levels were taken from that RTL to
+GDS and through the sign-off command. A later change to ``rtl/``
+needs a reason from a report, a review or a failing test, named in its commit
+message.
+
+At freeze the partition outline is 185.328 x 93 um. The routed partition fills
+54.7% of it (``runs/09_bank_signoff_target.rst``), so this outline can join the
+locked limits. With it the strip is 795.312 x 150 um (5.30:1), with 8 um
+channels, a 6 um west end and a 24 um east column.
+
 Points not settled yet
 ======================
 
-- No partition at queue depth 8 and no top of commit 41c5367 has been placed.
-  The spine cut counts are estimates, and the top's own nets across the cuts
-  were too many on its first placement.
-- The top meets its budget against the partition only at synthesis (section
-  Timing budgets). Flat timing across both levels has not been run.
-- The partition pin order groups each bus. Bank 2's response data and part of
-  its write data then stand east of the middle of the field, away from their
-  byte slices, which adds about 180 wires to the middle cut (estimate).
-  Interleaving the partition's data pins by byte, in the order of the field,
-  would remove them.
-- The sustained rate at queue depth 8 has been measured only with random
-  banks: 3,461 loads per 1,000 cycles (``test=conflicts``, seed 1, commit
-  41c5367), the same figure as at depth 4 (commit b691bb0). No run measures
-  the rate against the depth.
+- The top's spine ran out of horizontal track on its first route at freeze
+  (``runs/top_06_first_route.rst``). With the partition's data pins by byte,
+  M6 open over the partitions and placement padding it routes clean
+  (``runs/top_07_spine_congestion.rst``), but its timing does not close yet.
+  The cut counts of the spine section were estimates that the placement
+  exceeds by about half.
+- The top misses setup by 170.6 ps at SS in its first full pass, and flat
+  timing across both levels misses setup by 207.7 ps and hold by 11.1 ps
+  (``runs/top_08_first_signoff.rst``, ``runs/top_flat_timing.txt``). The
+  clock tree waits 491 ps for the far partitions, and the 5% derates on that
+  depth take about 50 ps from every path across the levels.
+- The static drop at the fill buffer in the east column is 4.93% against the
+  top's 2.4% share (``runs/top_08_first_signoff.rst``).
+- The sustained rate against the queue depth was measured at depth 2, 4 and 8
+  with one seed each (``runs/queue_depth_rate.rst``). Depths 3, 5, 6 and 7
+  were not run.

@@ -10,3 +10,7 @@ top_03_route_first_placement,2026-12-21,global route of the placement,-911.5,-92
 07_bank_checks_on_bad_inputs,2026-12-21,scan shift and target checks on bad inputs,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 08_bank_revised_rtl_signoff,2026-12-21,sign-off (revised RTL),39.3,0.0,6.5,0,0,3142.9,19072
 09_bank_signoff_target,2026-12-21,sign-off target from synthesis (revised RTL),39.3,0.0,6.5,0,0,3142.9,19072
+top_05_clock_tree,2026-12-21,clock tree and repair (placement wires),-40.8,-1972.6,2.5,not run,not run,n/a,n/a
+top_06_first_route,2026-12-21,detailed route (10 passes; not extractable),-237.2,-126485.0,-53.6,18852 after the tree,92688,n/a,n/a
+top_07_spine_congestion,2026-12-21,routed and extracted (flow report),-128.5,-42144.0,-29.7,602 at placement / 4662 after the tree,11,n/a,n/a
+top_08_first_signoff,2026-12-21,sign-off run (stopped during drc),-170.6,-44920.0,1.6,602 at placement / 4662 after the tree,11 (router),n/a,98332

@@ -56,7 +56,11 @@ detailed route, 10 passes             92,688            0 at pass 10
 The kept run's detailed route reached 0 violations at its tenth pass. Its
 last check then found 11 on the supply: eight V6 cuts of VSS over partition
 0 and three M6 spacings between VDD and partition 0's obstructions, which had
-been grown by 0.05 um. The obstructions are now the wires' exact shapes.
+been grown by 0.05 um. A run with the obstructions cut to the wires' exact
+shapes (half the 0.032 um width round the centre line) was worse: its route
+stalled at 34 violations, ten of them shorts, around a partition pin
+(``wr_data[17]`` of ``u_bank1``) under one of the spine's M5 straps, and the
+routed repair did not close them in 20 minutes. The 0.05 um margin was kept.
 
 Fix
 ---

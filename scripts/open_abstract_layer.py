@@ -52,7 +52,7 @@ def routed_shapes(def_path, layer, margin):
             last = (x, y)
     # Grow every shape by the margin, which covers a wire's half width and keeps the top's
     # wires clear of the partition's own (with exact shapes, the top's route stalled on a
-    # partition pin, runs/top_08_first_signoff.rst)
+    # partition pin, runs/top_07_spine_congestion.rst)
     pad = margin * scale
     return [((a - pad) / scale, (b - pad) / scale, (c + pad) / scale, (d + pad) / scale)
             for a, b, c, d in shapes], vias

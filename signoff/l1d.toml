@@ -102,6 +102,15 @@ sources.VSS = [
     ["M9", 787.0, 15.0], ["M9", 787.0, 55.0], ["M9", 787.0, 95.0], ["M9", 787.0, 135.0],
 ]
 
+# Address bits that the cache does not read
+[[allow]]
+what = "unread_input"
+names = ["req0_vaddr[2]", "req0_vaddr[3]", "req0_vaddr[4]",
+         "req1_vaddr[0]", "req1_vaddr[1]", "req1_vaddr[2]", "req1_vaddr[3]", "req1_vaddr[4]",
+         "req2_vaddr[0]", "req2_vaddr[1]", "req2_vaddr[2]", "req2_vaddr[3]", "req2_vaddr[4]",
+         "req3_vaddr[0]", "req3_vaddr[1]", "req3_vaddr[2]", "req3_vaddr[3]", "req3_vaddr[4]"]
+reason = "Bits 4 to 0 of a request address are the byte within the 32-byte sector, which the cache moves whole. Port 0 alone reads bits 1 and 0, as the command of a control packet; a control packet on ports 1 to 3 is refused without reading them."
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "l1d_context"
