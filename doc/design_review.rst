@@ -136,7 +136,12 @@ marks a fix that no test checks.
        nets brought the west cut to 161% of its usable tracks.
        ``runs/top_04_field_density_regions.rst``: on the 31,027-cell top,
        2,061 edges over capacity remain, all in the cluster under partition 2.
-       Not met yet.
+       ``runs/top_06_first_route.rst``: at freeze the first route of the top
+       ended with 92,688 violations in the cluster.
+       ``runs/top_07_spine_congestion.rst``: with the partition's data pins
+       by byte, M6 open over the partitions and placement padding, 602 tracks
+       over capacity remain at the first placement and the detailed route is
+       clean but for 11 violations on the supply. Not met yet.
    * - R9
      - The four fill-buffer macros, 28 um tall with M1 to M4 blocked, could
        not sit in the cluster without blocking spine tracks where the cut is
@@ -147,6 +152,7 @@ marks a fix that no test checks.
      - ``runs/top_03_route_first_placement.rst``: the east column overflowed
        by 8 vertical tracks under the fill buffer stack.
        ``runs/top_04_field_density_regions.rst``: none in the east column.
+       ``runs/top_07_spine_congestion.rst``: none in the east column.
    * - R10
      - The top's earlier 2% share of static drop was estimated at 1.6% to
        3.3% over the data macro row, which draws about 3 W/mm².
@@ -157,6 +163,9 @@ marks a fix that no test checks.
      - ``runs/06_bank_first_signoff.rst`` (partition: 0.42% on VDD and 0.39%
        on VSS). ``runs/top_03_route_first_placement.rst`` (top: 1.72% worst,
        at the typical corner and without the clock tree's current).
+       ``runs/top_08_first_signoff.rst``: on the routed top, sign-off reads
+       4.93% on VDD and 3.49% on VSS at the fill buffer in the east column,
+       over the 2.4% share; the partitions read 0.39% alone. Not met yet.
    * - R11
      - The top's estimate of 16,000 cells and 10,000 flops was below what its
        own structures need, before spine repeaters and hold buffers at the
@@ -167,8 +176,9 @@ marks a fix that no test checks.
        unchanged.
      - Synthesis of commit b06b8c5 (top: 42,927 cells, over the ceiling) and
        of commit 41c5367 (top: 31,027 cells, under the ceiling of 32,000 but
-       above the plan's range). Repeaters and hold buffers of the top:
-       planned, at its next placement and clock tree.
+       above the plan's range). ``runs/top_08_first_signoff.rst``: the
+       routed top holds 98,332 instances, 66,526 of them buffers and delay
+       cells from repeaters, hold repair and setup repair.
    * - S1
      - A tag miss gave way 2 of a set to line B while the tag macro still
        held line A. Lookups compared the macro entries as well as the

@@ -831,9 +831,9 @@ utilization stays below 54%, at about 49% with the synthesized cells
 filled it. The placed partition of ``runs/05_bank_route_and_pair_gaps.rst``
 (queue depth 4) is 185.328 x 93 um. On the earlier 180.144 um outline, placement
 reached 52.1% at queue depth 4 (``runs/02_bank_outline_and_channel_grid.rst``).
-At queue depth 8 the routed partition holds 19,072 cells and fills 54.7% of the
+At queue depth 8 the routed partition holds 19,038 cells and fills 54.6% of the
 185.328 x 93 um outline, with the scan flops, clock tree and repair buffers in
-(``runs/09_bank_signoff_target.rst``). That outline is the one stated at RTL
+(``runs/l1d_bank_signoff_verdict.txt``). That outline is the one stated at RTL
 freeze.
 
 With 185.328 um partitions the strip is about 795 x 150 um, an aspect of
@@ -1191,8 +1191,8 @@ needs a reason from a report, a review or a failing test, named in its commit
 message.
 
 At freeze the partition outline is 185.328 x 93 um. The routed partition fills
-54.7% of it (``runs/09_bank_signoff_target.rst``), so this outline can join the
-locked limits. With it the strip is 795.312 x 150 um (5.30:1), with 8 um
+54.6% of it (``runs/l1d_bank_signoff_verdict.txt``), so this outline can join
+the locked limits. With it the strip is 795.312 x 150 um (5.30:1), with 8 um
 channels, a 6 um west end and a 24 um east column.
 
 Points not settled yet
