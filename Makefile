@@ -177,11 +177,11 @@ handoff: views-bank $(TOP_RESULTS)/6_final.gds
 	$(foreach mode,$(HANDOFF_MODES),\
 		HANDOFF_LEVEL=l1d_bank HANDOFF_MODE=$(mode) HANDOFF_NETLIST=$(abspath $(BANK_RESULTS))/6_final.v \
 		HANDOFF_SPEF=$(abspath $(BANK_VIEWS))/l1d_bank_SS.spef HANDOFF_SDC=$(abspath $(HANDOFF))/l1d_bank.$(mode).sdc \
-		PLATFORM_DIR=$(abspath $(KIT_DIR)) sta -no_init -no_splash -exit scripts/handoff_sdc.tcl \
+		PLATFORM_DIR=$(abspath $(KIT_DIR)) $(PNR) -no_init -no_splash -exit scripts/handoff_sdc.tcl \
 		> $(HANDOFF)/l1d_bank.$(mode).log 2>&1 || (tail -5 $(HANDOFF)/l1d_bank.$(mode).log; exit 1);\
 		HANDOFF_LEVEL=l1d HANDOFF_MODE=$(mode) HANDOFF_NETLIST=$(abspath $(TOP_RESULTS))/6_final.v \
 		HANDOFF_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef HANDOFF_SDC=$(abspath $(HANDOFF))/l1d.$(mode).sdc \
 		HANDOFF_BANK_LIB=$(abspath $(BANK_VIEWS))/l1d_bank_SS.lib \
-		PLATFORM_DIR=$(abspath $(KIT_DIR)) sta -no_init -no_splash -exit scripts/handoff_sdc.tcl \
+		PLATFORM_DIR=$(abspath $(KIT_DIR)) $(PNR) -no_init -no_splash -exit scripts/handoff_sdc.tcl \
 		> $(HANDOFF)/l1d.$(mode).log 2>&1 || (tail -5 $(HANDOFF)/l1d.$(mode).log; exit 1);)
 	@ls -l $(HANDOFF)
