@@ -68,6 +68,8 @@ stopped with the session (``runs/l1d_signoff_verdict.txt``)::
    FAIL  ir           0 of 2 items passed, 3164 s
    fail drop/VDD: 4.934 % (at most 2.4), 34.5 mV at u_fill_buffer.g_slice[3].u_ram.u_macro (789.132, 118.416)
    fail drop/VSS: 3.4881 % (at most 2.4), 24.4 mV at u_fill_buffer.g_slice[3].u_ram.u_macro (789.132, 118.416)
+   PASS  routing      6 of 6 items passed, 4849 s
+   PASS  gatesim      22 of 22 items passed, 5216 s
 
 Timing by the partition's views at each corner (setup, hold):
 
@@ -84,9 +86,9 @@ leaves unread (the byte in the sector, and the control packet command on ports
 ``signoff run signoff/l1d.toml --only structure`` passes (7 of 7 items, 18
 unread inputs listed).
 
-drc had done 32 of its 240 windows after 75 minutes, and gatesim, mutants,
-routing and the constraint audits (exceptions, clocks, constrained, sdc) had
-not printed. Those were not judged.
+drc had done 50 of its 240 windows after 93 minutes, and mutants and the
+constraint audits (exceptions, clocks, constrained, sdc) had not printed.
+Those were not judged.
 
 Own checks on the same layout:
 
@@ -116,5 +118,5 @@ which the project's own drop check, with its estimated macro power, did not
 show. 66,526 of the top's 98,332 instances are buffers and delay cells, which
 is where the SLVT share goes over its limit too.
 
-Not checked here: drc, gatesim, mutants and the constraint audits of the
-top's sign-off run, which had not ended.
+Not checked here: drc, mutants and the constraint audits of the top's
+sign-off run, which had not ended.

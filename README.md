@@ -34,9 +34,9 @@ The top's first full pass (`runs/top_08_first_signoff.rst`) ran `make signoff-to
 commit c7bf645: synthesis, placement, clock tree, routing with a routed repair, GDS and
 `signoff run`, then the project's own checks. Its spine now routes, with 11 violations
 left on the supply over partition 0, but setup at SS misses by 170.6 ps. The top's sign-off
-run did not finish before this landing: 19 of its groups printed and 4 failed (structure,
-electrical, slack and ir), while drc, gatesim, mutants, routing and the constraint audits
-were still running, and it was stopped with the session. The structure failure, 18 address
+run did not finish before this landing: 21 of its groups printed and 4 failed (structure,
+electrical, slack and ir), while drc, mutants and the constraint audits were still running,
+and it was stopped with the session. The structure failure, 18 address
 bits that the specification leaves unread, has since been listed with its reason and
 passes `signoff run --only structure`. The spine relief that made it routable, and what it cost, is in
 `runs/top_07_spine_congestion.rst`.
@@ -65,7 +65,7 @@ passes `signoff run --only structure`. The spine relief that made it routable, a
 | Strip aspect and channels | 5:1 to 6:1, channels at most 12 um | 795.3 x 150 um (5.30:1), 8 um channels | `make check-targets-top`, same run | c7bf645 |
 | Top SLVT share | at most 25% of instances | 27.3% (26,804 of 98,332 cells) | same | c7bf645 |
 | Flat timing across both levels | setup and hold met at SS and FF, both modes | setup -207.7 ps at SS in the functional mode; hold -11.1 ps (functional) and -4.9 ps (shift) at FF | `runs/top_flat_timing.txt` | c7bf645 |
-| Top sign-off | SIGNOFF PASS | not reached: the run was stopped during drc (32 of 240 windows) and the constraint audits, after 19 groups had printed, 4 of them failed | `runs/l1d_signoff_verdict.txt` | c7bf645 |
+| Top sign-off | SIGNOFF PASS | not reached: the run was stopped during drc (50 of 240 windows done), mutants and the constraint audits, after 21 groups had printed, 4 of them failed | `runs/l1d_signoff_verdict.txt` | c7bf645 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in each level's run | 8794cbd |
 | Mutants | sign-off's bars | 29 of 30 and 17 of 20 (top), 29 of 30 and 20 of 20 (partition) | sign-off `--only mutants`, also in CI | f148533 |
 | Protocol models | no error | no error: 2,076,461 and 596,260 states | `make model` | 5b44375 |
