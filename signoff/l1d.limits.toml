@@ -68,3 +68,8 @@ min = 3988
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: the strip of 795.312 x 150 um (5.30:1), four partitions with 8 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 119297

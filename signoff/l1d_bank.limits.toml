@@ -32,3 +32,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram_32x46 = 1.0
+
+# Outline at RTL freeze: 185.328 x 93 um, the partition at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17236
