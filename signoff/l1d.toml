@@ -1,6 +1,8 @@
 # Top sign-off
 include = "signoff/l1d.limits.toml"
 design = "designs/l1d.json"
+# The top's drc takes hours on 240 windows: every tool's time-out is tripled
+patience = 3
 
 [vars]
 build = "build/l1d"
