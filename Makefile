@@ -56,6 +56,8 @@ help:
 	@echo "  signoff-bank          bank partition from synthesis to GDS and views, its sign-off run, scan shift and targets"
 	@echo "  views-bank            LEF, Liberty at SS, TT and FF, netlist and SPEF of the routed partition"
 	@echo "  signoff               every level from a clean build through its sign-off run"
+	@echo "  handoff               partition and top views, GDS, SDC by mode, kit script and MANIFEST.csv in $(HANDOFF)"
+	@echo "  handoff-trial         time both levels from the files in $(HANDOFF) alone, with the kit copy's cells"
 	@echo "  early                 constraints and taps of the placed bank and of the synthesized top"
 	@echo "  ci                    the CI sequence, ending with a count of passed and failed steps"
 	@echo "  tool-versions         each tool's version (tools/README.rst names the tools)"
@@ -174,6 +176,7 @@ handoff: views-bank $(TOP_RESULTS)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/l1d.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/l1d.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/l1d.spef
+	cp scripts/kit_setup.sh $(HANDOFF)/kit_setup.sh
 	$(foreach mode,$(HANDOFF_MODES),\
 		HANDOFF_LEVEL=l1d_bank HANDOFF_MODE=$(mode) HANDOFF_NETLIST=$(abspath $(BANK_RESULTS))/6_final.v \
 		HANDOFF_SPEF=$(abspath $(BANK_VIEWS))/l1d_bank_SS.spef HANDOFF_SDC=$(abspath $(HANDOFF))/l1d_bank.$(mode).sdc \
@@ -184,4 +187,17 @@ handoff: views-bank $(TOP_RESULTS)/6_final.gds
 		HANDOFF_BANK_LIB=$(abspath $(BANK_VIEWS))/l1d_bank_SS.lib \
 		PLATFORM_DIR=$(abspath $(KIT_DIR)) $(PNR) -no_init -no_splash -exit scripts/handoff_sdc.tcl \
 		> $(HANDOFF)/l1d.$(mode).log 2>&1 || (tail -5 $(HANDOFF)/l1d.$(mode).log; exit 1);)
+	$(PYTHON) scripts/handoff_manifest.py write $(HANDOFF) --bank-views $(BANK_VIEWS) --bank-results $(BANK_RESULTS) \
+		--top-results $(TOP_RESULTS) --top-views $(TOP_BANK_DIR) --kit-setup scripts/kit_setup.sh
 	@ls -l $(HANDOFF)
+
+# Trial of the hand-off folder as a new user reads it, with the kit copy's cells
+# Each case times in a session of its own, and the logs stay outside the folder.
+HANDOFF_TRIAL_LOGS ?= build/handoff_trial
+
+.PHONY: handoff-trial
+handoff-trial:
+	@echo "== handoff-trial: $(HANDOFF) with the cells of $(KIT_DIR)"
+	$(PYTHON) scripts/handoff_manifest.py check $(HANDOFF)
+	HANDOFF_DIR=$(abspath $(HANDOFF)) PLATFORM_DIR=$(abspath $(KIT_DIR)) HANDOFF_TRIAL_LOGS=$(abspath $(HANDOFF_TRIAL_LOGS)) \
+		HANDOFF_TRIAL_TIMER='$(PNR)' $(PNR) -no_init -no_splash -exit scripts/handoff_trial.tcl
