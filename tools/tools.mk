@@ -15,6 +15,9 @@ PNR_FLAGS    ?= -no_init -no_splash -exit -threads $(THREADS)
 # Option of the tree builder that bounds the skew; a layout flow adds its own limit after it
 PNR_CTS_SKEW_OPTION ?= -max_skew
 
+# Settings of the place-and-route tool kept in a layout's database, read by the top's floorplan
+PNR_SETTINGS ?= tools/pnr_settings.tcl
+
 # Repair of timing and limits on a routed layout, run as a stage of its own
 PNR_ROUTE_ECO ?= tools/route_eco.tcl
 
