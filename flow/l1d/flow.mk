@@ -41,6 +41,7 @@ TOP_ORFS = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set: include the to
 	OPENROAD_EXE=$(OPENROAD_EXE) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	CTS_SKEW_OPTION='$(PNR_CTS_SKEW_OPTION)' \
+	PNR_SETTINGS_TCL=$(if $(PNR_SETTINGS),$(abspath $(PNR_SETTINGS))) \
 	SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH_NETLIST)) \
 	SDC_FILE=$(abspath $(TOP_RESULTS)/1_2_yosys.sdc) \
 	TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
@@ -111,7 +112,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.
 # Floorplan, scan flops, L2 region, macros, taps and grid
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_DIR)/config.mk \
 		$(addprefix $(TOP_FLOW_DIR)/,pins.tcl strip.tcl floorplan_finish.tcl clock_plan.tcl flow_constraints.tcl) \
-		flow/common/scan_swap.tcl
+		flow/common/scan_swap.tcl $(PNR_SETTINGS)
 	@echo "== place-top: floorplan, pins and scan flops"
 	$(TOP_ORFS) do-2_1_floorplan
 

@@ -29,9 +29,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells l1d_bank -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# Cross the fill buffer's M4 supply pins with M5 straps of its own
+# Cross the fill buffer's M4 supply pins with M5 straps of its own, and feed the M6 straps
+# over each macro from M7 straps at a fine pitch
+# Sign-off gives each macro about 7.8 mW, so the column draws some 31 mW. On the strip's M7
+# pitch of 10.8 um the current ran up to 8 um along each M6 strap, and the drop at the macros
+# was 4.9% (runs/top_09_repair_volume.rst).
 define_pdn_grid -name fill_buffer -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid fill_buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 1.728 -offset 0.5
+add_pdn_stripe -grid fill_buffer -layer M7 -width 0.544 -spacing 0.256 -pitch 2.4 -offset 0.4
 add_pdn_connect -grid fill_buffer -layers {M4 M5}
 add_pdn_connect -grid fill_buffer -layers {M5 M6}
+add_pdn_connect -grid fill_buffer -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid fill_buffer -layers {M7 M8}
