@@ -4,16 +4,40 @@ Zeolite-L1D integration notes
 
 Zeolite-L1D is a strip 150 um tall that you place between the load/store unit
 and register file on its south side and the texture unit on its north side.
-The L2 network stop lies beyond its east end. Its length follows from the
-partition width, about 795 um with the partition of the latest routed layout
-(``runs/05_bank_route_and_pair_gaps.rst``). The exact outline comes with the
-top's GDS. The block is one hard macro for you, with four bank partitions and
-52 SRAM macros inside it, one clock at a time and one supply pair. The ports
-and their rules are in the interface document, and the design is in the
-specification.
+The L2 network stop lies beyond its east end. The block is one hard macro for
+you, with four bank partitions and 52 SRAM macros inside it, one clock at a
+time and one supply pair. The ports and their rules are in the interface
+document, and the design is in the specification.
+
+The bank partition is signed off. The top is not signed off yet. Its timing
+still misses its targets, and its static drop at the fill buffer was over its
+share at the last reading. The README keeps the current sign-off status and
+the measured figures, so these notes name only the figures that you need to
+place the strip, each with the run that made it. Every figure of the top below
+comes from a layout that is not signed off and can change with the next
+layout.
+
+Outline
+=======
+
+The outline is frozen with the RTL (specification, section RTL freeze).
+
+========================= ===================================================
+Item                      Value
+========================= ===================================================
+Outline                   795.312 x 150 um, origin at the south-west corner
+Aspect                    5.30:1
+Partitions                four of 185.328 x 93 um against the north edge,
+                          with a 6 um west end and 8 um channels
+Spine                     the south 57 um over the whole length
+East column               the east 24 um, with the four fill buffer macros
+========================= ===================================================
 
 Views handed over
 =================
+
+``make handoff`` fills one folder from the final layouts of both levels, with
+a manifest that gives the size, checksum and commit of every file.
 
 .. list-table::
    :header-rows: 1
@@ -38,125 +62,317 @@ Views handed over
      - Routed netlists of ``l1d`` and ``l1d_bank``.
    * - SPEF
      - both
-     - Extracted parasitics of each level at each corner.
+     - Extracted parasitics of each level, the partition's in one file for
+       each corner.
    * - SDC
      - both
-     - One file for each mode, ``func`` and ``shift``, at each level, with a
-       file of port drivers that is left out where timing views are written.
-       The files source the sign-off command's ``sdc.tcl`` to count the port
-       budgets from the mean clock arrival at the registers.
+     - Plain SDC for each mode, ``func`` and ``shift``, at each level, without
+       the port drivers. Every port delay is referenced to the clock pin of a
+       register at the mean clock arrival, so the budgets count from that
+       arrival as in the block's own constraints.
    * - Kit set-up script
      - both
      - ``scripts/kit_setup.sh`` copies the ASAP7 platform for the build and
        removes the withdrawn ``fakeram_256x128`` from it.
+   * - Manifest
+     - both
+     - ``MANIFEST.csv``, which ``python3 scripts/handoff_manifest.py check
+       FOLDER`` checks the folder against.
 
-The partition's views are written from its routed layout for the top's flow.
-No view of the top exists yet, and none of the views is signed off.
-
-Partition pins and budgets
-==========================
-
-You need this section only if you time or route against the partition
-abstract. The partition has 892 signal pins on M5 along its south edge, in the
-order of the spine from west to east: the four port request buses, the bank
-command, the controls of the write-data and install bus and of the response
-bus, the data of both buses interleaved by byte (``wr_mask[k]``,
-``wr_data[8k+7:8k]``, ``rsp_data[8k+7:8k]`` for k from 0 to 31), the event bus,
-the sweep controls and the scan pins, with ``clk`` and ``rst_n`` in the middle
-of the row. The abstract blocks M1 to M5 over the whole partition and M6 only
-where the partition has M6 wires, vias and supply straps. The write-data and install bus no longer carries an install tag or
-local number. The pins ``wr_vtag[34:0]`` and ``wr_number[3:0]`` are gone, since
-a primary fill now writes its tag entry from its allocation register. An
-abstract that still has them is out of date, and the top leaves its 156 inputs
-(four partitions of 39) open against it.
-
-Every partition pin has an input or output delay of 400 ps in the functional
-mode and 3 ns in shift, counted from the mean clock arrival at the partition's
-registers. The specification derives the split in its section Timing budgets.
+The partition's views come from its signed-off layout. The top's GDS,
+netlist and SPEF come from the top's latest layout, which is not signed off,
+so check the commit in the manifest before you use them.
 
 Pins
 ====
 
-South edge
-----------
+=========== =========== ========================================================
+Edge        Layers      Pins
+=========== =========== ========================================================
+south       M3 and M5   load/store field with ``clk``, ``scan_clk``, ``rst_n``
+                        and ``test_mode`` at its middle
+south       M5          ``scan_en``, ``scan_in[39:0]`` and ``scan_out[39:0]``
+east        M6          L2 fill port, beside the fill buffer
+east        M4 and M6   L2 request port, within the spine
+west, east  M8          ``VDD`` and ``VSS`` at both ends of every M8 strap
+=========== =========== ========================================================
 
-The load/store pins form one field of 2,532 pins, centered under ``u_bank2``.
-The pins alternate between M3 and M5 at a pitch of 0.096 um, so the field is
-about 243 um wide. From west to east the field holds these groups:
+The north edge has no pins. The positions below were read from the routed
+top of run 09 (``runs/top_09_repair_volume.rst``, commit 7190475). Each pin
+is snapped to a track of its layer, within 0.012 um of the position that the
+pitch gives.
 
-1. the byte groups of bytes 0 to 15, in ascending order
-2. the control pins of port 0, then of port 1
-3. ``clk``, ``scan_clk``, ``rst_n`` and ``test_mode``
-4. the control pins of port 2, then of port 3
-5. the byte groups of bytes 16 to 31, in ascending order
+Load/store field
+----------------
 
-The byte group of byte *b* holds the data pins of the four ports for that byte,
-port 0 first. For each port *p* they are, from west to east:
+The load/store pins form one field of 2,532 pins along the south edge,
+centered under ``u_bank2``. Number the pins from 0 at the west end. Pin *n*
+is at x = 363.753 + 0.096 *n* um, on M3 for even *n* and on M5 for odd *n*,
+so the field runs to x = 606.732 um. The load/store unit must place its own
+pins in the same order, so that each byte of every port meets its pins without
+crossing.
 
-- ``req{p}_wdata[8b]`` to ``req{p}_wdata[8b+7]``
-- ``rsp{p}_data[8b]`` to ``rsp{p}_data[8b+7]``
-- ``req{p}_wmask[b]``
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 20 28
 
-A byte group is 68 pins. The control pins of port *p* are, from west to east,
-with every bus in ascending bit order:
+   * - Group, west to east
+     - Pins
+     - First pin
+     - x of first pin (um)
+   * - byte *b*, for *b* from 0 to 15
+     - 68 each
+     - 68 *b*
+     - 363.753 + 6.528 *b*
+   * - controls of port 0
+     - 88
+     - 1,088
+     - 468.189
+   * - controls of port 1
+     - 88
+     - 1,176
+     - 476.649
+   * - ``clk``, ``scan_clk``, ``rst_n``, ``test_mode``
+     - 4
+     - 1,264
+     - 485.109
+   * - controls of port 2
+     - 88
+     - 1,268
+     - 485.469
+   * - controls of port 3
+     - 88
+     - 1,356
+     - 493.929
+   * - byte *b*, for *b* from 16 to 31
+     - 68 each
+     - 1,444 + 68 (*b* - 16)
+     - 502.389 + 6.528 (*b* - 16)
 
-- ``req{p}_valid``, ``req{p}_ready``, ``req{p}_op[1:0]``
-- ``req{p}_tag[7:0]``, ``req{p}_gid[15:0]``, ``req{p}_vaddr[48:0]``
-- ``rsp{p}_valid``, ``rsp{p}_tag[7:0]``, ``rsp{p}_status[1:0]``
+A byte group holds the data pins of the four ports for one byte, port 0
+first. Port *p* takes the 17 pins from 17 *p* within the group:
 
-The load/store unit must place its own pins in the same order, so that each
-byte of every port meets its pins without crossing.
+==================== =======================================
+Pin in group         Pin
+==================== =======================================
+17 *p* + *k*         ``req{p}_wdata[8b+k]``, *k* from 0 to 7
+17 *p* + 8 + *k*     ``rsp{p}_data[8b+k]``, *k* from 0 to 7
+17 *p* + 16          ``req{p}_wmask[b]``
+==================== =======================================
 
-The scan pins are on the south edge too, on M5. Each partition's chains have
-their block pins straight under the partition's own scan pins, so that
-``scan_in[8b+k]`` and ``scan_out[8b+k]`` of partition *b* sit under bank *b*.
-``scan_en`` and the top's chains, ``scan_in[39:32]`` and ``scan_out[39:32]``,
-stand just west of the load/store field at a pitch of 0.192 um, ``scan_en``
-first and then the input and output of each chain in turn.
+The control pins of port *p* follow in this order, every bus in ascending bit
+order:
 
-East edge
+=============== ================================
+Pin in group    Pin
+=============== ================================
+0               ``req{p}_valid``
+1               ``req{p}_ready``
+2 to 3          ``req{p}_op[1:0]``
+4 to 11         ``req{p}_tag[7:0]``
+12 to 27        ``req{p}_gid[15:0]``
+28 to 76        ``req{p}_vaddr[48:0]``
+77              ``rsp{p}_valid``
+78 to 85        ``rsp{p}_tag[7:0]``
+86 to 87        ``rsp{p}_status[1:0]``
+=============== ================================
+
+Scan pins
 ---------
 
-The L2 pins are on the east edge. The fill pins are on M6 beside the fill
-buffer macros, within the height of the partitions. From south to north they
-are ``l2_fill_valid``, ``l2_fill_ready``, ``l2_fill_id[5:0]``,
-``l2_fill_perm[1:0]``, ``l2_fill_err`` and ``l2_fill_data[255:0]``.
+The scan pins are on M5 along the south edge at a pitch of 0.192 um, each
+group with the input and output of each chain in turn from its lowest chain.
+The chains of a partition end under that partition's own scan pins, unless
+that place falls in the load/store field. Then the group stands at the nearer
+end of the field. ``scan_en`` and the top's chains stand west of the field.
 
-The L2 request pins are within the spine, from 1 um above the south edge to
-1 um below the partitions, alternating between M4 and M6. From south to north
-they are ``l2_req_valid``, ``l2_req_ready``, ``l2_req_op``, ``l2_req_id[5:0]``,
-``l2_req_gid[15:0]`` and ``l2_req_addr[43:0]``, followed by 32 byte groups.
-The group of byte *b* is ``l2_req_wdata[8b]`` to ``l2_req_wdata[8b+7]`` and
-then ``l2_req_wmask[b]``. Every bus is in ascending bit order.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Pins
+     - x (um)
+     - Place
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 186.25 to 189.13
+     - under ``u_bank0``
+   * - ``scan_en``, ``scan_in[39:32]``, ``scan_out[39:32]``
+     - 353.39 to 356.46
+     - west of the field
+   * - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - 358.67 to 361.55
+     - west end of the field
+   * - ``scan_in[23:16]``, ``scan_out[23:16]``
+     - 608.84 to 611.72
+     - east end of the field
+   * - ``scan_in[31:24]``, ``scan_out[31:24]``
+     - 766.24 to 769.12
+     - under ``u_bank3``
+
+L2 pins
+-------
+
+The L2 pins are on the east edge, 624 in all. Every bus is in ascending bit
+order.
+
+The fill pins are on M6 beside the fill buffer macros, 267 pins from
+y = 74.58 to 132.37 um. From south to north they are ``l2_fill_valid``,
+``l2_fill_ready``, ``l2_fill_id[5:0]``, ``l2_fill_perm[1:0]``, ``l2_fill_err``
+and ``l2_fill_data[255:0]``.
+
+The request pins are within the spine, 357 pins from y = 1.07 to 55.93 um,
+alternating between M4 and M6 from M4 at the south end. From south to north
+they are ``l2_req_valid``, ``l2_req_ready``, ``l2_req_op``,
+``l2_req_id[5:0]``, ``l2_req_gid[15:0]`` and ``l2_req_addr[43:0]``, followed
+by 32 byte groups. The group of byte *b* is ``l2_req_wdata[8b]`` to
+``l2_req_wdata[8b+7]`` and then ``l2_req_wmask[b]``.
+
+Layers and keep-out
+===================
+
+The partitions route signals on M1 to M6, and the top routes its signals on
+M1 to M7 in the spine, the channels, the east column and over the partitions.
+M8 and M9 carry power only, over the whole strip. The block thus uses every
+metal layer inside its outline, and the outline is the keep-out. None of your
+cells or wires may enter it, except your supply connections onto the M9
+straps at the feed points below.
 
 Supply
 ======
 
-The block has one supply pair, VDD and VSS, and uses M8 and M9 for power only.
-Its signals stay on M1 to M7. Feed each rail from your bumps onto the block's
-M9 straps every 40 um in x and in y. The block's share of the static IR drop
-assumes that feed. The drops inside the block are split between the partitions
-and the top as given in the specification, and the block's power is estimated
-there.
+The block has one supply pair, VDD and VSS. The top's M8 and M9 straps are
+1.6 um wide at a pitch of 8 um for each rail. The pins ``VDD`` and ``VSS``
+are on M8 at both ends of every M8 strap. The figures below were read from
+the routed top of run 09.
 
-Clock and reset
-===============
+====== ===== ============ =============================== =================
+Rail   Layer Direction    Center lines (um)               Extent (um)
+====== ===== ============ =============================== =================
+VSS    M8    east-west    y = 1.74 + 8 *k*, 19 straps     x = 0 to 795.312
+VDD    M8    east-west    y = 5.74 + 8 *k*, 18 straps     x = 0 to 795.312
+VSS    M9    north-south  x = 2.2 + 8 *k*, 100 straps     y = 0.94 to 146.54
+VDD    M9    north-south  x = 6.2 + 8 *k*, 99 straps      y = 4.94 to 142.54
+====== ===== ============ =============================== =================
 
-Drive ``clk`` from the core clock at the period of the specification, section
-Clocking, and ``scan_clk`` from the tester clock at its shift period. Both enter
-at the middle of the south field. The block has no other clock, no generated
-clock and no asynchronous input. The port budgets count from the mean clock
-arrival at the block's registers, so your clock tree must bring the
-neighbors' registers to the same mean arrival. The netlists and SPEF give the
-block's insertion delay.
+Feed each rail from your bumps onto its M9 straps every 40 um in x and y. The
+drop analysis of the block places the feed points of VDD at x = 31 + 40 *i* um
+and those of VSS at x = 11 + 40 *i* um, for *i* from 0 to 19, each at
+y = 15, 55, 95 and 135 um, 80 points a rail. A column of each rail then stands
+over the fill buffer (VDD at x = 791 um, VSS at x = 771 um). Note that each of
+these points is on the east edge of its strap, not on its center line. Center
+your connection on the strap, 0.8 um west of the point (x = 30.2 + 40 *i* um
+for VDD and x = 10.2 + 40 *i* um for VSS). If your bump map differs by more
+than that, the block must be analysed again with your points.
 
-``rst_n`` is synchronous to ``clk`` and is timed like the other load/store
-pins. Keep ``clk`` running while it is low, and hold it low for at least one
-rising edge. Reset the L2 network stop together with the cache, because a fill
-for a read sent before the reset must never arrive after it. The cache keeps
+The limit for static drop is 3% per rail for the whole block, counted from
+the feed points. Because the drops of the two levels add, 0.6% of it is for
+the drop inside a partition and 2.4% for the drop from the feed points to the
+partition pins and the top's cells (specification, section Power grid and IR
+drop). Over the fill buffer the top adds M7 straps at a pitch of 2.4 um,
+joined to M6 below and M8 above, to carry the macros' current. The drop of
+the top with this bump map and that grid has not been read yet. The last
+reading, on the earlier map, was over the top's 2.4% at the fill buffer, and
+the README keeps the current figure.
+
+Clock
+=====
+
+Drive ``clk`` from the core clock at 0.952 ns and ``scan_clk`` from the tester
+clock at 10 ns (specification, section Clocking). Both pins are at the middle
+of the load/store field. ``l1d_clock_mux`` at the root of the block's clock
+tree selects ``scan_clk`` while ``test_mode`` is high and ``clk`` otherwise.
+One tree from that mux clocks the top's registers, the fill buffer macros and
+the ``clk`` pins of the four partitions, and the tree builder balances each
+partition pin against the insertion delay of the partition's views. The block
+has no other clock, no generated clock and no asynchronous input. Since run 09
+``scan_clk`` enters through a buffer at its pin.
+
+The port budgets count from the mean clock arrival at the block's registers.
+Treat ``clk`` as one clock sink whose insertion delay is that mean arrival,
+and balance your tree so that the registers of the neighbors that meet the
+block's pins see the same mean arrival, at SS and at FF. The minimum port
+delays are zero, so hold at the pins also assumes that your registers are not
+clocked earlier than the block's mean arrival by more than your own clock to
+output and wire delay.
+
+============================================ ================== ==================
+Figure (estimates)                           SS                 FF
+============================================ ================== ==================
+mean arrival at the top's registers          494.5 ps           305.8 ps
+earliest and latest of those registers       478.8 and 519.3 ps 292.3 and 326.1 ps
+partition ``clk`` pins                       281.4 to 310.6 ps  175.4 to 199.8 ps
+partition insertion delay, from its views    196.1 ps           117.2 ps
+partition registers against the top's mean   -16.9 to +12.2 ps  -13.2 to +11.2 ps
+============================================ ================== ==================
+
+The arrivals are those of run 09 (``runs/top_09_repair_volume.rst``, commit
+7190475), from the clock report of its final stage. The partition's insertion
+delay comes from the views of its signed-off layout (commit 8794cbd). On the
+routed top of run 08 (``runs/top_08_first_signoff.rst``, commit c7bf645) the
+mean arrival at SS was 491.0 ps, so expect the figure to move with each
+layout until the top is signed off, and take it again from the signed-off
+views. The insertion of ``scan_clk`` has not been reported on its own. It
+passes the same tree from the root mux, and the shift budgets of 3 ns at a
+10 ns period leave ample room.
+
+Port budgets
+============
+
+Each port has an input and an output delay of the same budget, counted from
+the mean clock arrival at the block's registers. For an input your logic must
+bring the data to the pin within the budget after that arrival. For an output
+you get the budget from the pin to the setup of your register. The minimum
+delays are zero. The block was timed with a BUFx2 driving every input, and
+with 3 fF on the load/store and ``scan_out`` outputs and 10 fF on the L2
+outputs in ``func``, 10 fF on every output in ``shift``.
+
+================================================================== ========== =========
+Pins                                                               ``func``   ``shift``
+================================================================== ========== =========
+``req{p}_*``, ``rsp{p}_*``                                         380 ps     3 ns
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``   380 ps     3 ns
+``l2_req_*``, ``l2_fill_*``                                        475 ps     3 ns
+================================================================== ========== =========
+
+Setup is checked at SS with 30 ps of uncertainty and hold at SS and FF with
+8 ps, both with 5% derates.
+
+Reset
+=====
+
+``rst_n`` is synchronous to ``clk`` and is timed like the load/store pins.
+Keep ``clk`` running while it is low, and hold it low for at least one rising
+edge. Reset the L2 network stop together with the cache, because a fill for a
+read sent before the reset must never arrive after it. The cache keeps
 accepting requests for a few cycles after ``rst_n`` falls and drops them, and
 its ready outputs rise some cycles after ``rst_n`` rises. The interface
-document gives both counts, and your logic must wait for ready.
+document gives both counts (section Reset), and your logic must wait for
+ready.
+
+Scan
+====
+
+The block has 40 scan chains at its pins. Chain 8 *b* + *k* runs from
+``scan_in[8b+k]`` through chain *k* of ``u_bank<b>`` to ``scan_out[8b+k]``,
+and chains 32 to 39 run through the top's own flops. No inverter stands
+between the pins and the partitions.
+
+=========== ======================= ==========================================================
+Chains      Through                 Flops
+=========== ======================= ==========================================================
+0 to 31     the four partitions     599, or 600 for chains 3 and 7 of each partition
+32 to 39    the top                 1,305, or 1,306 for chains 34, 37 and 39
+=========== ======================= ==========================================================
+
+The flops have inverting outputs, and a chain of an odd number of flops ends
+in an inverter, so every ``scan_out`` repeats its ``scan_in`` uninverted
+after as many shift cycles as its chain has flops. A full load takes 1,306
+cycles. The lengths are those of the top's routed layouts of run 08 and run
+09 and of the partition's signed-off layout. The scan shift simulation of run
+08 shifted a pattern through all 40 chains from the pins
+(``runs/top_scan_shift.rst``, ``runs/top_08_first_signoff.rst``). The chains
+are stitched by placement, so their lengths come with each layout's stitching
+report.
 
 Modes
 =====
@@ -169,36 +385,54 @@ Mode      ``test_mode`` ``scan_en`` Clock        Use
 ========= ============= =========== ============ ======================================
 
 Change ``test_mode`` only while both clocks are stopped, since it switches the
-clock root. A scan test leaves the cache in an arbitrary state, so assert
-``rst_n`` in ``func`` mode before normal operation. Capture cycles run with
-``test_mode`` high and ``scan_en`` low on ``scan_clk``.
+clock root. Park the clock that the root mux does not select low. A scan test
+leaves the cache in an arbitrary state, so assert ``rst_n`` in ``func`` mode
+before normal operation. Capture cycles run with ``test_mode`` high and
+``scan_en`` low on ``scan_clk``.
 
-What is and is not signed off
-=============================
+Partition pins and budgets
+==========================
 
-Sign-off has not passed at any level yet. The README keeps the table of
-targets and measured results.
+You need this section only if you time or route against the partition
+abstract. The partition has 892 signal pins on M5 along its south edge, in the
+order of the spine from west to east: the four port request buses, the bank
+command, the controls of the write-data and install bus and of the response
+bus, the data of both buses interleaved by byte (``wr_mask[k]``,
+``wr_data[8k+7:8k]``, ``rsp_data[8k+7:8k]`` for k from 0 to 31), the event bus,
+the sweep controls and the scan pins, with ``clk`` and ``rst_n`` in the middle
+of the row. The abstract blocks M1 to M5 over the whole partition and M6 only
+where the partition has M6 wires, vias and supply straps. The write-data and
+install bus carries no install tag or local number. The pins
+``wr_vtag[34:0]`` and ``wr_number[3:0]`` are gone, since a primary fill
+writes its tag entry from its allocation register. An abstract that still has
+them is out of date, and the top leaves its 156 inputs (four partitions of 39)
+open against it.
 
-- The partition's one sign-off run (``runs/06_bank_first_signoff.rst``) failed.
-  Its layout passed timing, clocks, placement, routing, DRC and LVS, and after
-  a fix of the scan buffer names also equivalence, structure, crossings,
-  parasitics, power and IR. The gate simulation and the RTL check still
-  failed, and its netlist has the queue at depth 4, so the partition at
-  depth 8 must be rebuilt and run again.
-- The top has not been through sign-off. Its only placement and global route
-  (``runs/top_03_route_first_placement.rst``) were of an earlier netlist of
-  44,574 cells, which overflowed the spine and missed setup. The top of
-  commit 41c5367 has been synthesized but not placed.
-- Flat timing across both levels, the scan shift simulation of the top and the
-  four-state simulation after reset have not been run.
+Every partition pin has an input or output delay of 400 ps in the functional
+mode and 3 ns in shift, counted from the mean clock arrival at the partition's
+registers. The specification derives the split in its section Timing budgets.
 
-Until those results exist, these points stay open:
+Estimates and open points
+=========================
 
-- Every size, power and timing figure in the specification that is not named
-  by a run or a commit is an estimate.
-- The macro timing comes from abstract models with a typical view only, which
-  take a 10% derate, so every timing figure is an estimate.
-- Capture with ``test_mode`` high and ``scan_en`` low is not timed as a mode of
-  its own.
-- The IR analysis of the block assumes the feed pattern above, not your bump
-  map.
+The SRAM macros (``fakeram_256x64``, ``fakeram_32x46`` and
+``fakeregfile_64x64``) have views at the typical corner only. Each of their
+Liberty files holds one operating condition, 0.7 V and 25 C, and the flow
+reads the same file among the SS and among the FF libraries, with a 10%
+derate on the macros' delays. Every figure that passes through a macro or
+counts its clock pins or its supply current therefore rests on a typical
+view, and is an estimate: every timing figure of both levels, the partition's
+Liberty views, the clock arrivals above and the static drop at the fill
+buffer. The top's figures also rest on the partition's abstract and Liberty
+views.
+
+These points stay open until the top is signed off:
+
+- The top's timing does not close, and its only sign-off run was stopped
+  before it finished. The README keeps the figures, and ``signoff/pending``
+  lists every miss.
+- The static drop with the bump map above has not been read.
+- Capture with ``test_mode`` high and ``scan_en`` low is not timed as a mode
+  of its own.
+- Flat timing across both levels has been run on the routed top of run 08
+  only, and it missed setup and hold.

@@ -1066,6 +1066,8 @@ Size
 ===================== ============== ========== =========================================
 Level                 Cells          Flops      Source
 ===================== ============== ========== =========================================
+partition, depth 8    14,561         4,794      synthesis of commit 5bbb90c
+top                   30,930         10,443     synthesis of commit 5bbb90c
 partition, depth 8    14,561         4,794      synthesis of commit 41c5367
 top                   31,027         10,443     synthesis of commit 41c5367
 top, first RTL        42,927         17,120     synthesis of commit b06b8c5
@@ -1081,6 +1083,87 @@ number of every queued entry. At synthesis of commit 41c5367 the cells are 93.6%
 and 2.7% SLVT in a partition, and 93.3% RVT, 3.8% LVT and 2.9% SLVT in the
 top. Spine repeaters and hold buffers at the 52 macros' inputs come on top
 after placement.
+
+Cells by unit
+-------------
+
+The plan gives about 24,000 cells and 4,800 flops for a partition, and 16,000
+to 20,000 cells and 10,000 to 11,000 flops for the top, about 112,000 cells in
+all. Synthesis of commit 5bbb90c, whose RTL is the frozen RTL of 070e6ad,
+gives 14,561 cells in a partition and 30,930 in the top, 89,174 in all. The
+synthesis script and the RTL are the same at 8794cbd, so the partition that
+was signed off there was built from this netlist. The top's synthesis report
+gives 30,938, because it also counts the four partitions and the four fill
+buffer macros.
+
+The netlists are flat, and only flops, clock gates and macros keep the names
+of their units. The tables count those by name. Every other cell is counted
+with the unit whose flops, clock gates or macro inputs it drives, through any
+depth of logic, and split evenly where it drives several units. A cell that
+drives only block or partition pins is counted likewise with the units of the
+flops that feed it. Units with no flops of their own (``u_control`` and
+``u_merge`` in a partition, ``u_clock_mux`` in the top) are thus counted in
+the units that they drive. The split between neighboring units depends on this
+rule, and the totals do not.
+
+================================== ======= ======= ===========
+Partition unit                     Cells   Flops   Other cells
+================================== ======= ======= ===========
+``u_state``                        7,018   1,683   5,335
+``g_port[p].u_queue``, four        1,931   1,784   147
+``u_issue``                        1,511   358     1,153
+``u_pipe``                         1,090   427     663
+``u_data``, macro inputs           1,002   0       1,002
+``u_response``                     935     269     666
+``u_lookup``                       678     196     482
+``u_event``                        183     64      119
+``u_tags``, macro inputs           158     0       158
+``u_sweep``                        47      13      34
+``scan_out`` buffers               8       0       8
+total                              14,561  4,794   9,767
+================================== ======= ======= ===========
+
+================================== ======= ======= ===========
+Top unit                           Cells   Flops   Other cells
+================================== ======= ======= ===========
+``u_miss_table``                   6,218   2,410   3,808
+``u_response_xbar``                5,306   1,228   4,078
+``u_l2_if``                        4,942   1,981   2,961
+``u_request_xbar``                 4,923   847     4,076
+``g_port[p].u_port_in``, four      3,553   724     2,829
+``u_store_buffer``                 2,862   2,444   418
+``u_context``                      2,425   692     1,733
+``u_control``                      640     110     530
+``u_fill_buffer``, macro inputs    37      0       37
+``u_reset``                        15      7       8
+``scan_out`` buffers, tie cell     9       0       9
+total                              30,930  10,443  20,487
+================================== ======= ======= ===========
+
+The flops match the plan at both levels, and the differences lie in the logic
+between them. Neither level was padded or cut to meet the plan.
+
+The partition has 9,439 cells fewer than planned. The plan's figure allows
+about five cells for each flop, and the partition has three. The queue
+entries, the pipeline registers and the response data, 2,788 of the 4,794
+flops, load through their clock gates (section Clock gating) and need no
+multiplexer to hold their value, so the four queues carry only 147 cells
+besides their 1,784 flops. Most of the logic is in the state rows, whose 1,683
+flops are not gated and take 5,335 cells for their reset, invalidate-all and
+write, for the new row values and for the read of one row of 32. The queues
+hold more flops than the plan counted (1,400 at depth 4), because their depth
+is 8. An entry holds 55 bits and no store data, so depth 4 would hold 896.
+
+The top has 10,930 to 14,930 cells more than planned, and the excess lies
+outside the flops, as the design review found for the plan's top (row R11).
+Most of the excess selects the wide buses. The response register of each port
+chooses its 256-bit sector among the four banks and the fill buffer, and
+``u_response_xbar`` has 4,078 cells besides its flops. The write-data and
+install bus chooses among the ports' store data and the fill data in
+``u_request_xbar``. ``u_l2_if`` merges the four event FIFOs into the L2
+request register, and ``u_miss_table`` chooses one of 64 entries to launch.
+Each port head also compares its global ID with the 16 entries of the context
+table. These are all functions that the sections above require.
 
 Decisions settled here
 ======================
