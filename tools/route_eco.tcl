@@ -1,8 +1,12 @@
 # Routed timing repair of the top
 
 # Load the routed design with the constraints against the built tree
+# The port budgets are read again on the extracted wires: the reference pin that the
+# constraints chose after the tree stood 40 ps behind the registers' routed mean in run 09.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 source [file join $::env(DESIGN_DIR) flow_constraints.tcl]
