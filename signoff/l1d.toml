@@ -54,7 +54,8 @@ stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched by location after global placement. Functional comparisons hold scan_en and test_mode low."
 
 # Bump feed points, every 40 um in x and y on each rail's M9 straps, the two rails 20 um
-# apart (VDD straps are centred at x = 7 + 8k um and VSS straps at x = 3 + 8k um). The map is
+# apart, each on the east edge of a strap (VDD straps are centred at x = 6.2 + 8k um and VSS
+# straps at x = 2.2 + 8k um, 1.6 um wide). The map is
 # placed so that each rail has a column of feed points over the fill buffer in the east column
 # (VSS at x = 771 um on its west side, VDD at x = 791 um over its east macros), which draws
 # some 31 mW at sign-off's macro power. The lists were written by this loop over the

@@ -1,5 +1,10 @@
 # Top clock tree completion
 
+# Stitch the top's chains again by clock leaf
+# Chains stitched on the placement hop between leaves at 9,419 of 10,435 links, and hold repair
+# then spent 2,840 buffers on them (runs/top_scan_restitch.rst).
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Record the tree as built
 estimate_parasitics -placement
 set ::env(CLOCK_REPORT) $::env(REPORTS_DIR)/4_clock_tree.rpt

@@ -6,6 +6,12 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# Read the constraints again, so that the port budgets follow the routed tree
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+source [file join [file dirname [info script]] flow_constraints.tcl]
+set_propagated_clock [all_clocks]
+
 # Report setup and hold at each corner
 set timing $::env(REPORTS_DIR)/6_timing.rpt
 set file [open $timing w]

@@ -7,3 +7,8 @@
 # This constraint stays in the flow; sign-off times scan_en in the shift mode.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# Load every output as the shift mode does
+# The functional mode loads the response and ready pins with 3 fF, and the repairs then left
+# weak delay cells on them that break the slew limit under the shift mode's 10 fF (run 09).
+set_load 10 [all_outputs]

@@ -14,7 +14,8 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.2
-# VSS straps on M9 are centred at x = 3 + 8k um and VDD straps at x = 7 + 8k um, under the bump feed points.
+# The offset places each strap's centre, so VSS straps on M9 are centred at x = 2.2 + 8k um and VDD
+# straps at x = 6.2 + 8k um, with the bump feed points on their east edges.
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.2 -starts_with GROUND
 
 add_pdn_connect -grid top -layers {M1 M2}
@@ -29,14 +30,17 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells l1d_bank -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# Cross the fill buffer's M4 supply pins with M5 straps of its own, and feed the M6 straps
-# over each macro from M7 straps at a fine pitch
-# Sign-off gives each macro about 7.8 mW, so the column draws some 31 mW. On the strip's M7
-# pitch of 10.8 um the current ran up to 8 um along each M6 strap, and the drop at the macros
-# was 4.9% (runs/top_09_repair_volume.rst).
+# Cross the fill buffer's M4 supply pins with M5 straps of its own, join them to M6 straps
+# every 5.4 um, as the partition does over its memories, and feed those from M7 straps at a
+# fine pitch
+# Sign-off gives each macro about 7.8 mW, so the column draws some 31 mW. On the strip's M6 and
+# M7 pitch of 10.8 um the current ran up to 8 um along each M6 strap and 5 um along each M5
+# strap, and the drop at the macros was 4.9% on VDD and 3.5% on VSS; M7 straps alone took
+# VDD to 2.8% and left VSS at 3.5% (runs/top_09_repair_volume.rst, runs/top_11_scan_and_grid.rst).
 define_pdn_grid -name fill_buffer -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid fill_buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 1.728 -offset 0.5
+add_pdn_stripe -grid fill_buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.4
+add_pdn_stripe -grid fill_buffer -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid fill_buffer -layer M7 -width 0.544 -spacing 0.256 -pitch 2.4 -offset 0.4
 add_pdn_connect -grid fill_buffer -layers {M4 M5}
 add_pdn_connect -grid fill_buffer -layers {M5 M6}

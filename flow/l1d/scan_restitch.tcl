@@ -369,23 +369,33 @@ puts "scan: [tcl::mathop::+ 0 {*}[dict values $removed]] cells removed from the 
 
 # End each chain at its scan_out pin
 # SDFH has only the QN output, so every flop inverts what it shifts. A chain of odd length
-# ends in an inverter, so that each chain passes its scan_in bits to scan_out unchanged.
+# ends in an inverter, so that each chain passes its scan_in bits to scan_out unchanged, and
+# a chain of even length in a buffer, so that no flop drives its pin straight.
 set inverter [$db findMaster INVx1_ASAP7_75t_R]
+set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set chain $first_chain
 foreach walk $stitched {
     set last [$block findInst [lindex $walk end]]
     set previous [[$last findITerm QN] getNet]
     if {[llength $walk] % 2} {
-        if {[$block findInst "scan_out_inverter$chain"] ne "NULL" || [$block findNet "scan_out_inverted$chain"] ne "NULL"} {
-            utl::error FLW 877 "scan: scan_out_inverter$chain or its net is still in use"
-        }
-        set cell [odb::dbInst_create $block $inverter "scan_out_inverter$chain"]
-        [$cell findITerm A] connect $previous
-        set previous [odb::dbNet_create $block "scan_out_inverted$chain"]
-        [$cell findITerm Y] connect $previous
-        $cell setLocation {*}[$last getLocation]
-        $cell setPlacementStatus PLACED
+        set master $inverter
+        set name "scan_out_inverter$chain"
+        set net_name "scan_out_inverted$chain"
+    } else {
+        set master $buffer
+        set name "scan_out_buffer$chain"
+        set net_name "scan_out_buffered$chain"
     }
+    if {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+        utl::error FLW 877 "scan: $name or its net is still in use"
+    }
+    set cell [odb::dbInst_create $block $master $name]
+    [$cell findITerm A] connect $previous
+    set previous [odb::dbNet_create $block $net_name]
+    [$cell findITerm Y] connect $previous
+    $cell setLocation {*}[$last getLocation]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
     [$block findBTerm "scan_out\[$chain\]"] connect $previous
     incr chain
 }
