@@ -24,6 +24,7 @@ export FLOW_HOME
 -include tools/equiv.mk
 -include tools/bench.mk
 -include tb/bench.mk
+-include tb/latency.mk
 -include model/model.mk
 -include flow/l1d_bank/flow.mk
 -include flow/l1d/flow.mk

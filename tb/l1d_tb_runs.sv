@@ -1231,6 +1231,47 @@ module l1d_tb_runs
     drain("seeded mix", 8000);
   endtask
 
+  // Latency run, short enough for gate-level netlists
+
+  task automatic run_latency();
+    bit [15:0] gid;
+    bit [34:0] tag;
+    int reads_before;
+    int timed_before;
+    gid = 16'h1A7E;
+    tag = spread(35'h7_1A7E);
+    env.cycle_limit = 4000;
+    env.set_l2(8, 30, 100, 100);
+
+    phase("warm 16 lines");
+    warm(gid, tag, 4, "warm");
+    tick(150);
+    reads_before = env.board.l2_reads;
+    timed_before = env.uncontended_hits;
+
+    phase("one hit at a time on every port and bank");
+    for (int port = 0; port < PORTS; port++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        void'(env.load(port, gid, make_vaddr(tag, (port + bank) % 4, bank, env.rng.below(SECTORS))));
+        tick(24);
+      end
+    drain("single hits");
+
+    phase("four ports at once, each on a bank of its own");
+    for (int step = 0; step < 8; step++) begin
+      for (int port = 0; port < PORTS; port++)
+        void'(env.load(port, gid, make_vaddr(tag, env.rng.below(4), (port + step) % BANKS, env.rng.below(SECTORS))));
+      tick(24);
+    end
+    drain("parallel hits");
+
+    // Every load of both phases must have hit and been timed
+    check(env.board.l2_reads == reads_before,
+          $sformatf("hits: %0d L2 reads, expected none", env.board.l2_reads - reads_before));
+    check(env.uncontended_hits - timed_before == 48,
+          $sformatf("hits: %0d of 48 loads timed as uncontended hits", env.uncontended_hits - timed_before));
+  endtask
+
   // Review run, directed cases read from tests/cases
 
   function automatic l1d_request named(string name);
@@ -1570,6 +1611,7 @@ module l1d_tb_runs
       "review":    run_review();
       "random":    run_random();
       "state":     run_state();
+      "latency":   run_latency();
       default:     env.abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
