@@ -120,7 +120,7 @@ $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_F
 	@echo "== place-top: partitions and fill buffer"
 	$(TOP_ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_2_floorplan_macro.odb $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/grid_check.tcl
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_2_floorplan_macro.odb $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/grid_trim.tcl $(TOP_FLOW_DIR)/grid_check.tcl
 	@echo "== place-top: power grid"
 	$(TOP_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 

@@ -1,5 +1,8 @@
 # Partition supply straps
 
+# Keep the top's M5 and M6 supply shapes out of the partitions
+source [file join [file dirname [info script]] grid_trim.tcl]
+
 # Count the M6-M7 vias on each partition supply strap, and stop if a strap has none.
 set block [ord::get_db_block]
 set tech_m6 [[[ord::get_db] getTech] findLayer M6]
