@@ -80,6 +80,11 @@ Pin                   Dir   Width Function
 ``l2_req_wmask``      out   32    store byte mask as received, zero for reads
 ===================== ===== ===== ===================================================
 
+The request outputs come from a two-entry request queue in the cache, through a
+2:1 multiplexer after its registers. ``l2_req_ready`` only advances that queue
+and releases an accepted store, so a request can be presented in every cycle
+while the L2 keeps ready high.
+
 L2 fill port
 ------------
 
@@ -144,9 +149,9 @@ The cache itself holds an L2 request unchanged from the cycle in which it
 presents it until the L2 accepts it.
 
 ``l2_fill_ready`` is high in every cycle out of reset in this design, but the
-L2 must still wait for it. When the L2 holds ``l2_req_ready`` low, the bank
-event FIFOs fill up, and the banks concerned stop taking loads and stores,
-hits included, until the L2 takes requests again.
+L2 must still wait for it. When the L2 holds ``l2_req_ready`` low, the request
+queue and then the bank event FIFOs fill up, and the banks concerned stop
+taking loads and stores, hits included, until the L2 takes requests again.
 
 Stores at the ports
 -------------------
@@ -258,13 +263,16 @@ L2 requests
 -----------
 
 A load miss sends one read (``l2_req_op`` 0) with its own read ID and zero
-data and mask. The ID is taken when the read is presented, and it stays
-outstanding until its fill has been accepted. A store that is performed or
-forwarded sends one write-through store (``l2_req_op`` 1) with ID 0 and the
-request's data and mask unchanged. A denied store sends nothing. Requests from
-one bank reach the L2 in the order in which the bank ran them. The L2 must
-perform the requests to one sector in the order in which it accepts them. The
-L2 returns exactly one fill for each read, in any order, and none for a store.
+data and mask. The ID is taken when the read enters the request queue, which
+can be while another request is presented, and it stays outstanding until its
+fill has been accepted. The L2 therefore cannot tell which IDs are free, and
+must send a fill only for a read that it has accepted. A store that is
+performed or forwarded sends one write-through store (``l2_req_op`` 1) with
+ID 0 and the request's data and mask unchanged. A denied store sends
+nothing. Requests from one bank reach the L2 in the order in which the bank ran
+them. The L2 must perform the requests to one sector in the order in which it
+accepts them. The L2 returns exactly one fill for each read, in any order, and
+none for a store.
 
 ``l2_req_gid`` carries the global ID that the request's local number had when
 the request was made. A number being recycled keeps its old global ID until

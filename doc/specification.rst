@@ -554,15 +554,15 @@ which only errs on the safe side. The FIFO therefore never overflows. A stream
 of hits holds five places, so depth 6 is the least that keeps one grant a
 cycle in every bank.
 
-The FIFOs are merged round-robin into the L2 request port, so the events of one
-bank reach the L2 in issue order, and requests to one address are ordered at
-the L2. A read takes a free miss-table entry when it is loaded into the L2
-request register, since ``l2_req_id`` must hold while the request is presented.
-The entry is written in the next cycle. While no entry is free, the read waits
-at the head of its FIFO. A store goes out with its data and mask from its slot.
-A read selects no slot, so its data and mask are zero. A denied store leaves
-its FIFO without an L2 request. An L2 request, once presented, stays unchanged
-until the L2 accepts it.
+The FIFOs are merged round-robin into the L2 request queue, so the events of
+one bank reach the L2 in issue order, and requests to one address are ordered
+at the L2. A read takes a free miss-table entry when it enters the queue, since
+``l2_req_id`` must hold from then until the L2 accepts the read. The entry is
+written in the next cycle. While no entry is free, the read waits at the head
+of its FIFO. A store goes out with its data and mask from its slot. A read
+selects no slot, so its data and mask are zero. A denied store leaves its FIFO
+without an L2 request. An L2 request, once presented, stays unchanged until the
+L2 accepts it.
 
 A miss-table entry holds the response tag, port, bank, set, way, sector, local
 number, the install and primary flags and the allocation register number, and
@@ -585,6 +585,31 @@ An entry for a read with install also sends an install to its bank on the
 write-data and install bus, error fills included (with the drop flag set). An
 entry is freed when its response has been sent and its install, if any, has
 issued.
+
+L2 request queue
+----------------
+
+The L2 request queue has two entries, each a register of the whole request
+behind its own clock gate. A write pointer, a read pointer and a valid flag
+for each entry are reset. The entry at the read pointer drives the request
+pins through a 2:1 multiplexer, and its valid flag is ``l2_req_valid``. Each
+entry resets its opcode and ID, so ``l2_req_op`` and ``l2_req_id`` are never
+unknown after a reset.
+
+An event leaves its FIFO only when the entry at the write pointer is free. That
+condition comes from registers alone, so ``l2_req_ready``, which arrives late
+in the cycle, does not reach the FIFO pops, the round-robin pointer, the
+miss-table allocation, the store data read or any clock gate. It reaches only
+the valid flags, the read pointer and the release of an accepted store's slot
+and acknowledgement entry, which still happens in the cycle in which the L2
+accepts the store. The queue adds no cycle, because an event that leaves its
+FIFO in one cycle is presented in the next as before. With ``l2_req_ready``
+high, one request enters and one leaves in every cycle, and under back-pressure
+a request leaves in every cycle in which the L2 is ready.
+
+The miss-table entry of a read is written from a register of its own, loaded
+as the read enters the queue, so the write does not depend on where the read
+waits in the queue.
 
 Context table and recycling
 ===========================
@@ -697,8 +722,8 @@ miss table, and get no response.
 A reset clears the bank's valid, pending and poison bits, pseudo-LRU bits,
 allocation registers, queue pointers, pipeline valid bits and sweep state. In
 the top it clears the skid buffers, queue counters, context table, miss table,
-event FIFOs, store-data slots and acknowledgement entries, response registers
-and waiting counts, and sets the sweep interval to 8. The macro contents are
+event FIFOs, L2 request queue, store-data slots and acknowledgement entries,
+response registers and waiting counts, and sets the sweep interval to 8. The macro contents are
 not reset.
 
 The L2 is reset with the cache and returns no fill for a read sent before the
@@ -781,7 +806,8 @@ top                                                each skid buffer entry, each 
                                                    request bus, each store-data slot and
                                                    acknowledgement entry, each event FIFO
                                                    entry, each miss-table entry, each
-                                                   global ID register, the L2 request
+                                                   global ID register, each L2 request
+                                                   queue entry, the miss-table write
                                                    register, each port's response data
 ================================================== =====================================
 
@@ -1130,8 +1156,10 @@ failing cases.
        port requests. A cancelled install is launched again. Bounds as in
        section Bounds.
    * - Miss ID
-     - Taken when the read is loaded into the L2 request register, not at its
-       acceptance.
+     - Taken when the read enters the L2 request queue, not at its acceptance.
+   * - Send into a full L2 request queue in the cycle of an acceptance
+     - Not done. The room is registered, so ``l2_req_ready`` reaches no FIFO
+       pop and no clock gate. Two entries still give one request a cycle.
    * - Fill buffer read
      - No earlier than three cycles after the row's write, with no staging
        register.

@@ -83,9 +83,11 @@ module l1d_l2_if
   output logic                      fill_err
 );
 
-  localparam int EVENT_W   = 2 + 2 + RTAG_W + TAG_W + SET_W + SECTOR_W + WAY_W + NUMBER_W + 1 + ALLOC_W;
-  localparam int TAG_LSB   = EVENT_W - 4 - RTAG_W;
-  localparam int STORE_LAG = 5;
+  localparam int EVENT_W     = 2 + 2 + RTAG_W + TAG_W + SET_W + SECTOR_W + WAY_W + NUMBER_W + 1 + ALLOC_W;
+  localparam int TAG_LSB     = EVENT_W - 4 - RTAG_W;
+  localparam int STORE_LAG   = 5;
+  localparam int DATA_GROUPS = 8;
+  localparam int COPIES      = DATA_GROUPS + 2;
 
   logic [STORE_LAG-1:0] lag_valid;
   logic [1:0]           lag_bank   [STORE_LAG];
@@ -103,7 +105,6 @@ module l1d_l2_if
   logic [BANKS-1:0]     pick;
   logic [1:0]           pointer;
   logic [1:0]           pick_bank;
-  logic                 load;
   logic                 send;
   logic                 miss_allocate;
 
@@ -118,19 +119,38 @@ module l1d_l2_if
   logic                 pick_primary;
   logic [ALLOC_W-1:0]   pick_alloc;
   logic [SLOT_W-1:0]    pick_slot;
+  logic [ACK_W-1:0]     pick_ack;
   logic                 pick_store;
 
+  logic [1:0]           queue_valid;
+  logic                 read_pointer;
+  logic                 write_pointer;
+  logic [COPIES-1:0]    pin_pointer;
+  logic                 accept;
+  logic                 queue_op      [2];
+  logic [L2_ID_W-1:0]   queue_id      [2];
+  logic [L2_ADDR_W-1:0] queue_address [2];
+  logic [GID_W-1:0]     queue_gid     [2];
+  logic [DATA_W-1:0]    queue_wdata   [2];
+  logic [MASK_W-1:0]    queue_wmask   [2];
+  logic [SLOT_W-1:0]    queue_slot    [2];
+  logic [ACK_W-1:0]     queue_ack     [2];
   logic                 request_store;
   logic [SLOT_W-1:0]    request_slot;
   logic [ACK_W-1:0]     request_ack;
-  logic                 request_clk;
-  logic [1:0]           request_kind;
-  logic [1:0]           request_port;
-  logic [RTAG_W-1:0]    request_tag;
-  logic [WAY_W-1:0]     request_way;
-  logic [NUMBER_W-1:0]  request_number;
-  logic                 request_primary;
-  logic [ALLOC_W-1:0]   request_alloc;
+
+  logic                 table_clk;
+  logic [L2_ID_W-1:0]   table_index;
+  logic [1:0]           table_port;
+  logic [RTAG_W-1:0]    table_tag;
+  logic [1:0]           table_bank;
+  logic [SET_W-1:0]     table_set;
+  logic [WAY_W-1:0]     table_way;
+  logic [SECTOR_W-1:0]  table_sector;
+  logic [NUMBER_W-1:0]  table_number;
+  logic                 table_install;
+  logic                 table_primary;
+  logic [ALLOC_W-1:0]   table_alloc;
 
   // Follow each issued store to its event
   always_ff @(posedge clk) begin
@@ -204,7 +224,7 @@ module l1d_l2_if
 
   assign event_pop = pop;
 
-  // Merge the banks round-robin into the L2 request port
+  // Merge the banks round-robin into the L2 request queue
   always_comb begin
     upper   = head_ready & (4'b1111 << pointer);
     source  = (|upper) ? upper : head_ready;
@@ -214,13 +234,15 @@ module l1d_l2_if
     pick[3] = source[3] && !source[2] && !source[1] && !source[0];
   end
 
+  // Send only into a free queue entry, judged from registers alone
+  // l2_req_ready arrives late in the cycle, so it must not reach the FIFO pops, the pointer,
+  // the miss allocation, the store data read or the entry clock gates.
   assign pick_bank = {pick[2] || pick[3], pick[1] || pick[3]};
-  assign load      = !l2_req_valid || l2_req_ready;
-  assign send      = load && (|pick);
+  assign send      = !queue_valid[write_pointer] && (|pick);
 
   assign {pick_kind, pick_port, pick_tag, pick_vtag, pick_set, pick_sector, pick_way,
           pick_number, pick_primary, pick_alloc} = head_data[pick_bank];
-  assign pick_slot = pick_tag[ACK_W +: SLOT_W];
+  assign {pick_slot, pick_ack} = pick_tag[SLOT_W+ACK_W-1:0];
   assign pick_store = pick_kind[1];
 
   always_ff @(posedge clk) begin
@@ -231,58 +253,82 @@ module l1d_l2_if
     end
   end
 
-  // Take a miss entry for a read as it goes out
+  // Take a miss entry for a read as it enters the queue
   assign miss_allocate = send && !pick_store;
 
-  // Register the L2 request with the whole event
+  // Advance the queue pointers
+  assign accept = l2_req_valid && l2_req_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_req_valid <= 1'b0;
-      miss_write   <= 1'b0;
+      queue_valid   <= '0;
+      read_pointer  <= 1'b0;
+      write_pointer <= 1'b0;
+      pin_pointer   <= '0;
+      miss_write    <= 1'b0;
     end else begin
-      if (load) begin
-        l2_req_valid <= send;
+      if (send) begin
+        queue_valid[write_pointer] <= 1'b1;
+        write_pointer              <= !write_pointer;
+      end
+      if (accept) begin
+        queue_valid[read_pointer] <= 1'b0;
+        read_pointer              <= !read_pointer;
+        pin_pointer               <= ~pin_pointer;
       end
       miss_write <= miss_allocate;
     end
   end
 
-  // Open the request register in reset too
-  // The opcode and ID are control outputs, so they are reset and never left unknown.
-  l1d_clock_gate u_request_gate (
-    .clk       (clk),
-    .enable    (send || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (request_clk)
-  );
+  // Register each request in its queue entry with the whole event
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    logic                 entry_clk;
+    logic                 op;
+    logic [L2_ID_W-1:0]   id;
+    logic [L2_ADDR_W-1:0] address;
+    logic [GID_W-1:0]     gid;
+    logic [DATA_W-1:0]    wdata;
+    logic [MASK_W-1:0]    wmask;
+    logic [SLOT_W-1:0]    slot;
+    logic [ACK_W-1:0]     ack;
 
-  always_ff @(posedge request_clk) begin
-    if (!rst_n) begin
-      l2_req_op <= L2_OP_READ;
-      l2_req_id <= '0;
-    end else begin
-      l2_req_op <= pick_store ? L2_OP_STORE : L2_OP_READ;
-      l2_req_id <= pick_store ? '0 : miss_index;
+    // Open the entry in reset too
+    // The opcode and ID are control outputs, so they are reset and never left unknown.
+    l1d_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((send && (write_pointer == 1'(e))) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        op <= L2_OP_READ;
+        id <= '0;
+      end else begin
+        op <= pick_store ? L2_OP_STORE : L2_OP_READ;
+        id <= pick_store ? '0 : miss_index;
+      end
     end
-  end
 
-  always_ff @(posedge request_clk) begin
-    l2_req_addr     <= {pick_vtag, pick_set, pick_bank, pick_sector};
-    request_store   <= pick_store;
-    request_kind    <= pick_kind;
-    request_port    <= pick_port;
-    request_tag     <= pick_tag;
-    request_way     <= pick_way;
-    request_number  <= pick_number;
-    request_primary <= pick_primary;
-    request_alloc   <= pick_alloc;
-  end
+    // Take the store data and the global ID of the picked event as well
+    always_ff @(posedge entry_clk) begin
+      address <= {pick_vtag, pick_set, pick_bank, pick_sector};
+      gid     <= gid_value;
+      wdata   <= store_read_data;
+      wmask   <= store_read_mask;
+      slot    <= pick_slot;
+      ack     <= pick_ack;
+    end
 
-  // Register the store data and the global ID at the pins as well
-  always_ff @(posedge request_clk) begin
-    l2_req_gid   <= gid_value;
-    l2_req_wdata <= store_read_data;
-    l2_req_wmask <= store_read_mask;
+    assign queue_op[e]      = op;
+    assign queue_id[e]      = id;
+    assign queue_address[e] = address;
+    assign queue_gid[e]     = gid;
+    assign queue_wdata[e]   = wdata;
+    assign queue_wmask[e]   = wmask;
+    assign queue_slot[e]    = slot;
+    assign queue_ack[e]     = ack;
   end
 
   // Read the store data and the global ID of the picked event
@@ -290,25 +336,70 @@ module l1d_l2_if
   assign store_read_select = pick_store ? (SLOTS'(1) << pick_slot) : '0;
   assign gid_number        = pick_number;
 
-  assign {request_slot, request_ack} = request_tag[SLOT_W+ACK_W-1:0];
+  // Present the entry at the read pointer
+  // The pins take copies of the read pointer, one for each group of 24 to 44 pins. A single
+  // register would drive 356 multiplexers through a buffer tree that the output budget
+  // cannot afford.
+  assign l2_req_valid = queue_valid[pin_pointer[0]];
+  assign l2_req_op    = queue_op[pin_pointer[0]];
+  assign l2_req_id    = queue_id[pin_pointer[0]];
+  assign l2_req_gid   = queue_gid[pin_pointer[0]];
+  assign l2_req_addr  = queue_address[pin_pointer[1]];
 
-  // Write the miss entry from the registered request
-  assign miss_write_index = l2_req_id;
-  assign miss_port        = request_port;
-  assign miss_tag         = request_tag;
-  assign {miss_set, miss_bank, miss_sector} = l2_req_addr[SET_W+BANK_W+SECTOR_W-1:0];
-  assign miss_way         = request_way;
-  assign miss_number      = request_number;
-  assign miss_install     = (request_kind == EVENT_READ_INSTALL);
-  assign miss_primary     = request_primary;
-  assign miss_alloc       = request_alloc;
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_pins
+    localparam int BYTES = MASK_W / DATA_GROUPS;
+
+    assign l2_req_wdata[g*BYTES*8 +: BYTES*8] = queue_wdata[pin_pointer[g+2]][g*BYTES*8 +: BYTES*8];
+    assign l2_req_wmask[g*BYTES +: BYTES]     = queue_wmask[pin_pointer[g+2]][g*BYTES +: BYTES];
+  end
+
+  assign request_store = (queue_op[read_pointer] == L2_OP_STORE);
+  assign request_slot  = queue_slot[read_pointer];
+  assign request_ack   = queue_ack[read_pointer];
+
+  // Check that the copies follow the read pointer
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || (pin_pointer == {COPIES{read_pointer}}));
+
+  // Keep a queued read's fields for its miss-table entry, written in the next cycle
+  l1d_clock_gate u_table_gate (
+    .clk       (clk),
+    .enable    (miss_allocate),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    table_index   <= miss_index;
+    table_port    <= pick_port;
+    table_tag     <= pick_tag;
+    table_bank    <= pick_bank;
+    table_set     <= pick_set;
+    table_way     <= pick_way;
+    table_sector  <= pick_sector;
+    table_number  <= pick_number;
+    table_install <= (pick_kind == EVENT_READ_INSTALL);
+    table_primary <= pick_primary;
+    table_alloc   <= pick_alloc;
+  end
+
+  assign miss_write_index = table_index;
+  assign miss_port        = table_port;
+  assign miss_tag         = table_tag;
+  assign miss_bank        = table_bank;
+  assign miss_set         = table_set;
+  assign miss_way         = table_way;
+  assign miss_sector      = table_sector;
+  assign miss_number      = table_number;
+  assign miss_install     = table_install;
+  assign miss_primary     = table_primary;
+  assign miss_alloc       = table_alloc;
 
   // Release the slot and acknowledge a store once L2 has taken it, or once it is denied
   always_comb begin
     slot_release = '0;
     ack_accepted = '0;
     ack_denied   = '0;
-    if (l2_req_valid && l2_req_ready && request_store) begin
+    if (accept && request_store) begin
       slot_release[request_slot] = 1'b1;
       ack_accepted[request_ack]  = 1'b1;
     end

@@ -36,6 +36,11 @@ package l1d_tb_env_pkg;
     int reads_open;
     int ids_open_at_reset[$];
 
+    // L2 request port, counted over the cycles out of reset
+    longint request_cycles;
+    longint request_ready_cycles;
+    longint requests_accepted;
+
     // +trace prints every transfer
     bit trace;
 
@@ -71,6 +76,9 @@ package l1d_tb_env_pkg;
       fills_delivered = 0;
       reads_open = 0;
       ids_open_at_reset.delete();
+      request_cycles = 0;
+      request_ready_cycles = 0;
+      requests_accepted = 0;
       trace = $test$plusargs("trace");
       uncontended_hits = 0;
       hit_latency_max = 0;

@@ -16,6 +16,15 @@ module l1d_tb_l2_model
     longint     due;
   } fill_t;
 
+  typedef struct packed {
+    bit         op;
+    bit [43:0]  addr;
+    bit [15:0]  gid;
+    bit [5:0]   id;
+    bit [255:0] wdata;
+    bit [31:0]  wmask;
+  } request_t;
+
   fill_t     waiting[$];
   fill_t     current;
   l1d_random rng = null;
@@ -24,6 +33,8 @@ module l1d_tb_l2_model
   bit        id_busy[FILL_IDS];
   longint    id_last_fill[FILL_IDS];
   bit        was_in_reset = 1;
+  bit        held = 0;
+  request_t  held_request;
 
   initial begin
     for (int id = 0; id < FILL_IDS; id++) begin
@@ -37,6 +48,10 @@ module l1d_tb_l2_model
     l2.fill_perm = '0;
     l2.fill_err = 1'b0;
   end
+
+  function automatic request_t presented();
+    return '{l2.req_op, l2.req_addr, l2.req_gid, l2.req_id, l2.req_wdata, l2.req_wmask};
+  endfunction
 
   // Read data is taken as the L2 accepts the read, so the L2 is in order per address
   function automatic void accept_request();
@@ -69,9 +84,13 @@ module l1d_tb_l2_model
   endfunction
 
   // An ID is safe for a stray fill when no read of it can still be open in the cache
+  // The cache takes a read's ID as the read enters its request queue, where it can wait
+  // unseen behind the presented request, so a stray goes out only while none is presented.
   function automatic int pick_stray();
     int candidates[$];
     longint oldest;
+    if (l2.req_valid !== 1'b0)
+      return -1;
     oldest = env.board.oldest_open_accept();
     for (int id = 0; id < FILL_IDS; id++) begin
       if (id_busy[id])
@@ -103,6 +122,7 @@ module l1d_tb_l2_model
       waiting.delete();
       presenting = 0;
       stray = 0;
+      held = 0;
       for (int id = 0; id < FILL_IDS; id++) begin
         id_busy[id] = 0;
         id_last_fill[id] = -1;
@@ -111,9 +131,22 @@ module l1d_tb_l2_model
     end else begin
       was_in_reset = 0;
       if (env.judge) begin
-        if (l2.req_valid === 1'b1 && l2.req_ready === 1'b1)
+        // A presented request must stay unchanged until the L2 accepts it
+        if (held && l2.req_valid !== 1'b1)
+          env.board.fail($sformatf("L2 request of address %011h ID %0d was withdrawn before the L2 accepted it",
+                                   held_request.addr, held_request.id));
+        else if (held && presented() != held_request)
+          env.board.fail($sformatf("L2 request of address %011h ID %0d changed before the L2 accepted it",
+                                   held_request.addr, held_request.id));
+        held = l2.req_valid === 1'b1 && l2.req_ready !== 1'b1;
+        held_request = presented();
+        env.request_cycles++;
+        if (l2.req_ready === 1'b1)
+          env.request_ready_cycles++;
+        if (l2.req_valid === 1'b1 && l2.req_ready === 1'b1) begin
+          env.requests_accepted++;
           accept_request();
-        else if (l2.req_valid !== 1'b0 && l2.req_valid !== 1'b1)
+        end else if (l2.req_valid !== 1'b0 && l2.req_valid !== 1'b1)
           env.board.fail("L2 request valid is unknown");
         if (l2.fill_ready !== 1'b0 && l2.fill_ready !== 1'b1)
           env.board.fail("L2 fill ready is unknown");

@@ -406,6 +406,52 @@ module l1d_tb_runs
         void'(env.load(port, gids[env.rng.below(2)],
                        make_vaddr(spread(35'h2_0000 + 35'(env.rng.below(12))), env.rng.below(4), env.rng.below(BANKS), env.rng.below(SECTORS))));
     drain("reload");
+    l2_request_rate(gids[0]);
+  endtask
+
+  // Misses wait in full event FIFOs while the L2 is held, and then keep the L2
+  // request port busy in every cycle of both windows
+  task automatic l2_request_rate(bit [15:0] gid);
+    longint cycles;
+    longint ready;
+    longint accepted;
+    int rate;
+    phase("L2 request port at full rate");
+    env.set_l2(4, 8, 100, 100);
+    env.hold_requests = 1;
+    tick(4);
+    for (int step = 0; step < 180; step++)
+      for (int port = 0; port < PORTS; port++)
+        void'(env.load(port, gid, make_vaddr(spread(35'h2_C000 + 35'(step * PORTS + port)), env.rng.below(SETS),
+                                             (port + step) % BANKS, env.rng.below(SECTORS))));
+    tick(60);
+    env.hold_requests = 0;
+    tick(10);
+    cycles = env.request_cycles;
+    accepted = env.requests_accepted;
+    tick(400);
+    cycles = env.request_cycles - cycles;
+    accepted = env.requests_accepted - accepted;
+    rate = int'(accepted * 1000 / cycles);
+    $display("[%0d] full rate: %0d L2 requests in %0d cycles with the L2 always ready", env.cycle, accepted, cycles);
+    $display("FIGURE l2_requests_per_kcycle %0d", rate);
+    check(accepted == cycles,
+          $sformatf("%0d L2 requests in %0d cycles with the L2 always ready, expected one a cycle", accepted, cycles));
+
+    phase("L2 request port under random back-pressure");
+    env.set_l2(4, 8, 50, 100);
+    tick(10);
+    ready = env.request_ready_cycles;
+    accepted = env.requests_accepted;
+    tick(300);
+    ready = env.request_ready_cycles - ready;
+    accepted = env.requests_accepted - accepted;
+    $display("[%0d] back-pressure: %0d L2 requests in %0d cycles with the L2 ready", env.cycle, accepted, ready);
+    check(accepted == ready,
+          $sformatf("%0d L2 requests in %0d cycles with the L2 ready, expected one in each", accepted, ready));
+    check(env.queued() > 0, "the misses ran out before the end of the back-pressure window");
+    env.set_l2(8, 40, 100, 100);
+    drain("L2 request rate");
   endtask
 
   // Stores run

@@ -3,23 +3,23 @@
 source [file join [file dirname [info script]] strip.tcl]
 
 # Hold the L2 interface's request side in place during global placement
-# l2_req_ready (475 ps budget) decides which event FIFO is read. Its logic lies between the
-# FIFOs' read pointers, counts and heads, the round-robin pointer and the request valid flag,
-# which are fixed beside the L2 request pins. It also enables the clock gate of the request
-# registers, whose gate clock arrives about 200 ps ahead of the registers. The gate and the
-# request registers are fixed together a little west, between the store data buffer, which
-# feeds 288 of them, and the pins they drive with the same budget: a gate far from its
-# registers left their clock on a 330 um wire, and at the pins they drew the buffer's 2,048
-# slot bits east. Left free, the placer puts the whole unit with the FIFOs' storage, next to
-# the banks, about 400 um from the pins. The anchors are freed again before legalization
-# (anchors_release.tcl).
+# l2_req_ready (475 ps budget) reaches only the request queue's valid flags and read pointer
+# and the release of an accepted store. These are fixed beside the L2 request pins, with the
+# FIFOs' read pointers, counts and heads, the round-robin pointer and the queue's write
+# pointer, which decide the next send. The queue entries, their clock gates and the copies of
+# the read pointer that select the output multiplexers are fixed together a little west,
+# between the store data buffer, which feeds 288 bits of each entry, and the pins they drive
+# with the same budget: a gate far from its registers left their clock on a 330 um wire, and
+# at the pins they drew the buffer's 2,048 slot bits east. Left free, the placer puts the
+# whole unit with the FIFOs' storage, next to the banks, about 400 um from the pins. The
+# anchors are freed again before legalization (anchors_release.tcl).
 set groups [list \
   [expr {$die_width - 40.0}] [expr {$die_width - 3.0}] {
     {u_l2_if.g_bank\[*\].u_fifo.count*} {u_l2_if.g_bank\[*\].u_fifo.head_top*}
-    {u_l2_if.g_bank\[*\].u_fifo.read_ptr*} u_l2_if.pointer* u_l2_if.l2_req_valid* u_l2_if.miss_write*} \
+    {u_l2_if.g_bank\[*\].u_fifo.read_ptr*} u_l2_if.pointer* u_l2_if.queue_valid*
+    u_l2_if.read_pointer* u_l2_if.write_pointer* u_l2_if.miss_write*} \
   [expr {[lindex $bank_x 3] + 35.0}] [expr {[lindex $bank_x 3] + 95.0}] {
-    u_l2_if.u_request_gate.* u_l2_if.l2_req_op* u_l2_if.l2_req_addr* u_l2_if.l2_req_gid*
-    u_l2_if.l2_req_id* u_l2_if.l2_req_wdata* u_l2_if.l2_req_wmask*}]
+    {u_l2_if.g_queue\[*\].*} u_l2_if.pin_pointer*}]
 
 # Find the rows of the spine that reach a box
 proc box_rows {block dbu west east spine_height} {
