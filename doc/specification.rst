@@ -592,20 +592,23 @@ L2 request queue
 The L2 request queue has two entries, each a register of the whole request
 behind its own clock gate. A write pointer, a read pointer and a valid flag
 for each entry are reset. The entry at the read pointer drives the request
-pins through a 2:1 multiplexer, and its valid flag is ``l2_req_valid``. Each
-entry resets its opcode and ID, so ``l2_req_op`` and ``l2_req_id`` are never
-unknown after a reset.
+pins through a 2:1 multiplexer, and its valid flag is ``l2_req_valid``. The
+multiplexer's select comes from ten copies of the read pointer, one for each
+group of 24 to 44 pins, so that no buffer tree stands between a register and
+the pins. Each entry resets its opcode and ID, so ``l2_req_op`` and
+``l2_req_id`` are never unknown after a reset.
 
 An event leaves its FIFO only when the entry at the write pointer is free. That
 condition comes from registers alone, so ``l2_req_ready``, which arrives late
 in the cycle, does not reach the FIFO pops, the round-robin pointer, the
 miss-table allocation, the store data read or any clock gate. It reaches only
-the valid flags, the read pointer and the release of an accepted store's slot
-and acknowledgement entry, which still happens in the cycle in which the L2
-accepts the store. The queue adds no cycle, because an event that leaves its
-FIFO in one cycle is presented in the next as before. With ``l2_req_ready``
-high, one request enters and one leaves in every cycle, and under back-pressure
-a request leaves in every cycle in which the L2 is ready.
+the valid flags, the read pointer and its copies, and the release of an
+accepted store's slot and acknowledgement entry, which still happens in the
+cycle in which the L2 accepts the store. The queue adds no cycle, because an
+event that leaves its FIFO in one cycle is presented in the next as before.
+With ``l2_req_ready`` high, one request enters and one leaves in every cycle,
+and under back-pressure a request leaves in every cycle in which the L2 is
+ready.
 
 The miss-table entry of a read is written from a register of its own, loaded
 as the read enters the queue, so the write does not depend on where the read
@@ -723,8 +726,8 @@ A reset clears the bank's valid, pending and poison bits, pseudo-LRU bits,
 allocation registers, queue pointers, pipeline valid bits and sweep state. In
 the top it clears the skid buffers, queue counters, context table, miss table,
 event FIFOs, L2 request queue, store-data slots and acknowledgement entries,
-response registers and waiting counts, and sets the sweep interval to 8. The macro contents are
-not reset.
+response registers and waiting counts, and sets the sweep interval to 8. The
+macro contents are not reset.
 
 The L2 is reset with the cache and returns no fill for a read sent before the
 reset. A fill whose ID is not outstanding is dropped, which covers a stale fill
@@ -1094,11 +1097,14 @@ Level                 Cells          Flops      Source
 ===================== ============== ========== =========================================
 partition, depth 8    14,561         4,794      synthesis of commit 41c5367
 top                   31,027         10,443     synthesis of commit 41c5367
+top, L2 request queue 31,636         10,836     synthesis of commit 5a305f7
 top, first RTL        42,927         17,120     synthesis of commit b06b8c5
 ===================== ============== ========== =========================================
 
 The specification's ceilings are 48,000 cells for a partition and 32,000 for
-the top. The queue at depth 8 holds 888 flops more than at depth 4
+the top. The two-entry L2 request queue added 706 cells and 393 flops to the
+top, which stays 364 cells under its ceiling (``runs/l2_request_queue.rst``).
+The bank request queue at depth 8 holds 888 flops more than at depth 4
 (``runs/06_bank_first_signoff.rst``), 222 for each step of ``QUEUE_DEPTH``. The
 top came under its ceiling when the store data moved from port store registers
 and a shared buffer into the port slots written at the pins, the miss table
