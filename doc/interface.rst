@@ -145,8 +145,10 @@ are both high. ``req{p}_ready`` is a register output and never depends on
 ``req{p}_valid`` in the same cycle. Ready can be low in any cycle. The cache
 puts no rule on a request that has not been accepted, so the load/store unit
 and the L2 may change or withdraw it. Only the fields at the transfer count.
-The cache itself holds an L2 request unchanged from the cycle in which it
-presents it until the L2 accepts it.
+In a cycle in which a port's valid is low, you can leave its other fields
+unknown. A ready load/store port loads them into a free entry in every cycle
+but keeps them only at a transfer. The cache itself holds an L2 request
+unchanged from the cycle in which it presents it until the L2 accepts it.
 
 ``l2_fill_ready`` is high in every cycle out of reset in this design, but the
 L2 must still wait for it. When the L2 holds ``l2_req_ready`` low, the request

@@ -332,9 +332,12 @@ The priorities above give these bounds.
 Store path
 ----------
 
-Each port owns two store-data slots, eight in all. A store's data and byte mask
-are written from the port's pins into a free slot of that port in the cycle in
-which the port accepts the store. The skid buffer holds no store data.
+Each port owns two store-data slots, eight in all. In every cycle in which the
+port is ready, its first free slot takes the data and byte mask from the
+port's pins. The slot becomes busy only if the port accepts a store in that
+cycle, so what it took without a store is never read and is overwritten later.
+A ready port always has a free slot, since ready is low while both are busy.
+The skid buffer holds no store data.
 
 ``req{p}_ready`` is low from the cycle after a store is accepted until that
 store has left the port, and while both of the port's slots are busy. A port
@@ -614,6 +617,32 @@ The miss-table entry of a read is written from a register of its own, loaded
 as the read enters the queue, so the write does not depend on where the read
 waits in the queue.
 
+Fill write
+----------
+
+The fill buffer's write enable is decided in the cycle in which a fill
+arrives, from ``l2_fill_id``. It takes the entry's waiting flag and drops a
+second fill for the ID written in the cycle before. The miss table holds the
+registers of this decision apart from its entries, so that they and the
+enable logic can be placed beside the fill buffer and the ``l2_fill`` pins in
+the east column, away from the rest of the miss table:
+
+========================= ===== ===============================================
+Register                  Bits  Content
+========================= ===== ===============================================
+``fill_waiting``          64    the entry waits for its fill, set as the entry
+                                is written and cleared in the cycle after its
+                                fill is written
+``fill_waiting_live``     1     a fill was written in the last cycle, a copy
+                                of ``fill_live``
+``fill_waiting_id``       6     ID of the last accepted fill, a copy of
+                                ``fill_id`` in the L2 interface
+========================= ===== ===============================================
+
+The waiting flags have no other use. The originals of the two copies also
+drive the entries' response and install flags. Assertions check that each
+copy equals its original wherever the original is used.
+
 Context table and recycling
 ===========================
 
@@ -814,7 +843,27 @@ top                                                each skid buffer entry, each 
                                                    register, each port's response data
 ================================================== =====================================
 
-The fill buffer macros have their own read and write enables.
+No gate enable depends on a port input of the same cycle. The clock tree
+reaches a wide gate 150 to 250 ps ahead of its registers, which are
+byte-sliced over 200 to 350 um of the strip, so an enable has that much less
+time than the data. The skid buffer entries and the store-data slots are
+therefore opened by registered state alone:
+
+- A free skid buffer entry takes the port's pins in every cycle in which
+  ``req{p}_ready`` is high, the head when the buffer is empty or its only
+  request leaves, the second entry when it holds one request that stays. A
+  request pending in the second entry moves to the head when the head leaves.
+- A port's first free store-data slot takes the data and mask in every cycle
+  in which the port is ready (section Store path).
+
+An entry or slot starts to hold a request only at a transfer, which raises
+the skid buffer's count or the slot's busy flag. One loaded in a cycle
+without a transfer therefore stays free and is never read. A ready port
+always has a free entry and a free slot.
+
+The fill buffer macros have their own read and write enables. The write
+enable depends on ``l2_fill_id`` in the cycle of the fill (section Fill
+write).
 
 Floorplan
 =========
@@ -1151,9 +1200,11 @@ failing cases.
      - After the L2 accepts it. A denied store is acknowledged when its event
        reaches the head of the event FIFO.
    * - Store data
-     - Two store-data slots and two acknowledgement entries for each port,
-       written at the pins and as the store leaves its port. At most one store
-       of a port in its skid buffer and one in the bank queues.
+     - Two store-data slots and two acknowledgement entries for each port. A
+       free slot is loaded at the pins in every cycle in which the port is
+       ready and held from a store's acceptance. An entry is written as the
+       store leaves its port. At most one store of a port in its skid buffer
+       and one in the bank queues.
    * - Event FIFO
      - One for each bank, with room held for every port request granted but
        not yet reported.
@@ -1166,6 +1217,10 @@ failing cases.
    * - Send into a full L2 request queue in the cycle of an acceptance
      - Not done. The room is registered, so ``l2_req_ready`` reaches no FIFO
        pop and no clock gate. Two entries still give one request a cycle.
+   * - Clock gates of the skid buffer entries and store-data slots
+     - Enabled from registers. A free entry or slot loads the pins in every
+       cycle in which its port is ready, and only a transfer makes it hold a
+       request. ``req{p}_valid`` and ``req{p}_op`` reach no clock gate.
    * - Fill buffer read
      - No earlier than three cycles after the row's write, with no staging
        register.

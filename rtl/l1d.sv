@@ -684,6 +684,7 @@ module l1d
     .clk            (clk_root),
     .rst_n          (top_rst_n),
     .scan_en        (scan_en),
+    .port_ready     (pin_ready),
     .push_store     (push_store),
     .pin_wdata      (pin_wdata),
     .pin_wmask      (pin_wmask),

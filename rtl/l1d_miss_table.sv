@@ -71,7 +71,6 @@ module l1d_miss_table
 
   // entry state
   logic [ENTRIES-1:0]  busy;
-  logic [ENTRIES-1:0]  waiting;
   logic [ENTRIES-1:0]  respond;
   logic [ENTRIES-1:0]  install;
   logic [FIELD_W-1:0]  field   [ENTRIES];
@@ -82,6 +81,11 @@ module l1d_miss_table
   // allocation
   logic [ENTRIES-1:0]  candidate;
   logic [INDEX_W-1:0]  next_index;
+
+  // fill buffer write, placed beside it
+  logic [ENTRIES-1:0]  fill_waiting;
+  logic                fill_waiting_live;
+  logic [INDEX_W-1:0]  fill_waiting_id;
 
   // launch
   logic [ENTRIES-1:0]  ready;
@@ -198,14 +202,41 @@ module l1d_miss_table
 
   // Write an arriving fill for a waiting entry straight into the fill buffer, then set its flags
   // A second fill for the same ID in the next cycle finds the entry still waiting, so it is
-  // dropped here.
-  assign fill_write = fill_accept && waiting[fill_accept_id] && !(fill_live && (fill_id == fill_accept_id));
+  // dropped here. The waiting flags and copies of the live flag and registered ID serve this
+  // write alone, so the layout can keep them beside the fill buffer and the l2_fill pins: the
+  // entries are too far west for l2_fill_id to reach them and the macros in one cycle.
+  assign fill_write = fill_accept && fill_waiting[fill_accept_id]
+                   && !(fill_waiting_live && (fill_waiting_id == fill_accept_id));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_live <= 1'b0;
     end else begin
       fill_live <= fill_write;
+    end
+  end
+
+  // Set an entry waiting as it is written, and clear it a cycle after its fill
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_waiting      <= '0;
+      fill_waiting_live <= 1'b0;
+    end else begin
+      fill_waiting_live <= fill_write;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (miss_write && (miss_write_index == INDEX_W'(i))) begin
+          fill_waiting[i] <= 1'b1;
+        end
+        if (fill_waiting_live && (fill_waiting_id == INDEX_W'(i))) begin
+          fill_waiting[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_accept) begin
+      fill_waiting_id <= fill_accept_id;
     end
   end
 
@@ -279,17 +310,14 @@ module l1d_miss_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy    <= '0;
-      waiting <= '0;
       respond <= '0;
       install <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (miss_write && (miss_write_index == INDEX_W'(i))) begin
-          busy[i]    <= 1'b1;
-          waiting[i] <= 1'b1;
+          busy[i] <= 1'b1;
         end
         if (fill_here[i]) begin
-          waiting[i] <= 1'b0;
           respond[i] <= 1'b1;
           install[i] <= field[i][INSTALL_BIT];
         end
@@ -446,5 +474,11 @@ module l1d_miss_table
   assert property (@(posedge clk) 1'b1 |=>
                    !rst_n || !(read_enable && fill_write && (read_id == fill_accept_id)));
   assert property (@(posedge clk) 1'b1 |=> !rst_n || !(install_cancel && !install_now));
+
+  // Check that only busy entries wait, and that the fill write's copies follow their originals
+  // The registered ID is not reset, so it is compared while the live flag gives it a use.
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(|(fill_waiting & ~busy)));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || (fill_waiting_live == fill_live));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !fill_live || (fill_waiting_id == fill_id));
 
 endmodule

@@ -95,9 +95,12 @@ module l1d_port_in
   end
 
   // Choose the entry writes
+  // A free entry takes the pins in every cycle in which the port is ready, whether or not a
+  // request arrives, so that req_valid reaches no clock gate. The count alone says which
+  // entries hold requests, and a load with no transfer leaves its entry free.
   assign head_from_input = (count == 2'd0) || ((count == 2'd1) && pop);
-  assign load_head       = (push && head_from_input) || (pop && (count == 2'd2));
-  assign load_second     = push && (count == 2'd1) && !pop;
+  assign load_head       = (req_ready && head_from_input) || (pop && (count == 2'd2));
+  assign load_second     = req_ready && (count == 2'd1) && !pop;
 
   assign input_fields = {req_op, req_vaddr, req_command, req_value, req_gid, req_tag};
 
@@ -138,8 +141,9 @@ module l1d_port_in
   assign {head_op, head_vaddr, head_command, head_value, head_gid, head_tag} = head_fields;
   assign second_gid = second_fields[RTAG_W +: GID_W];
 
-  // Check that a second store never arrives while one is held
+  // Check that no second store arrives while one is held, and that a ready port has a free entry
   assert property (@(posedge clk) 1'b1 |=> !rst_n || !(push_store && store_held));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(req_ready && (count == 2'd2)));
 
   // Compare the arriving global ID with the context table here, one cycle ahead of its use
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_match

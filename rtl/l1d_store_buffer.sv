@@ -11,6 +11,7 @@ module l1d_store_buffer
   input  logic                      scan_en,
 
   // store data taken at the port pins
+  input  logic [PORTS-1:0]          port_ready,
   input  logic [PORTS-1:0]          push_store,
   input  logic [PORTS*DATA_W-1:0]   pin_wdata,
   input  logic [PORTS*MASK_W-1:0]   pin_wmask,
@@ -55,6 +56,7 @@ module l1d_store_buffer
   logic [ACKS-1:0]     ack_done;
   logic [ACKS-1:0]     ack_fault;
   logic [SLOTS-1:0]    slot_write;
+  logic [SLOTS-1:0]    slot_load;
   logic [ACKS-1:0]     ack_write;
   logic [DATA_W-1:0]   data   [SLOTS];
   logic [MASK_W-1:0]   mask   [SLOTS];
@@ -68,9 +70,15 @@ module l1d_store_buffer
     assign slot_free   = ~slot_busy[p*OWN +: OWN];
     assign slot_target = !slot_free[0];
 
-    // Write an arriving store into the first free slot of its port
+    // Mark the first free slot of the port busy when a store arrives
     assign slot_write[p*OWN]     = push_store[p] && !slot_target;
     assign slot_write[p*OWN + 1] = push_store[p] && slot_target;
+
+    // Load the pins into that slot in every cycle in which the port is ready
+    // The gate then does not wait for req_valid and req_op, which arrive late. A ready port
+    // always has a free slot, and a load with no store leaves the slot free and unread.
+    assign slot_load[p*OWN]     = port_ready[p] && !slot_target;
+    assign slot_load[p*OWN + 1] = port_ready[p] && slot_target;
 
     // Tell the port whether a slot is left for the next store, leaving out releases of this cycle
     assign slot_room[p] = |(slot_free & ~slot_write[p*OWN +: OWN]);
@@ -97,8 +105,9 @@ module l1d_store_buffer
       end
     end
 
-    // Check that a store arrives only with a free slot, and leaves only with a free entry
+    // Check that only free slots are loaded, and that a store leaves only with a free entry
     assert property (@(posedge clk) 1'b1 |=> !rst_n || !(push_store[p] && (&slot_busy[p*OWN +: OWN])));
+    assert property (@(posedge clk) 1'b1 |=> !rst_n || !(|(slot_load[p*OWN +: OWN] & slot_busy[p*OWN +: OWN])));
     assert property (@(posedge clk) 1'b1 |=>
                      !rst_n || !(take[p] && (!ack_available[p] || ack_busy[p*OWN + int'(ack_index[p])])));
   end
@@ -123,7 +132,7 @@ module l1d_store_buffer
 
     l1d_clock_gate u_gate (
       .clk       (clk),
-      .enable    (slot_write[i]),
+      .enable    (slot_load[i]),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );

@@ -263,6 +263,8 @@ module l1d_four_state_tb;
   endtask
 
   // Port drivers: a request in about one cycle of six while traffic runs
+  // Between requests the fields are left unknown, since a ready port loads them into free
+  // entries and slots whether or not valid is high.
   always @(negedge clk) begin
     logic [63:0] noise;
     for (int port = 0; port < PORTS; port++) begin
@@ -272,9 +274,12 @@ module l1d_four_state_tb;
           offer(port);
         else begin
           req_valid[port] <= 1'b0;
-          req_op[port] <= noise[4:3];
-          req_vaddr[port] <= noise[52:4];
-          req_gid[port] <= noise[63:48];
+          req_op[port] <= 'x;
+          req_vaddr[port] <= 'x;
+          req_gid[port] <= 'x;
+          req_wdata[port] <= 'x;
+          req_wmask[port] <= 'x;
+          req_tag[port] <= 'x;
         end
       end
     end
@@ -324,10 +329,10 @@ module l1d_four_state_tb;
       l2_fill_err <= noise[13:9] == 5'd0;
     end else if (!fill_presenting) begin
       l2_fill_valid <= 1'b0;
-      l2_fill_id <= noise[21:16];
-      l2_fill_data <= '0;
-      l2_fill_perm <= noise[23:22];
-      l2_fill_err <= noise[24];
+      l2_fill_id <= 'x;
+      l2_fill_data <= 'x;
+      l2_fill_perm <= 'x;
+      l2_fill_err <= 'x;
     end
   end
 

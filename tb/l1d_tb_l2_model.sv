@@ -30,6 +30,9 @@ module l1d_tb_l2_model
   l1d_random rng = null;
   bit        presenting = 0;
   bit        stray = 0;
+  bit        echo = 0;
+  bit        echo_due = 0;
+  fill_t     echo_fill;
   bit        id_busy[FILL_IDS];
   longint    id_last_fill[FILL_IDS];
   bit        was_in_reset = 1;
@@ -122,6 +125,8 @@ module l1d_tb_l2_model
       waiting.delete();
       presenting = 0;
       stray = 0;
+      echo = 0;
+      echo_due = 0;
       held = 0;
       for (int id = 0; id < FILL_IDS; id++) begin
         id_busy[id] = 0;
@@ -151,7 +156,13 @@ module l1d_tb_l2_model
         if (l2.fill_ready !== 1'b0 && l2.fill_ready !== 1'b1)
           env.board.fail("L2 fill ready is unknown");
         if (presenting && l2.fill_ready === 1'b1) begin
-          if (stray) begin
+          if (echo) begin
+            env.echoes_sent++;
+            if (env.echoes_wanted > 0)
+              env.echoes_wanted--;
+            if (env.trace)
+              $display("[%0d] L2 second fill with ID %0d accepted", env.cycle, current.id);
+          end else if (stray) begin
             env.strays_sent++;
             if (env.strays_wanted > 0)
               env.strays_wanted--;
@@ -163,9 +174,17 @@ module l1d_tb_l2_model
             id_last_fill[current.id] = env.cycle;
             env.reads_open--;
             env.fills_delivered++;
+
+            // Send the same ID again in the next cycle, with other data, which the cache must drop
+            if (env.echoes_wanted > 0) begin
+              echo_fill = current;
+              echo_fill.data = ~current.data;
+              echo_due = 1;
+            end
           end
           presenting = 0;
           stray = 0;
+          echo = 0;
         end
       end
     end
@@ -181,6 +200,15 @@ module l1d_tb_l2_model
       l2.req_ready <= 1'b0;
       l2.fill_valid <= 1'b0;
     end else begin
+      // Second fill for the ID just answered, whose entry is still busy
+      if (!presenting && echo_due) begin
+        current = echo_fill;
+        presenting = 1;
+        stray = 1;
+        echo = 1;
+        echo_due = 0;
+      end
+
       // Stray fill, with the request port held so that no read can take its ID meanwhile
       if (!presenting && env.strays_wanted > 0) begin
         int id;

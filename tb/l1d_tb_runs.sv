@@ -370,6 +370,17 @@ module l1d_tb_runs
     env.stray_any_id = 0;
     check(env.strays_sent - strays_before == 3, "stray fills while idle were not all accepted");
 
+    // The entry still waits in that cycle, and the fill buffer row must keep the first data
+    phase("second fill for an ID in the cycle after its first");
+    env.set_l2(5, 40, 100, 100);
+    env.echoes_wanted = 40;
+    for (int step = 0; step < 20; step++)
+      for (int port = 0; port < PORTS; port++)
+        void'(env.load(port, gids[step % 2], make_vaddr(spread(35'h2_6000 + 35'(step)), env.rng.below(SETS), port, env.rng.below(SECTORS))));
+    drain("second fills");
+    check(env.echoes_sent == 40, $sformatf("%0d second fills went out, expected 40", env.echoes_sent));
+    env.echoes_wanted = 0;
+
     phase("every miss-table entry in use, fills held");
     env.set_l2(5, 40, 100, 100);
     env.hold_fills = 1;
