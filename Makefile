@@ -168,8 +168,13 @@ HANDOFF ?= build/handoff
 HANDOFF_MODES := func shift
 
 .PHONY: handoff
-handoff: views-bank $(TOP_RESULTS)/6_final.gds
+# The partition's files are taken as they stand: going through the partition's flow targets
+# would stream its GDS again after the top and its sign-off were built on it.
+handoff: $(TOP_RESULTS)/6_final.gds
 	@echo "== handoff: views in $(HANDOFF)"
+	@for file in $(BANK_VIEWS)/l1d_bank.lef $(BANK_VIEWS)/l1d_bank.v $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.v \
+	    $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/l1d_bank_$(corner).lib $(BANK_VIEWS)/l1d_bank_$(corner).spef); do \
+	    test -s $$file || { echo "handoff: $$file is missing: run make views-bank first"; exit 1; }; done
 	mkdir -p $(HANDOFF)
 	cp $(BANK_VIEWS)/l1d_bank.lef $(BANK_VIEWS)/l1d_bank.v $(HANDOFF)/
 	cp $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/l1d_bank_$(corner).lib $(BANK_VIEWS)/l1d_bank_$(corner).spef) $(HANDOFF)/
