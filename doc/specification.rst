@@ -1147,12 +1147,15 @@ Level                 Cells          Flops      Source
 partition, depth 8    14,561         4,794      synthesis of commit 41c5367
 top                   31,027         10,443     synthesis of commit 41c5367
 top, L2 request queue 31,636         10,836     synthesis of commit 5a305f7
+top, port enables     31,740         10,843     synthesis of commit 1ec11f9
 top, first RTL        42,927         17,120     synthesis of commit b06b8c5
 ===================== ============== ========== =========================================
 
 The specification's ceilings are 48,000 cells for a partition and 32,000 for
 the top. The two-entry L2 request queue added 706 cells and 393 flops to the
-top, which stays 364 cells under its ceiling (``runs/l2_request_queue.rst``).
+top (``runs/l2_request_queue.rst``), and the port and fill write enables
+another 104 cells and 7 flops, which leaves the top 260 cells under its
+ceiling (``runs/port_enables.rst``).
 The bank request queue at depth 8 holds 888 flops more than at depth 4
 (``runs/06_bank_first_signoff.rst``), 222 for each step of ``QUEUE_DEPTH``. The
 top came under its ceiling when the store data moved from port store registers
