@@ -53,59 +53,59 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched by location after global placement. Functional comparisons hold scan_en and test_mode low."
 
-# Bump feed points, every 40 um in x and y on each rail's M9 straps, the two rails 20 um
-# apart, each on the east edge of a strap (VDD straps are centred at x = 6.2 + 8k um and VSS
-# straps at x = 2.2 + 8k um, 1.6 um wide). The map is
-# placed so that each rail has a column of feed points over the fill buffer in the east column
-# (VSS at x = 771 um on its west side, VDD at x = 791 um over its east macros), which draws
-# some 31 mW at sign-off's macro power. The lists were written by this loop over the
-# 795.312 x 150 um strip, with offset 31 for VDD and 11 for VSS:
-#   [["M9", offset + 40 * i, 15 + 40 * j] for i while offset + 40 * i < 795.312 for j in range(4)]
+# Bump feed points, every 40 um in x and y on each rail's M9 straps, each on the east edge of a
+# strap (VDD straps are centred at x = 6.2 + 8k um and VSS straps at x = 2.2 + 8k um, 1.6 um
+# wide). The two rails stand 4 um apart in x and 20 um apart in y, so that both have a column
+# of feed points over the fill buffer's east macros (VDD at x = 791 um, VSS at x = 787 um),
+# which draw some 31 mW at sign-off's macro power; with the VSS column at x = 771 um the drop
+# on VSS was 3.15% there (runs/top_11_scan_and_grid.rst). The lists were written by this loop
+# over the 795.312 x 150 um strip, VDD with x0 = 31 and y0 = 35, VSS with x0 = 27 and y0 = 15:
+#   [["M9", x0 + 40 * i, y0 + 40 * j] for i while x0 + 40 * i < 795.312 for j while y0 + 40 * j < 150]
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["M9", 31.0, 15.0], ["M9", 31.0, 55.0], ["M9", 31.0, 95.0], ["M9", 31.0, 135.0],
-    ["M9", 71.0, 15.0], ["M9", 71.0, 55.0], ["M9", 71.0, 95.0], ["M9", 71.0, 135.0],
-    ["M9", 111.0, 15.0], ["M9", 111.0, 55.0], ["M9", 111.0, 95.0], ["M9", 111.0, 135.0],
-    ["M9", 151.0, 15.0], ["M9", 151.0, 55.0], ["M9", 151.0, 95.0], ["M9", 151.0, 135.0],
-    ["M9", 191.0, 15.0], ["M9", 191.0, 55.0], ["M9", 191.0, 95.0], ["M9", 191.0, 135.0],
-    ["M9", 231.0, 15.0], ["M9", 231.0, 55.0], ["M9", 231.0, 95.0], ["M9", 231.0, 135.0],
-    ["M9", 271.0, 15.0], ["M9", 271.0, 55.0], ["M9", 271.0, 95.0], ["M9", 271.0, 135.0],
-    ["M9", 311.0, 15.0], ["M9", 311.0, 55.0], ["M9", 311.0, 95.0], ["M9", 311.0, 135.0],
-    ["M9", 351.0, 15.0], ["M9", 351.0, 55.0], ["M9", 351.0, 95.0], ["M9", 351.0, 135.0],
-    ["M9", 391.0, 15.0], ["M9", 391.0, 55.0], ["M9", 391.0, 95.0], ["M9", 391.0, 135.0],
-    ["M9", 431.0, 15.0], ["M9", 431.0, 55.0], ["M9", 431.0, 95.0], ["M9", 431.0, 135.0],
-    ["M9", 471.0, 15.0], ["M9", 471.0, 55.0], ["M9", 471.0, 95.0], ["M9", 471.0, 135.0],
-    ["M9", 511.0, 15.0], ["M9", 511.0, 55.0], ["M9", 511.0, 95.0], ["M9", 511.0, 135.0],
-    ["M9", 551.0, 15.0], ["M9", 551.0, 55.0], ["M9", 551.0, 95.0], ["M9", 551.0, 135.0],
-    ["M9", 591.0, 15.0], ["M9", 591.0, 55.0], ["M9", 591.0, 95.0], ["M9", 591.0, 135.0],
-    ["M9", 631.0, 15.0], ["M9", 631.0, 55.0], ["M9", 631.0, 95.0], ["M9", 631.0, 135.0],
-    ["M9", 671.0, 15.0], ["M9", 671.0, 55.0], ["M9", 671.0, 95.0], ["M9", 671.0, 135.0],
-    ["M9", 711.0, 15.0], ["M9", 711.0, 55.0], ["M9", 711.0, 95.0], ["M9", 711.0, 135.0],
-    ["M9", 751.0, 15.0], ["M9", 751.0, 55.0], ["M9", 751.0, 95.0], ["M9", 751.0, 135.0],
-    ["M9", 791.0, 15.0], ["M9", 791.0, 55.0], ["M9", 791.0, 95.0], ["M9", 791.0, 135.0],
+    ["M9", 31.0, 35.0], ["M9", 31.0, 75.0], ["M9", 31.0, 115.0],
+    ["M9", 71.0, 35.0], ["M9", 71.0, 75.0], ["M9", 71.0, 115.0],
+    ["M9", 111.0, 35.0], ["M9", 111.0, 75.0], ["M9", 111.0, 115.0],
+    ["M9", 151.0, 35.0], ["M9", 151.0, 75.0], ["M9", 151.0, 115.0],
+    ["M9", 191.0, 35.0], ["M9", 191.0, 75.0], ["M9", 191.0, 115.0],
+    ["M9", 231.0, 35.0], ["M9", 231.0, 75.0], ["M9", 231.0, 115.0],
+    ["M9", 271.0, 35.0], ["M9", 271.0, 75.0], ["M9", 271.0, 115.0],
+    ["M9", 311.0, 35.0], ["M9", 311.0, 75.0], ["M9", 311.0, 115.0],
+    ["M9", 351.0, 35.0], ["M9", 351.0, 75.0], ["M9", 351.0, 115.0],
+    ["M9", 391.0, 35.0], ["M9", 391.0, 75.0], ["M9", 391.0, 115.0],
+    ["M9", 431.0, 35.0], ["M9", 431.0, 75.0], ["M9", 431.0, 115.0],
+    ["M9", 471.0, 35.0], ["M9", 471.0, 75.0], ["M9", 471.0, 115.0],
+    ["M9", 511.0, 35.0], ["M9", 511.0, 75.0], ["M9", 511.0, 115.0],
+    ["M9", 551.0, 35.0], ["M9", 551.0, 75.0], ["M9", 551.0, 115.0],
+    ["M9", 591.0, 35.0], ["M9", 591.0, 75.0], ["M9", 591.0, 115.0],
+    ["M9", 631.0, 35.0], ["M9", 631.0, 75.0], ["M9", 631.0, 115.0],
+    ["M9", 671.0, 35.0], ["M9", 671.0, 75.0], ["M9", 671.0, 115.0],
+    ["M9", 711.0, 35.0], ["M9", 711.0, 75.0], ["M9", 711.0, 115.0],
+    ["M9", 751.0, 35.0], ["M9", 751.0, 75.0], ["M9", 751.0, 115.0],
+    ["M9", 791.0, 35.0], ["M9", 791.0, 75.0], ["M9", 791.0, 115.0],
 ]
 sources.VSS = [
-    ["M9", 11.0, 15.0], ["M9", 11.0, 55.0], ["M9", 11.0, 95.0], ["M9", 11.0, 135.0],
-    ["M9", 51.0, 15.0], ["M9", 51.0, 55.0], ["M9", 51.0, 95.0], ["M9", 51.0, 135.0],
-    ["M9", 91.0, 15.0], ["M9", 91.0, 55.0], ["M9", 91.0, 95.0], ["M9", 91.0, 135.0],
-    ["M9", 131.0, 15.0], ["M9", 131.0, 55.0], ["M9", 131.0, 95.0], ["M9", 131.0, 135.0],
-    ["M9", 171.0, 15.0], ["M9", 171.0, 55.0], ["M9", 171.0, 95.0], ["M9", 171.0, 135.0],
-    ["M9", 211.0, 15.0], ["M9", 211.0, 55.0], ["M9", 211.0, 95.0], ["M9", 211.0, 135.0],
-    ["M9", 251.0, 15.0], ["M9", 251.0, 55.0], ["M9", 251.0, 95.0], ["M9", 251.0, 135.0],
-    ["M9", 291.0, 15.0], ["M9", 291.0, 55.0], ["M9", 291.0, 95.0], ["M9", 291.0, 135.0],
-    ["M9", 331.0, 15.0], ["M9", 331.0, 55.0], ["M9", 331.0, 95.0], ["M9", 331.0, 135.0],
-    ["M9", 371.0, 15.0], ["M9", 371.0, 55.0], ["M9", 371.0, 95.0], ["M9", 371.0, 135.0],
-    ["M9", 411.0, 15.0], ["M9", 411.0, 55.0], ["M9", 411.0, 95.0], ["M9", 411.0, 135.0],
-    ["M9", 451.0, 15.0], ["M9", 451.0, 55.0], ["M9", 451.0, 95.0], ["M9", 451.0, 135.0],
-    ["M9", 491.0, 15.0], ["M9", 491.0, 55.0], ["M9", 491.0, 95.0], ["M9", 491.0, 135.0],
-    ["M9", 531.0, 15.0], ["M9", 531.0, 55.0], ["M9", 531.0, 95.0], ["M9", 531.0, 135.0],
-    ["M9", 571.0, 15.0], ["M9", 571.0, 55.0], ["M9", 571.0, 95.0], ["M9", 571.0, 135.0],
-    ["M9", 611.0, 15.0], ["M9", 611.0, 55.0], ["M9", 611.0, 95.0], ["M9", 611.0, 135.0],
-    ["M9", 651.0, 15.0], ["M9", 651.0, 55.0], ["M9", 651.0, 95.0], ["M9", 651.0, 135.0],
-    ["M9", 691.0, 15.0], ["M9", 691.0, 55.0], ["M9", 691.0, 95.0], ["M9", 691.0, 135.0],
-    ["M9", 731.0, 15.0], ["M9", 731.0, 55.0], ["M9", 731.0, 95.0], ["M9", 731.0, 135.0],
-    ["M9", 771.0, 15.0], ["M9", 771.0, 55.0], ["M9", 771.0, 95.0], ["M9", 771.0, 135.0],
+    ["M9", 27.0, 15.0], ["M9", 27.0, 55.0], ["M9", 27.0, 95.0], ["M9", 27.0, 135.0],
+    ["M9", 67.0, 15.0], ["M9", 67.0, 55.0], ["M9", 67.0, 95.0], ["M9", 67.0, 135.0],
+    ["M9", 107.0, 15.0], ["M9", 107.0, 55.0], ["M9", 107.0, 95.0], ["M9", 107.0, 135.0],
+    ["M9", 147.0, 15.0], ["M9", 147.0, 55.0], ["M9", 147.0, 95.0], ["M9", 147.0, 135.0],
+    ["M9", 187.0, 15.0], ["M9", 187.0, 55.0], ["M9", 187.0, 95.0], ["M9", 187.0, 135.0],
+    ["M9", 227.0, 15.0], ["M9", 227.0, 55.0], ["M9", 227.0, 95.0], ["M9", 227.0, 135.0],
+    ["M9", 267.0, 15.0], ["M9", 267.0, 55.0], ["M9", 267.0, 95.0], ["M9", 267.0, 135.0],
+    ["M9", 307.0, 15.0], ["M9", 307.0, 55.0], ["M9", 307.0, 95.0], ["M9", 307.0, 135.0],
+    ["M9", 347.0, 15.0], ["M9", 347.0, 55.0], ["M9", 347.0, 95.0], ["M9", 347.0, 135.0],
+    ["M9", 387.0, 15.0], ["M9", 387.0, 55.0], ["M9", 387.0, 95.0], ["M9", 387.0, 135.0],
+    ["M9", 427.0, 15.0], ["M9", 427.0, 55.0], ["M9", 427.0, 95.0], ["M9", 427.0, 135.0],
+    ["M9", 467.0, 15.0], ["M9", 467.0, 55.0], ["M9", 467.0, 95.0], ["M9", 467.0, 135.0],
+    ["M9", 507.0, 15.0], ["M9", 507.0, 55.0], ["M9", 507.0, 95.0], ["M9", 507.0, 135.0],
+    ["M9", 547.0, 15.0], ["M9", 547.0, 55.0], ["M9", 547.0, 95.0], ["M9", 547.0, 135.0],
+    ["M9", 587.0, 15.0], ["M9", 587.0, 55.0], ["M9", 587.0, 95.0], ["M9", 587.0, 135.0],
+    ["M9", 627.0, 15.0], ["M9", 627.0, 55.0], ["M9", 627.0, 95.0], ["M9", 627.0, 135.0],
+    ["M9", 667.0, 15.0], ["M9", 667.0, 55.0], ["M9", 667.0, 95.0], ["M9", 667.0, 135.0],
+    ["M9", 707.0, 15.0], ["M9", 707.0, 55.0], ["M9", 707.0, 95.0], ["M9", 707.0, 135.0],
+    ["M9", 747.0, 15.0], ["M9", 747.0, 55.0], ["M9", 747.0, 95.0], ["M9", 747.0, 135.0],
+    ["M9", 787.0, 15.0], ["M9", 787.0, 55.0], ["M9", 787.0, 95.0], ["M9", 787.0, 135.0],
 ]
 
 # Address bits that the cache does not read

@@ -6,7 +6,10 @@ source [file join [file dirname [info script]] strip.tcl]
 # l2_req_ready (475 ps budget) reaches only the request queue's valid flags and read pointer
 # and the release of an accepted store. These are fixed beside the L2 request pins, with the
 # FIFOs' read pointers, counts and heads, the round-robin pointer and the queue's write
-# pointer, which decide the next send. The queue entries, their clock gates and the copies of
+# pointer, which decide the next send, and with the miss table's waiting flags for the fill
+# write, which l2_fill_id selects in the cycle of the fill (475 ps budget) for the fill
+# buffer's write enable. The miss write flag stays free, since it feeds the miss table's
+# allocation 150 um west (run 13). The queue entries, their clock gates and the copies of
 # the read pointer that select the output multiplexers are fixed together a little west,
 # between the store data buffer, which feeds 288 bits of each entry, and the pins they drive
 # with the same budget: a gate far from its registers left their clock on a 330 um wire, and
@@ -17,7 +20,7 @@ set groups [list \
   [expr {$die_width - 40.0}] [expr {$die_width - 3.0}] {
     {u_l2_if.g_bank\[*\].u_fifo.count*} {u_l2_if.g_bank\[*\].u_fifo.head_top*}
     {u_l2_if.g_bank\[*\].u_fifo.read_ptr*} u_l2_if.pointer* u_l2_if.queue_valid*
-    u_l2_if.read_pointer* u_l2_if.write_pointer* u_l2_if.miss_write*} \
+    u_l2_if.read_pointer* u_l2_if.write_pointer* u_miss_table.fill_waiting*} \
   [expr {[lindex $bank_x 3] + 35.0}] [expr {[lindex $bank_x 3] + 95.0}] {
     {u_l2_if.g_queue\[*\].*} u_l2_if.pin_pointer*}]
 

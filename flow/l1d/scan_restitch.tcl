@@ -370,9 +370,11 @@ puts "scan: [tcl::mathop::+ 0 {*}[dict values $removed]] cells removed from the 
 # End each chain at its scan_out pin
 # SDFH has only the QN output, so every flop inverts what it shifts. A chain of odd length
 # ends in an inverter, so that each chain passes its scan_in bits to scan_out unchanged, and
-# a chain of even length in a buffer, so that no flop drives its pin straight.
-set inverter [$db findMaster INVx1_ASAP7_75t_R]
-set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+# a chain of even length in a buffer, so that no flop drives its pin straight. Both are kept
+# through the repairs, so they are sized for the shift mode's 10 fF and 0.32 ns slew limit,
+# which INVx1 missed at 0.38 ns (run 13).
+set inverter [$db findMaster INVx3_ASAP7_75t_R]
+set buffer [$db findMaster BUFx3_ASAP7_75t_R]
 set chain $first_chain
 foreach walk $stitched {
     set last [$block findInst [lindex $walk end]]
