@@ -21,6 +21,9 @@ PNR_SETTINGS ?= tools/pnr_settings.tcl
 # Repair of timing and limits on a routed layout, run as a stage of its own
 PNR_ROUTE_ECO ?= tools/route_eco.tcl
 
+# Swap of SLVT cells with setup slack to spare to LVT on the repaired route
+PNR_VT_RECOVER ?= tools/vt_recover.tcl
+
 # Simulation
 SIM          ?= poppy
 SIM_FLAGS    ?= sim --threads $(THREADS)
