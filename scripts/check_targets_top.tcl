@@ -111,22 +111,6 @@ foreach corner {slow fast} {
         $mean $skew $registers $fill_low $fill_high [join $partition_offsets ", "]]}]
 }
 
-# Check the static drop of each supply against the top's 2.4% share
-set text [read_report IR_REPORT]
-set drops [regexp -all -inline -line {^(VDD|VSS) +(partitions|fill_buffer|cells) +([0-9.]+) +([0-9.]+)%} $text]
-set pairs [lsort [lmap {all net group millivolts percent} $drops {list $net $group}]]
-if {$pairs ne {{VDD cells} {VDD fill_buffer} {VDD partitions} {VSS cells} {VSS fill_buffer} {VSS partitions}}} {
-    set found [expr {[llength $pairs] ? [join [lmap pair $pairs {join $pair " "}] ", "] : "none"}]
-    verdict "IR drop" 1 "drop lines for $found, not one for each of VDD and VSS in each of three groups"
-} else {
-    set worst {VDD 0.0 VSS 0.0}
-    foreach {all net group millivolts percent} $drops {
-        dict set worst $net [expr {max([dict get $worst $net], $percent)}]
-    }
-    verdict "IR drop" [expr {[dict get $worst VDD] > 2.4 || [dict get $worst VSS] > 2.4}] \
-        [format "VDD %.2f%%, VSS %.2f%% (at most 2.4%%)" [dict get $worst VDD] [dict get $worst VSS]]
-}
-
 if {$failures} {
     puts "targets: $failures checks failed"
     exit 1

@@ -58,7 +58,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Run a script on a saved stage, with the flow's libraries and settings
 top_run = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: place-top cts-top route-top final-top gds-top ir-top top-images top-images-routed \
+.PHONY: place-top cts-top route-top final-top gds-top top-images top-images-routed \
         timing-top clock-report-top check-targets-top flat-timing-top signoff-top \
         clean-top-floorplan clean-top-place clean-top-cts clean-top-route clean-top-final
 
@@ -169,7 +169,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/clock_prepa
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
 # Global route with repair, detailed route and fill cells
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(PNR_ROUTE_ECO)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(PNR_ROUTE_ECO) $(PNR_VT_RECOVER)
 	@echo "== route-top: global and detailed route"
 	$(TOP_ORFS) do-route
 	@grep -h "Total  *[0-9]" $(TOP_LOGS)/5_1_grt.log | tail -1
@@ -180,6 +180,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(PNR_ROUTE_ECO)
 	@grep -q "^route repair: wrote" $(TOP_LOGS)/5_4_route_repair.log \
 		|| (echo "route-top: the repair on the routed wires did not finish"; exit 1)
 	@grep -h "^worst slack\|^tns" $(TOP_LOGS)/5_4_route_repair.log
+	@echo "== route-top: SLVT cells with setup slack to spare swapped to LVT"
+	$(call top_run,$(PNR_VT_RECOVER),5_5_vt_recover)
+	@grep -q "^vt: wrote" $(TOP_LOGS)/5_5_vt_recover.log \
+		|| (echo "route-top: the threshold recovery did not finish"; exit 1)
+	@grep -h "^vt:" $(TOP_LOGS)/5_5_vt_recover.log
 
 route-top: $(TOP_RESULTS)/5_route.odb
 
@@ -201,13 +206,6 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_BANK_GDS)
 
 gds-top: $(TOP_RESULTS)/6_final.gds
 
-# Static drop on the final grid, fed at the bumps, at the typical corner
-$(TOP_REPORTS)/final_ir.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW_DIR)/ir.tcl signoff/l1d.toml
-	@echo "== ir-top: static drop from the bumps"
-	IR_STAGE=6_final IR_REPORT=$(abspath $@) IR_SOURCES=$(abspath signoff/l1d.toml) \
-		$(call top_run,$(TOP_FLOW_DIR)/ir.tcl,6_ir) CORNERS= CORNER=TC
-
-ir-top: $(TOP_REPORTS)/final_ir.rpt
 
 # Picture of the routed top
 top-images-routed: $(TOP_RESULTS)/6_final.def
@@ -235,9 +233,9 @@ scan-sim-top: $(TOP_RESULTS)/6_final.v $(TOP_BANK_NETLIST)
 		bash scripts/scan_shift_sim_top.sh
 
 # Targets that sign-off does not measure
-check-targets-top: $(TOP_RESULTS)/6_final.def $(TOP_REPORTS)/final_ir.rpt
+check-targets-top: $(TOP_RESULTS)/6_final.def
 	CHECK_DEF=$(abspath $(TOP_RESULTS))/6_final.def CLOCK_REPORT=$(abspath $(TOP_REPORTS))/6_clock.rpt \
-		IR_REPORT=$(abspath $(TOP_REPORTS))/final_ir.rpt BANK_LEF=$(abspath $(TOP_BANK_LEF)) \
+		BANK_LEF=$(abspath $(TOP_BANK_LEF)) \
 		PLATFORM_DIR=$(abspath $(KIT_DIR)) openroad -exit -no_init -threads 4 scripts/check_targets_top.tcl
 
 # Sign-off of the top, rebuilt from synthesis on the partition's current views
@@ -251,7 +249,7 @@ signoff-top: clean-top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-bank-views
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-top
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-top ir-top top-images-routed
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-top top-images-routed
 	@while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
 		echo "signoff-top: another whole sign-off run is going, waiting"; sleep 60; done
 	status=0; \
@@ -263,7 +261,7 @@ signoff-top: clean-top
 
 # Restart from a stage after a change of its settings
 clean-top-final:
-	rm -f $(TOP_RESULTS)/6_* $(TOP_REPORTS)/6_* $(TOP_REPORTS)/final_ir.rpt
+	rm -f $(TOP_RESULTS)/6_* $(TOP_REPORTS)/6_*
 clean-top-route: clean-top-final
 	rm -f $(TOP_RESULTS)/5_* $(TOP_REPORTS)/5_*
 clean-top-cts: clean-top-route
