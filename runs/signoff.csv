@@ -1,5 +1,6 @@
 name,figure,value
 l1d_bank,bench_hit_latency_cycles,6
+l1d_bank,bench_l2_requests_per_kcycle,1000
 l1d_bank,bench_peak_sectors_per_kcycle,4000
 l1d_bank,bench_sustained_loads_per_kcycle,3461
 l1d_bank,cell_area_um2,3136.96
@@ -9,7 +10,7 @@ l1d_bank,excepted_endpoints,0
 l1d_bank,exceptions,2
 l1d_bank,hold_slack_ns,0.00789
 l1d_bank,period_ns,0.952
-l1d_bank,power_mw,69.7395
+l1d_bank,power_mw,69.7777
 l1d_bank,setup_slack_ns,0.030597
 l1d_bank,synth_cells,14561
 l1d_bank,timed_endpoints,21542
