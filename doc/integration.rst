@@ -9,13 +9,13 @@ you, with four bank partitions and 52 SRAM macros inside it, one clock at a
 time and one supply pair. The ports and their rules are in the interface
 document, and the design is in the specification.
 
-The bank partition is signed off. The top is not signed off yet. Its timing
-still misses its targets, and its static drop at the fill buffer was over its
-share at the last reading. The README keeps the current sign-off status and
-the measured figures, so these notes name only the figures that you need to
-place the strip, each with the run that made it. Every figure of the top below
-comes from a layout that is not signed off and can change with the next
-layout.
+The bank partition is signed off. The top is not signed off yet, and its
+timing still misses at the L2 port. The README keeps the current sign-off
+status and the measured figures, so these notes name only the figures that you
+need to place the strip, each with the run that made it. The top's figures
+below come from run 14, the layout that commit b072792 builds (run record *Top
+runs 13 and 14: the release candidate*). That layout is not signed off, and its
+figures can change with the next layout.
 
 Outline
 =======
@@ -98,9 +98,8 @@ west, east  M8          ``VDD`` and ``VSS`` at both ends of every M8 strap
 =========== =========== ========================================================
 
 The north edge has no pins. The positions below were read from the routed
-top of run 09 (``runs/top_09_repair_volume.rst``, commit 7190475). Each pin
-is snapped to a track of its layer, within 0.012 um of the position that the
-pitch gives.
+top of run 14 (commit b072792). Each pin is snapped to a track of its layer,
+within 0.012 um of the position that the pitch gives.
 
 Load/store field
 ----------------
@@ -230,20 +229,27 @@ by 32 byte groups. The group of byte *b* is ``l2_req_wdata[8b]`` to
 Layers and keep-out
 ===================
 
-The partitions route signals on M1 to M6, and the top routes its signals on
-M1 to M7 in the spine, the channels, the east column and over the partitions.
-M8 and M9 carry power only, over the whole strip. The block thus uses every
-metal layer inside its outline, and the outline is the keep-out. None of your
-cells or wires may enter it, except your supply connections onto the M9
-straps at the feed points below.
+The partitions route signals on M1 to M6. The top routes its signals on M1 to
+M7 in the spine, the channels and the east column. Over the partitions, whose
+abstract blocks M1 to M5, the top's wires run on M6 in the corridors that the
+abstract leaves open and on M7. The top's supply over the partitions is on M7
+to M9 only, with vias from its M7 straps onto the partitions' M6 supply
+straps. Its M5 and M6 supply straps stop short of the partitions (run record
+*Top grid trimmed over the partitions*). M8 and M9 carry power only, over the
+whole strip. The block thus uses every metal layer inside its outline, and the
+outline is the keep-out. None of your cells or wires may enter it, except your
+supply connections onto the M9 straps at the feed points below.
 
 Supply
 ======
 
-The block has one supply pair, VDD and VSS. The top's M8 and M9 straps are
-1.6 um wide at a pitch of 8 um for each rail. The pins ``VDD`` and ``VSS``
-are on M8 at both ends of every M8 strap. The figures below were read from
-the routed top of run 09.
+The block has one supply pair, VDD and VSS. The top has M1 and M2 rails along
+its rows, M5 and M6 straps at a pitch of 10.8 um outside the partitions, M7
+straps at the same pitch over the whole strip, and M8 and M9 straps 1.6 um
+wide at a pitch of 8 um for each rail. The pins ``VDD`` and ``VSS`` are on M8
+at both ends of every M8 strap. They also have small shapes on M1, M2 and M6
+where the top's rails and M6 straps meet the west and east edges, which you do
+not connect. The figures below were read from the routed top of run 14.
 
 ====== ===== ============ =============================== =================
 Rail   Layer Direction    Center lines (um)               Extent (um)
@@ -255,14 +261,23 @@ VDD    M9    north-south  x = 6.2 + 8 *k*, 99 straps      y = 4.94 to 142.54
 ====== ===== ============ =============================== =================
 
 Feed each rail from your bumps onto its M9 straps every 40 um in x and y. The
-drop analysis of the block places the feed points of VDD at x = 31 + 40 *i* um
-and those of VSS at x = 11 + 40 *i* um, for *i* from 0 to 19, each at
-y = 15, 55, 95 and 135 um, 80 points a rail. A column of each rail then stands
-over the fill buffer (VDD at x = 791 um, VSS at x = 771 um). Note that each of
-these points is on the east edge of its strap, not on its center line. Center
-your connection on the strap, 0.8 um west of the point (x = 30.2 + 40 *i* um
-for VDD and x = 10.2 + 40 *i* um for VSS). If your bump map differs by more
-than that, the block must be analysed again with your points.
+drop analysis of the block's sign-off places the feed points as follows, for
+*i* from 0 to 19:
+
+====== ======================= ===================== ==========
+Rail   x (um)                  y (um)                Points
+====== ======================= ===================== ==========
+VDD    31 + 40 *i*             35, 75 and 115        60
+VSS    27 + 40 *i*             15, 55, 95 and 135    80
+====== ======================= ===================== ==========
+
+The two rails thus stand 4 um apart in x and 20 um apart in y, and each has a
+column over the fill buffer's east macros (VDD at x = 791 um, VSS at
+x = 787 um). Note that each point is on the east edge of an M9 strap of its
+rail, not on its center line. Center your connection on the strap, 0.8 um west
+of the point (x = 30.2 + 40 *i* um for VDD and x = 26.2 + 40 *i* um for VSS).
+If your bump map differs by more than that, the block must be analysed again
+with your points.
 
 The limit for static drop is 3% per rail for the whole block, counted from
 the feed points. Because the drops of the two levels add, 0.6% of it is for
@@ -270,9 +285,8 @@ the drop inside a partition and 2.4% for the drop from the feed points to the
 partition pins and the top's cells (specification, section Power grid and IR
 drop). Over the fill buffer the top adds M7 straps at a pitch of 2.4 um,
 joined to M6 below and M8 above, to carry the macros' current. The drop of
-the top with this bump map and that grid has not been read yet. The last
-reading, on the earlier map, was over the top's 2.4% at the fill buffer, and
-the README keeps the current figure.
+the top with this bump map is read by the sign-off run of run 14, and the
+README gives its figure.
 
 Clock
 =====
@@ -284,8 +298,8 @@ tree selects ``scan_clk`` while ``test_mode`` is high and ``clk`` otherwise.
 One tree from that mux clocks the top's registers, the fill buffer macros and
 the ``clk`` pins of the four partitions, and the tree builder balances each
 partition pin against the insertion delay of the partition's views. The block
-has no other clock, no generated clock and no asynchronous input. Since run 09
-``scan_clk`` enters through a buffer at its pin.
+has no other clock, no generated clock and no asynchronous input.
+``scan_clk`` enters through a BUFx4 at its pin.
 
 The port budgets count from the mean clock arrival at the block's registers.
 Treat ``clk`` as one clock sink whose insertion delay is that mean arrival,
@@ -298,22 +312,23 @@ output and wire delay.
 ============================================ ================== ==================
 Figure (estimates)                           SS                 FF
 ============================================ ================== ==================
-mean arrival at the top's registers          494.5 ps           305.8 ps
-earliest and latest of those registers       478.8 and 519.3 ps 292.3 and 326.1 ps
-partition ``clk`` pins                       281.4 to 310.6 ps  175.4 to 199.8 ps
+mean arrival at the top's registers          500.7 ps           306.8 ps
+earliest and latest of those registers       488.3 and 519.4 ps 297.3 and 317.7 ps
+skew of those registers                      31.0 ps            20.5 ps
+partition ``clk`` pins                       291.8 to 314.2 ps  185.3 to 204.5 ps
 partition insertion delay, from its views    196.1 ps           117.2 ps
-partition registers against the top's mean   -16.9 to +12.2 ps  -13.2 to +11.2 ps
+partition registers against the top's mean   -12.7 to +9.7 ps   -4.3 to +14.9 ps
 ============================================ ================== ==================
 
-The arrivals are those of run 09 (``runs/top_09_repair_volume.rst``, commit
-7190475), from the clock report of its final stage. The partition's insertion
-delay comes from the views of its signed-off layout (commit 8794cbd). On the
-routed top of run 08 (``runs/top_08_first_signoff.rst``, commit c7bf645) the
-mean arrival at SS was 491.0 ps, so expect the figure to move with each
-layout until the top is signed off, and take it again from the signed-off
-views. The insertion of ``scan_clk`` has not been reported on its own. It
-passes the same tree from the root mux, and the shift budgets of 3 ns at a
-10 ns period leave ample room.
+The arrivals are those of run 14 (commit b072792), from the clock report of
+its final stage. The partition's insertion delay comes from the views of its
+signed-off layout (commit 8794cbd). The mean arrival at SS was 491.6 ps in
+run 11 and 510.8 ps in run 13 (run record *Top runs 13 and 14: the release
+candidate*, section Results), so expect it to move with each layout until the
+top is signed off, and take it again from the signed-off views. The insertion
+of ``scan_clk`` has not been reported on its own. It passes the same tree from
+the root mux, and the shift budgets of 3 ns at a 10 ns period leave ample
+room.
 
 Port budgets
 ============
@@ -336,6 +351,32 @@ Pins                                                               ``func``   ``
 
 Setup is checked at SS with 30 ps of uncertainty and hold at SS and FF with
 8 ps, both with 5% derates.
+
+L2 port
+=======
+
+The L2 request pins are driven from a two-entry queue in the cache, through a
+2:1 multiplexer after its registers (interface document, section L2 request
+port). A request stays unchanged from the cycle in which it is presented until
+the L2 accepts it, and while the L2 holds ``l2_req_ready`` high the port can
+carry one request in every cycle. ``l2_req_ready`` reaches only the queue's
+valid flags and read pointer and the release and acknowledgement of an
+accepted store. On run 14 this store path and the paths from the fill pins
+into the fill buffer's write pins still miss their timing, and
+``signoff/pending`` gives each miss.
+
+A read takes its miss ID (``l2_req_id``) as it enters the queue, which can be
+while another request is presented, and the ID stays outstanding until its
+fill has been accepted. You therefore cannot tell from the pins which IDs are
+free, and the L2 must send fills only for reads that it has accepted
+(interface document, section L2 requests).
+
+The fields of every port mean something only while its valid is high. You
+can leave the fields of the load/store request ports and of the fill port
+unknown while their valid is low (interface document, section Transfers). Only
+``l2_req_op`` and ``l2_req_id`` are reset in the queue, so the other L2 request
+fields can be unknown while ``l2_req_valid`` is low, and the L2 must not use
+them then.
 
 Reset
 =====
@@ -361,18 +402,23 @@ between the pins and the partitions.
 Chains      Through                 Flops
 =========== ======================= ==========================================================
 0 to 31     the four partitions     599, or 600 for chains 3 and 7 of each partition
-32 to 39    the top                 1,305, or 1,306 for chains 34, 37 and 39
+32 to 39    the top                 1,355, or 1,356 for chains 34, 37 and 39
 =========== ======================= ==========================================================
 
 The flops have inverting outputs, and a chain of an odd number of flops ends
 in an inverter, so every ``scan_out`` repeats its ``scan_in`` uninverted
-after as many shift cycles as its chain has flops. A full load takes 1,306
-cycles. The lengths are those of the top's routed layouts of run 08 and run
-09 and of the partition's signed-off layout. The scan shift simulation of run
-08 shifted a pattern through all 40 chains from the pins
-(``runs/top_scan_shift.rst``, ``runs/top_08_first_signoff.rst``). The chains
-are stitched by placement, so their lengths come with each layout's stitching
-report.
+after as many shift cycles as its chain has flops. Each of the top's chains
+ends in an INVx3 (1,355 flops) or a BUFx3 (1,356 flops) before its
+``scan_out`` pin. A full load takes 1,356 cycles.
+
+The top's lengths are those of run 14, which has 400 flops more than run 09,
+most of them in the L2 request queue. The partition's lengths are those of its
+signed-off layout. The scan shift simulation of run 14 shifted a pattern
+through all 40 chains from the pins (run record *Top runs 13 and 14: the
+release candidate*, section Own checks on run 14). The top's chains are
+stitched by location after global placement and stitched again by clock leaf
+after the clock tree (run record *Top scan chains stitched again by clock
+leaf*), so their lengths come with each layout's stitching report.
 
 Modes
 =====
@@ -428,11 +474,14 @@ views.
 
 These points stay open until the top is signed off:
 
-- The top's timing does not close, and its only sign-off run was stopped
-  before it finished. The README keeps the figures, and ``signoff/pending``
-  lists every miss.
-- The static drop with the bump map above has not been read.
+- The top's timing does not close. On run 14 every setup and hold miss of
+  sign-off is at the L2 port (section L2 port). The README keeps the figures
+  and the sign-off status, and ``signoff/pending`` lists every miss.
+- The static drop with the bump map above is read by the sign-off run of run
+  14, and the README gives its figure.
 - Capture with ``test_mode`` high and ``scan_en`` low is not timed as a mode
   of its own.
-- Flat timing across both levels has been run on the routed top of run 08
-  only, and it missed setup and hold.
+- Flat timing across both levels on run 14 misses setup by 11.9 ps at SS and
+  hold by 8.1 ps at FF, at the fill buffer's write pins, at ``l2_req_ready``
+  and at ``req0_gid`` into the port heads (run record *Top runs 13 and 14: the
+  release candidate*, section Own checks on run 14).

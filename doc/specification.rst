@@ -816,8 +816,11 @@ Scan
 Every flop is a scan flop (SDFH), and no flop has an asynchronous reset.
 Each partition has 8 chains and the top has 8, 40 in all at the block's pins.
 Partition *b* uses ``scan_in[8b+7:8b]`` and ``scan_out[8b+7:8b]``, and the top
-uses bits [39:32]. The chains are stitched by location after placement. In the
-RTL a partition's ``scan_out`` and the top's own chain outputs are tied low.
+uses bits [39:32]. A partition's chains are stitched by location after
+placement. The top's chains are stitched by location after global placement
+and stitched again by clock leaf after the clock tree, so that few hops of a
+chain cross between leaves. In the RTL a partition's ``scan_out`` and the
+top's own chain outputs are tied low.
 The shift mode drives ``test_mode`` and ``scan_en`` high. Every clock gate is
 open in shift, since its SE pin is connected to ``scan_en``.
 
@@ -1066,10 +1069,12 @@ Power grid and IR drop
 ----------------------
 
 A partition's grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps
-are its supply pins. The top has its own rails and straps in the spine, M8 and
-M9 over the whole strip, and via stacks onto every partition M6 strap. The
-chip's bumps feed each rail on M9 every 40 um in x and y. Signals never use M8
-or M9.
+are its supply pins. The top has its own rails and M5 and M6 straps outside the
+partitions, and M7, M8 and M9 straps over the whole strip. Over the partitions
+its supply is on M7 to M9 only, with vias from its M7 straps onto every
+partition M6 strap. The chip's bumps feed each rail on M9 every 40 um in x and
+y, at the points that the integration notes give (section Supply). Signals
+never use M8 or M9.
 
 The specification's limit for static IR drop is 3% per rail for the block.
 Because the drops of the two levels add, the limit is split into 0.6% inside a
@@ -1379,13 +1384,15 @@ Points not settled yet
   (``runs/top_07_spine_congestion.rst``), but its timing does not close yet.
   The cut counts of the spine section were estimates that the placement
   exceeds by about half.
-- The top misses setup by 170.6 ps at SS in its first full pass, and flat
-  timing across both levels misses setup by 207.7 ps and hold by 11.1 ps
-  (``runs/top_08_first_signoff.rst``, ``runs/top_flat_timing.txt``). The
-  clock tree waits 491 ps for the far partitions, and the 5% derates on that
-  depth take about 50 ps from every path across the levels.
-- The static drop at the fill buffer in the east column is 4.93% against the
-  top's 2.4% share (``runs/top_08_first_signoff.rst``).
+- On run 14 the top misses setup by 24.8 ps at SS and hold by 8.8 ps at FF in
+  sign-off, all at the L2 port, and flat timing across both levels misses
+  setup by 11.9 ps and hold by 8.1 ps (run record *Top runs 13 and 14: the
+  release candidate*). The mean clock arrival at the top's registers is
+  500.7 ps at SS, because the tree waits for the far partitions, and the 5%
+  derates on that depth take about 50 ps from every path across the levels.
+- The static drop with the present bump map, which has a column of each rail
+  over the fill buffer in the east column, is read by the sign-off run of run
+  14. The README gives its figure against the top's 2.4% share.
 - The sustained rate against the queue depth was measured at depth 2, 4 and 8
   with one seed each (``runs/queue_depth_rate.rst``). Depths 3, 5, 6 and 7
   were not run.
