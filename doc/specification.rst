@@ -1370,6 +1370,14 @@ GDS and through the sign-off command. A later change to ``rtl/``
 needs a reason from a report, a review or a failing test, named in its commit
 message.
 
+Two changes of the top's RTL followed, each with the routed top's timing
+report as its reason, and the partition's RTL is unchanged:
+
+- The L2 request port is driven from a two-entry queue, so that
+  ``l2_req_ready`` reaches no clock gate enable (commit 5a305f7).
+- The port heads and store slots open their clock gates from registers, and the
+  fill write's waiting flags sit beside the fill buffer (commit 1ec11f9).
+
 At freeze the partition outline is 185.328 x 93 um. The routed partition fills
 54.6% of it (``runs/l1d_bank_signoff_verdict.txt``), so this outline can join
 the locked limits. With it the strip is 795.312 x 150 um (5.30:1), with 8 um

@@ -190,3 +190,26 @@ hashed, and the partition's GDS compared with the top's copy. The
 partition's LEF was read at the top, not checked against its GDS. The new
 ``make handoff`` recipe was not run as a whole: its two new steps, the kit
 script copy and the manifest, were run by hand on the copy as shown above.
+
+Release run
+-----------
+
+``make handoff`` was run as a whole on the layout of release 1.0 (run 14, the
+top that commit b072792 builds, and the partition of commit 8794cbd), after
+its recipe stopped going through the partition's flow targets, and wrote 21
+files and ``MANIFEST.csv`` into ``build/handoff`` (the manifest names the
+checkout it was written from, 8c385dc, and each file's layout date). Then
+``make handoff-trial`` read the folder back, with the kit copy's cells, and
+printed::
+
+   level     mode     setup ps    setup TNS
+   l1d       func        -20.5       -271.6
+   l1d       shift      6421.4          0.0
+   l1d_bank  func         26.9          0.0
+   l1d_bank  shift      6474.9          0.0
+   trial: every case read, linked and timed at SS
+
+The trial's functional setup of the top (-20.5 ps) is read by the
+place-and-route tool's timer on the flow's SPEF; the sign-off run reads
+-24.8 ps on its own extraction. What the first trial left unchecked is still
+unchecked.

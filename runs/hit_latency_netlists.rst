@@ -129,3 +129,24 @@ What went unchecked
   top was built on, never with the synthesized partition.
 - The run times 52 hits, on every port and bank but not on every set,
   sector or way.
+
+Release run
+-----------
+
+``make latency-netlists`` with its default netlists, on the layout of release
+1.0 (run 14, the top that commit b072792 builds, with the L2 request queue and
+the port enables in its RTL) and the partition of commit 8794cbd, at seed 1 on
+3 jobs:
+
+============  ============================================================  ======  =======
+Case          Netlist                                                        Cycles  Time
+============  ============================================================  ======  =======
+rtl           RTL of b072792                                                 6       56 s
+bank-synth    partition's synthesized netlist in the top's RTL               6       216 s
+bank-routed   partition's routed netlist in the top's RTL                    6       244 s
+top-synth     top's synthesized netlist with the routed partition netlist    6       332 s
+top-routed    top's routed netlist with the routed partition netlist         6       424 s
+============  ============================================================  ======  =======
+
+It printed ``5 passed, 0 failed``. As before, the netlists run without delays
+and in two states.

@@ -14,3 +14,10 @@ top_05_clock_tree,2026-12-21,clock tree and repair (placement wires),-40.8,-1972
 top_06_first_route,2026-12-21,detailed route (10 passes; not extractable),-237.2,-126485.0,-53.6,18852 after the tree,92688,n/a,n/a
 top_07_spine_congestion,2026-12-21,routed and extracted (flow report),-128.5,-42144.0,-29.7,602 at placement / 4662 after the tree,11,n/a,n/a
 top_08_first_signoff,2026-12-21,sign-off run (stopped during drc),-170.6,-44920.0,1.6,602 at placement / 4662 after the tree,11 (router),n/a,98332
+top_08_whole_signoff,2026-12-21,whole sign-off run of run 08 (every group printed),-170.6,-44920.0,1.6,602 at placement / 4662 after the tree,10 (drc M6.AUX.3),n/a,98332
+top_09_repair_volume,2026-12-21,routed (flow report; sign-off slack),-103.1,-9650.0,2.7,3742 after the tree,11 (router),n/a,57752
+top_10_clock_gates,2026-12-21,global route (stopped; attempt taken back),-185.1,n/a,n/a,3194 after the tree,not run,n/a,n/a
+top_11_scan_and_grid,2026-12-21,routed (sign-off slack),-115.5,-508.4,-0.02,545 after the tree,11 (router),n/a,55111
+top_12_l2_queue,2026-12-21,routed (flow report),-149.3,-15756.1,3.2,120 after the tree,11 (router),n/a,n/a
+top_13_grid_trim,2026-12-21,routed (sign-off slack),-191.4,-21530.0,10.2,103 after the tree,0 (router),n/a,n/a
+top_14_release_candidate,2026-12-21,routed with threshold recovery (sign-off slack),-24.8,-216.8,-8.8,8121 after the tree,0 (router),n/a,60596
