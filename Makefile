@@ -168,9 +168,9 @@ HANDOFF ?= build/handoff
 HANDOFF_MODES := func shift
 
 .PHONY: handoff
-# The partition's files are taken as they stand: going through the partition's flow targets
-# would stream its GDS again after the top and its sign-off were built on it.
-handoff: $(TOP_RESULTS)/6_final.gds
+# Once the partition's views exist its files are taken as they stand: going through its flow
+# targets again would stream its GDS anew after the top and its sign-off were built on it.
+handoff: $(if $(wildcard $(BANK_VIEWS)/l1d_bank.lef),,views-bank) $(TOP_RESULTS)/6_final.gds
 	@echo "== handoff: views in $(HANDOFF)"
 	@for file in $(BANK_VIEWS)/l1d_bank.lef $(BANK_VIEWS)/l1d_bank.v $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.v \
 	    $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/l1d_bank_$(corner).lib $(BANK_VIEWS)/l1d_bank_$(corner).spef); do \
