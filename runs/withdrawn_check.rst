@@ -60,3 +60,16 @@ a script builds from pieces at run time is not followed, and a list is only
 followed where it names files ending in ``.lef``, ``.tlef``, ``.lib``,
 ``.lib.gz``, ``.gds``, ``.gds.gz``, ``.oas``, ``.v``, ``.sv`` or ``.db``.
 Compressed ODB files were not tried.
+
+Release run
+-----------
+
+``make check-withdrawn`` on the build of release 1.0 (the kit copy, the
+partition of commit 8794cbd and run 14, the top that commit b072792 builds)
+printed::
+
+   withdrawn: 417 files checked, 0 findings, 0 paths missing
+   withdrawn: PASS
+
+The record of the check failing on planted faults above still stands: the
+script has not changed since.
