@@ -260,24 +260,24 @@ VSS    M9    north-south  x = 2.2 + 8 *k*, 100 straps     y = 0.94 to 146.54
 VDD    M9    north-south  x = 6.2 + 8 *k*, 99 straps      y = 4.94 to 142.54
 ====== ===== ============ =============================== =================
 
-Feed each rail from your bumps onto its M9 straps every 40 um in x and y. The
-drop analysis of the block's sign-off places the feed points as follows, for
-*i* from 0 to 19:
+Feed each rail from your bumps onto its M9 straps. The block's sign-off
+assumes a 16 um pad for each rail every 40 um in x and y, for *i* from 0 to 19
+and *j* from 0 to 3:
 
 ====== ======================= ===================== ==========
-Rail   x (um)                  y (um)                Points
+Rail   Pad center x (um)       Pad center y (um)     Pads
 ====== ======================= ===================== ==========
-VDD    31 + 40 *i*             35, 75 and 115        60
-VSS    27 + 40 *i*             15, 55, 95 and 135    80
+VDD    31 + 40 *i*             25 + 40 *j*           80
+VSS    27 + 40 *i*             5 + 40 *j*            80
 ====== ======================= ===================== ==========
 
 The two rails thus stand 4 um apart in x and 20 um apart in y, and each has a
-column over the fill buffer's east macros (VDD at x = 791 um, VSS at
-x = 787 um). Note that each point is on the east edge of an M9 strap of its
-rail, not on its center line. Center your connection on the strap, 0.8 um west
-of the point (x = 30.2 + 40 *i* um for VDD and x = 26.2 + 40 *i* um for VSS).
-If your bump map differs by more than that, the block must be analysed again
-with your points.
+column of pads over the fill buffer's east macros (VDD at x = 791 um, VSS at
+x = 787 um). A pad lands on every M9 strap of its rail whose center lies
+within 7.25 um of the pad's center, and the drop analysis feeds each such
+strap at three points 6 um apart along it, on the strap's east edge, held
+within the strap's length. If your bump map or pad size differs, the block
+must be analysed again with your points.
 
 The limit for static drop is 3% per rail for the whole block, counted from
 the feed points. Because the drops of the two levels add, 0.6% of it is for

@@ -21,3 +21,4 @@ top_11_scan_and_grid,2026-12-21,routed (sign-off slack),-115.5,-508.4,-0.02,545 
 top_12_l2_queue,2026-12-21,routed (flow report),-149.3,-15756.1,3.2,120 after the tree,11 (router),n/a,n/a
 top_13_grid_trim,2026-12-21,routed (sign-off slack),-191.4,-21530.0,10.2,103 after the tree,0 (router),n/a,n/a
 top_14_release_candidate,2026-12-21,routed with threshold recovery (sign-off slack),-24.8,-216.8,-8.8,8121 after the tree,0 (router),n/a,60596
+top_15_fill_register,2026-12-21,routed on branch fill-register (sign-off slack),-15.5,-176.7,4.1,2508 after the tree,0 (router),n/a,n/a
