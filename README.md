@@ -20,56 +20,66 @@ in `doc/integration.rst`.
 
 ## Status
 
-The RTL is frozen at commit 070e6ad, with the partition outline of 185.328 x 93 um
-(54.6% utilized) stated for the locked limits (specification, section RTL freeze).
+**Release 1.0 hands over a partition that is signed off and a top that is not.** The top's
+whole sign-off run on the released layout gives SIGNOFF FAIL: setup misses by 24.8 ps at SS
+on 20 ends and hold by 8.8 ps at FF on 70 ends, all at the L2 port, the static drop from the
+bumps to the partitions is 6.30% on VDD against 2.4%, and drc finds 24 bends of M6 over the
+fill buffer. These and the top's other misses are listed in `signoff/pending` with their
+causes, and the release notes below say what is open.
 
-The bank partition is signed off: `make signoff` rebuilt it from synthesis at commit
-8794cbd and `signoff run` gave SIGNOFF PASS with 27 checks passed
-(`runs/l1d_bank_signoff_verdict.txt`). The top has been taken from synthesis through
-placement, clock tree, routing, GDS and the sign-off command, but it is not signed
-off: its spine now routes, yet its timing does not close. Every miss stands in
-`signoff/pending` with its figure and cause.
+The bank partition is signed off: its whole run on the routed partition of commit 8794cbd,
+run again at commit 3eb4ab9, gives SIGNOFF PASS with 28 checks passed
+(`runs/l1d_bank_signoff_verdict.txt`).
 
-The top's first full pass (`runs/top_08_first_signoff.rst`) ran `make signoff-top` at
-commit c7bf645: synthesis, placement, clock tree, routing with a routed repair, GDS and
-`signoff run`, then the project's own checks. Its spine now routes, with 11 violations
-left on the supply over partition 0, but setup at SS misses by 170.6 ps. The top's sign-off
-run did not finish before this landing: 21 of its groups printed and 4 failed (structure,
-electrical, slack and ir), while drc, mutants and the constraint audits were still running,
-and it was stopped with the session. The structure failure, 18 address
-bits that the specification leaves unread, has since been listed with its reason and
-passes `signoff run --only structure`. The spine relief that made it routable, and what it cost, is in
-`runs/top_07_spine_congestion.rst`.
+The top of release 1.0 is run 14 (`runs/top_14_release_candidate.rst`), the layout that
+commit b072792 builds. Since the first full pass (run 08, -170.6 ps on 975 ends) the
+router's repairs against switching neighbours were left out, the chains were stitched
+again by clock leaf, the L2 request port got a two-entry queue and the port heads and
+store slots open their clock gates from registers, the fill buffer got its own supply
+straps and feed points, and the top's supply was trimmed out of the partitions
+(`runs/top_09_repair_volume.rst` to `runs/top_14_release_candidate.rst`). The RTL freeze
+of commit 070e6ad was followed by those two changes of the top's RTL, each with the timing
+report as its reason (specification, section RTL freeze).
+
+The top's whole sign-off run on run 14 (`runs/l1d_signoff_verdict.txt`, 5,718 s) printed
+every group: 26 passed, slack is open on the listed misses, and ir and drc fail. Its drop
+check was the first with the partitions drawing their own run's power (about 70 mW each),
+and fed each bump at one point; with each bump fed over its 16 um pad, as
+`signoff/l1d.toml` now gives it, the drop reads 4.77% on VDD and 4.68% on VSS, still over
+the top's share. The branch `fill-register` registers the L2 fill at the pins: its top
+(run 15, `runs/top_15_fill_register.rst`) meets hold in sign-off and misses setup only on
+`l2_req_ready`, by 15.5 ps, but it has had no whole run and is not in this release.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Peak throughput | at least 3,988 sectors per 1,000 cycles | 4,000 | bench `test=workload`, in the partition's sign-off run | 8794cbd |
-| Load-hit latency, uncontended | at most 6 cycles | 6 in every run | every bench run, in the same sign-off run | 8794cbd |
+| Peak throughput | at least 3,988 sectors per 1,000 cycles | 4,000 | bench `test=workload`, in each level's sign-off run | b072792 |
+| L2 request rate at full rate | one request a cycle | 1,000 requests per 1,000 cycles with the L2 always ready | bench `test=misses`, same runs | b072792 |
+| Load-hit latency, uncontended | at most 6 cycles | 6 in every bench run; 6 on the RTL and on every netlist of both levels | same runs; `make latency-netlists` (`runs/hit_latency_netlists.rst`) | b072792 |
 | Sustained rate under bank conflicts follows the queue depth | rises with depth | 2,901, 3,176 and 3,461 loads per 1,000 cycles at depth 2, 4 and 8 (built at 8) | `runs/queue_depth_rate.rst` | 41c5367 |
-| Partition sign-off | SIGNOFF PASS | PASS, 27 checks passed | `runs/l1d_bank_signoff_verdict.txt` | 8794cbd |
+| Partition sign-off | SIGNOFF PASS | PASS, 28 checks passed | `runs/l1d_bank_signoff_verdict.txt` | 3eb4ab9 (layout of 8794cbd) |
 | Partition setup at SS, 0.952 ns, 5% derates | at least 0 | +30.6 ps | same | 8794cbd |
 | Partition hold at FF | at least 0 | +7.9 ps | same | 8794cbd |
-| Partition static drop | at most 0.6% | 0.39% (sign-off), 0.25% VDD and 0.24% VSS (own check) | same | 8794cbd |
-| Partition cells at synthesis | about 24,000 (ceiling 48,000) | 14,561 | same | 8794cbd |
-| Partition utilization | 54% | 54.6% of the floorplan's core (sign-off reads 87.8% of the rows left beside the channel blockages) | same | 8794cbd |
+| Partition static drop | at most 0.6% | passes (sign-off ir, 2 of 2) | same | 8794cbd |
+| Partition cells at synthesis | about 24,000 planned | 14,561 (specification, section Size, gives the cells by unit) | same | 8794cbd |
+| Partition utilization | 54% | 54.6% of the floorplan's core | same | 8794cbd |
 | Partition clock insertion and skew at SS | no figure given | 202.1 ps and 23.8 ps | same | 8794cbd |
-| Scan | 8 chains a partition, 8 at the top, 40 at the pins | partition: 8 chains of 599 to 600 flops shifted through; top: all 40 chains shifted through from the pins on the routed netlist (8 of 1,305 to 1,306 flops in the top) | same; `runs/top_08_first_signoff.rst` | c7bf645 |
-| Top cells at synthesis | 16,000 to 20,000 (ceiling 32,000) | 30,938 | synthesis of the top, in the top's sign-off run | c7bf645 |
-| Top setup at SS after placement | no worse than -48 ps | -45.7 ps | `runs/top_08_first_signoff.rst` | c7bf645 |
-| Top global route overflow at placement | none | 602 tracks (5,807 before the spine relief) | `runs/top_07_spine_congestion.rst` | c7bf645 |
-| Top detailed route | no violations | 11, all on the supply over partition 0 | `runs/top_08_first_signoff.rst` | c7bf645 |
-| Top setup at SS, routed | at least 0 | -170.6 ps (sign-off), -208.2 ps (flow's own extraction) | same | c7bf645 |
-| Top hold at FF, routed | at least 0 | +1.6 ps (sign-off, functional mode; +2.0 ps in shift); flat timing -11.1 ps | same | c7bf645 |
-| Top static drop | at most 2.4% | own check: VDD 2.20%, VSS 1.71% from the bumps; sign-off: VDD 4.93%, VSS 3.49% at the fill buffer in the east column | same | c7bf645 |
-| Top clock insertion and skew at SS | own target: insertion at most 381 ps, skew at most 47.6 ps | 491.0 ps and 77.8 ps on the routed wires | same | c7bf645 |
-| Strip aspect and channels | 5:1 to 6:1, channels at most 12 um | 795.3 x 150 um (5.30:1), 8 um channels | `make check-targets-top`, same run | c7bf645 |
-| Top SLVT share | at most 25% of instances | 27.3% (26,804 of 98,332 cells) | same | c7bf645 |
-| Flat timing across both levels | setup and hold met at SS and FF, both modes | setup -207.7 ps at SS in the functional mode; hold -11.1 ps (functional) and -4.9 ps (shift) at FF | `runs/top_flat_timing.txt` | c7bf645 |
-| Top sign-off | SIGNOFF PASS | not reached: the run was stopped during drc (50 of 240 windows done), mutants and the constraint audits, after 21 groups had printed, 4 of them failed | `runs/l1d_signoff_verdict.txt` | c7bf645 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in each level's run | 8794cbd |
-| Mutants | sign-off's bars | 29 of 30 and 17 of 20 (top), 29 of 30 and 20 of 20 (partition) | sign-off `--only mutants`, also in CI | f148533 |
+| Scan | 8 chains a partition, 8 at the top, 40 at the pins | all 40 chains shift from the pins on the routed netlists (top chains of 1,355 and 1,356 flops, partition chains of 599 and 600) | `make scan-sim-top`, run 14 | b072792 |
+| Top cells at synthesis | 16,000 to 20,000 planned | 31,740 (specification, section Size) | synthesis of run 14 | b072792 |
+| Top detailed route | no violations | 0 | run 14 | b072792 |
+| Top global route overflow | none (design review R8) | 8,121 tracks over the adjusted capacity after the tree's repair, on edges with free tracks | run 14 | b072792 |
+| Top setup at SS, routed | at least 0 | -24.8 ps on 20 ends (sign-off); -21.9 ps (flow's extraction) | whole sign-off run of run 14 | b072792 |
+| Top hold at FF, routed | at least 0 | -8.8 ps on 70 ends (functional), -4.1 ps on 18 (shift), all at the fill buffer's write pins | same | b072792 |
+| Top static drop | at most 2.4% | VDD 6.30%, VSS 5.88% at the partitions with each bump fed at one point (whole run); 4.77% and 4.68% with each bump fed over its 16 um pad (`signoff run --only ir`) | same | b072792 |
+| Top clock insertion and skew at SS | own target: insertion at most 381 ps, skew at most 47.6 ps | 500.7 ps and 31.0 ps (20.5 ps at FF) | `make check-targets-top`, run 14 | b072792 |
+| Strip aspect and channels | 5:1 to 6:1, channels at most 12 um | 795.3 x 150 um (5.30:1), 8 um channels | same | b072792 |
+| Top SLVT share | at most 25% of instances | 24.4% (14,776 of 60,596 cells) | same | b072792 |
+| Flat timing across both levels | setup and hold met at SS and FF, both modes | setup -11.9 ps at SS; hold -8.1 ps (functional) and -3.5 ps (shift) at FF | `runs/top_flat_timing.txt` | b072792 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, slack open, ir and drc failed (24 'M6 may not bend' over the fill buffer) | `runs/l1d_signoff_verdict.txt` | b072792 |
+| Power at the workload | no figure given | 331.7 mW for the block, the partitions' own runs included; an estimate, since the memories have typical views only and their power is what Liberty and the specification's per-macro figures give | same | b072792 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in each level's run | b072792 |
+| Mutants | sign-off's bars | 29 of 30 and 17 of 20 (top); the four survivors get no test, three proved equivalent at the pins (`runs/mutant_survivors.rst`) | each level's sign-off run | b072792 |
 | Protocol models | no error | no error: 2,076,461 and 596,260 states | `make model` | 5b44375 |
-| Withdrawn 256x128 macro | reached by nothing | no netlist, database or library list reaches it | `runs/withdrawn_check.rst`, every CI run | 8794cbd |
+| Withdrawn 256x128 macro | reached by nothing | no netlist, database or library list reaches it | `runs/withdrawn_check.rst`, every CI run (14 steps passed in 1,204 s on a fresh clone) | bc876da |
 
 ## Running it
 
@@ -81,9 +91,36 @@ passes `signoff run --only structure`. The spine relief that made it routable, a
 | `make place-bank`, `make place-top` | each level through placement (the top also through global route) |
 | `make signoff` | both levels from clean builds to GDS, each level's sign-off run and the project's own checks (scan shift, targets, flat timing) |
 | `make signoff-bank`, `make signoff-top` | the same for one level; the top takes the partition's current views |
-| `make handoff` | LEF, Liberty at three corners, netlists, SPEF, GDS and plain SDC by mode of both levels, in `build/handoff` |
+| `make handoff` | LEF, Liberty at three corners, netlists, SPEF, GDS and plain SDC by mode of both levels, the kit set-up script and a manifest, in `build/handoff` |
+| `make handoff-trial` | reads the hand-off folder back into fresh timing sessions, as a new user would, and times each level and mode at SS |
+| `make latency-netlists` | the load-hit latency on the RTL and on the synthesized and routed netlists of both levels |
+| `make flat-timing-top`, `make scan-sim-top`, `make check-targets-top` | the top's flat timing, its 40-chain scan shift and the targets that sign-off does not measure |
 
 CI runs `.ci/run`, which calls `make ci` from a fresh clone.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. It hands chip integration the routed partition (LEF,
+Liberty at SS, TT and FF, netlist, SPEF and GDS), the top's merged GDS, netlist and SPEF,
+plain SDC by mode for both levels and the kit set-up script, written by `make handoff`
+with a manifest of each file, its level, corner or mode, checksum and the layout it came
+from (`runs/handoff_trial.rst`). The integration notes (`doc/integration.rst`) give the
+outline, pins, supply and feed points, clock and budgets of this layout.
+
+- Partition: signed off. Its whole run gives SIGNOFF PASS with 28 checks passed, and `signoff run --release` gives SIGNOFF PASS with 29 (`runs/l1d_bank_release_verdict.txt`).
+- Top: not signed off. Its whole run gives SIGNOFF FAIL (26 passed; slack open; ir and drc
+  failed). `signoff run --release` was not run on the top: its whole run already shows
+  open and failed items, and a release run takes as long, about 95 minutes.
+- Open for the next release: the fill buffer's write window at the L2 fill pins, which
+  the branch `fill-register` removes by registering the fill at the pins (a cycle more of
+  miss latency; run 15); `l2_req_ready` into the store acknowledgements; the static drop
+  from the bumps to the partitions; the M6 bends of the fill buffer's grid; the clock
+  insertion of 500.7 ps against the own target of 381 ps; and the global router's
+  overflow after the tree.
+- How it was built: the layouts, sign-off runs and hand-off of this release were made on
+  the working build, the partition from commit 8794cbd and the top from commit b072792.
+  `make signoff` and `make handoff` were not run from a clean checkout for this release;
+  CI, which starts from a fresh clone, passed on commit bc876da.
 
 ## Tools
 
