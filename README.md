@@ -79,7 +79,7 @@ the top's share. The branch `fill-register` registers the L2 fill at the pins: i
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in each level's run | b072792 |
 | Mutants | sign-off's bars | 29 of 30 and 17 of 20 (top); the four survivors get no test, three proved equivalent at the pins (`runs/mutant_survivors.rst`) | each level's sign-off run | b072792 |
 | Protocol models | no error | no error: 2,076,461 and 596,260 states | `make model` | 5b44375 |
-| Withdrawn 256x128 macro | reached by nothing | no netlist, database or library list reaches it | `runs/withdrawn_check.rst`, every CI run (14 steps passed in 1,204 s on a fresh clone) | bc876da |
+| Withdrawn 256x128 macro | reached by nothing | no netlist, database or library list reaches it | `runs/withdrawn_check.rst`, every CI run (14 steps passed in 901 s on a fresh clone) | e44a778 |
 
 ## Running it
 
@@ -120,7 +120,8 @@ outline, pins, supply and feed points, clock and budgets of this layout.
 - How it was built: the layouts, sign-off runs and hand-off of this release were made on
   the working build, the partition from commit 8794cbd and the top from commit b072792.
   `make signoff` and `make handoff` were not run from a clean checkout for this release;
-  CI, which starts from a fresh clone, passed on commit bc876da.
+  CI, which starts from a fresh clone with an empty HOME, passed on commit e44a778, the
+  README of which differs from this one only in its CI figures.
 
 ## Tools
 
