@@ -251,8 +251,9 @@ module l1d
   logic                         miss_install;
   logic                         miss_primary;
   logic [ALLOC_W-1:0]           miss_alloc;
-  logic                         fill_accept;
+  logic                         fill_valid;
   logic [L2_ID_W-1:0]           fill_id;
+  logic [DATA_W-1:0]            fill_data;
   logic [1:0]                   fill_perm;
   logic                         fill_err;
   logic                         fill_write;
@@ -772,10 +773,12 @@ module l1d
     .l2_fill_valid     (l2_fill_valid),
     .l2_fill_ready     (l2_fill_ready),
     .l2_fill_id        (l2_fill_id),
+    .l2_fill_data      (l2_fill_data),
     .l2_fill_perm      (l2_fill_perm),
     .l2_fill_err       (l2_fill_err),
-    .fill_accept       (fill_accept),
+    .fill_valid        (fill_valid),
     .fill_id           (fill_id),
+    .fill_data         (fill_data),
     .fill_perm         (fill_perm),
     .fill_err          (fill_err)
   );
@@ -799,8 +802,7 @@ module l1d
     .miss_install       (miss_install),
     .miss_primary       (miss_primary),
     .miss_alloc         (miss_alloc),
-    .fill_accept        (fill_accept),
-    .fill_accept_id     (l2_fill_id),
+    .fill_valid         (fill_valid),
     .fill_id            (fill_id),
     .fill_perm          (fill_perm),
     .fill_err           (fill_err),
@@ -833,8 +835,8 @@ module l1d
   l1d_fill_buffer u_fill_buffer (
     .clk          (clk_root),
     .write_enable (fill_write),
-    .write_id     (l2_fill_id),
-    .write_data   (l2_fill_data),
+    .write_id     (fill_id),
+    .write_data   (fill_data),
     .read_enable  (read_enable),
     .read_id      (read_id),
     .read_data    (fill_read_data)

@@ -75,10 +75,14 @@ module l1d_l2_if
   input  logic                      l2_fill_valid,
   output logic                      l2_fill_ready,
   input  logic [L2_ID_W-1:0]        l2_fill_id,
+  input  logic [DATA_W-1:0]         l2_fill_data,
   input  logic [1:0]                l2_fill_perm,
   input  logic                      l2_fill_err,
-  output logic                      fill_accept,
+
+  // fill registered at the pins
+  output logic                      fill_valid,
   output logic [L2_ID_W-1:0]        fill_id,
+  output logic [DATA_W-1:0]         fill_data,
   output logic [1:0]                fill_perm,
   output logic                      fill_err
 );
@@ -151,6 +155,8 @@ module l1d_l2_if
   logic                 table_install;
   logic                 table_primary;
   logic [ALLOC_W-1:0]   table_alloc;
+
+  logic                 fill_accept;
 
   // Follow each issued store to its event
   always_ff @(posedge clk) begin
@@ -411,7 +417,7 @@ module l1d_l2_if
     end
   end
 
-  // Accept every fill and register it
+  // Accept every fill and register it at the pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_fill_ready <= 1'b0;
@@ -423,11 +429,26 @@ module l1d_l2_if
   assign fill_accept = l2_fill_valid && l2_fill_ready;
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= fill_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (fill_accept) begin
       fill_id   <= l2_fill_id;
       fill_perm <= l2_fill_perm;
       fill_err  <= l2_fill_err;
     end
+  end
+
+  // Take the fill data in every cycle, without a clock gate
+  // Only l2_fill_valid could close a gate here, and an input must not reach a gate enable. The
+  // data is used only in the cycle after an accept, so loading it in every cycle is harmless.
+  always_ff @(posedge clk) begin
+    fill_data <= l2_fill_data;
   end
 
 endmodule

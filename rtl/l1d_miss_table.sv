@@ -22,9 +22,8 @@ module l1d_miss_table
   input  logic                miss_primary,
   input  logic [ALLOC_W-1:0]  miss_alloc,
 
-  // fill at the pins, then registered
-  input  logic                fill_accept,
-  input  logic [L2_ID_W-1:0]  fill_accept_id,
+  // fill registered at the pins
+  input  logic                fill_valid,
   input  logic [L2_ID_W-1:0]  fill_id,
   input  logic [1:0]          fill_perm,
   input  logic                fill_err,
@@ -84,14 +83,15 @@ module l1d_miss_table
 
   // fill buffer write, placed beside it
   logic [ENTRIES-1:0]  fill_waiting;
-  logic                fill_waiting_live;
-  logic [INDEX_W-1:0]  fill_waiting_id;
 
   // launch
   logic [ENTRIES-1:0]  ready;
   logic [ENTRIES-1:0]  respond_ready;
   logic [ENTRIES-1:0]  in_pipe;
   logic                fill_live;
+  logic [INDEX_W-1:0]  fill_live_id;
+  logic [1:0]          fill_live_perm;
+  logic                fill_live_err;
   logic [2:0]          pointer;
   logic [2:0]          member_pointer [GROUPS];
   logic [7:0]          group_ready;
@@ -200,14 +200,16 @@ module l1d_miss_table
     end
   end
 
-  // Write an arriving fill for a waiting entry straight into the fill buffer, then set its flags
-  // A second fill for the same ID in the next cycle finds the entry still waiting, so it is
-  // dropped here. The waiting flags and copies of the live flag and registered ID serve this
-  // write alone, so the layout can keep them beside the fill buffer and the l2_fill pins: the
-  // entries are too far west for l2_fill_id to reach them and the macros in one cycle.
-  assign fill_write = fill_accept && fill_waiting[fill_accept_id]
-                   && !(fill_waiting_live && (fill_waiting_id == fill_accept_id));
+  // Write a registered fill for a waiting entry into the fill buffer, then set its flags
+  // The waiting flags serve this write alone, so the layout can keep them beside the fill
+  // buffer, the fill registers and the l2_fill pins. A flag is cleared in the cycle after its
+  // fill is written, so a second fill for the same ID in that cycle is dropped by the compare.
+  assign fill_write = fill_valid && fill_waiting[fill_id]
+                   && !(fill_live && (fill_live_id == fill_id));
 
+  // Pass the written fill to its entry in the next cycle
+  // The entries lie about 150 um west of the fill buffer, so the 64-way choice of the write is
+  // kept off the path to them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_live <= 1'b0;
@@ -216,32 +218,30 @@ module l1d_miss_table
     end
   end
 
+  always_ff @(posedge clk) begin
+    fill_live_id   <= fill_id;
+    fill_live_perm <= fill_perm;
+    fill_live_err  <= fill_err;
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_fill
+    assign fill_here[i] = fill_live && (fill_live_id == INDEX_W'(i));
+  end
+
   // Set an entry waiting as it is written, and clear it a cycle after its fill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_waiting      <= '0;
-      fill_waiting_live <= 1'b0;
+      fill_waiting <= '0;
     end else begin
-      fill_waiting_live <= fill_write;
       for (int i = 0; i < ENTRIES; i++) begin
         if (miss_write && (miss_write_index == INDEX_W'(i))) begin
           fill_waiting[i] <= 1'b1;
         end
-        if (fill_waiting_live && (fill_waiting_id == INDEX_W'(i))) begin
+        if (fill_here[i]) begin
           fill_waiting[i] <= 1'b0;
         end
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fill_accept) begin
-      fill_waiting_id <= fill_accept_id;
-    end
-  end
-
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_fill
-    assign fill_here[i] = fill_live && (fill_id == INDEX_W'(i));
   end
 
   // Choose one entry a cycle for the fill buffer read, in two steps
@@ -366,8 +366,8 @@ module l1d_miss_table
 
     always_ff @(posedge clk) begin
       if (fill_here[i]) begin
-        perm[i]   <= fill_perm;
-        failed[i] <= fill_err;
+        perm[i]   <= fill_live_perm;
+        failed[i] <= fill_live_err;
       end
     end
   end
@@ -469,16 +469,14 @@ module l1d_miss_table
 
   // Check that a fill is written only into an allocated entry, that a launch finds work,
   // and that a row is never read in the cycle it is written
-  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(fill_write && !busy[fill_accept_id]));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(fill_write && !busy[fill_id]));
   assert property (@(posedge clk) 1'b1 |=> !rst_n || !(s1_valid && !install[s1_index] && !respond[s1_index]));
   assert property (@(posedge clk) 1'b1 |=>
-                   !rst_n || !(read_enable && fill_write && (read_id == fill_accept_id)));
+                   !rst_n || !(read_enable && fill_write && (read_id == fill_id)));
   assert property (@(posedge clk) 1'b1 |=> !rst_n || !(install_cancel && !install_now));
 
-  // Check that only busy entries wait, and that the fill write's copies follow their originals
-  // The registered ID is not reset, so it is compared while the live flag gives it a use.
+  // Check that only busy entries wait, and that an entry takes its fill only once
   assert property (@(posedge clk) 1'b1 |=> !rst_n || !(|(fill_waiting & ~busy)));
-  assert property (@(posedge clk) 1'b1 |=> !rst_n || (fill_waiting_live == fill_live));
-  assert property (@(posedge clk) 1'b1 |=> !rst_n || !fill_live || (fill_waiting_id == fill_id));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(fill_live && (respond[fill_live_id] || install[fill_live_id])));
 
 endmodule

@@ -6,16 +6,17 @@ source [file join [file dirname [info script]] strip.tcl]
 # l2_req_ready (475 ps budget) reaches only the request queue's valid flags and read pointer
 # and the release of an accepted store. These are fixed beside the L2 request pins, with the
 # FIFOs' read pointers, counts and heads, the round-robin pointer and the queue's write
-# pointer, which decide the next send, and with the miss table's waiting flags for the fill
-# write, which l2_fill_id selects in the cycle of the fill (475 ps budget) for the fill
-# buffer's write enable. The miss write flag stays free, since it feeds the miss table's
-# allocation 150 um west (run 13). The queue entries, their clock gates and the copies of
-# the read pointer that select the output multiplexers are fixed together a little west,
-# between the store data buffer, which feeds 288 bits of each entry, and the pins they drive
-# with the same budget: a gate far from its registers left their clock on a 330 um wire, and
-# at the pins they drew the buffer's 2,048 slot bits east. Left free, the placer puts the
-# whole unit with the FIFOs' storage, next to the banks, about 400 um from the pins. The
-# anchors are freed again before legalization (anchors_release.tcl).
+# pointer, which decide the next send, and with the miss table's waiting flags, which the
+# registered fill ID selects for the fill buffer's write enable a cycle after the fill. The
+# fill registers themselves stay free between the l2_fill pins and the fill buffer. The miss
+# write flag stays free, since it feeds the miss table's allocation 150 um west (run 13). The
+# queue entries, their clock gates and the copies of the read pointer that select the output
+# multiplexers are fixed together a little west, between the store data buffer, which feeds
+# 288 bits of each entry, and the pins they drive with the same budget: a gate far from its
+# registers left their clock on a 330 um wire, and at the pins they drew the buffer's 2,048
+# slot bits east. Left free, the placer puts the whole unit with the FIFOs' storage, next to
+# the banks, about 400 um from the pins. The anchors are freed again before legalization
+# (anchors_release.tcl).
 set groups [list \
   [expr {$die_width - 40.0}] [expr {$die_width - 3.0}] {
     {u_l2_if.g_bank\[*\].u_fifo.count*} {u_l2_if.g_bank\[*\].u_fifo.head_top*}
