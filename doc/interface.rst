@@ -155,6 +155,14 @@ L2 must still wait for it. When the L2 holds ``l2_req_ready`` low, the request
 queue and then the bank event FIFOs fill up, and the banks concerned stop
 taking loads and stores, hits included, until the L2 takes requests again.
 
+The fill inputs go only into registers beside the pins. The cache takes
+``l2_fill_data`` into them in every cycle and the other fill fields at a
+transfer, and writes the fill into its fill buffer in the next cycle. The L2
+therefore need not hold a fill after its transfer, and you can leave the fill
+fields unknown while ``l2_fill_valid`` is low. The register adds one cycle
+between a fill and the response of its load (specification, section Fill
+write).
+
 Stores at the ports
 -------------------
 

@@ -105,11 +105,14 @@ way[1] and its row is {set[4:0], way[0], sector[1:0]}, so one sector is one row
 in the four slices of one half.
 
 The fill buffer is four ``fakeregfile_64x64`` macros side by side, one 64-bit
-slice each, and holds 64 sectors. Its row is the L2 read ID. A fill is written
-into it from the ``l2_fill_data`` pins in the cycle in which it is accepted. A
-row is read no earlier than the third cycle after its write, so the register
-file never has to return a row that it writes in the same cycle. The read data
-holds between reads and is used in the next cycle without a staging register.
+slice each, and holds 64 sectors. Its row is the L2 read ID. A fill is taken
+into registers at the pins as it is accepted and written into the fill buffer
+from them in the next cycle (section Fill write). A row is read no earlier than
+the third cycle after its write, so the register file never has to return a row
+that it writes in the same cycle. The read data holds between reads and is used
+in the next cycle without a staging register. The macros hold every sector
+inverted, because the fill data register has only inverted outputs and drives
+them directly. The read inverts the data back.
 
 Load hit pipeline
 =================
@@ -573,9 +576,10 @@ from its fill the permissions and the L2 error flag. Four flags give its state
 (busy, waiting for the fill, response to send, install to send).
 
 ``l2_fill_ready`` is high in every cycle out of reset. A fill for an entry that
-waits for it is written into the fill buffer row given by its ID. A fill whose
-ID is not outstanding, or a second fill for the same ID, is accepted and
-dropped. The top answers each miss from the fill buffer with this status:
+waits for it is written into the fill buffer row given by its ID, one cycle
+after it is accepted. A fill whose ID is not outstanding, or a second fill for
+the same ID, is accepted and dropped. The top answers each miss from the fill
+buffer with this status:
 
 - L2 error, when the fill has ``l2_fill_err``
 - permission fault, when the fill lacks read permission
@@ -620,28 +624,65 @@ waits in the queue.
 Fill write
 ----------
 
-The fill buffer's write enable is decided in the cycle in which a fill
-arrives, from ``l2_fill_id``. It takes the entry's waiting flag and drops a
-second fill for the ID written in the cycle before. The miss table holds the
-registers of this decision apart from its entries, so that they and the
-enable logic can be placed beside the fill buffer and the ``l2_fill`` pins in
-the east column, away from the rest of the miss table:
+The fill port is registered at the pins, and the fill buffer is written from
+those registers one cycle later. No path runs from an ``l2_fill`` input to
+anything but a flop, because the inputs arrive 475 ps into the period and the
+macros need 50 ps of setup and of hold, which left no window at both SS and
+FF for a write in the cycle of the fill. A fill passes three cycles:
 
-========================= ===== ===============================================
-Register                  Bits  Content
-========================= ===== ===============================================
-``fill_waiting``          64    the entry waits for its fill, set as the entry
-                                is written and cleared in the cycle after its
-                                fill is written
-``fill_waiting_live``     1     a fill was written in the last cycle, a copy
-                                of ``fill_live``
-``fill_waiting_id``       6     ID of the last accepted fill, a copy of
-                                ``fill_id`` in the L2 interface
-========================= ===== ===============================================
+========= ========================================================================
+Cycle     Work
+========= ========================================================================
+0         The L2 presents the fill, and the fill registers take it at the edge
+          that ends the cycle (the accept, ID, permissions and error flag only
+          when the fill is accepted, the data in every cycle).
+1         The miss table decides the write from the registered ID and the
+          entry's waiting flag, and the fill buffer row is written at the edge
+          that ends the cycle. ``fill_live`` and the live fill's ID,
+          permissions and error flag are registered.
+2         The entry takes the permissions and error flag, sets its response
+          and install flags and stops waiting.
+========= ========================================================================
 
-The waiting flags have no other use. The originals of the two copies also
-drive the entries' response and install flags. Assertions check that each
-copy equals its original wherever the original is used.
+A second fill for the same ID that is accepted one cycle after the first
+reaches cycle 1 while the entry still waits. It is dropped because its ID
+equals that of the live fill. A later second fill finds the entry no longer
+waiting. The fill register adds one cycle to every miss, and a load miss whose
+entry is the only one ready is answered on its port 8 cycles after its fill is
+accepted. Hits are not affected.
+
+========================================= ===== ======================================
+Register                                  Bits  Content
+========================================= ===== ======================================
+``u_l2_if.fill_valid``                    1     a fill was accepted, reset
+``u_l2_if.fill_id``                       6     ID of the last accepted fill
+``u_l2_if.fill_perm``, ``fill_err``       3     its permissions and error flag
+``u_l2_if.fill_data``                     256   ``l2_fill_data`` of the last cycle
+``u_miss_table.fill_waiting``             64    the entry waits for its fill, set
+                                                as the entry is written and cleared
+                                                at the end of cycle 2
+``u_miss_table.fill_live``                1     a fill was written, reset
+``u_miss_table.fill_live_id``             6     ID of the fill decided in cycle 1
+``u_miss_table.fill_live_perm``,          3     its permissions and error flag
+``fill_live_err``
+========================================= ===== ======================================
+
+The data register loads in every cycle and has no clock gate. Only
+``l2_fill_valid`` could close a gate in the cycle of the fill, and an input
+must not reach a gate enable. A gate opened by the registered accept would
+open a cycle after the data, and one opened by ``l2_fill_ready``, which is high
+in every cycle out of reset, would save nothing. The waiting flags serve the
+write alone, so they can be placed at the east end beside the fill buffer and
+the ``l2_fill`` pins, with the fill registers between the pins and the macros.
+The entries take the live fill one cycle after the write, so the 64-way choice
+of the write does not have to reach them, about 150 um further west.
+
+A fill accepted at the edge at which a reset takes effect is dropped, since
+``fill_valid`` is reset. A fill accepted one cycle earlier is still written into
+the fill buffer, but its entry is reset with the miss table and never read.
+Assertions check that a fill is written only into a busy entry, that only busy
+entries wait, that an entry takes its fill only once and that the fill buffer
+never reads the row it writes in the same cycle.
 
 Context table and recycling
 ===========================
@@ -862,8 +903,8 @@ without a transfer therefore stays free and is never read. A ready port
 always has a free entry and a free slot.
 
 The fill buffer macros have their own read and write enables. The write
-enable depends on ``l2_fill_id`` in the cycle of the fill (section Fill
-write).
+enable comes from the fill registers and the waiting flags, and the fill data
+register has no gate (section Fill write).
 
 Floorplan
 =========
@@ -1150,14 +1191,17 @@ partition, depth 8    14,561         4,794      synthesis of commit 41c5367
 top                   31,027         10,443     synthesis of commit 41c5367
 top, L2 request queue 31,636         10,836     synthesis of commit 5a305f7
 top, port enables     31,740         10,843     synthesis of commit 1ec11f9
+top, fill register    31,783         11,102     synthesis of commit 99b65f0
 top, first RTL        42,927         17,120     synthesis of commit b06b8c5
 ===================== ============== ========== =========================================
 
 The specification's ceilings are 48,000 cells for a partition and 32,000 for
 the top. The two-entry L2 request queue added 706 cells and 393 flops to the
 top (``runs/l2_request_queue.rst``), and the port and fill write enables
-another 104 cells and 7 flops, which leaves the top 260 cells under its
-ceiling (``runs/port_enables.rst``).
+another 104 cells and 7 flops (``runs/port_enables.rst``). The fill register
+added 43 cells and 259 flops, which leaves the top 217 cells under its ceiling
+(``runs/fill_register.rst``). It would have added 443 cells had the fill buffer
+not held its data inverted.
 The bank request queue at depth 8 holds 888 flops more than at depth 4
 (``runs/06_bank_first_signoff.rst``), 222 for each step of ``QUEUE_DEPTH``. The
 top came under its ceiling when the store data moved from port store registers
