@@ -1422,6 +1422,10 @@ report as its reason, and the partition's RTL is unchanged:
 - The port heads and store slots open their clock gates from registers, and the
   fill write's waiting flags sit beside the fill buffer (commit 1ec11f9).
 
+After release 1.0 the L2 fill is registered at the pins and written to the fill
+buffer a cycle later, with the routed top's hold misses at the fill buffer's
+write pins as the reason (commit 99b65f0).
+
 At freeze the partition outline is 185.328 x 93 um. The routed partition fills
 54.6% of it (``runs/l1d_bank_signoff_verdict.txt``), so this outline can join
 the locked limits. With it the strip is 795.312 x 150 um (5.30:1), with 8 um

@@ -41,14 +41,19 @@ straps and feed points, and the top's supply was trimmed out of the partitions
 of commit 070e6ad was followed by those two changes of the top's RTL, each with the timing
 report as its reason (specification, section RTL freeze).
 
+After release 1.0, the branch that registers the L2 fill at the pins was merged (commit
+99b65f0): the fill buffer is written a cycle after the fill, so a miss takes one cycle
+more and the hit latency is unchanged. Its top, run 15 (`runs/top_15_fill_register.rst`),
+meets hold in sign-off and misses setup only on `l2_req_ready`, by 15.5 ps, but it has had
+no whole run yet; the figures below are those of release 1.0.
+
 The top's whole sign-off run on run 14 (`runs/l1d_signoff_verdict.txt`, 5,718 s) printed
 every group: 26 passed, slack is open on the listed misses, and ir and drc fail. Its drop
 check was the first with the partitions drawing their own run's power (about 70 mW each),
 and fed each bump at one point; with each bump fed over its 16 um pad, as
 `signoff/l1d.toml` now gives it, the drop reads 4.77% on VDD and 4.68% on VSS, still over
-the top's share. The branch `fill-register` registers the L2 fill at the pins: its top
-(run 15, `runs/top_15_fill_register.rst`) meets hold in sign-off and misses setup only on
-`l2_req_ready`, by 15.5 ps, but it has had no whole run and is not in this release.
+the top's share. Registering the L2 fill at the pins, merged after the release, meets hold at those pins
+in run 15.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -112,7 +117,7 @@ outline, pins, supply and feed points, clock and budgets of this layout.
   failed). `signoff run --release` was not run on the top: its whole run already shows
   open and failed items, and a release run takes as long, about 95 minutes.
 - Open for the next release: the fill buffer's write window at the L2 fill pins, which
-  the branch `fill-register` removes by registering the fill at the pins (a cycle more of
+  registering the fill at the pins, merged after the release, removes (a cycle more of
   miss latency; run 15); `l2_req_ready` into the store acknowledgements; the static drop
   from the bumps to the partitions; the M6 bends of the fill buffer's grid; the clock
   insertion of 500.7 ps against the own target of 381 ps; and the global router's
