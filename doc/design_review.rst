@@ -15,6 +15,8 @@ that the design carries and the test or run that covers it.
 - Rows M1 to M3 are the counterexamples that the protocol models found. M1 and
   M3 are the same faults as Q3 and Q8, and their fixes and tests are given
   there.
+- Rows C1 to C5 come from a review of the two architecture changes made after
+  the RTL freeze (section Changes after the RTL freeze).
 
 Tests are named as follows:
 
@@ -476,3 +478,136 @@ review of the specification listed ten outcomes that it left open, among them
 the priority of invalidate-all, the permissions of error fills, response data
 between responses and when a miss ID is taken. The specification settles all
 of these in its section Decisions settled here.
+
+Changes after the RTL freeze
+----------------------------
+
+Two changes of the top came after the RTL freeze and were reviewed in the same
+way as the plan. The two-entry L2 request queue is commit 5a305f7
+(``runs/l2_request_queue.rst``). The port heads and store slots that load in
+every ready cycle, and the fill write flags beside the fill buffer, are commit
+1ec11f9 (``runs/port_enables.rst``). The review read the RTL at commit
+48a7a38, which also registers the fill at the pins (commit 99b65f0), so the
+fill cases were worked on both forms of the fill write. At that commit ``make
+bench`` passes the ``misses``, ``stores``, ``reset``, ``conflicts`` and
+``random`` runs in Verilator at seed 1, with 1,000 L2 requests a thousand
+cycles and 3,461 sustained loads.
+
+Rows C1 and C5 are faults shown with a case. Rows C2 to C4 list the cases that
+were worked through the RTL cycle by cycle without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The queue takes ``l2_req_ready`` off the clock gates but not off the
+       store's release (rule S3). A store is presented from the entry at the
+       read pointer and the L2 raises ready in cycle *t*, 475 ps after the
+       mean clock arrival. In the same cycle ``accept``, ``request_store``
+       and the decode of ``request_ack`` raise ``ack_accepted``, which must
+       reach ``ack_done`` and ``ack_fault`` in the store buffer by the edge
+       that ends *t*, and ``slot_release`` reaches ``slot_busy`` likewise. On
+       the release layout (run 14) this misses setup by 24.8 ps at SS on
+       ``ack_done`` and ``ack_fault``. On run 15, with the fill registered,
+       these are the only setup misses left (16 ends, 15.5 ps).
+     - high
+     - Register the accept, with the slot and entry numbers of the accepted
+       store, in flops beside the L2 pins, and release the slot and mark the
+       entry done one cycle later. Rule S3 still holds, because the
+       acknowledgement still follows the acceptance. Each store then holds its
+       slot and entry one cycle longer. Not made.
+     - ``runs/l1d_signoff_verdict.txt`` and
+       ``runs/top_14_release_candidate.rst`` (-24.8 ps, 20 ends).
+       ``runs/top_15_fill_register.rst`` (-15.5 ps, 16 ends). The fix: not
+       covered yet.
+   * - C2
+     - No fault found in the L2 request queue. Both entries full under
+       back-pressure: nothing is sent while the entry at the write pointer is
+       valid, the presented entry is never written, and an entry freed by an
+       accept takes the next event in the following cycle, so a request
+       leaves in every ready cycle. A store and then a read to one address on
+       one port: both pass through one bank FIFO in issue order and the queue
+       keeps that order. A store held in either entry gets no release or
+       acknowledgement until its own accept. A read takes its ID as it enters
+       the queue. Only entries that are not busy are offered, and an entry
+       ends only after its fill was written and its response and install
+       launched, so an ID is never taken while its fill is outstanding. The
+       offered ID excludes the one offered and the one being written, so reads
+       in consecutive cycles take different IDs. A stray fill accepted in the
+       cycle in which a read takes its ID finds the waiting flag still clear
+       and is dropped. A drain cannot end early, because the read is counted
+       from its entry write in the cycle after the last pop, before the flush
+       reports done. A reset clears the valid flags, pointers, copies, opcode
+       and ID of the queue with the miss table and slots. The output
+       multiplexer path (475 ps outside the block, from the mean clock
+       arrival) has no failing end in the sign-off of run 14.
+     - none
+     - No fix needed.
+     - ``test=misses`` (400 requests in 400 cycles with the L2 always ready,
+       one in each ready cycle under random back-pressure, stray fills in
+       traffic and idle). ``test=conflicts`` (L2 at 50% and 25% ready).
+       ``test=stores`` (acknowledgements held while the L2 takes no request,
+       every slot in use). ``test=reset``. ``test=random``. The L2 model's
+       check that a presented request holds, in every run.
+       ``runs/l1d_signoff_verdict.txt`` (output paths).
+   * - C3
+     - No fault found in the port heads and store slots. A junk load into a
+       free head with the buffer empty, then a real request in the next
+       cycle: the head is loaded again from the pins, and the count and
+       ``head_valid`` change only with the transfer. With one request held, a
+       junk load goes into the second entry, and a pop with a push in the next
+       cycle loads the head from the pins. With two held, ready is low and a
+       pop moves the second entry to the head. A store whose target slot is
+       released in the same cycle: the target is chosen from the busy flags,
+       so a slot being released is still busy and not targeted, and
+       ``slot_room`` leaves releases out, so a ready port has a free slot.
+       ``slot_write`` and ``slot_load`` choose the same slot. Unknown fields
+       while valid is low: every use of the head fields is qualified by
+       ``head_valid`` (``head_load``, ``head_store``, ``map_miss``,
+       ``use_mark``, ``refuse``, ``packet``), and a slot is read only while
+       busy. A read selects no slot, so its data is zero.
+     - none
+     - No fix needed.
+     - Random fields on idle ports in every run. ``test=stores`` (every slot
+       in use). ``make four-state`` (request fields unknown while valid is
+       low, ``runs/port_enables.rst``). The assertion that only free slots
+       are loaded, in ``make bench-sim``.
+   * - C4
+     - No fault found in the fill write flags, in either form. A stray fill
+       finds its flag clear and is dropped. A second fill for the same ID in
+       the next cycle meets the copy of the live flag and ID (commit 1ec11f9)
+       or the live flag and ID one cycle later (commit 99b65f0), and is
+       dropped. A stray fill of another ID in the cycle after a written fill
+       leaves the clear of the written ID alone, since the clear uses the ID
+       of the write cycle. A second fill two or more cycles later finds the
+       flag clear.
+     - none
+     - No fix needed.
+     - ``test=misses`` (stray fills in traffic and idle, 40 second fills in
+       the next cycle with other data). ``test=reset`` (a stray fill for a
+       read sent before the reset).
+   * - C5
+     - The specification says that a second fill for an ID is dropped, and
+       that a later one finds the entry no longer waiting. This holds only
+       until a new read takes the ID. The first fill for entry 0, with the
+       rest of the table idle, is accepted in cycle *f*. The entry answers its
+       load and ends, and its busy flag clears about eight cycles later. Entry
+       0 is then the lowest free entry, so it is offered and the next read
+       takes it as it enters the queue, and the entry write sets its waiting
+       flag. A second fill for ID 0 accepted after that finds the flag set and
+       no live fill of its ID, so it is written as the new read's fill. The
+       load gets the old sector's data with status OK, the install writes it
+       into the line, and the true fill is later dropped.
+     - low
+     - The L2 sends one fill for each read, and the cache cannot tell a late
+       duplicate from the fill of the read that took the ID, since the ID
+       carries no generation. No RTL change. The specification should state
+       this limit, as section Reset does for a stale fill.
+     - Not covered. The bench sends a second fill only in the cycle after the
+       first.
