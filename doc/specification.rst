@@ -647,7 +647,10 @@ Cycle     Work
 A second fill for the same ID that is accepted one cycle after the first
 reaches cycle 1 while the entry still waits. It is dropped because its ID
 equals that of the live fill. A later second fill finds the entry no longer
-waiting. The fill register adds one cycle to every miss, and a load miss whose
+waiting, but only until a new read takes the same ID: the ID carries no
+generation, so a duplicate fill that arrives after the ID was reused is taken
+as the new read's fill (design review, row C5). The L2 must therefore send one
+fill for each read. The fill register adds one cycle to every miss, and a load miss whose
 entry is the only one ready is answered on its port 8 cycles after its fill is
 accepted. Hits are not affected.
 
