@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of the top's own logic is about 16,000 instances; the ceiling is twice that.
-cells = 32000
+# Planned size of the top's own logic: about 32,000 instances, corrected from the first estimate
+# of 16,000 by the synthesis of the frozen RTL (specification, section Size); the ceiling is twice that.
+cells = 64000
 
 # Functional clock, 1.05 GHz
 [[timing.clock]]
@@ -55,9 +56,9 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Fill buffer macro power at full rate
-[power]
-macro_mw.fakeregfile_64x64 = 2.0
+# Fill buffer macro power: each 64x64's Liberty view gives 5.65 mW at 1.05 GHz from its two clock
+# pins alone (1.345 pJ on each edge), over the specification's 2 mW at full rate, so nothing is
+# added; the partitions count with their own runs' power.
 
 # Peak rate: four 32-byte sectors a cycle is 4,000 a thousand cycles; 3,988 is 134.0 GB/s at 1.05 GHz.
 [[goal]]

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 24,000 instances; the ceiling is twice that.
-cells = 48000
+# Planned size: about 14,600 instances at queue depth 8, corrected from the first estimate of
+# 24,000 by the synthesis of the frozen RTL (specification, section Size); the ceiling is twice that.
+cells = 29200
 
 # Functional clock, 1.05 GHz
 [[timing.clock]]
@@ -28,10 +29,12 @@ ir_drop_pct = 0.6
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# Macro power at full rate
+# Macro power at full rate, specification 3 mW per 256x64 and 1 mW per 32x46. Each macro's Liberty
+# view gives 2.82 mW at 1.05 GHz from its clock pin alone (1.345 pJ on each edge), and the command
+# adds macro_mw to that: 0.2 mW brings a 256x64 to 3 mW before any data pin; a 32x46 is over 1 mW
+# from its clock pin alone, so nothing is added.
 [power]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeram_32x46 = 1.0
+macro_mw.fakeram_256x64 = 0.2
 
 # Outline at RTL freeze: 185.328 x 93 um, the partition at 54% utilization
 [[goal]]
