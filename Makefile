@@ -9,6 +9,11 @@ SIGNOFF     ?= signoff
 THREADS     ?= 3
 KIT_DIR     ?= build/kit/asap7
 SIGNOFF_OUT ?= build/signoff
+# Cores for each whole sign-off run (make signoff-bank, make signoff-top)
+SIGNOFF_JOBS ?= 8
+# Threads of every stage that make signoff rebuilds, whatever THREADS is given, since the
+# recorded layouts and their checksums were made with this count
+REBUILD_THREADS := 4
 LEVELS      := l1d_bank l1d
 
 # CI limits: each step, and the whole sequence (seconds)
@@ -62,7 +67,7 @@ help:
 	@echo "  early                 constraints and taps of the placed bank and of the synthesized top"
 	@echo "  ci                    the CI sequence, ending with a count of passed and failed steps"
 	@echo "  tool-versions         each tool's version (tools/README.rst names the tools)"
-	@echo "Variables: THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT)"
+	@echo "Variables: THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) KIT_DIR=$(KIT_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT)"
 
 # Kit copy
 kit:

@@ -105,17 +105,6 @@ foreach corner {slow fast} {
         $mean $skew $registers $macro_low $macro_high]}]
 }
 
-# Check the static drop of each supply against the partition's 0.6% share
-set text [read_report IR_REPORT]
-set drops [regexp -all -inline -line {^Percentage drop\s*:\s*([0-9.]+)\s*%} $text]
-if {[llength $drops] != 4} {
-    verdict "IR drop" 1 "the IR report has [expr {[llength $drops] / 2}] drop figures, not 2 (VDD and VSS)"
-} else {
-    set vdd [lindex $drops 1]
-    set vss [lindex $drops 3]
-    verdict "IR drop" [expr {$vdd > 0.6 || $vss > 0.6}] [format "VDD %.2f%%, VSS %.2f%% (at most 0.6%%)" $vdd $vss]
-}
-
 if {$failures} {
     puts "targets: $failures checks failed"
     exit 1

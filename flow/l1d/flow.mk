@@ -239,24 +239,26 @@ check-targets-top: $(TOP_RESULTS)/6_final.def
 		PLATFORM_DIR=$(abspath $(KIT_DIR)) openroad -exit -no_init -threads 4 scripts/check_targets_top.tcl
 
 # Sign-off of the top, rebuilt from synthesis on the partition's current views
-# The command's verdict and the top's own scripts are all run, and the target fails if any
-# of them failed. The machine takes one whole sign-off run at a time.
+# The top's own scripts run first and the command's run last, so that nothing writes a file of
+# the top after sign-off has judged it. The target fails if any of them failed. Every stage
+# takes REBUILD_THREADS, whatever THREADS the caller gives. The machine takes one whole
+# sign-off run at a time.
 .PHONY: clean-top
 clean-top:
 	rm -rf $(TOP_SYNTH_NETLIST) $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS) $(TOP_BUILD)/objects $(TOP_BANK_DIR) $(TOP_IMAGES)
 
 signoff-top: clean-top
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) synth-top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-bank-views
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-top
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-top top-images-routed
-	@while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
-		echo "signoff-top: another whole sign-off run is going, waiting"; sleep 60; done
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) place-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) gds-top top-images-routed
 	status=0; \
-	$(SIGNOFF) run signoff/l1d.toml -j 4 --out build/signoff/l1d || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets-top || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-top || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim-top || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) check-targets-top || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) flat-timing-top || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) scan-sim-top || status=1; \
+	while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
+		echo "signoff-top: another whole sign-off run is going, waiting"; sleep 60; done; \
+	$(SIGNOFF) run signoff/l1d.toml -j $(SIGNOFF_JOBS) --out build/signoff/l1d || status=1; \
 	exit $$status
 
 # Restart from a stage after a change of its settings

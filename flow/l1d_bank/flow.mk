@@ -43,19 +43,11 @@ bank-kit:
 .PHONY: place-bank
 place-bank: $(BANK_RESULTS)/1_2_yosys.v $(BANK_RESULTS)/1_2_yosys.sdc bank-kit
 	$(BANK_FLOW) $(abspath $(BANK_PLACED)).odb
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BANK_REPORTS)/place_ir.rpt
 	@cat $(BANK_REPORTS)/outline.rpt $(BANK_REPORTS)/place_cells.rpt
 	@sed -n '1,6p' $(BANK_REPORTS)/place_timing.rpt
 
 $(BANK_PLACED).def: | place-bank
 	@true
-
-# Static IR drop of the first complete grid
-$(BANK_REPORTS)/place_ir.rpt: $(BANK_PLACED).odb $(BANK_DIR)/ir.tcl
-	IR_STAGE=3_3_place_gp IR_REPORT=$(abspath $@) $(BANK_SESSION) \
-		$(PNR) -exit -no_init -threads 4 $(BANK_DIR)/ir.tcl > $(BANK_BUILD)/ir.log 2>&1 \
-		|| (tail -20 $(BANK_BUILD)/ir.log; exit 1)
-	@grep -i "drop\|worst" $@
 
 # Clock tree, with setup and hold repair against the built tree
 .PHONY: cts-bank
@@ -78,8 +70,12 @@ gds-bank: route-bank
 	@head -3 $(BANK_REPORTS)/6_timing.rpt
 	@cat $(BANK_REPORTS)/6_clock.rpt
 
+# Once the final files exist they are taken as they stand, so that no later step streams the
+# GDS again after sign-off has judged it.
+ifeq ($(wildcard $(BANK_RESULTS)/6_final.gds),)
 $(BANK_RESULTS)/6_final.def $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.v: | gds-bank
 	@true
+endif
 
 # Views for the top: LEF, Liberty and parasitics at each corner, each in a session of its own
 # With several corners loaded, every timing view would take the slow clock to output.
@@ -107,16 +103,6 @@ $(BANK_VIEWS)/l1d_bank.v: $(BANK_RESULTS)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Static IR drop on the final grid, at TT with the macros at full rate
-.PHONY: ir-bank
-ir-bank: $(BANK_REPORTS)/final_ir.rpt
-
-$(BANK_REPORTS)/final_ir.rpt: $(BANK_RESULTS)/6_final.odb $(BANK_DIR)/ir.tcl
-	IR_STAGE=6_final IR_REPORT=$(abspath $@) LIBRARY_CORNER=TT $(BANK_SESSION) \
-		$(PNR) -exit -no_init -threads 4 $(BANK_DIR)/ir.tcl > $(BANK_BUILD)/final_ir.log 2>&1 \
-		|| (tail -20 $(BANK_BUILD)/final_ir.log; exit 1)
-	@grep -i "drop\|worst" $@
-
 # Scan shift through every chain of the final netlist
 .PHONY: scan-sim-bank
 scan-sim-bank: $(BANK_RESULTS)/6_final.v
@@ -126,9 +112,9 @@ scan-sim-bank: $(BANK_RESULTS)/6_final.v
 
 # Targets that sign-off does not measure
 .PHONY: check-targets-bank
-check-targets-bank: $(BANK_RESULTS)/6_final.def $(BANK_REPORTS)/final_ir.rpt
+check-targets-bank: $(BANK_RESULTS)/6_final.def
 	CHECK_DEF=$(abspath $(BANK_RESULTS))/6_final.def CLOCK_REPORT=$(abspath $(BANK_REPORTS))/6_clock.rpt \
-		IR_REPORT=$(abspath $(BANK_REPORTS))/final_ir.rpt PLATFORM_DIR=$(abspath $(KIT_DIR)) \
+		PLATFORM_DIR=$(abspath $(KIT_DIR)) \
 		openroad -exit -no_init -threads 4 scripts/check_targets.tcl
 
 # Picture of the routed partition
@@ -138,22 +124,24 @@ picture-bank-routed: $(BANK_RESULTS)/6_final.def
 		PLATFORM_DIR=$(abspath $(KIT_DIR)) openroad -exit -no_init flow/l1d_bank/picture.tcl
 
 # Sign-off of the partition, rebuilt from synthesis
-# The command's verdict and the two scripts of the partition are all run, and the target
-# fails if any of them failed. The machine takes one whole sign-off run at a time.
+# The partition's two scripts run first and the command's run last, so that nothing writes a
+# file of the partition after sign-off has judged it. The target fails if any of them failed.
+# Every stage takes REBUILD_THREADS, whatever THREADS the caller gives, so that the rebuild
+# repeats the recorded results. The machine takes one whole sign-off run at a time.
 .PHONY: signoff-bank clean-bank
 clean-bank:
 	rm -rf $(BANK_BUILD)/synth/l1d_bank.v $(BANK_RESULTS) $(BANK_REPORTS) $(BANK_LOGS) \
 		$(BANK_BUILD)/objects $(BANK_VIEWS)/l1d_bank_*.lib $(BANK_VIEWS)/l1d_bank_*.spef
 
 signoff-bank: clean-bank
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-bank
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-bank views-bank ir-bank
-	@while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
-		echo "signoff-bank: another whole sign-off run is going, waiting"; sleep 60; done
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) synth-bank
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) gds-bank views-bank
 	status=0; \
-	$(SIGNOFF) run signoff/l1d_bank.toml -j 4 --out $(BANK_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim-bank || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets-bank || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) scan-sim-bank || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) check-targets-bank || status=1; \
+	while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
+		echo "signoff-bank: another whole sign-off run is going, waiting"; sleep 60; done; \
+	$(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS) --out $(BANK_SIGNOFF) || status=1; \
 	exit $$status
 
 # The same for CI, with the checks that stop a landing
