@@ -142,6 +142,9 @@ module l1d_l2_if
   logic                 request_store;
   logic [SLOT_W-1:0]    request_slot;
   logic [ACK_W-1:0]     request_ack;
+  logic                 accepted_store;
+  logic [SLOT_W-1:0]    accepted_slot;
+  logic [ACK_W-1:0]     accepted_ack;
 
   logic                 table_clk;
   logic [L2_ID_W-1:0]   table_index;
@@ -242,7 +245,7 @@ module l1d_l2_if
 
   // Send only into a free queue entry, judged from registers alone
   // l2_req_ready arrives late in the cycle, so it must not reach the FIFO pops, the pointer,
-  // the miss allocation, the store data read or the entry clock gates.
+  // the miss allocation, the store data read, the entry clock gates or the store buffer.
   assign pick_bank = {pick[2] || pick[3], pick[1] || pick[3]};
   assign send      = !queue_valid[write_pointer] && (|pick);
 
@@ -400,14 +403,31 @@ module l1d_l2_if
   assign miss_primary     = table_primary;
   assign miss_alloc       = table_alloc;
 
+  // Register the accept of a store beside the pins
+  // l2_req_ready arrives too late to cross the slot and entry decode into the store buffer in
+  // the same cycle, so the slot is released and the entry marked done one cycle after the accept.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_store <= 1'b0;
+    end else begin
+      accepted_store <= accept && request_store;
+    end
+  end
+
+  // Take the slot and entry numbers in every cycle, so that l2_req_ready reaches only the flag
+  always_ff @(posedge clk) begin
+    accepted_slot <= request_slot;
+    accepted_ack  <= request_ack;
+  end
+
   // Release the slot and acknowledge a store once L2 has taken it, or once it is denied
   always_comb begin
     slot_release = '0;
     ack_accepted = '0;
     ack_denied   = '0;
-    if (accept && request_store) begin
-      slot_release[request_slot] = 1'b1;
-      ack_accepted[request_ack]  = 1'b1;
+    if (accepted_store) begin
+      slot_release[accepted_slot] = 1'b1;
+      ack_accepted[accepted_ack]  = 1'b1;
     end
     for (int b = 0; b < BANKS; b++) begin
       if (head_denied[b]) begin
