@@ -360,10 +360,13 @@ The L2 request pins are driven from a two-entry queue in the cache, through a
 port). A request stays unchanged from the cycle in which it is presented until
 the L2 accepts it, and while the L2 holds ``l2_req_ready`` high the port can
 carry one request in every cycle. ``l2_req_ready`` reaches only the queue's
-valid flags and read pointer and the release and acknowledgement of an
-accepted store. On run 14 this store path and the paths from the fill pins
-into the fill buffer's write pins still miss their timing, and
-``signoff/pending`` gives each miss.
+valid flags, its read pointer and the pointer's copies, and the flag
+``u_l2_if.accepted_store``, which releases an accepted store's slot and
+acknowledgement entry a cycle later (commit 8404faf). On run 14 the release
+was still made in the cycle of the accept, and this store path and the paths
+from the fill pins into the fill buffer's write pins missed their timing.
+``signoff/pending`` gives each miss. No layout has been built with the
+registered accept yet.
 
 A read takes its miss ID (``l2_req_id``) as it enters the queue, which can be
 while another request is presented, and the ID stays outstanding until its

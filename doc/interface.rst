@@ -82,8 +82,8 @@ Pin                   Dir   Width Function
 
 The request outputs come from a two-entry request queue in the cache, through a
 2:1 multiplexer after its registers. ``l2_req_ready`` only advances that queue
-and releases an accepted store, so a request can be presented in every cycle
-while the L2 keeps ready high.
+and sets a register that releases an accepted store one cycle later, so a
+request can be presented in every cycle while the L2 keeps ready high.
 
 L2 fill port
 ------------
@@ -167,14 +167,15 @@ Stores at the ports
 -------------------
 
 Each port has two store-data slots of its own. The cache takes a store's data
-and mask into one of them in the cycle of its transfer, and frees the slot when
-the L2 accepts the store, or when the store is denied. ``req{p}_ready`` falls
-in the cycle after a store's transfer and stays low until that store has left
-the port, at least one cycle. It also stays low while both of the port's slots
-are busy, which bounds one port's store rate (specification, section Store
-path). A port with two stores held by the L2 accepts no request of any kind,
-loads included, until the L2 takes one of them. A port that sends no store
-keeps ready high while its skid buffer has room.
+and mask into one of them in the cycle of its transfer, and frees the slot one
+cycle after the L2 accepts the store, or when the store is denied.
+``req{p}_ready`` falls in the cycle after a store's transfer and stays low
+until that store has left the port, at least one cycle. It also stays low while
+both of the port's slots are busy, which bounds one port's store rate
+(specification, section Store path). A port with two stores held by the L2
+accepts no request of any kind, loads included, until the L2 has taken one of
+them and its slot is free. A port that sends no store keeps ready high while
+its skid buffer has room.
 
 Responses
 =========

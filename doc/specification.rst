@@ -355,18 +355,21 @@ queue, and its data goes from the slot onto the write-data bus. Its slot and
 entry numbers follow it to its bank event, five cycles after the issue, and
 travel in the event's tag field.
 
-The slot is released when the L2 accepts the store, or when the store's denied
-event reaches the head of its event FIFO. The acknowledgement entry is marked
-done at the same moment, with status OK or permission fault, and is freed when
-the acknowledgement is launched. A slot or entry is therefore never held by a
-store that has finished, and no acknowledgement is lost while the port's
-response slots are taken.
+The slot is released in the cycle after the L2 accepts the store, or when the
+store's denied event reaches the head of its event FIFO. The acknowledgement
+entry is marked done at the same moment, with status OK or permission fault,
+and is freed when the acknowledgement is launched. A slot or entry is therefore
+never held by a store that has finished, and no acknowledgement is lost while
+the port's response slots are taken. A store that goes to the L2 holds its
+slot and entry for one cycle after the transfer, because the accept is
+registered at the pins (section L2 request queue).
 
-A port holds at most two stores between acceptance and the L2 transfer. One
-port can sustain about 0.2 stores a cycle when the L2 takes every request
-(estimate: two slots over a round trip of about ten cycles from acceptance to
-the L2 transfer). A port with two stores held by a stalled L2 accepts nothing,
-loads included, until the L2 takes one of them.
+A port holds at most two stores between acceptance and the release of their
+slots. One port can sustain about 0.18 stores a cycle when the L2 takes every
+request (estimate: two slots over a round trip of about eleven cycles from
+acceptance to the release). A port with two stores held by a stalled L2
+accepts nothing, loads included, until the L2 has taken one of them and its
+slot has been released.
 
 Order
 -----
@@ -484,7 +487,13 @@ still acknowledged with status OK. This is a known limitation of the
 interface.
 
 A store is acknowledged only after the L2 has accepted its request. A load
-accepted on any port after that acknowledgement therefore sees the store.
+accepted on any port after that acknowledgement therefore sees the store. The
+acknowledgement entry is marked done one cycle after the accept, so an
+acknowledgement with nothing in its way is sampled on the port at the fourth
+edge after the L2 transfer, against the third before the accept was
+registered. Over all bench runs at seed 1, the 2,169 acknowledgements of stores
+sent to the L2 came 4.25 edges after the transfer on average, against 3.25
+before.
 
 Fill install
 ------------
@@ -608,14 +617,38 @@ the pins. Each entry resets its opcode and ID, so ``l2_req_op`` and
 An event leaves its FIFO only when the entry at the write pointer is free. That
 condition comes from registers alone, so ``l2_req_ready``, which arrives late
 in the cycle, does not reach the FIFO pops, the round-robin pointer, the
-miss-table allocation, the store data read or any clock gate. It reaches only
-the valid flags, the read pointer and its copies, and the release of an
-accepted store's slot and acknowledgement entry, which still happens in the
-cycle in which the L2 accepts the store. The queue adds no cycle, because an
-event that leaves its FIFO in one cycle is presented in the next as before.
+miss-table allocation, the store data read, any clock gate or the store
+buffer. It reaches only the valid flags, the read pointer and its copies, and
+the flag that registers the accept of a store. The queue adds no cycle, because
+an event that leaves its FIFO in one cycle is presented in the next as before.
 With ``l2_req_ready`` high, one request enters and one leaves in every cycle,
 and under back-pressure a request leaves in every cycle in which the L2 is
 ready.
+
+The accept of a store is registered beside the pins, and the store's slot is
+released and its acknowledgement entry marked done from these registers one
+cycle later. Released in the cycle of the accept, the slot and entry had to be
+decoded from ``l2_req_ready`` into the store buffer's busy, done and status
+flags, and those paths missed setup at SS (design review, row C1). The slot and
+entry numbers of the request at the read pointer are taken in every cycle
+without an enable, so that ``l2_req_ready`` reaches only the flag.
+
+============================== ===== =============================================
+Register                       Bits  Content
+============================== ===== =============================================
+``u_l2_if.accepted_store``     1     the L2 accepted a store at the last edge, reset
+``u_l2_if.accepted_slot``      3     slot number of the request at the read pointer
+                                     in the cycle before
+``u_l2_if.accepted_ack``       3     its acknowledgement entry number
+============================== ===== =============================================
+
+A denied store is still released at the head of its FIFO, since no input
+reaches that path. A denied release and the release of an accepted store can
+fall in the same cycle, and they never meet in one slot or entry, because every
+store holds its own. The acknowledgements of one port were never ordered among
+themselves, so the denied store's acknowledgement needs no delay. A store
+accepted at the edge at which a reset takes effect releases nothing, because
+the flag, the slots and the entries are reset together.
 
 The miss-table entry of a read is written from a register of its own, loaded
 as the read enters the queue, so the write does not depend on where the read
@@ -798,9 +831,9 @@ miss table, and get no response.
 A reset clears the bank's valid, pending and poison bits, pseudo-LRU bits,
 allocation registers, queue pointers, pipeline valid bits and sweep state. In
 the top it clears the skid buffers, queue counters, context table, miss table,
-event FIFOs, L2 request queue, store-data slots and acknowledgement entries,
-response registers and waiting counts, and sets the sweep interval to 8. The
-macro contents are not reset.
+event FIFOs, L2 request queue and its registered accept, store-data slots and
+acknowledgement entries, response registers and waiting counts, and sets the
+sweep interval to 8. The macro contents are not reset.
 
 The L2 is reset with the cache and returns no fill for a read sent before the
 reset. A fill whose ID is not outstanding is dropped, which covers a stale fill
@@ -1200,6 +1233,7 @@ top                   31,027         10,443     synthesis of commit 41c5367
 top, L2 request queue 31,636         10,836     synthesis of commit 5a305f7
 top, port enables     31,740         10,843     synthesis of commit 1ec11f9
 top, fill register    31,783         11,102     synthesis of commit 99b65f0
+top, L2 accept        32,253         11,109     synthesis of commit 8404faf
 top, first RTL        42,927         17,120     synthesis of commit b06b8c5
 ===================== ============== ========== =========================================
 
@@ -1209,7 +1243,14 @@ top (``runs/l2_request_queue.rst``), and the port and fill write enables
 another 104 cells and 7 flops (``runs/port_enables.rst``). The fill register
 added 43 cells and 259 flops, which leaves the top 217 cells under its ceiling
 (``runs/fill_register.rst``). It would have added 443 cells had the fill buffer
-not held its data inverted.
+not held its data inverted. Registering the L2 accept added 7 flops and 470
+cells, which puts the top 253 cells over that ceiling and well under the locked
+sign-off limit of 64,000. Of these cells, 288 are in the output multiplexers of
+the L2 request pins, whose RTL did not change. Synthesis now maps many of their
+bits to an OR2 and an OAI21 instead of one OAI22, and its slack estimate for
+those outputs is +270.9 ps against +270.5 ps before. The same change with an
+enable on the slot and entry registers gave 31,898 cells, so swings of a few
+hundred cells come from the mapping alone.
 The bank request queue at depth 8 holds 888 flops more than at depth 4
 (``runs/06_bank_first_signoff.rst``), 222 for each step of ``QUEUE_DEPTH``. The
 top came under its ceiling when the store data moved from port store registers
@@ -1335,8 +1376,9 @@ failing cases.
    * - Allocation registers at invalidate-all
      - Kept, and freed by their primary fills.
    * - When a store is acknowledged
-     - After the L2 accepts it. A denied store is acknowledged when its event
-       reaches the head of the event FIFO.
+     - After the L2 accepts it, with its entry marked done one cycle after the
+       accept. A denied store is acknowledged when its event reaches the head
+       of the event FIFO.
    * - Store data
      - Two store-data slots and two acknowledgement entries for each port. A
        free slot is loaded at the pins in every cycle in which the port is
@@ -1427,7 +1469,10 @@ report as its reason, and the partition's RTL is unchanged:
 
 After release 1.0 the L2 fill is registered at the pins and written to the fill
 buffer a cycle later, with the routed top's hold misses at the fill buffer's
-write pins as the reason (commit 99b65f0).
+write pins as the reason (commit 99b65f0). The accept of a store is registered
+beside the L2 request pins and releases the store's slot and acknowledgement
+entry a cycle later, with run 15's setup misses from ``l2_req_ready`` into the
+store buffer as the reason (commit 8404faf).
 
 At freeze the partition outline is 185.328 x 93 um. The routed partition fills
 54.6% of it (``runs/l1d_bank_signoff_verdict.txt``), so this outline can join
