@@ -16,7 +16,8 @@ that the design carries and the test or run that covers it.
   M3 are the same faults as Q3 and Q8, and their fixes and tests are given
   there.
 - Rows C1 to C5 come from a review of the two architecture changes made after
-  the RTL freeze (section Changes after the RTL freeze).
+  the RTL freeze (section Changes after the RTL freeze), and row C6 from a
+  review of the fix of C1.
 
 Tests are named as follows:
 
@@ -494,7 +495,10 @@ bench`` passes the ``misses``, ``stores``, ``reset``, ``conflicts`` and
 cycles and 3,461 sustained loads.
 
 Rows C1 and C5 are faults shown with a case. Rows C2 to C4 list the cases that
-were worked through the RTL cycle by cycle without a fault.
+were worked through the RTL cycle by cycle without a fault, and row C6 does the
+same for the fix of C1 (commit 8404faf). The figures of C6 are from ``make
+bench`` in Verilator at seed 1 on that commit. The counts of cases in each run
+came from a monitor bound into the RTL for that purpose, which is not kept.
 
 .. list-table::
    :header-rows: 1
@@ -521,11 +525,18 @@ were worked through the RTL cycle by cycle without a fault.
        store, in flops beside the L2 pins, and release the slot and mark the
        entry done one cycle later. Rule S3 still holds, because the
        acknowledgement still follows the acceptance. Each store then holds its
-       slot and entry one cycle longer. Not made.
+       slot and entry one cycle longer. Made in commit 8404faf, reviewed in
+       row C6.
      - ``runs/l1d_signoff_verdict.txt`` and
        ``runs/top_14_release_candidate.rst`` (-24.8 ps, 20 ends).
-       ``runs/top_15_fill_register.rst`` (-15.5 ps, 16 ends). The fix: not
-       covered yet.
+       ``runs/top_15_fill_register.rst`` (-15.5 ps, 16 ends). The fix, at
+       synthesis of commit 8404faf: ``l2_req_ready`` reaches 14 flops where
+       it reached 37, ``u_l2_if.accepted_store`` through two gates and the two
+       valid flags, the read pointer and its ten copies through two to four,
+       their enable and reset included. It reached the store buffer's 24
+       flags through five to eight. The synthesis estimate of its worst path
+       goes from +19.1 ps (into ``slot_busy``) to +199.3 ps. No layout of the
+       fix yet.
    * - C2
      - No fault found in the L2 request queue. Both entries full under
        back-pressure: nothing is sent while the entry at the write pointer is
@@ -611,3 +622,48 @@ were worked through the RTL cycle by cycle without a fault.
        this limit, as section Reset does for a stale fill.
      - Not covered. The bench sends a second fill only in the cycle after the
        first.
+   * - C6
+     - No fault found in the registered accept of C1's fix. Back-to-back
+       accepts of one port's two stores: stores A (slot 0, entry 0) and B
+       (slot 1, entry 1) of port 1 fill both queue entries while the L2 holds
+       ready low, and the L2 accepts A at the edge that ends cycle *t* and B
+       at the edge that ends *t* + 1. The flag is set in *t* + 1 and *t* + 2,
+       and the numbers are taken from the read pointer in *t* and *t* + 1,
+       which the accept of A has already moved to B. So slot 0 and entry 0
+       are released in *t* + 1 and slot 1 and entry 1 in *t* + 2, each by its
+       own store, and the port's ready stays low one cycle longer. A store
+       accepted in the cycle in which its entry would have been launched: the
+       entry was marked done at the edge that ends *t* and could be launched
+       in *t* + 1. Now it is still busy and not done in *t* + 1, so it can be
+       neither launched nor taken by a new store, and it is marked done at
+       the edge that ends *t* + 1 and launched in *t* + 2 at the earliest. The
+       port's other entry can be launched, or taken by the port's next store,
+       in *t* + 1, since each entry has flags of its own. A denied store of
+       the same port released at the head of its FIFO in *t* + 1 holds
+       another slot and entry, so the two releases never meet. Its
+       acknowledgement can now come ahead of the accepted store's, which was
+       already possible when the L2 stalled, and a port's responses are not
+       ordered. The store's in-flight count of its local number ends at its
+       acknowledgement, a cycle later, so a drain can only wait longer. Reset:
+       the flag is reset. A store accepted at the edge that first samples
+       ``rst_n`` low sets the flag, and at the next edge the top is reset, the
+       slots and entries with it, so the release is lost with the store's
+       acknowledgement, as the interface document states for every request in
+       flight. The slot and entry numbers are not reset and are read only
+       while the flag is set.
+     - none
+     - No fix needed.
+     - Back-to-back accepts of one port's stores: 54 cases (``test=stores``
+       8, ``random`` 21, ``reset`` 11, ``misses`` 6, ``errors`` 6,
+       ``recycle`` 2). A registered accept in the cycle in which the port's
+       other entry is launched: 56 cases, and in the cycle in which the
+       port's next store takes the other entry: 91. A denied release in the
+       cycle of a registered accept: 9 cases in ``test=errors``, one of them
+       on the same port. In every run the store buffer asserts that a
+       release finds its slot busy and an outcome finds its entry busy and not
+       done, that only free slots are loaded and that a launch finds its
+       entry pending, and the scoreboard that no store is acknowledged
+       before, or in the cycle of, its L2 accept. ``make four-state``
+       (53 L2 stores, no unknown control output). A store accepted at the
+       edge at which a reset takes effect: not covered, since no run puts an
+       L2 accept there.
