@@ -26,7 +26,7 @@ l1d_bank,excepted_endpoints,0
 l1d_bank,exceptions,2
 l1d_bank,hold_slack_ns,0.00789
 l1d_bank,period_ns,0.952
-l1d_bank,power_mw,69.7777
+l1d_bank,power_mw,43.359
 l1d_bank,setup_slack_ns,0.030597
 l1d_bank,synth_cells,14561
 l1d_bank,timed_endpoints,21542
