@@ -284,9 +284,14 @@ the feed points. Because the drops of the two levels add, 0.6% of it is for
 the drop inside a partition and 2.4% for the drop from the feed points to the
 partition pins and the top's cells (specification, section Power grid and IR
 drop). Over the fill buffer the top adds M7 straps at a pitch of 2.4 um,
-joined to M6 below and M8 above, to carry the macros' current. The drop of
-the top with this bump map is read by the sign-off run of run 14, and the
-README gives its figure.
+joined to M6 below and M8 above, to carry the macros' current. The drop
+analysis counts each macro's power once, as its Liberty view gives it with the
+additions of the locked limits (specification, section Power grid and IR
+drop). A partition then draws 43.36 mW at the workload in its own sign-off run,
+and its own drop is 0.29% against its 0.6% share. The top's drop figures of
+run 14 were measured with each macro counted about twice (69.78 mW for a
+partition) and are superseded. The top's drop with this bump map is being
+measured again.
 
 Clock
 =====
@@ -351,6 +356,13 @@ Pins                                                               ``func``   ``
 
 Setup is checked at SS with 30 ps of uncertainty and hold at SS and FF with
 8 ps, both with 5% derates.
+
+Crosstalk is a check that was not run. It is neither repaired nor analysed
+at either level. The router's repairs against switching neighbours were left
+out, because on the top they added about 40,000 buffers (run record *Top run
+09: repair volume, scan clock buffer and the fill buffer's grid*, section
+Cause), and the sign-off command has no crosstalk analysis. No timing figure
+of the block includes coupling delay.
 
 L2 port
 =======
@@ -480,8 +492,11 @@ These points stay open until the top is signed off:
 - The top's timing does not close. On run 14 every setup and hold miss of
   sign-off is at the L2 port (section L2 port). The README keeps the figures
   and the sign-off status, and ``signoff/pending`` lists every miss.
-- The static drop with the bump map above is read by the sign-off run of run
-  14, and the README gives its figure.
+- The top's static drop with the bump map above is being measured again. The
+  figures of run 14 were measured with each macro counted about twice and are
+  superseded.
+- Crosstalk is neither repaired nor analysed at either level (section Port
+  budgets).
 - Capture with ``test_mode`` high and ``scan_en`` low is not timed as a mode
   of its own.
 - Flat timing across both levels on run 14 misses setup by 11.9 ps at SS and

@@ -112,7 +112,9 @@ the third cycle after its write, so the register file never has to return a row
 that it writes in the same cycle. The read data holds between reads and is used
 in the next cycle without a staging register. The macros hold every sector
 inverted, because the fill data register has only inverted outputs and drives
-them directly. The read inverts the data back.
+them directly. The read inverts the data back. The inversion saves an
+inverter on each of the 256 data bits, and it was made only to keep the top
+under its old ceiling of 32,000 cells (section Size).
 
 Load hit pipeline
 =================
@@ -237,13 +239,13 @@ set, sector and local number of a request. Store data is not queued. The top
 keeps one counter for each queue, 16 in all, that follows the bank exactly,
 since the bank writes and pops its queues only when the top tells it to.
 
-The requirements plan a depth of 4 and accept 2 to 8, with a partition of
-about 24,000 cells. At synthesis the partition is 12,284 cells at depth 4
-(commit cf88cc6) and 14,561 cells at depth 8 (section Size). Depth 8 is the
-nearest the planned size, and the partition's width is set by its data macro
-row at either depth (section Partition width). The deeper queue therefore costs
-no length of the strip, and it gives the most room that the requirements
-accept for requests that meet a busy bank.
+The requirements plan a depth of 4 and accept 2 to 8, with a first estimate
+of about 24,000 cells for a partition. At synthesis the partition is 12,284
+cells at depth 4 (commit cf88cc6) and 14,561 cells at depth 8 (section Size).
+Depth 8 is the nearest that estimate, and the partition's width is set by its
+data macro row at either depth (section Partition width). The deeper queue
+therefore costs no length of the strip, and it gives the most room that the
+requirements accept for requests that meet a busy bank.
 
 In C1 each port's skid buffer head is a candidate, and its bank is address bits
 [8:7]. The head leaves the port, and the port's request bus register is written
@@ -985,9 +987,9 @@ total                                                    8,331
 At 54% these need 15,428 um², a core about 166 um wide at 93 um. That is less
 than the data macro row, so the row sets the width, and the partition's
 utilization stays below 54%, at about 49% with the synthesized cells
-(estimate, before the placement's buffers). The plan's 24,000 cells would have
-filled it. The placed partition of ``runs/05_bank_route_and_pair_gaps.rst``
-(queue depth 4) is 185.328 x 93 um. On the earlier 180.144 um outline, placement
+(estimate, before the placement's buffers). The first estimate of 24,000
+cells would have filled it. The placed partition of
+``runs/05_bank_route_and_pair_gaps.rst`` (queue depth 4) is 185.328 x 93 um. On the earlier 180.144 um outline, placement
 reached 52.1% at queue depth 4 (``runs/02_bank_outline_and_channel_grid.rst``).
 At queue depth 8 the routed partition holds 19,038 cells and fills 54.6% of the
 185.328 x 93 um outline, with the scan flops, clock tree and repair buffers in
@@ -1158,11 +1160,57 @@ Because the drops of the two levels add, the limit is split into 0.6% inside a
 partition, which is fed on all its M6 straps, and 2.4% from the bumps to the
 partition pins and the top's cells.
 
-The macro powers at full rate are 3 mW for each ``fakeram_256x64``, 1 mW for
-each ``fakeram_32x46`` and 2 mW for each ``fakeregfile_64x64``. The macros of
-the block draw 120 mW. A partition draws about 33 mW with its logic, and the
-block about 145 mW (estimates). The data macro row draws about 3 W/mm², which
-is why the top places dense M8 and M9 straps over it.
+The specification's macro powers at full rate are 3 mW for each
+``fakeram_256x64``, 1 mW for each ``fakeram_32x46`` and 2 mW for each
+``fakeregfile_64x64``, 120 mW for the 52 macros of the block. The sign-off
+command counts a macro's power once. It takes the power that the macro's
+Liberty view gives and adds the locked limits' ``power.macro_mw`` for that
+macro. The Liberty views give 2.82 mW for each clock pin at 1.05 GHz
+(1.345 pJ on each edge), and the register file has two clock pins. The limits
+add 0.2 mW to each ``fakeram_256x64``, which brings it to its 3 mW at full
+rate before any data pin, and nothing to the ``fakeram_32x46`` and the fill buffer's
+``fakeregfile_64x64``, whose clock pins alone put them over their 1 mW and
+2 mW. For these two macros the Liberty view, not the specification, sets the
+power. Until commit 18e8b4e the full-rate figures were added on top of the
+Liberty power, so each macro counted about twice (69.78 mW for a partition and
+about 7.8 mW for each fill buffer macro).
+
+The partition's own whole sign-off run (commit c04f8d7, on the layout of
+commit 8794cbd) gives 43.36 mW at the workload (``test=workload``, TT). This is
+an estimate, since the macros have typical views only.
+
+==================================================== ==========
+Partition power by kind                              mW
+==================================================== ==========
+internal                                             38.25
+switching                                            1.95
+leakage                                              1.56
+added by the limits, 0.2 mW for each data macro      1.60
+total                                                43.36
+==================================================== ==========
+
+==================================================== ==========
+Partition power by group                             mW
+==================================================== ==========
+macros                                               37.08
+sequential                                           3.34
+clock                                                1.99
+combinational                                        0.95
+total                                                43.36
+==================================================== ==========
+
+The run lists 2.956 mW for each of the eight ``fakeram_256x64`` from its
+Liberty view, to which the limits add their 0.2 mW, against the
+specification's 3 mW at full rate. It lists 2.955 to 2.966 mW for each of the
+four ``fakeram_32x46``, against the specification's 1 mW, because its clock pin
+alone gives 2.82 mW. The data macro row draws about 3 W/mm², which is why the
+top places dense M8 and M9 straps over it.
+
+In the same run the partition's static drop is 0.29% (2.02 mV) on VDD and
+0.28% on VSS, at the tag macro of way 0, against its 0.6% share. It was 0.39%
+with each macro counted about twice. The top's drop figures of run 14, which
+the README quotes, were measured with each macro counted about twice and are
+superseded. The top's drop is being measured again.
 
 Timing budgets
 ==============
@@ -1237,26 +1285,37 @@ top, L2 accept        32,253         11,109     synthesis of commit 8404faf
 top, first RTL        42,927         17,120     synthesis of commit b06b8c5
 ===================== ============== ========== =========================================
 
-The specification's ceilings are 48,000 cells for a partition and 32,000 for
-the top. The two-entry L2 request queue added 706 cells and 393 flops to the
+The planned sizes are about 14,600 cells for a partition at queue depth 8 and
+about 32,000 for the top, from the synthesis of the frozen RTL and of the top's
+later changes. The ceilings are twice that, 29,200 cells for a partition and
+64,000 for the top (commit 18e8b4e). They replace the first estimates of
+24,000 and 16,000 cells and their ceilings of 48,000 and 32,000. No RTL is
+shaped to stay under a ceiling. At commit ebb7884 the partition synthesizes to
+14,561 cells and the top, with the registered L2 accept, to 32,253.
+
+The two-entry L2 request queue added 706 cells and 393 flops to the
 top (``runs/l2_request_queue.rst``), and the port and fill write enables
 another 104 cells and 7 flops (``runs/port_enables.rst``). The fill register
-added 43 cells and 259 flops, which leaves the top 217 cells under its ceiling
-(``runs/fill_register.rst``). It would have added 443 cells had the fill buffer
-not held its data inverted. Registering the L2 accept added 7 flops and 470
-cells, which puts the top 253 cells over that ceiling and well under the locked
-sign-off limit of 64,000. Of these cells, 288 are in the output multiplexers of
-the L2 request pins, whose RTL did not change. Synthesis now maps many of their
+added 43 cells and 259 flops, which left the top 217 cells under its old
+ceiling of 32,000 (``runs/fill_register.rst``). It would have added 443 cells
+had the fill buffer not held its data inverted, and that inversion was made for
+the old ceiling alone (section Memories). Registering the L2 accept added 7
+flops and 470 cells, which put the top 253 cells over the old ceiling. Of these
+cells, 288 are in the output multiplexers of the L2 request pins, whose RTL did
+not change. Synthesis now maps many of their
 bits to an OR2 and an OAI21 instead of one OAI22, and its slack estimate for
 those outputs is +270.9 ps against +270.5 ps before. The same change with an
 enable on the slot and entry registers gave 31,898 cells, so swings of a few
 hundred cells come from the mapping alone.
 The bank request queue at depth 8 holds 888 flops more than at depth 4
 (``runs/06_bank_first_signoff.rst``), 222 for each step of ``QUEUE_DEPTH``. The
-top came under its ceiling when the store data moved from port store registers
-and a shared buffer into the port slots written at the pins, the miss table
-stopped holding the address tag and the drain of a number stopped tracking the
-number of every queued entry. At synthesis of commit 41c5367 the cells are 93.6% RVT, 3.7% LVT
+top came under its old ceiling when the store data moved from port store
+registers and a shared buffer into the port slots written at the pins, the miss
+table stopped holding the address tag and the drain of a number stopped
+tracking the number of every queued entry (commit 41c5367). These three changes
+were made to meet the old ceiling of 32,000 cells, which the first RTL exceeded
+by 10,927, and the present ceiling would not have required them. At synthesis
+of commit 41c5367 the cells are 93.6% RVT, 3.7% LVT
 and 2.7% SLVT in a partition, and 93.3% RVT, 3.8% LVT and 2.9% SLVT in the
 top. Spine repeaters and hold buffers at the 52 macros' inputs come on top
 after placement.
@@ -1264,10 +1323,10 @@ after placement.
 Cells by unit
 -------------
 
-The plan gives about 24,000 cells and 4,800 flops for a partition, and 16,000
-to 20,000 cells and 10,000 to 11,000 flops for the top, about 112,000 cells in
-all. Synthesis of commit 5bbb90c, whose RTL is the frozen RTL of 070e6ad,
-gives 14,561 cells in a partition and 30,930 in the top, 89,174 in all. The
+The plan's first estimate gives about 24,000 cells and 4,800 flops for a
+partition, and 16,000 to 20,000 cells and 10,000 to 11,000 flops for the top,
+about 112,000 cells in all. Synthesis of commit 5bbb90c, whose RTL is the
+frozen RTL of 070e6ad, gives 14,561 cells in a partition and 30,930 in the top, 89,174 in all. The
 synthesis script and the RTL are the same at 8794cbd, so the partition that
 was signed off there was built from this netlist. The top's synthesis report
 gives 30,938, because it also counts the four partitions and the four fill
@@ -1320,8 +1379,8 @@ total                              30,930  10,443  20,487
 The flops match the plan at both levels, and the differences lie in the logic
 between them. Neither level was padded or cut to meet the plan.
 
-The partition has 9,439 cells fewer than planned. The plan's figure allows
-about five cells for each flop, and the partition has three. The queue
+The partition has 9,439 cells fewer than first estimated. The plan's figure
+allows about five cells for each flop, and the partition has three. The queue
 entries, the pipeline registers and the response data, 2,788 of the 4,794
 flops, load through their clock gates (section Clock gating) and need no
 multiplexer to hold their value, so the four queues carry only 147 cells
@@ -1331,8 +1390,8 @@ write, for the new row values and for the read of one row of 32. The queues
 hold more flops than the plan counted (1,400 at depth 4), because their depth
 is 8. An entry holds 55 bits and no store data, so depth 4 would hold 896.
 
-The top has 10,930 to 14,930 cells more than planned, and the excess lies
-outside the flops, as the design review found for the plan's top (row R11).
+The top has 10,930 to 14,930 cells more than first estimated, and the excess
+lies outside the flops, as the design review found for the plan's top (row R11).
 Most of the excess selects the wide buses. The response register of each port
 chooses its 256-bit sector among the four banks and the fill buffer, and
 ``u_response_xbar`` has 4,078 cells besides its flops. The write-data and
@@ -1494,9 +1553,10 @@ Points not settled yet
   release candidate*). The mean clock arrival at the top's registers is
   500.7 ps at SS, because the tree waits for the far partitions, and the 5%
   derates on that depth take about 50 ps from every path across the levels.
-- The static drop with the present bump map, which has a column of each rail
-  over the fill buffer in the east column, is read by the sign-off run of run
-  14. The README gives its figure against the top's 2.4% share.
+- The top's static drop with the present bump map, which has a column of each
+  rail over the fill buffer in the east column, is being measured again
+  against its 2.4% share. The figures of the sign-off run of run 14 were
+  measured with each macro counted about twice and are superseded.
 - The sustained rate against the queue depth was measured at depth 2, 4 and 8
   with one seed each (``runs/queue_depth_rate.rst``). Depths 3, 5, 6 and 7
   were not run.

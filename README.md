@@ -94,7 +94,7 @@ in run 15.
 | `make bench` | every testbench run in Verilator (`make bench-sim` in the simulator) |
 | `make model` | the two protocol models (outside CI) |
 | `make place-bank`, `make place-top` | each level through placement (the top also through global route) |
-| `make signoff` | both levels from clean builds to GDS, each level's sign-off run and the project's own checks (scan shift, targets, flat timing) |
+| `make signoff` | both levels from clean builds to GDS, then each level's own checks (scan shift, targets, flat timing at the top) and last its whole sign-off run |
 | `make signoff-bank`, `make signoff-top` | the same for one level; the top takes the partition's current views |
 | `make handoff` | LEF, Liberty at three corners, netlists, SPEF, GDS and plain SDC by mode of both levels, the kit set-up script and a manifest, in `build/handoff` |
 | `make handoff-trial` | reads the hand-off folder back into fresh timing sessions, as a new user would, and times each level and mode at SS |
@@ -103,9 +103,22 @@ in run 15.
 
 CI runs `.ci/run`, which calls `make ci` from a fresh clone.
 
+`make signoff` runs each level's own scripts first and the sign-off command's
+whole run last, so that nothing writes a level's files after sign-off has
+judged them. Every stage of it takes `REBUILD_THREADS`, which is 4, whatever
+`THREADS` you give. Synthesis of the top at commit ebb7884 gave byte-identical
+netlists at 4 and 6 threads, and the layout stages are pinned at 4 threads by
+their settings. Each whole sign-off run takes `SIGNOFF_JOBS` cores, 8 unless
+you give another count (for example `make signoff SIGNOFF_JOBS=12`). The
+partition's own drop script was retired, because the sign-off command's ir
+check judges the same drop. The specification (section Power grid and IR drop)
+keeps the split of the 3% budget, 0.6% in a partition and 2.4% at the top.
+
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. It hands chip integration the routed partition (LEF,
+Release 1.0 is commit e20020d. A clone may also carry the tag `v1.0` for it as
+a convenience, but the tag does not travel with the repository, so the commit
+names the release. Release 1.0 hands chip integration the routed partition (LEF,
 Liberty at SS, TT and FF, netlist, SPEF and GDS), the top's merged GDS, netlist and SPEF,
 plain SDC by mode for both levels and the kit set-up script, written by `make handoff`
 with a manifest of each file, its level, corner or mode, checksum and the layout it came
@@ -121,7 +134,11 @@ outline, pins, supply and feed points, clock and budgets of this layout.
   miss latency; run 15); `l2_req_ready` into the store acknowledgements; the static drop
   from the bumps to the partitions; the M6 bends of the fill buffer's grid; the clock
   insertion of 500.7 ps against the own target of 381 ps; and the global router's
-  overflow after the tree.
+  overflow after the tree. Crosstalk is a check that was not run, since it is
+  neither repaired nor analysed at either level. The router's repairs against
+  switching neighbours were left out because they added about 40,000 buffers
+  to the top (run record *Top run 09: repair volume, scan clock buffer and the
+  fill buffer's grid*), and the sign-off command has no crosstalk analysis.
 - How it was built: the layouts, sign-off runs and hand-off of this release were made on
   the working build, the partition from commit 8794cbd and the top from commit b072792.
   `make signoff` and `make handoff` were not run from a clean checkout for this release;
