@@ -3,8 +3,9 @@
 source [file join [file dirname [info script]] strip.tcl]
 
 # Hold the L2 interface's request side in place during global placement
-# l2_req_ready (475 ps budget) reaches only the request queue's valid flags and read pointer
-# and the release of an accepted store. These are fixed beside the L2 request pins, with the
+# l2_req_ready (475 ps budget) reaches only the request queue's valid flags and read pointers,
+# and the flag of an accepted store, which releases the store's slot and acknowledgement entry
+# a cycle later. These are fixed beside the L2 request pins, with the
 # FIFOs' read pointers, counts and heads, the round-robin pointer and the queue's write
 # pointer, which decide the next send, and with the miss table's waiting flags, which the
 # registered fill ID selects for the fill buffer's write enable a cycle after the fill. The
@@ -21,7 +22,7 @@ set groups [list \
   [expr {$die_width - 40.0}] [expr {$die_width - 3.0}] {
     {u_l2_if.g_bank\[*\].u_fifo.count*} {u_l2_if.g_bank\[*\].u_fifo.head_top*}
     {u_l2_if.g_bank\[*\].u_fifo.read_ptr*} u_l2_if.pointer* u_l2_if.queue_valid*
-    u_l2_if.read_pointer* u_l2_if.write_pointer* u_miss_table.fill_waiting*} \
+    u_l2_if.read_pointer* u_l2_if.write_pointer* u_l2_if.accepted_store* u_miss_table.fill_waiting*} \
   [expr {[lindex $bank_x 3] + 35.0}] [expr {[lindex $bank_x 3] + 95.0}] {
     {u_l2_if.g_queue\[*\].*} u_l2_if.pin_pointer*}]
 

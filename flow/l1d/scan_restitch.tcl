@@ -388,9 +388,17 @@ foreach walk $stitched {
         set name "scan_out_buffer$chain"
         set net_name "scan_out_buffered$chain"
     }
-    if {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
-        utl::error FLW 877 "scan: $name or its net is still in use"
+    # Take a new name where placement's repair kept the old end cell or its net in the logic
+    # Repair can reuse the old inverter for the last flop's Q, as it did on run 17.
+    set suffix ""
+    while {[$block findInst "$name$suffix"] ne "NULL" || [$block findNet "$net_name$suffix"] ne "NULL"} {
+        append suffix "_end"
     }
+    if {$suffix ne ""} {
+        puts "scan: $name or its net is still in the logic, the chain ends in $name$suffix"
+    }
+    set name "$name$suffix"
+    set net_name "$net_name$suffix"
     set cell [odb::dbInst_create $block $master $name]
     [$cell findITerm A] connect $previous
     set previous [odb::dbNet_create $block $net_name]
