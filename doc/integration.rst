@@ -98,16 +98,17 @@ west, east  M8          ``VDD`` and ``VSS`` at both ends of every M8 strap
 =========== =========== ========================================================
 
 The north edge has no pins. The positions below were read from the routed
-top of run 14 (commit b072792). Each pin is snapped to a track of its layer,
-within 0.012 um of the position that the pitch gives.
+top of run 18, built from commit 89c644d with the load/store field at a pitch
+of 0.144 um. Each pin is snapped to a track of its layer, within 0.012 um of
+the position that the pitch gives.
 
 Load/store field
 ----------------
 
 The load/store pins form one field of 2,532 pins along the south edge,
 centered under ``u_bank2``. Number the pins from 0 at the west end. Pin *n*
-is at x = 363.753 + 0.096 *n* um, on M3 for even *n* and on M5 for odd *n*,
-so the field runs to x = 606.732 um. The load/store unit must place its own
+is at x = 302.985 + 0.144 *n* um, on M3 for even *n* and on M5 for odd *n*,
+so the field runs to x = 667.452 um. The load/store unit must place its own
 pins in the same order, so that each byte of every port meets its pins without
 crossing.
 
@@ -122,31 +123,31 @@ crossing.
    * - byte *b*, for *b* from 0 to 15
      - 68 each
      - 68 *b*
-     - 363.753 + 6.528 *b*
+     - 302.985 + 9.792 *b*
    * - controls of port 0
      - 88
      - 1,088
-     - 468.189
+     - 459.657
    * - controls of port 1
      - 88
      - 1,176
-     - 476.649
+     - 472.329
    * - ``clk``, ``scan_clk``, ``rst_n``, ``test_mode``
      - 4
      - 1,264
-     - 485.109
+     - 485.001
    * - controls of port 2
      - 88
      - 1,268
-     - 485.469
+     - 485.577
    * - controls of port 3
      - 88
      - 1,356
-     - 493.929
+     - 498.249
    * - byte *b*, for *b* from 16 to 31
      - 68 each
      - 1,444 + 68 (*b* - 16)
-     - 502.389 + 6.528 (*b* - 16)
+     - 510.921 + 9.792 (*b* - 16)
 
 A byte group holds the data pins of the four ports for one byte, port 0
 first. Port *p* takes the 17 pins from 17 *p* within the group:
@@ -196,13 +197,13 @@ end of the field. ``scan_en`` and the top's chains stand west of the field.
      - 186.25 to 189.13
      - under ``u_bank0``
    * - ``scan_en``, ``scan_in[39:32]``, ``scan_out[39:32]``
-     - 353.39 to 356.46
+     - 292.62 to 295.69
      - west of the field
    * - ``scan_in[15:8]``, ``scan_out[15:8]``
-     - 358.67 to 361.55
+     - 297.90 to 300.78
      - west end of the field
    * - ``scan_in[23:16]``, ``scan_out[23:16]``
-     - 608.84 to 611.72
+     - 669.61 to 672.49
      - east end of the field
    * - ``scan_in[31:24]``, ``scan_out[31:24]``
      - 766.24 to 769.12
