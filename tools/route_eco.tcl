@@ -16,7 +16,9 @@ set_propagated_clock [all_clocks]
 # The HB delay cells, which the platform's list of cells not to use takes in with the weak
 # ones, are freed for the hold repair, as in the tree's repair.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_routed_timing -setup_margin 5 -hold_margin 3 \
+# The setup margin covers the gap to sign-off's extraction: on run 18 sign-off read a path
+# into u_bank3/wr_install at -2.7 ps that this repair had left at +7.3 ps or more.
+repair_routed_timing -setup_margin 15 -hold_margin 3 \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 report_worst_slack -max
 report_worst_slack -min
