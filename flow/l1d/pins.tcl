@@ -51,10 +51,13 @@ for {set byte 16} {$byte < 32} {incr byte} {
   lappend field {*}[byte_group $byte]
 }
 
-# Spread the field under the third partition, alternating M3 and M5
+# Spread the field about the third partition's middle, alternating M3 and M5
 # A denser field (M3 at 0.072 um and M5 at 0.096 um, about 104 um wide) was tried and
 # crowded the spine's horizontal tracks around it far more (runs/top_04_field_density_regions.rst).
-set field_pitch 0.096
+# At 0.096 um (241 um wide) the response data drivers of the low bytes sat up to 50 um west of
+# their pins, and run 17's detailed route ended with 2,618 violations at the field's west end
+# (runs/top_17_field_congestion.rst), so the pins stand 0.144 um apart.
+set field_pitch 0.144
 set field_width [expr {[llength $field] * $field_pitch}]
 set field_west [snap [expr {[lindex $bank_x 2] + $bank_width / 2.0 - $field_width / 2.0}] 0.288]
 set x [expr {$field_west + 0.012}]
