@@ -98,8 +98,8 @@ west, east  M8          ``VDD`` and ``VSS`` at both ends of every M8 strap
 =========== =========== ========================================================
 
 The north edge has no pins. The positions below were read from the routed
-top of run 18, built from commit 89c644d with the load/store field at a pitch
-of 0.144 um. Each pin is snapped to a track of its layer, within 0.012 um of
+top of run 18, whose pins commit 484ecea places, with the load/store field at a
+pitch of 0.144 um. Each pin is snapped to a track of its layer, within 0.012 um of
 the position that the pitch gives.
 
 Load/store field
