@@ -62,6 +62,7 @@ help:
 	@echo "  signoff-bank          bank partition from synthesis to GDS and views, its sign-off run, scan shift and targets"
 	@echo "  views-bank            LEF, Liberty at SS, TT and FF, netlist and SPEF of the routed partition"
 	@echo "  signoff               every level from a clean build through its sign-off run"
+	@echo "  stage-checksums       sha256 of each stage's database and final files of both levels"
 	@echo "  handoff               partition and top views, GDS, SDC by mode, kit script and MANIFEST.csv in $(HANDOFF)"
 	@echo "  handoff-trial         time both levels from the files in $(HANDOFF) alone, with the kit copy's cells"
 	@echo "  early                 constraints and taps of the placed bank and of the synthesized top"
@@ -167,6 +168,12 @@ signoff:
 	$(MAKE) --no-print-directory signoff-bank || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	exit $$status
+
+# Checksums of every stage's database of both levels, for comparing a rebuild line by line
+.PHONY: stage-checksums
+stage-checksums:
+	@echo "== stage-checksums: build/l1d_bank and build/l1d"
+	bash scripts/stage_checksums.sh build
 
 # Hand-off views of both levels, from the final layouts
 HANDOFF ?= build/handoff
