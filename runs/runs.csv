@@ -22,3 +22,7 @@ top_12_l2_queue,2026-12-21,routed (flow report),-149.3,-15756.1,3.2,120 after th
 top_13_grid_trim,2026-12-21,routed (sign-off slack),-191.4,-21530.0,10.2,103 after the tree,0 (router),n/a,n/a
 top_14_release_candidate,2026-12-21,routed with threshold recovery (sign-off slack),-24.8,-216.8,-8.8,8121 after the tree,0 (router),n/a,60596
 top_15_fill_register,2026-12-21,routed on branch fill-register (sign-off slack),-15.5,-176.7,4.1,2508 after the tree,0 (router),n/a,n/a
+top_16_partition_drop,2026-12-22,routed (flow report; sign-off ir and drc only),-20.6,-244.5,3.4,11460 after the tree,0 (router; sign-off drc clean),78967,63986
+top_17_field_congestion,2026-12-22,detailed route failed (2618 violations),n/a,n/a,n/a,24905 after the tree,2618 (router),78715,n/a
+top_18_field_wide,2026-12-22,routed (sign-off setup; flow hold),-2.7,-2.7,18.2,5254 after the tree,0 (router),79366,67710
+top_19_route_margin,2026-12-22,routed (sign-off slack),4.8,0.0,10.7,5254 after the tree,0 (router),79368,67734

@@ -3,18 +3,18 @@ l1d,bench_hit_latency_cycles,6
 l1d,bench_l2_requests_per_kcycle,1000
 l1d,bench_peak_sectors_per_kcycle,4000
 l1d,bench_sustained_loads_per_kcycle,3461
-l1d,cell_area_um2,8828.36
+l1d,cell_area_um2,9379.1
 l1d,core_area_um2,118748
 l1d,die_area_um2,119297
 l1d,excepted_endpoints,0
 l1d,exceptions,6
-l1d,hold_slack_ns,-0.008782
+l1d,hold_slack_ns,0.010718
 l1d,period_ns,0.952
-l1d,power_mw,331.705
-l1d,setup_slack_ns,-0.024768
-l1d,synth_cells,31740
+l1d,power_mw,218.549
+l1d,setup_slack_ns,0.004783
+l1d,synth_cells,32253
 l1d,timed_endpoints,51596
-l1d,wire_length_um,1.65068e+06
+l1d,wire_length_um,1.60506e+06
 l1d_bank,bench_hit_latency_cycles,6
 l1d_bank,bench_l2_requests_per_kcycle,1000
 l1d_bank,bench_peak_sectors_per_kcycle,4000
