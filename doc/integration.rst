@@ -9,12 +9,19 @@ you, with four bank partitions and 52 SRAM macros inside it, one clock at a
 time and one supply pair. The ports and their rules are in the interface
 document, and the design is in the specification.
 
-The bank partition is signed off. The top is not signed off yet, and its
-timing still misses at the L2 port. The README keeps the current sign-off
-status and the measured figures, so these notes name only the figures that you
-need to place the strip, each with the run that made it. The top's figures
-below come from run 14, the layout that commit b072792 builds (run record *Top
-runs 13 and 14: the release candidate*). That layout is not signed off, and its
+The bank partition is signed off. The top is not signed off yet. Its timing
+meets in sign-off on its latest layout, but that layout has not had a whole
+sign-off run, and some of the top's own targets are open (section Estimates
+and open points). The README keeps the current sign-off status and the
+measured figures, so these notes name only the figures that you need to place
+the strip, each with the run that made it. Unless a section names another run,
+the top's figures below come from run 19, which is run 18's placement and
+clock tree with a new repair on the routed wires (run record *Top run 19:
+setup margin in the repair on routed wires*). The pin positions and the flat
+timing across both levels come from run 18 (run record *Top runs 17 and 18:
+the load/store field's west end, and a wider field*), and the static drop
+comes from run 16 (run record *Top run 16: the static drop to the partitions
+and the fill buffer grid's M6 bends*), whose grid runs 17 to 19 keep. These
 figures can change with the next layout.
 
 Outline
@@ -246,11 +253,13 @@ Supply
 
 The block has one supply pair, VDD and VSS. The top has M1 and M2 rails along
 its rows, M5 and M6 straps at a pitch of 10.8 um outside the partitions, M7
-straps at the same pitch over the whole strip, and M8 and M9 straps 1.6 um
-wide at a pitch of 8 um for each rail. The pins ``VDD`` and ``VSS`` are on M8
-at both ends of every M8 strap. They also have small shapes on M1, M2 and M6
-where the top's rails and M6 straps meet the west and east edges, which you do
-not connect. The figures below were read from the routed top of run 14.
+straps at the same pitch over the whole strip, with straps of their own at
+5.4 um over the partitions, and M8 and M9 straps 1.6 um wide at a pitch of
+8 um for each rail. The pins ``VDD`` and ``VSS`` are on M8 at both ends of
+every M8 strap. They also have small shapes on M1, M2 and M6 where the top's
+rails and M6 straps meet the west and east edges, which you do not connect.
+The figures below were read from the routed top of run 14, and the M8 and M9
+straps have not changed since.
 
 ====== ===== ============ =============================== =================
 Rail   Layer Direction    Center lines (um)               Extent (um)
@@ -285,14 +294,34 @@ the feed points. Because the drops of the two levels add, 0.6% of it is for
 the drop inside a partition and 2.4% for the drop from the feed points to the
 partition pins and the top's cells (specification, section Power grid and IR
 drop). Over the fill buffer the top adds M7 straps at a pitch of 2.4 um,
-joined to M6 below and M8 above, to carry the macros' current. The drop
-analysis counts each macro's power once, as its Liberty view gives it with the
-additions of the locked limits (specification, section Power grid and IR
-drop). A partition then draws 43.36 mW at the workload in its own sign-off run,
-and its own drop is 0.29% against its 0.6% share. The top's drop figures of
-run 14 were measured with each macro counted about twice (69.78 mW for a
-partition) and are superseded. The top's drop with this bump map is being
-measured again.
+joined to M6 below and M8 above, to carry the macros' current, and its M6
+straps there start 2.9 um into the macros. Over each partition the top's M7
+straps are 0.544 um wide at a pitch of 5.4 um, with a VSS and VDD pair astride
+the partition's middle (VSS 0.4 um west of it, VDD 0.4 um east) and vias to
+M8 at every crossing. They reach the partition's M6 supply pins with 578 vias
+a rail, against 289 on run 14. The drop analysis draws a partition's current
+at the middle of every M6 supply pin, so the pair at the middle keeps that
+current off the narrow pin.
+
+The drop analysis counts each macro's power once, as its Liberty view gives it
+with the additions of the locked limits (specification, section Power grid and
+IR drop). A partition then draws 43.36 mW at the workload in its own sign-off
+run, and its own drop is 0.29% against its 0.6% share. The whole block draws
+218.5 mW at the workload on run 19, an estimate: 173.4 mW in the four
+partitions, about 23.1 mW in the fill buffer's register files and 22.0 mW in
+the top's own cells. With each bump fed over its 16 um pad and each partition
+at 43.36 mW, sign-off's ir group gives these drops on run 16:
+
+====== ================= ===================== =========
+Rail   Drop (estimate)   Worst node            Share
+====== ================= ===================== =========
+VDD    1.73% (12.1 mV)   middle of ``u_bank1`` 2.4%
+VSS    1.69% (11.8 mV)   middle of ``u_bank1`` 2.4%
+====== ================= ===================== =========
+
+Most of the top's drop is on the M8 straps, 8.7 of the 12.1 mV on VDD. Release
+1.0's run 14 read 331.7 mW and a drop of 4.77% on VDD with each macro counted
+about twice, and those figures are superseded.
 
 Clock
 =====
@@ -318,23 +347,25 @@ output and wire delay.
 ============================================ ================== ==================
 Figure (estimates)                           SS                 FF
 ============================================ ================== ==================
-mean arrival at the top's registers          500.7 ps           306.8 ps
-earliest and latest of those registers       488.3 and 519.4 ps 297.3 and 317.7 ps
-skew of those registers                      31.0 ps            20.5 ps
-partition ``clk`` pins                       291.8 to 314.2 ps  185.3 to 204.5 ps
+mean arrival at the top's registers          485.1 ps           292.2 ps
+earliest and latest of those registers       472.0 and 506.3 ps 280.4 and 309.9 ps
+skew of those registers                      34.3 ps            29.5 ps
+fill buffer clock pins against that mean     -4.5 to +2.5 ps    +1.0 to +6.2 ps
+partition ``clk`` pins                       283.4 to 308.8 ps  170.9 to 196.4 ps
 partition insertion delay, from its views    196.1 ps           117.2 ps
-partition registers against the top's mean   -12.7 to +9.7 ps   -4.3 to +14.9 ps
+partition registers against the top's mean   -5.6 to +19.9 ps   -4.1 to +21.4 ps
 ============================================ ================== ==================
 
-The arrivals are those of run 14 (commit b072792), from the clock report of
-its final stage. The partition's insertion delay comes from the views of its
-signed-off layout (commit 8794cbd). The mean arrival at SS was 491.6 ps in
-run 11 and 510.8 ps in run 13 (run record *Top runs 13 and 14: the release
-candidate*, section Results), so expect it to move with each layout until the
-top is signed off, and take it again from the signed-off views. The insertion
-of ``scan_clk`` has not been reported on its own. It passes the same tree from
-the root mux, and the shift budgets of 3 ns at a 10 ns period leave ample
-room.
+The arrivals are those of run 19, from the clock report of its final stage.
+The partition's insertion delay comes from the views of its signed-off layout
+(commit 8794cbd). The mean arrival at SS was 500.7 ps in run 14 and is
+485.1 ps in runs 18 and 19, against the top's own target of 381 ps. Three
+attempts at a shorter tree reach about 433 ps together and were not adopted
+(run record *Top clock insertion: three attempts against the 381 ps target*).
+Expect the mean to move with each layout until the top is signed off, and take
+it again from the signed-off views. The insertion of ``scan_clk`` has not been
+reported on its own. It passes the same tree from the root mux, and the shift
+budgets of 3 ns at a 10 ns period leave ample room.
 
 Port budgets
 ============
@@ -356,7 +387,19 @@ Pins                                                               ``func``   ``
 ================================================================== ========== =========
 
 Setup is checked at SS with 30 ps of uncertainty and hold at SS and FF with
-8 ps, both with 5% derates.
+8 ps, both with 5% derates. The top meets both:
+
+================================================ =============== ===============
+Timing of the top (estimates)                    Setup at SS     Hold
+================================================ =============== ===============
+sign-off, run 19, worst of all modes and corners +4.8 ps         +10.7 ps
+flow's extraction, run 19                        +16.0 ps        +18.2 ps at FF
+flat across both levels, run 18, every case met  +8.0 ps         +10.5 ps at FF
+================================================ =============== ===============
+
+The repair on the routed wires keeps 15 ps of setup margin, because on run 18
+sign-off's extraction left a path at -2.7 ps that the flow's extraction had
+repaired to +7.3 ps or more.
 
 Crosstalk is a check that was not run. It is neither repaired nor analysed
 at either level. The router's repairs against switching neighbours were left
@@ -378,8 +421,9 @@ valid flags, its read pointer and the pointer's copies, and the flag
 acknowledgement entry a cycle later (commit 8404faf). On run 14 the release
 was still made in the cycle of the accept, and this store path and the paths
 from the fill pins into the fill buffer's write pins missed their timing.
-``signoff/pending`` gives each miss. No layout has been built with the
-registered accept yet.
+Runs 17 to 19 are built with the registered accept and the registered fill,
+and run 19 meets setup and hold at the L2 port in sign-off (section Port
+budgets).
 
 A read takes its miss ID (``l2_req_id``) as it enters the queue, which can be
 while another request is presented, and the ID stays outstanding until its
@@ -484,23 +528,21 @@ reads the same file among the SS and among the FF libraries, with a 10%
 derate on the macros' delays. Every figure that passes through a macro or
 counts its clock pins or its supply current therefore rests on a typical
 view, and is an estimate: every timing figure of both levels, the partition's
-Liberty views, the clock arrivals above and the static drop at the fill
-buffer. The top's figures also rest on the partition's abstract and Liberty
-views.
+Liberty views, the clock arrivals above, the power and the static drop. The
+top's figures also rest on the partition's abstract and Liberty views.
 
 These points stay open until the top is signed off:
 
-- The top's timing does not close. On run 14 every setup and hold miss of
-  sign-off is at the L2 port (section L2 port). The README keeps the figures
-  and the sign-off status, and ``signoff/pending`` lists every miss.
-- The top's static drop with the bump map above is being measured again. The
-  figures of run 14 were measured with each macro counted about twice and are
-  superseded.
+- Run 19 has not had a whole sign-off run. Sign-off's size, placement,
+  routing, power and slack groups pass on it, and the ir and drc groups passed
+  on run 16. The README keeps the sign-off status, and ``signoff/pending``
+  lists every open item.
+- The mean clock arrival at the top's registers is 485.1 ps at SS against the
+  top's own target of 381 ps (section Clock).
+- The global router leaves 5,254 tracks of overflow after the clock tree on
+  run 18's placement, where the design review asks for none (R8). The detailed
+  route of run 19 has no violations.
 - Crosstalk is neither repaired nor analysed at either level (section Port
   budgets).
 - Capture with ``test_mode`` high and ``scan_en`` low is not timed as a mode
   of its own.
-- Flat timing across both levels on run 14 misses setup by 11.9 ps at SS and
-  hold by 8.1 ps at FF, at the fill buffer's write pins, at ``l2_req_ready``
-  and at ``req0_gid`` into the port heads (run record *Top runs 13 and 14: the
-  release candidate*, section Own checks on run 14).

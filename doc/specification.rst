@@ -1135,10 +1135,13 @@ Pin fields
 
 The load/store field holds 2,532 pins, 632 for each port and the four clock,
 reset and test-mode pins. The pins alternate between M3 and M5 at a pitch of
-0.096 um, so the field is about 243 um wide, centered under bank 2. A denser
-field of about 104 um (M3 and M5 each on every second of their own tracks)
-was placed once and crowded the spine's lowest tracks far more, so it was not
-kept (``runs/top_04_field_density_regions.rst``). The 624 L2 pins are on the east edge,
+0.144 um, so the field is 365 um wide (x = 303.0 to 667.6 um), centered under
+bank 2. At 0.096 um the field was about 243 um wide, and on run 17 the wires to
+its west end crowded the bottom of the spine until the detailed route failed
+(``runs/top_17_field_congestion.rst``). A denser field of about 104 um (M3 and
+M5 each on every second of their own tracks) was placed once and crowded the
+spine's lowest tracks far more, so it was not kept
+(``runs/top_04_field_density_regions.rst``). The 624 L2 pins are on the east edge,
 on M6 beside the fill buffer macros and on M4 and M6 elsewhere. The scan pins
 are on the south edge on M5: those of each partition's chains straight under
 the partition's own scan pins, and ``scan_en`` with the top's chains just west
@@ -1208,9 +1211,66 @@ top places dense M8 and M9 straps over it.
 
 In the same run the partition's static drop is 0.29% (2.02 mV) on VDD and
 0.28% on VSS, at the tag macro of way 0, against its 0.6% share. It was 0.39%
-with each macro counted about twice. The top's drop figures of run 14, which
-the README quotes, were measured with each macro counted about twice and are
-superseded. The top's drop is being measured again.
+with each macro counted about twice.
+
+The top's sign-off run of run 19 (``runs/top_19_route_margin.rst``) gives
+218.5 mW for the whole block at the workload, also an estimate. It counts each
+partition with the 43.36 mW of its own run and each fill buffer macro with its
+Liberty view, to which the limits add nothing. The macros take 196.6 mW of it.
+Release 1.0's run 14 read 331.7 mW with each macro counted about twice.
+
+==================================================== ==========
+Block power by kind                                  mW
+==================================================== ==========
+internal, top's cells and fill buffer macros         34.28
+switching, the same                                  10.05
+leakage, the same                                    0.78
+the four partitions, from their own run              173.44
+total                                                218.55
+==================================================== ==========
+
+==================================================== ==========
+Block power by group                                 mW
+==================================================== ==========
+the four partitions, from their own run              173.44
+fill buffer macros                                   23.13
+sequential                                           7.61
+clock                                                6.86
+combinational                                        7.51
+total                                                218.55
+==================================================== ==========
+
+Sign-off draws each partition's current at the middle of every M6 supply pin.
+On run 14 the top's M7 straps over the partitions stood 10.8 um apart, and the
+current ran up to 6.4 um along the 0.288 um pin to that node, which took
+20.3 mV of the 33.4 mV drop on VDD (``runs/top_16_partition_drop.rst``). The
+top's grid over each partition therefore has M7 straps of its own, 0.544 um
+wide at a pitch of 5.4 um, with a VSS and VDD pair astride the partition's
+middle (VSS 0.4 um west of it, VDD 0.4 um east) and M7 to M8 vias at every
+crossing. The vias from M7 onto each partition's pins doubled from 289 to 578
+a rail. The fill buffer's M6 straps start 2.9 um into its macros, so that each
+pair crosses the M5 straps over the macros whole, and the M6 bends of run 14
+are gone. Sign-off's drc on run 16 found no violation in its 240 windows, and
+runs 17 to 19 keep this grid.
+
+Sign-off's ir group on run 16, with each bump fed over its 16 um pad and each
+partition at 43.36 mW, gives the top's static drop. Both worst nodes lie at
+the middle of ``u_bank1``.
+
+================================ ================ ================
+Static drop, run 16 (estimate)   VDD              VSS
+================================ ================ ================
+at the worst node                1.73% (12.1 mV)  1.69% (11.8 mV)
+the top's share                  2.4%             2.4%
+M6 pin, strap to the middle      2.0 mV           1.1 mV
+M8                               8.7 mV           not split
+M9                               1.3 mV           not split
+================================ ================ ================
+
+The VDD walk from the worst node to the bumps closes within 0.1 mV of the
+reported drop. M8, 1.6 um wide at a pitch of 8 um, now takes most of the drop,
+and was not widened. The drop figures of run 14, which the README quotes,
+counted each macro about twice.
 
 Timing budgets
 ==============
@@ -1240,8 +1300,7 @@ other 522 ps for its path from a pin to its first register, or from its last
 register to a pin. That path is short, because the pins are along the south
 edge beside the queues and the response register.
 
-Both sides have been timed against this split, the partition after routing and
-the top only at synthesis:
+Both sides have been timed against this split:
 
 - The routed partition met setup at SS with +43.1 ps at queue depth 4
   (``runs/06_bank_first_signoff.rst``).
@@ -1249,6 +1308,10 @@ the top only at synthesis:
   partition (inputs need their data 552 ps after the clock, outputs deliver it
   552 ps after the clock) and with the scan pass-through left out, met the
   synthesis timing estimate with 2 ps to spare, with its latest path in C1.
+- The routed top of run 19 meets setup at SS with +4.8 ps and hold with
+  +10.7 ps in sign-off, against the partition's timing views
+  (``runs/top_19_route_margin.rst``). Flat timing across both levels on run 18
+  meets every case, with +8.0 ps of setup at SS and +10.5 ps of hold at FF.
 
 The transport to the far bank can take longer than the top's share, so it is
 the top's tightest path. Flat timing across both levels checks
@@ -1544,19 +1607,18 @@ Points not settled yet
 - The top's spine ran out of horizontal track on its first route at freeze
   (``runs/top_06_first_route.rst``). With the partition's data pins by byte,
   M6 open over the partitions and placement padding it routes clean
-  (``runs/top_07_spine_congestion.rst``), but its timing does not close yet.
-  The cut counts of the spine section were estimates that the placement
-  exceeds by about half.
-- On run 14 the top misses setup by 24.8 ps at SS and hold by 8.8 ps at FF in
-  sign-off, all at the L2 port, and flat timing across both levels misses
-  setup by 11.9 ps and hold by 8.1 ps (run record *Top runs 13 and 14: the
-  release candidate*). The mean clock arrival at the top's registers is
-  500.7 ps at SS, because the tree waits for the far partitions, and the 5%
-  derates on that depth take about 50 ps from every path across the levels.
-- The top's static drop with the present bump map, which has a column of each
-  rail over the fill buffer in the east column, is being measured again
-  against its 2.4% share. The figures of the sign-off run of run 14 were
-  measured with each macro counted about twice and are superseded.
+  (``runs/top_07_spine_congestion.rst``). On run 19 the detailed route has no
+  violations, but the global router leaves 5,254 tracks of overflow after the
+  clock tree, where the design review asks for none (R8,
+  ``runs/top_17_field_congestion.rst``). The cut counts of the spine section
+  were estimates that the placement exceeds by about half.
+- The mean clock arrival at the top's registers is 485.1 ps at SS on run 19,
+  against the top's own target of 381 ps, because the tree waits for the far
+  partitions, and the 5% derates on that depth take about 50 ps from every
+  path across the levels. Three attempts at a shorter tree reach about 433 ps
+  together and were not adopted (``runs/top_18_clock_attempts.rst``).
+- Crosstalk is neither repaired nor analysed at either level, so no timing
+  figure of the block includes coupling delay.
 - The sustained rate against the queue depth was measured at depth 2, 4 and 8
   with one seed each (``runs/queue_depth_rate.rst``). Depths 3, 5, 6 and 7
   were not run.
