@@ -462,20 +462,19 @@ between the pins and the partitions.
 Chains      Through                 Flops
 =========== ======================= ==========================================================
 0 to 31     the four partitions     599, or 600 for chains 3 and 7 of each partition
-32 to 39    the top                 1,355, or 1,356 for chains 34, 37 and 39
+32 to 39    the top                 1,388, or 1,389 for chains 33, 35, 36, 38 and 39
 =========== ======================= ==========================================================
 
 The flops have inverting outputs, and a chain of an odd number of flops ends
 in an inverter, so every ``scan_out`` repeats its ``scan_in`` uninverted
 after as many shift cycles as its chain has flops. Each of the top's chains
-ends in an INVx3 (1,355 flops) or a BUFx3 (1,356 flops) before its
-``scan_out`` pin. A full load takes 1,356 cycles.
+ends in an INVx3 (1,389 flops) or a BUFx3 (1,388 flops) before its
+``scan_out`` pin. A full load takes 1,389 cycles.
 
-The top's lengths are those of run 14, which has 400 flops more than run 09,
-most of them in the L2 request queue. The partition's lengths are those of its
-signed-off layout. The scan shift simulation of run 14 shifted a pattern
-through all 40 chains from the pins (run record *Top runs 13 and 14: the
-release candidate*, section Own checks on run 14). The top's chains are
+The top's lengths are those of run 19, whose 11,109 flops include the fill
+register and the registered L2 accept. The partition's lengths are those of its
+signed-off layout. The scan shift simulation of run 18, whose chains run 19
+keeps, shifted a pattern through all 40 chains from the pins. The top's chains are
 stitched by location after global placement and stitched again by clock leaf
 after the clock tree (run record *Top scan chains stitched again by clock
 leaf*), so their lengths come with each layout's stitching report.
