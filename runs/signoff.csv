@@ -13,7 +13,7 @@ l1d,period_ns,0.952
 l1d,power_mw,218.549
 l1d,setup_slack_ns,0.004783
 l1d,synth_cells,32253
-l1d,timed_endpoints,51596
+l1d,timed_endpoints,52660
 l1d,wire_length_um,1.60506e+06
 l1d_bank,bench_hit_latency_cycles,6
 l1d_bank,bench_l2_requests_per_kcycle,1000
