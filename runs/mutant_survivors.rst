@@ -227,3 +227,78 @@ Not checked
   entry of ``signoff/l1d.toml``).
 - The lockstep bench and the proofs were scratch work outside the repository
   and are not kept.
+
+Survivors of the bank's sign-off
+--------------------------------
+
+The mutant check of the partition (``signoff run signoff/l1d_bank.toml``) left
+two survivors, both in the instance ``dut.u_bank0`` that its bench names. Each
+was applied by hand to a copy of the RTL outside the repository and played on
+the project's bench, from the zero start and from the all-ones start.
+
+======== ======= ============================== =====================================================
+Survivor Group   Place                          Result
+======== ======= ============================== =====================================================
+26       all     ``l1d_bank_lookup.sv:91``      observable, not killed: no test from the pins yet
+97       control ``l1d_bank_pipe.sv:134``       equivalent at the bank's outputs, shows only on the
+                                                data macros' write data while no write is enabled
+======== ======= ============================== =====================================================
+
+Survivor 26: tag parity error never handled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ties ``!parity_good`` low in ``parity_bad``, so a bad macro entry
+still matches nothing but its way keeps its valid bits. The specification
+(section Tag parity errors) requires the bank to clear them in the same C4, so
+that the next access to the line misses. The bench had no way to make an entry
+bad, because the cold entries are never compared with a valid way.
+
+A bench run that wrote the tag macro model's storage of bank 0 from the
+testbench (branch ``bank-survivors``, commit df2a819) showed the mutant at the
+pins. It loads two lines into one set, flips bit 0 of the first line's entry,
+loads the second line (a hit, whose C4 lookup sees the bad entry), flips the
+bit back and loads the first line again. The design clears the way, so the
+load misses and reads the L2. The mutant kept the valid bits, so the restored
+entry hits.
+
+.. code-block:: text
+
+   design:  [119] flipped bit 0 of the tag entry of way 0, set 9, bank 0
+            BENCH PASS
+   mutant:  [130] ERROR line A hit after its way saw a parity error, expected a miss and an L2 read
+            BENCH FAIL parity: 1 errors
+
+The run was not merged. Sign-off's design check fails a bench that reaches
+inside the design ("12 places where the bench reaches inside the design",
+``tb/l1d_tb_runs.sv`` at ``dut.u_bank0``), and this run reaches the macro
+model by name. The survivor stays open: a test must make a bad tag entry from
+the pins, or through a model of the tag macro that the bench drives by its own
+ports, and neither exists yet.
+
+Survivor 97: C4 data register loaded every cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ties ``c3_install`` high in the enable of ``u_c4_data_gate``, so
+``c4_data``, ``c4_mask`` and ``c4_full`` load from C3 at every edge. The C4 data
+is read in three places:
+
+- the data macros' write data in C4, written only with ``data_we``
+  (``c4_install``, or ``c4_store`` with ``c4_full``)
+- ``c4_full`` in ``next_writeback``, only for a store
+- the partial store merge in C5, written only with ``c5_writeback``
+
+In the first two the operation was in C3 one cycle before, so both copies loaded
+at that edge from the same ``c3_data``. For the merge, a partial store enters C3
+at edge *a* and reaches C5 at edge *a* + 2, where the mutant reloads from
+``c3_data``. That register changes at edge *a* + 1 only if a store issues or an
+install is written then, and the same edge sets ``c3_store`` or
+``c3_install`` (both have synchronous resets, so a reset at *a* + 1 also
+removes the store from C4 and its writeback). In that case the design reloads
+too, with the same value. Otherwise ``c3_data`` still holds the store's own
+data, which is what the design kept. With ``scan_en`` high both gates are open.
+
+What moves is the write data on the data macros' pins in cycles with no write
+enable, the same kind of difference as survivor 20, so there is no test. On the
+mutant copy every run passed, the unmerged parity run included, from the zero start and
+from the all-ones start (12 passed, 0 failed each). No proof was run for this survivor, so the
+argument above rests on reading the RTL and on the bench.

@@ -4,6 +4,7 @@ set -euo pipefail
 
 build=${1:-build}
 echo "# Written by scripts/stage_checksums.sh from $build: sha256 of each stage's database and final files"
+echo "# A GDS carries the date it was streamed, so its sum differs between rebuilds of the same layout"
 for level in l1d_bank l1d; do
     results=$build/$level/results/asap7/$level/base
     if [[ ! -d $results ]]; then
