@@ -20,71 +20,79 @@ in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.0 hands over a partition that is signed off and a top that is not.** The top's
-whole sign-off run on the released layout gives SIGNOFF FAIL: setup misses by 24.8 ps at SS
-on 20 ends and hold by 8.8 ps at FF on 70 ends, all at the L2 port, the static drop from the
-bumps to the partitions is 6.30% on VDD against 2.4%, and drc finds 24 bends of M6 over the
-fill buffer. These and the top's other misses are listed in `signoff/pending` with their
-causes, and the release notes below say what is open.
+**Both levels give SIGNOFF PASS from one `make signoff` run of a clean checkout, but the
+top misses its own clock insertion target, so `make signoff` exits with a failure.** The
+run started on 2026-12-22 at 03:43 UTC from a fresh clone of commit c675bff with an empty
+build folder (`make signoff SIGNOFF_JOBS=12`). During the top's whole sign-off run the clone
+was fast-forwarded to commit fcebb3d, which changes only two documents and the top's timed
+endpoint count in `runs/signoff.csv` (52,660, read on the same layout by sign-off's
+constrained group); without it the record check would have compared against run 14's count,
+2.1% away. The rebuild reproduced the recorded layouts exactly: every stage database, DEF
+and netlist of both levels has the checksum of the working builds (`runs/stage_checksums.txt`;
+a GDS carries its stream date).
 
-The bank partition is signed off: its whole run on the routed partition of commit 8794cbd,
-run again at commit 3eb4ab9, gives SIGNOFF PASS with 28 checks passed
-(`runs/l1d_bank_signoff_verdict.txt`).
+- Partition: SIGNOFF PASS, 29 passed (`runs/l1d_bank_signoff_verdict.txt`), scan shift and
+  targets pass.
+- Top: SIGNOFF PASS, 30 passed (`runs/l1d_signoff_verdict.txt`). Flat timing across both levels meets
+  every case, all 40 chains shift from the pins, and the targets pass except the clock
+  insertion, 485.1 ps at SS against the own target of 381 ps. Three attempts on it reach
+  about 433 ps and were not adopted (`runs/top_18_clock_attempts.rst`).
+- `make handoff` and `make handoff-trial` from the same clone passed: every level and mode
+  read, linked and timed at SS.
+- Still open (`signoff/pending`): the clock insertion; 5,254 tracks of global-route overflow
+  after the tree (design review R8 asks for none; the detailed route is clean); the routed
+  cell count against the plan. Crosstalk is a check that was not run: it is neither repaired
+  nor analysed at either level. Two mutants of the partition survive its sign-off run
+  (`runs/mutant_survivors.rst`): 26 is visible at the pins but has no test from the pins yet,
+  and 97 is argued equivalent without a proof.
+- Not done: `signoff run --release` on either level for this layout, so release 1.1 is not
+  cut.
 
-The top of release 1.0 is run 14 (`runs/top_14_release_candidate.rst`), the layout that
-commit b072792 builds. Since the first full pass (run 08, -170.6 ps on 975 ends) the
-router's repairs against switching neighbours were left out, the chains were stitched
-again by clock leaf, the L2 request port got a two-entry queue and the port heads and
-store slots open their clock gates from registers, the fill buffer got its own supply
-straps and feed points, and the top's supply was trimmed out of the partitions
-(`runs/top_09_repair_volume.rst` to `runs/top_14_release_candidate.rst`). The RTL freeze
-of commit 070e6ad was followed by those two changes of the top's RTL, each with the timing
-report as its reason (specification, section RTL freeze).
-
-After release 1.0, the branch that registers the L2 fill at the pins was merged (commit
-99b65f0): the fill buffer is written a cycle after the fill, so a miss takes one cycle
-more and the hit latency is unchanged. Its top, run 15 (`runs/top_15_fill_register.rst`),
-meets hold in sign-off and misses setup only on `l2_req_ready`, by 15.5 ps, but it has had
-no whole run yet; the figures below are those of release 1.0.
-
-The top's whole sign-off run on run 14 (`runs/l1d_signoff_verdict.txt`, 5,718 s) printed
-every group: 26 passed, slack is open on the listed misses, and ir and drc fail. Its drop
-check was the first with the partitions drawing their own run's power (about 70 mW each),
-and fed each bump at one point; with each bump fed over its 16 um pad, as
-`signoff/l1d.toml` now gives it, the drop reads 4.77% on VDD and 4.68% on VSS, still over
-the top's share. Registering the L2 fill at the pins, merged after the release, meets hold at those pins
-in run 15.
+Since release 1.0 (runs 16 to 19, `runs/top_16_partition_drop.rst` to
+`runs/top_19_route_margin.rst`): the locked limits count each macro's power once, the
+L2 fill is registered at the pins and the L2 accept is registered beside them (a store
+frees its slot and acknowledgement entry a cycle later), the partitions take M7 straps of
+their own astride their middles (drop 4.77% to 1.73%), the fill buffer's M6 straps keep off
+its macros' edge, the load/store field's pins stand 0.144 um apart (run 17 failed detailed
+routing at the old 0.096 um), and the routed repair keeps 15 ps of setup margin.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Peak throughput | at least 3,988 sectors per 1,000 cycles | 4,000 | bench `test=workload`, in each level's sign-off run | b072792 |
-| L2 request rate at full rate | one request a cycle | 1,000 requests per 1,000 cycles with the L2 always ready | bench `test=misses`, same runs | b072792 |
-| Load-hit latency, uncontended | at most 6 cycles | 6 in every bench run; 6 on the RTL and on every netlist of both levels | same runs; `make latency-netlists` (`runs/hit_latency_netlists.rst`) | b072792 |
+| Peak throughput | at least 3,988 sectors per 1,000 cycles | 4,000 | bench `test=workload`, in each level's sign-off run of the clean `make signoff` | c675bff |
+| L2 request rate at full rate | one request a cycle | 1,000 requests per 1,000 cycles with the L2 always ready | bench `test=misses`, same runs | c675bff |
+| Load-hit latency, uncontended | at most 6 cycles | 6 in every bench run | same runs | c675bff |
+| Load-hit latency on every netlist | at most 6 cycles | 6 on the RTL and on every netlist of both levels of release 1.0; not run on run 19's netlists | `make latency-netlists` (`runs/hit_latency_netlists.rst`) | b072792 |
 | Sustained rate under bank conflicts follows the queue depth | rises with depth | 2,901, 3,176 and 3,461 loads per 1,000 cycles at depth 2, 4 and 8 (built at 8) | `runs/queue_depth_rate.rst` | 41c5367 |
-| Partition sign-off | SIGNOFF PASS | PASS, 28 checks passed | `runs/l1d_bank_signoff_verdict.txt` | 3eb4ab9 (layout of 8794cbd) |
-| Partition setup at SS, 0.952 ns, 5% derates | at least 0 | +30.6 ps | same | 8794cbd |
-| Partition hold at FF | at least 0 | +7.9 ps | same | 8794cbd |
-| Partition static drop | at most 0.6% | passes (sign-off ir, 2 of 2) | same | 8794cbd |
-| Partition cells at synthesis | about 24,000 planned | 14,561 (specification, section Size, gives the cells by unit) | same | 8794cbd |
-| Partition utilization | 54% | 54.6% of the floorplan's core | same | 8794cbd |
-| Partition clock insertion and skew at SS | no figure given | 202.1 ps and 23.8 ps | same | 8794cbd |
-| Scan | 8 chains a partition, 8 at the top, 40 at the pins | all 40 chains shift from the pins on the routed netlists (top chains of 1,355 and 1,356 flops, partition chains of 599 and 600) | `make scan-sim-top`, run 14 | b072792 |
-| Top cells at synthesis | 16,000 to 20,000 planned | 31,740 (specification, section Size) | synthesis of run 14 | b072792 |
-| Top detailed route | no violations | 0 | run 14 | b072792 |
-| Top global route overflow | none (design review R8) | 8,121 tracks over the adjusted capacity after the tree's repair, on edges with free tracks | run 14 | b072792 |
-| Top setup at SS, routed | at least 0 | -24.8 ps on 20 ends (sign-off); -21.9 ps (flow's extraction) | whole sign-off run of run 14 | b072792 |
-| Top hold at FF, routed | at least 0 | -8.8 ps on 70 ends (functional), -4.1 ps on 18 (shift), all at the fill buffer's write pins | same | b072792 |
-| Top static drop | at most 2.4% | VDD 6.30%, VSS 5.88% at the partitions with each bump fed at one point (whole run); 4.77% and 4.68% with each bump fed over its 16 um pad (`signoff run --only ir`) | same | b072792 |
-| Top clock insertion and skew at SS | own target: insertion at most 381 ps, skew at most 47.6 ps | 500.7 ps and 31.0 ps (20.5 ps at FF) | `make check-targets-top`, run 14 | b072792 |
-| Strip aspect and channels | 5:1 to 6:1, channels at most 12 um | 795.3 x 150 um (5.30:1), 8 um channels | same | b072792 |
-| Top SLVT share | at most 25% of instances | 24.4% (14,776 of 60,596 cells) | same | b072792 |
-| Flat timing across both levels | setup and hold met at SS and FF, both modes | setup -11.9 ps at SS; hold -8.1 ps (functional) and -3.5 ps (shift) at FF | `runs/top_flat_timing.txt` | b072792 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, slack open, ir and drc failed (24 'M6 may not bend' over the fill buffer) | `runs/l1d_signoff_verdict.txt` | b072792 |
-| Power at the workload | no figure given | 331.7 mW for the block, the partitions' own runs included; an estimate, since the memories have typical views only and their power is what Liberty and the specification's per-macro figures give | same | b072792 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in each level's run | b072792 |
-| Mutants | sign-off's bars | 29 of 30 and 17 of 20 (top); the four survivors get no test, three proved equivalent at the pins (`runs/mutant_survivors.rst`) | each level's sign-off run | b072792 |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 passed | clean `make signoff` | c675bff |
+| Partition setup at SS, 0.952 ns, 5% derates | at least 0 | +30.6 ps | same | c675bff (layout of 8794cbd) |
+| Partition hold at FF | at least 0 | +7.9 ps | same | c675bff |
+| Partition static drop | at most 0.6% | 0.29% | same | c675bff |
+| Partition power at the workload | no figure given | 43.36 mW (macros 37.08 mW); an estimate, the memories have typical views only | same | c675bff |
+| Partition cells at synthesis | about 14,600 planned, at most 29,200 | 14,561 | same | c675bff |
+| Partition utilization | 54% | 54.6% of the floorplan's core | same | c675bff |
+| Partition clock insertion and skew at SS | no figure given | 202.1 ps and 23.8 ps | same | c675bff |
+| Top sign-off | SIGNOFF PASS | PASS, 30 passed (drc 3 of 3, ir 2 of 2, record 18 of 18) | clean `make signoff` | c675bff (record at fcebb3d) |
+| Top setup at SS, routed | at least 0 | +4.8 ps (sign-off); +16.0 ps (flow's extraction) | same; run 19 | c675bff |
+| Top hold, routed | at least 0 | +10.7 ps (sign-off) | same | c675bff |
+| Top static drop | at most 2.4% | 1.73% at the worst rail in the clean run (ir, 2 of 2); 1.73% on VDD and 1.69% on VSS at the partitions on run 16, same grid, with the split by layer | same; `runs/top_16_partition_drop.rst` | c675bff |
+| Top drc and lvs | no violation beyond a stock block's | drc 3 of 3, lvs 7 of 7 | same | c675bff |
+| Flat timing across both levels | setup and hold met at SS and FF, both modes | every case met in the clean run | `make flat-timing-top` in the clean run | c675bff |
+| Scan | 8 chains a partition, 8 at the top, 40 at the pins | all 40 chains shift from the pins (top chains of 1,388 and 1,389 flops, partition chains of 599 and 600) | `make scan-sim-top` in the clean run | c675bff |
+| Top cells at synthesis | about 32,000 planned, at most 64,000 | 32,253 | same | c675bff |
+| Top detailed route | no violations | 0 | run 19, rebuilt in the clean run | c675bff |
+| Top global route overflow | none (design review R8) | 5,254 tracks over the adjusted capacity after the tree's repair | same | c675bff |
+| Top clock insertion and skew at SS | own target: insertion at most 381 ps, skew at most 47.6 ps | 485.1 ps (missed) and 34.3 ps (29.5 ps at FF) | `make check-targets-top` in the clean run | c675bff |
+| Strip aspect and channels | 5:1 to 6:1, channels at most 12 um | 795.3 x 150 um (5.30:1), 8 um channels | same | c675bff |
+| Top SLVT share | at most 25% of instances | 23.3% (15,805 of 67,734 cells) | same | c675bff |
+| Power at the workload | no figure given | 218.5 mW for the block, the partitions' own runs included; an estimate, since the memories have typical views only | sign-off power, run 19 | c675bff |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | each level's sign-off run, clean `make signoff` | c675bff |
+| Mutants | sign-off's bars | top 29 of 30 and 17 of 20; partition 29 of 30 and 19 of 20; survivors in `runs/mutant_survivors.rst` | same | c675bff |
+| Hand-off package and trial | every file read back and timed | top setup +16.0 ps (func), partition +26.9 ps (func) at SS from the package | `make handoff`, `make handoff-trial` in the clean clone | fcebb3d |
 | Protocol models | no error | no error: 2,076,461 and 596,260 states | `make model` | 5b44375 |
-| Withdrawn 256x128 macro | reached by nothing | no netlist, database or library list reaches it | `runs/withdrawn_check.rst`, every CI run (14 steps passed in 901 s on a fresh clone) | e44a778 |
+| Withdrawn 256x128 macro | reached by nothing | no netlist, database or library list reaches it | every CI run (14 steps passed in 1,052 s on a fresh clone of c675bff) | c675bff |
+
+A whole run at 12 cores took 12 minutes for the partition and 83 minutes for the top;
+the clean `make signoff` took 118 minutes in all (`runs/clean_signoff.rst`).
 
 ## Running it
 
@@ -113,6 +121,12 @@ you give another count (for example `make signoff SIGNOFF_JOBS=12`). The
 partition's own drop script was retired, because the sign-off command's ir
 check judges the same drop. The specification (section Power grid and IR drop)
 keeps the split of the 3% budget, 0.6% in a partition and 2.4% at the top.
+
+## Release 1.1
+
+Release 1.1 is not cut yet. Its layouts are those of the clean `make signoff` above, and
+both levels are signed off, but `signoff run --release` has not been run on either level
+for them. The release notes will follow that run.
 
 ## Release 1.0
 
