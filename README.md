@@ -45,8 +45,9 @@ a GDS carries its stream date).
   nor analysed at either level. Two mutants of the partition survive its sign-off run
   (`runs/mutant_survivors.rst`): 26 is visible at the pins but has no test from the pins yet,
   and 97 is argued equivalent without a proof.
-- Not done: `signoff run --release` on either level for this layout, so release 1.1 is not
-  cut.
+- `signoff run --release` on the partition, in the same clone, gives SIGNOFF PASS with 29
+  passed (`runs/l1d_bank_release_verdict.txt`). It was not run on the top (about 83 minutes),
+  so release 1.1 is not cut.
 
 Since release 1.0 (runs 16 to 19, `runs/top_16_partition_drop.rst` to
 `runs/top_19_route_margin.rst`): the locked limits count each macro's power once, the
@@ -89,7 +90,7 @@ routing at the old 0.096 um), and the routed repair keeps 15 ps of setup margin.
 | Mutants | sign-off's bars | top 29 of 30 and 17 of 20; partition 29 of 30 and 19 of 20; survivors in `runs/mutant_survivors.rst` | same | c675bff |
 | Hand-off package and trial | every file read back and timed | top setup +16.0 ps (func), partition +26.9 ps (func) at SS from the package | `make handoff`, `make handoff-trial` in the clean clone | fcebb3d |
 | Protocol models | no error | no error: 2,076,461 and 596,260 states | `make model` | 5b44375 |
-| Withdrawn 256x128 macro | reached by nothing | no netlist, database or library list reaches it | every CI run (14 steps passed in 1,052 s on a fresh clone of c675bff) | c675bff |
+| Withdrawn 256x128 macro | reached by nothing | no netlist, database or library list reaches it | every CI run (14 steps passed in 934 s on a fresh clone of 57391aa) | 57391aa |
 
 A whole run at 12 cores took 12 minutes for the partition and 83 minutes for the top;
 the clean `make signoff` took 118 minutes in all (`runs/clean_signoff.rst`).
@@ -125,8 +126,8 @@ keeps the split of the 3% budget, 0.6% in a partition and 2.4% at the top.
 ## Release 1.1
 
 Release 1.1 is not cut yet. Its layouts are those of the clean `make signoff` above, and
-both levels are signed off, but `signoff run --release` has not been run on either level
-for them. The release notes will follow that run.
+both levels are signed off. `signoff run --release` passes on the partition, but has not
+been run on the top. The release notes will follow that run.
 
 ## Release 1.0
 
