@@ -61,7 +61,9 @@ help:
 	@echo "  place-bank, place-top each level through placement (the top through global route)"
 	@echo "  signoff-bank          bank partition from synthesis to GDS and views, its sign-off run, scan shift and targets"
 	@echo "  views-bank            LEF, Liberty at SS, TT and FF, netlist and SPEF of the routed partition"
-	@echo "  signoff               every level from a clean build through its sign-off run"
+	@echo "  signoff               every level from a clean build through its sign-off run, then the summary"
+	@echo "  own-checks            the summary of own checks and sign-off runs that make signoff left in $(OWN_CHECKS_DIR)"
+	@echo "  own-checks-test       the summary on made-up logs: listed misses pass, other failures fail"
 	@echo "  stage-checksums       sha256 of each stage's database and final files of both levels"
 	@echo "  handoff               partition and top views, GDS, SDC by mode, kit script and MANIFEST.csv in $(HANDOFF)"
 	@echo "  handoff-trial         time both levels from the files in $(HANDOFF) alone, with the kit copy's cells"
@@ -124,7 +126,7 @@ early-l1d: $(TOP_SYNTH_NETLIST)
 	$(SIGNOFF) run signoff/l1d.toml -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/early_l1d
 
 # CI sequence
-CI_STEPS := kit check-withdrawn-kit design-json-check signoff-validate \
+CI_STEPS := kit check-withdrawn-kit design-json-check own-checks-test signoff-validate \
             signoff-function-l1d signoff-function-l1d_bank \
             ci-place-bank check-withdrawn-bank ci-equiv-bank \
             early-l1d_bank abstract-bank-early early-l1d ci-check-floorplan four-state
@@ -162,12 +164,32 @@ ci:
 	(( failed == 0 ))
 
 # Every level from a clean build through sign-off, the partition first
-.PHONY: signoff
+# Each own check and sign-off run leaves its log and exit code in OWN_CHECKS_DIR, and the
+# summary prints every one of them at the end; its result is the target's. It fails when
+# a check failed on anything that scripts/own_misses.tsv and signoff/pending do not list,
+# or did not run because a rebuild step before it failed; a listed miss prints as MISS
+# with its figure.
+OWN_CHECKS_DIR ?= build/checks
+OWN_CHECK = OWN_CHECKS_DIR=$(abspath $(OWN_CHECKS_DIR)) bash scripts/own_check.sh
+OWN_CHECK_NAMES := scan-sim-bank check-targets-bank signoff-l1d_bank \
+                   check-targets-top flat-timing-top scan-sim-top signoff-l1d
+
+.PHONY: signoff own-checks
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-bank || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	exit $$status
+	rm -rf $(OWN_CHECKS_DIR)
+	$(MAKE) --no-print-directory signoff-bank || echo "signoff: signoff-bank failed, see the summary"
+	$(MAKE) --no-print-directory signoff-top || echo "signoff: signoff-top failed, see the summary"
+	$(MAKE) --no-print-directory own-checks
+
+# The summary alone, on the logs that the last make signoff left
+own-checks:
+	@$(PYTHON) scripts/own_checks.py $(OWN_CHECKS_DIR) $(OWN_CHECK_NAMES)
+
+# The summary on made-up logs: listed misses pass, every other failure fails
+.PHONY: own-checks-test
+own-checks-test:
+	@echo "== own-checks-test: the summary of own checks on made-up logs"
+	bash tests/own_checks_test.sh
 
 # Checksums of every stage's database of both levels, for comparing a rebuild line by line
 .PHONY: stage-checksums

@@ -253,12 +253,12 @@ signoff-top: clean-top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) place-top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) gds-top top-images-routed
 	status=0; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) check-targets-top || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) flat-timing-top || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) scan-sim-top || status=1; \
+	$(OWN_CHECK) check-targets-top $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) check-targets-top || status=1; \
+	$(OWN_CHECK) flat-timing-top $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) flat-timing-top || status=1; \
+	$(OWN_CHECK) scan-sim-top $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) scan-sim-top || status=1; \
 	while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
 		echo "signoff-top: another whole sign-off run is going, waiting"; sleep 60; done; \
-	$(SIGNOFF) run signoff/l1d.toml -j $(SIGNOFF_JOBS) --out build/signoff/l1d || status=1; \
+	$(OWN_CHECK) signoff-l1d $(SIGNOFF) run signoff/l1d.toml -j $(SIGNOFF_JOBS) --out build/signoff/l1d || status=1; \
 	exit $$status
 
 # Restart from a stage after a change of its settings

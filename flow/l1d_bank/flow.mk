@@ -137,11 +137,11 @@ signoff-bank: clean-bank
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) synth-bank
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) gds-bank views-bank
 	status=0; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) scan-sim-bank || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) check-targets-bank || status=1; \
+	$(OWN_CHECK) scan-sim-bank $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) scan-sim-bank || status=1; \
+	$(OWN_CHECK) check-targets-bank $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) check-targets-bank || status=1; \
 	while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
 		echo "signoff-bank: another whole sign-off run is going, waiting"; sleep 60; done; \
-	$(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS) --out $(BANK_SIGNOFF) || status=1; \
+	$(OWN_CHECK) signoff-l1d_bank $(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS) --out $(BANK_SIGNOFF) || status=1; \
 	exit $$status
 
 # The same for CI, with the checks that stop a landing
