@@ -84,7 +84,8 @@
       "+test=reset",
       "+test=review",
       "+test=random",
-      "+test=state"
+      "+test=state",
+      "+test=parity +fakeram_32x46_upset_mask=7ffffffff +fakeram_32x46_upset_match=35a6c91e7 +fakeram_32x46_upset_bit=0"
     ],
     "instance": "dut.u_bank0"
   },

@@ -232,14 +232,15 @@ Survivors of the bank's sign-off
 --------------------------------
 
 The mutant check of the partition (``signoff run signoff/l1d_bank.toml``) left
-two survivors, both in the instance ``dut.u_bank0`` that its bench names. Each
+two survivors before the bench had its ``parity`` run, and leaves one (97)
+with it; both are in the instance ``dut.u_bank0`` that its bench names. Each
 was applied by hand to a copy of the RTL outside the repository and played on
 the project's bench, from the zero start and from the all-ones start.
 
 ======== ======= ============================== =====================================================
 Survivor Group   Place                          Result
 ======== ======= ============================== =====================================================
-26       all     ``l1d_bank_lookup.sv:91``      observable, not killed: no test from the pins yet
+26       all     ``l1d_bank_lookup.sv:91``      caught since the bench's ``parity`` run (below)
 97       control ``l1d_bank_pipe.sv:134``       equivalent at the bank's outputs, shows only on the
                                                 data macros' write data while no write is enabled
 ======== ======= ============================== =====================================================
@@ -253,27 +254,43 @@ still matches nothing but its way keeps its valid bits. The specification
 that the next access to the line misses. The bench had no way to make an entry
 bad, because the cold entries are never compared with a valid way.
 
-A bench run that wrote the tag macro model's storage of bank 0 from the
-testbench (branch ``bank-survivors``, commit df2a819) showed the mutant at the
-pins. It loads two lines into one set, flips bit 0 of the first line's entry,
-loads the second line (a hit, whose C4 lookup sees the bad entry), flips the
-bit back and loads the first line again. The design clears the way, so the
-load misses and reads the L2. The mutant kept the valid bits, so the restored
-entry hits.
+A first bench run wrote the tag macro model's storage of bank 0 by its
+hierarchical name and showed the mutant at the pins, but sign-off's design
+check fails a bench that reaches inside the design ("12 places where the bench
+reaches inside the design"), so it was not merged.
+
+The fault now comes through the tag macro's own simulation model, which the
+bench does not name. ``rtl/models/fakeram_32x46.v`` takes three plusargs
+(``+fakeram_32x46_upset_match``, ``_mask`` and ``_bit``); with them, the first
+read of each row whose stored word matches returns one bit inverted, and the
+stored word stays as written. Without them the model reads and writes as
+before. The bench's ``parity`` run is given them in the design descriptions
+(``scripts/design_json.py``) and by ``make bench``, and fails without them. In
+four sets of bank 0 it lets line A take each way in turn behind 0 to 3 filler
+lines; line B's lookup then reads line A's entry with bit 0 inverted, and line
+A must miss and read the L2.
+
+The sign-off's mutated bank is read by Yosys with the generate loop unrolled,
+and its mutant 26 cuts the clear of way 2 only (its valid bits ``[11:8]``), so
+a run with line A in way 0 alone did not catch it; the four rounds do. Seen on
+the sign-off's own mutant build (``mutants/bench0`` of
+``signoff run signoff/l1d_bank.toml --only design,bench,coverage,mutants,gatesim,macros``,
+rebuilt with the new bench, model and the sign-off's ``mutated.v``):
 
 .. code-block:: text
 
-   design:  [119] flipped bit 0 of the tag entry of way 0, set 9, bank 0
-            BENCH PASS
-   mutant:  [130] ERROR line A hit after its way saw a parity error, expected a miss and an L2 read
-            BENCH FAIL parity: 1 errors
+   no mutant (+signoff_mutant=150), zero and all-ones start:  BENCH PASS
+   mutant 26, zero and all-ones start:
+     [322] ERROR round 1: line A hit after its way saw a parity error, expected a miss and an L2 read
+     BENCH FAIL parity: 1 errors
 
-The run was not merged. Sign-off's design check fails a bench that reaches
-inside the design ("12 places where the bench reaches inside the design",
-``tb/l1d_tb_runs.sv`` at ``dut.u_bank0``), and this run reaches the macro
-model by name. The survivor stays open: a test must make a bad tag entry from
-the pins, or through a model of the tag macro that the bench drives by its own
-ports, and neither exists yet.
+The same sign-off run with the new bench then catches mutant 26
+(``mutants.csv``: ``26,all,caught,"test=parity,..."``) and leaves survivor 97
+alone. It passed design (the bench reaches nothing inside the design), macros
+(11 of 11: the model, LEF and Liberty agree on pins), bench, coverage and
+gatesim (24 of 24, the ``parity`` run included, on the synthesized and final
+netlists from three random starts and all ones). ``make bench-sim`` and
+``make four-state`` pass with the new model as well.
 
 Survivor 97: C4 data register loaded every cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,7 +4,12 @@ BENCH_DIR       ?= build/bench
 BENCH_SEED      ?= 1
 BENCH_PERIOD_NS ?= 0.952
 BENCH_JOBS      ?= 2
-BENCH_RUNS      ?= workload conflicts misses stores recycle control errors reset review random state
+BENCH_RUNS      ?= workload conflicts misses stores recycle control errors reset review random state parity
+
+# Plusargs of a run besides +test and +seed, as the design descriptions give them.
+# The parity run arms the tag macro model's read upset (rtl/models/fakeram_32x46.v).
+BENCH_ARGS_parity := +fakeram_32x46_upset_mask=7ffffffff +fakeram_32x46_upset_match=35a6c91e7 +fakeram_32x46_upset_bit=0
+bench_args = case $(1) in (parity) echo "$(BENCH_ARGS_parity)";; esac
 
 BENCH_RTL := rtl/l1d_pkg.sv $(filter-out rtl/l1d_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/models/*.v))
 BENCH_TB  := tb/l1d_tb_pkg.sv tb/l1d_tb_scoreboard_pkg.sv tb/l1d_tb_env_pkg.sv \
@@ -49,8 +54,8 @@ bench: $(BENCH_PROGRAM) $(BENCH_CASES)
 	@passed=0; failed=0; start=$$SECONDS; \
 	for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/verilator/$$run.log; \
-	    timeout 300 $(BENCH_PROGRAM) +verilator+seed+$(BENCH_SEED) +test=$$run +seed=$(BENCH_SEED) \
-	        +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    timeout 300 $(BENCH_PROGRAM) +verilator+seed+$(BENCH_SEED) +test=$$run $$($(call bench_args,$$run)) \
+	        +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	    code=$$?; \
 	    $(call bench_verdict,$$log,$$run); \
 	done; \
@@ -66,7 +71,7 @@ bench-sim: $(BENCH_RTL) $(BENCH_TB) $(BENCH_CASES)
 	@passed=0; failed=0; start=$$SECONDS; \
 	for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/sim/$$run.log; \
-	    timeout 900 $(call bench_sim_command,$(BENCH_DIR)/sim/files.f,$$run) > $$log 2>&1; \
+	    timeout 900 $(call bench_sim_command,$(BENCH_DIR)/sim/files.f,$$run) $$($(call bench_args,$$run)) > $$log 2>&1; \
 	    code=$$?; \
 	    $(call bench_verdict,$$log,$$run); \
 	done; \

@@ -1243,6 +1243,94 @@ module l1d_tb_runs
     drain("primary fills");
   endtask
 
+  // Parity run
+  //
+  // The specification (section Tag parity errors) has a macro entry with bad
+  // parity match nothing, and its way's valid bits cleared in the same C4, so
+  // that the next access to the line misses. The bench cannot write a macro,
+  // so this run has the tag macro's model invert one bit of one read: in each
+  // way's macro, the first read of each row whose entry holds PARITY_TAG_A in
+  // its tag field, given with the run as +fakeram_32x46_upset_match, _mask and
+  // _bit. The stored entry stays good, so only a way that was cleared makes
+  // line A miss again.
+  //
+  // Line A goes into one set of bank 0 for each way: in round k, k filler
+  // lines take the set first, so that line A takes the k-th free way. Then
+  // line B's lookup reads line A's entry with the bit inverted, and line A
+  // must miss. Line A, read again from the L2 into another way, meets that
+  // way's upset at its next lookup, so whether that lookup hits is not
+  // checked; the scoreboard checks its data.
+
+  localparam bit [34:0] PARITY_TAG_A = 35'h3_5A6C_91E7;
+  localparam bit [34:0] PARITY_TAG_B = 35'h4_C3B1_7D28;
+  localparam int        PARITY_SET   = 9;
+  localparam int        PARITY_WAYS  = 4;
+
+  function automatic bit [48:0] parity_filler(int round, int line);
+    return make_vaddr(spread(35'h6_0000 + 35'(round * 4 + line)), PARITY_SET + round, 0, 0);
+  endfunction
+
+  task automatic run_parity();
+    bit [15:0] gid;
+    bit [45:0] match;
+    bit [45:0] mask;
+    int upset_bit;
+    bit [48:0] line_a;
+    bit [48:0] line_b;
+    l1d_request first;
+    l1d_request second;
+    l1d_request again;
+    l1d_request after;
+    l1d_request b_again;
+    l1d_request fillers[$];
+    gid = 16'hBA71;
+    env.cycle_limit = 8000;
+    env.set_l2(20, 20, 100, 100);
+    if (!$value$plusargs("fakeram_32x46_upset_match=%h", match) ||
+        !$value$plusargs("fakeram_32x46_upset_mask=%h", mask) ||
+        !$value$plusargs("fakeram_32x46_upset_bit=%d", upset_bit))
+      env.abort("the parity run needs +fakeram_32x46_upset_match, _mask and _bit");
+    if (mask != 46'h7_FFFF_FFFF || match != {11'b0, PARITY_TAG_A} || upset_bit < 0 || upset_bit > 40)
+      env.abort($sformatf("the upset plusargs (match %h, mask %h, bit %0d) do not name line A's tag field",
+                          match, mask, upset_bit));
+
+    for (int round = 0; round < PARITY_WAYS; round++) begin
+      line_a = make_vaddr(PARITY_TAG_A, PARITY_SET + round, 0, 0);
+      line_b = make_vaddr(PARITY_TAG_B, PARITY_SET + round, 0, 0);
+
+      phase($sformatf("round %0d: %0d filler lines, then line A, into set %0d of bank 0",
+                      round, round, PARITY_SET + round));
+      fillers.delete();
+      for (int line = 0; line < round; line++) begin
+        fillers.push_back(env.load(line % PORTS, gid, parity_filler(round, line)));
+        drain("a filler line");
+      end
+      check(count_missed(fillers) == round, $sformatf("round %0d: a filler line hit before it was loaded", round));
+      first = env.load(0, gid, line_a);
+      drain("line A");
+      check(first.read_seen, $sformatf("round %0d: line A hit before it was loaded", round));
+
+      phase($sformatf("round %0d: line B, whose lookup reads line A's entry with one bit inverted", round));
+      second = env.load(1, gid, line_b);
+      drain("line B");
+      check(second.read_seen, $sformatf("round %0d: line B hit before it was loaded", round));
+
+      phase($sformatf("round %0d: line A again, whose way was cleared, misses and reads the L2", round));
+      again = env.load(2, gid, line_a);
+      drain("line A after the parity error");
+      check(again.read_seen, $sformatf("round %0d: line A hit after its way saw a parity error, expected a miss and an L2 read", round));
+
+      // The set holds at most four lines, so line B is checked only while
+      // the fillers, line A and line B leave no line to evict.
+      phase($sformatf("round %0d: line A and line B once more", round));
+      after = env.load(3, gid, line_a);
+      b_again = env.load(0, gid, line_b);
+      drain("lines A and B");
+      if (round + 2 <= PARITY_WAYS)
+        check(!b_again.read_seen, $sformatf("round %0d: line B missed although no parity error touched its entry", round));
+    end
+  endtask
+
   // Random run
 
   task automatic run_random();
@@ -1668,6 +1756,7 @@ module l1d_tb_runs
       "review":    run_review();
       "random":    run_random();
       "state":     run_state();
+      "parity":    run_parity();
       "latency":   run_latency();
       default:     env.abort($sformatf("unknown test %s", test_name));
     endcase
