@@ -213,3 +213,23 @@ The trial's functional setup of the top (-20.5 ps) is read by the
 place-and-route tool's timer on the flow's SPEF; the sign-off run reads
 -24.8 ps on its own extraction. What the first trial left unchecked is still
 unchecked.
+
+Release 1.1
+-----------
+
+``make handoff`` and ``make handoff-trial`` ran in the clone of the clean
+``make signoff`` of commit b8ce73f (release 1.1), after both levels' sign-off
+runs and beside the top's release run, at 12:22 UTC on 2026-12-22. The
+package holds the layouts of that run (run 19's top, rebuilt). The trial read
+every level and mode and printed::
+
+   level     mode     setup ps    setup TNS
+   l1d       func         16.0          0.0
+   l1d       shift      6455.4          0.0
+   l1d_bank  func         26.9          0.0
+   l1d_bank  shift      6474.9          0.0
+   trial: every case read, linked and timed at SS
+
+The top linked 67,742 instances and the partition 19,050. The top's +16.0 ps
+is the flow's extraction figure of run 19; sign-off reads +4.8 ps on the same
+layout.

@@ -150,3 +150,26 @@ top-routed    top's routed netlist with the routed partition netlist         6  
 
 It printed ``5 passed, 0 failed``. As before, the netlists run without delays
 and in two states.
+
+Release 1.1
+-----------
+
+``make latency-netlists`` with its default netlists, in the clone of the clean
+``make signoff`` of commit b8ce73f (release 1.1), on the netlists that run
+built: the top of run 19 and the partition that it rebuilt, at seed 1 on 3
+jobs, beside the partition's release run, from 12:15 to 12:22 UTC on
+2026-12-22:
+
+============  ============================================================  ======  ===========
+Case          Netlist                                                        Cycles  Time in all
+============  ============================================================  ======  ===========
+rtl           RTL of b8ce73f                                                 6       14 s
+bank-synth    partition's synthesized netlist in the top's RTL               6       65 s
+bank-routed   partition's routed netlist in the top's RTL                    6       83 s
+top-synth     top's synthesized netlist with the routed partition netlist    6       132 s
+top-routed    top's routed netlist with the routed partition netlist         6       164 s
+============  ============================================================  ======  ===========
+
+Each case ran 1,214 cycles, two more than at release 1.0, since the L2 fill is
+registered at the pins. It printed ``5 passed, 0 failed`` in 458 s. As before,
+the netlists run without delays and in two states.

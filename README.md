@@ -20,80 +20,73 @@ in `doc/integration.rst`.
 
 ## Status
 
-**Both levels give SIGNOFF PASS from one `make signoff` run of a clean checkout, but the
-top misses its own clock insertion target, so `make signoff` exits with a failure.** The
-run started on 2026-12-22 at 03:43 UTC from a fresh clone of commit c675bff with an empty
-build folder (`make signoff SIGNOFF_JOBS=12`). During the top's whole sign-off run the clone
-was fast-forwarded to commit fcebb3d, which changes only two documents and the top's timed
-endpoint count in `runs/signoff.csv` (52,660, read on the same layout by sign-off's
-constrained group); without it the record check would have compared against run 14's count,
-2.1% away. The rebuild reproduced the recorded layouts exactly: every stage database, DEF
-and netlist of both levels has the checksum of the working builds (`runs/stage_checksums.txt`;
-a GDS carries its stream date).
+**Release 1.1 is commit b8ce73f, and both levels are signed off.** From a fresh clone of
+that commit with an empty build folder, on 2026-12-22 from 11:27 to 12:55 UTC
+(`runs/release_1_1.rst`), one `make signoff SIGNOFF_JOBS=12` and then one
+`signoff run --release` on each level gave SIGNOFF PASS every time, and the clone did not
+change between the first step and the last. The records of those runs land in the commit
+that follows b8ce73f, which changes only `runs/` and this README.
 
-- Partition: SIGNOFF PASS, 29 passed (`runs/l1d_bank_signoff_verdict.txt`), scan shift and
-  targets pass.
-- Top: SIGNOFF PASS, 30 passed (`runs/l1d_signoff_verdict.txt`). Flat timing across both levels meets
-  every case, all 40 chains shift from the pins, and the targets pass except the clock
-  insertion, 485.1 ps at SS against the own target of 381 ps. Three attempts on it reach
-  about 433 ps and were not adopted (`runs/top_18_clock_attempts.rst`).
-- `make handoff` and `make handoff-trial` from the same clone passed: every level and mode
-  read, linked and timed at SS.
-- Still open (`signoff/pending`): the clock insertion; 5,254 tracks of global-route overflow
-  after the tree (design review R8 asks for none; the detailed route is clean); the routed
-  cell count against the plan. Crosstalk is a check that was not run: it is neither repaired
-  nor analysed at either level. Two mutants of the partition survive its sign-off run
-  (`runs/mutant_survivors.rst`): 26 is visible at the pins but has no test from the pins yet,
-  and 97 is argued equivalent without a proof.
-- `signoff run --release` on the partition, in the same clone, gives SIGNOFF PASS with 29
-  passed (`runs/l1d_bank_release_verdict.txt`). It was not run on the top (about 83 minutes),
-  so release 1.1 is not cut.
-
-Since release 1.0 (runs 16 to 19, `runs/top_16_partition_drop.rst` to
-`runs/top_19_route_margin.rst`): the locked limits count each macro's power once, the
-L2 fill is registered at the pins and the L2 accept is registered beside them (a store
-frees its slot and acknowledgement entry a cycle later), the partitions take M7 straps of
-their own astride their middles (drop 4.77% to 1.73%), the fill buffer's M6 straps keep off
-its macros' edge, the load/store field's pins stand 0.144 um apart (run 17 failed detailed
-routing at the old 0.096 um), and the routed repair keeps 15 ps of setup margin.
+- Partition: `make signoff` SIGNOFF PASS, 29 passed (`runs/l1d_bank_signoff_verdict.txt`);
+  `signoff run --release` SIGNOFF PASS, 29 passed (`runs/l1d_bank_release_verdict.txt`).
+  Scan shift and targets pass. Mutants 30 of 30 and 20 of 20: the bench's `parity` run
+  now catches mutant 26 (`runs/mutant_survivors.rst`).
+- Top: `make signoff` SIGNOFF PASS, 30 passed (`runs/l1d_signoff_verdict.txt`);
+  `signoff run --release` SIGNOFF PASS, 30 passed (`runs/l1d_release_verdict.txt`). Flat
+  timing across both levels meets every case (`runs/top_flat_timing.txt`), and all 40
+  chains shift from the pins.
+- `make signoff` exited with status 0 and ended with its summary of own checks: 6 passed,
+  1 with listed misses only (the top's clock insertion, 485.1 ps against the own 381 ps,
+  row `top_targets`), 0 failed. Its exit status fails only on a failure that
+  `signoff/pending` does not list.
+- Every stage database, DEF, netlist and SPEF of both levels has the recorded checksum
+  (`runs/stage_checksums.txt`, now with the GDS sums of this run).
+- `make latency-netlists` on the netlists of that run: hit latency 6 on all five cases;
+  `make handoff` and `make handoff-trial` passed from the same clone.
+- Still open (`signoff/pending`, the project's own rows, which the release run neither
+  counts nor prints): the clock insertion; 5,254 tracks of global-route overflow after the
+  tree (design review R8 asks for none; the detailed route is clean); the routed cell count
+  against the plan. Crosstalk is a check that was not run (release notes below).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Peak throughput | at least 3,988 sectors per 1,000 cycles | 4,000 | bench `test=workload`, in each level's sign-off run of the clean `make signoff` | c675bff |
-| L2 request rate at full rate | one request a cycle | 1,000 requests per 1,000 cycles with the L2 always ready | bench `test=misses`, same runs | c675bff |
-| Load-hit latency, uncontended | at most 6 cycles | 6 in every bench run | same runs | c675bff |
-| Load-hit latency on every netlist | at most 6 cycles | 6 on the RTL and on every netlist of both levels of release 1.0; not run on run 19's netlists | `make latency-netlists` (`runs/hit_latency_netlists.rst`) | b072792 |
+| Peak throughput | at least 3,988 sectors per 1,000 cycles | 4,000 | bench `test=workload`, in each level's sign-off run of release 1.1's clean `make signoff` | b8ce73f |
+| L2 request rate at full rate | one request a cycle | 1,000 requests per 1,000 cycles with the L2 always ready | bench `test=misses`, same runs | b8ce73f |
+| Load-hit latency, uncontended | at most 6 cycles | 6 in every bench run | same runs | b8ce73f |
+| Load-hit latency on every netlist | at most 6 cycles | 6 on the RTL and on every netlist of both levels of release 1.1 (run 19's top) | `make latency-netlists` in the release clone (`runs/hit_latency_netlists.rst`) | b8ce73f |
 | Sustained rate under bank conflicts follows the queue depth | rises with depth | 2,901, 3,176 and 3,461 loads per 1,000 cycles at depth 2, 4 and 8 (built at 8) | `runs/queue_depth_rate.rst` | 41c5367 |
-| Partition sign-off | SIGNOFF PASS | PASS, 29 passed | clean `make signoff` | c675bff |
-| Partition setup at SS, 0.952 ns, 5% derates | at least 0 | +30.6 ps | same | c675bff (layout of 8794cbd) |
-| Partition hold at FF | at least 0 | +7.9 ps | same | c675bff |
-| Partition static drop | at most 0.6% | 0.29% | same | c675bff |
-| Partition power at the workload | no figure given | 43.36 mW (macros 37.08 mW); an estimate, the memories have typical views only | same | c675bff |
-| Partition cells at synthesis | about 14,600 planned, at most 29,200 | 14,561 | same | c675bff |
-| Partition utilization | 54% | 54.6% of the floorplan's core | same | c675bff |
-| Partition clock insertion and skew at SS | no figure given | 202.1 ps and 23.8 ps | same | c675bff |
-| Top sign-off | SIGNOFF PASS | PASS, 30 passed (drc 3 of 3, ir 2 of 2, record 18 of 18) | clean `make signoff` | c675bff (record at fcebb3d) |
-| Top setup at SS, routed | at least 0 | +4.8 ps (sign-off); +16.0 ps (flow's extraction) | same; run 19 | c675bff |
-| Top hold, routed | at least 0 | +10.7 ps (sign-off) | same | c675bff |
-| Top static drop | at most 2.4% | 1.73% at the worst rail in the clean run (ir, 2 of 2); 1.73% on VDD and 1.69% on VSS at the partitions on run 16, same grid, with the split by layer | same; `runs/top_16_partition_drop.rst` | c675bff |
-| Top drc and lvs | no violation beyond a stock block's | drc 3 of 3, lvs 7 of 7 | same | c675bff |
-| Flat timing across both levels | setup and hold met at SS and FF, both modes | every case met in the clean run | `make flat-timing-top` in the clean run | c675bff |
-| Scan | 8 chains a partition, 8 at the top, 40 at the pins | all 40 chains shift from the pins (top chains of 1,388 and 1,389 flops, partition chains of 599 and 600) | `make scan-sim-top` in the clean run | c675bff |
-| Top cells at synthesis | about 32,000 planned, at most 64,000 | 32,253 | same | c675bff |
-| Top detailed route | no violations | 0 | run 19, rebuilt in the clean run | c675bff |
-| Top global route overflow | none (design review R8) | 5,254 tracks over the adjusted capacity after the tree's repair | same | c675bff |
-| Top clock insertion and skew at SS | own target: insertion at most 381 ps, skew at most 47.6 ps | 485.1 ps (missed) and 34.3 ps (29.5 ps at FF) | `make check-targets-top` in the clean run | c675bff |
-| Strip aspect and channels | 5:1 to 6:1, channels at most 12 um | 795.3 x 150 um (5.30:1), 8 um channels | same | c675bff |
-| Top SLVT share | at most 25% of instances | 23.3% (15,805 of 67,734 cells) | same | c675bff |
-| Power at the workload | no figure given | 218.5 mW for the block, the partitions' own runs included; an estimate, since the memories have typical views only | sign-off power, run 19 | c675bff |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | each level's sign-off run, clean `make signoff` | c675bff |
-| Mutants | sign-off's bars | top 29 of 30 and 17 of 20; partition 29 of 30 and 19 of 20; survivors in `runs/mutant_survivors.rst` | same | c675bff |
-| Hand-off package and trial | every file read back and timed | top setup +16.0 ps (func), partition +26.9 ps (func) at SS from the package | `make handoff`, `make handoff-trial` in the clean clone | fcebb3d |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 passed; release run PASS, 29 passed | release 1.1's clean `make signoff` and `signoff run --release` | b8ce73f |
+| Partition setup at SS, 0.952 ns, 5% derates | at least 0 | +30.6 ps | same | b8ce73f (layout of 8794cbd) |
+| Partition hold at FF | at least 0 | +7.9 ps | same | b8ce73f |
+| Partition static drop | at most 0.6% | 0.29% | same | b8ce73f |
+| Partition power at the workload | no figure given | 43.36 mW (macros 37.08 mW); an estimate, the memories have typical views only | same | b8ce73f |
+| Partition cells at synthesis | about 14,600 planned, at most 29,200 | 14,561 | same | b8ce73f |
+| Partition utilization | 54% | 54.6% of the floorplan's core | same | b8ce73f |
+| Partition clock insertion and skew at SS | no figure given | 202.1 ps and 23.8 ps | same | b8ce73f |
+| Top sign-off | SIGNOFF PASS | PASS, 30 passed (drc 3 of 3, ir 2 of 2, record 18 of 18); release run PASS, 30 passed | release 1.1's clean `make signoff` and `signoff run --release` | b8ce73f |
+| Top setup at SS, routed | at least 0 | +4.8 ps (sign-off); +16.0 ps (flow's extraction) | same; run 19 | b8ce73f |
+| Top hold, routed | at least 0 | +10.7 ps (sign-off) | same | b8ce73f |
+| Top static drop | at most 2.4% | 1.73% at the worst rail in release 1.1's clean run (ir, 2 of 2); 1.73% on VDD and 1.69% on VSS at the partitions on run 16, same grid, with the split by layer | same; `runs/top_16_partition_drop.rst` | b8ce73f |
+| Top drc and lvs | no violation beyond a stock block's | drc 3 of 3, lvs 7 of 7 | same | b8ce73f |
+| Flat timing across both levels | setup and hold met at SS and FF, both modes | every case met: +15.9 ps setup at SS, +10.5 ps hold at FF (func) | `make flat-timing-top` in release 1.1's clean run | b8ce73f |
+| Scan | 8 chains a partition, 8 at the top, 40 at the pins | all 40 chains shift from the pins (top chains of 1,388 and 1,389 flops, partition chains of 599 and 600) | `make scan-sim-top` in release 1.1's clean run | b8ce73f |
+| Top cells at synthesis | about 32,000 planned, at most 64,000 | 32,253 | same | b8ce73f |
+| Top detailed route | no violations | 0 | run 19, rebuilt in release 1.1's clean run | b8ce73f |
+| Top global route overflow | none (design review R8) | 5,254 tracks over the adjusted capacity after the tree's repair | same | b8ce73f |
+| Top clock insertion and skew at SS | own target: insertion at most 381 ps, skew at most 47.6 ps | 485.1 ps (missed) and 34.3 ps (29.5 ps at FF) | `make check-targets-top` in release 1.1's clean run | b8ce73f |
+| Strip aspect and channels | 5:1 to 6:1, channels at most 12 um | 795.3 x 150 um (5.30:1), 8 um channels | same | b8ce73f |
+| Top SLVT share | at most 25% of instances | 23.3% (15,805 of 67,734 cells) | same | b8ce73f |
+| Power at the workload | no figure given | 218.5 mW for the block, the partitions' own runs included; an estimate, since the memories have typical views only | sign-off power, run 19 | b8ce73f |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | each level's sign-off run, release 1.1's clean `make signoff` | b8ce73f |
+| Mutants | sign-off's bars | top 29 of 30 and 17 of 20; partition 30 of 30 and 20 of 20; survivors in `runs/mutant_survivors.rst` | same; the release runs give the same | b8ce73f |
+| Hand-off package and trial | every file read back and timed | top setup +16.0 ps (func), partition +26.9 ps (func) at SS from the package | `make handoff`, `make handoff-trial` in the release clone (`runs/handoff_trial.rst`) | b8ce73f |
 | Protocol models | no error | no error: 2,076,461 and 596,260 states | `make model` | 5b44375 |
-| Withdrawn 256x128 macro | reached by nothing | no netlist, database or library list reaches it | every CI run (14 steps passed in 934 s on a fresh clone of 57391aa) | 57391aa |
+| Withdrawn 256x128 macro | reached by nothing | no netlist, database or library list reaches it | every CI run (15 steps passed in 607 s on a fresh clone of b8ce73f) | b8ce73f |
 
-A whole run at 12 cores took 12 minutes for the partition and 83 minutes for the top;
-the clean `make signoff` took 118 minutes in all (`runs/clean_signoff.rst`).
+On this machine a whole run at 12 cores took about 6 minutes for the partition and 32 for
+the top, and release 1.1's clean `make signoff` took 48 minutes in all
+(`runs/release_1_1.rst`); the clean run of commit c675bff took 118 minutes on the machine
+of that day (`runs/clean_signoff.rst`).
 
 ## Running it
 
@@ -125,9 +118,43 @@ keeps the split of the 3% budget, 0.6% in a partition and 2.4% at the top.
 
 ## Release 1.1
 
-Release 1.1 is not cut yet. Its layouts are those of the clean `make signoff` above, and
-both levels are signed off. `signoff run --release` passes on the partition, but has not
-been run on the top. The release notes will follow that run.
+Release 1.1 is commit b8ce73f; the commit after it holds the records of its runs
+(`runs/release_1_1.rst`). It hands chip integration what `make handoff` writes from that
+commit's clean build: the routed partition (LEF, Liberty at SS, TT and FF, netlist, SPEF and
+GDS), the top's merged GDS, netlist and SPEF, plain SDC by mode for both levels, the kit
+set-up script and a manifest (`runs/handoff_trial.rst`). The integration notes
+(`doc/integration.rst`) give the outline, pins, supply, clock and budgets of this layout.
+
+- Verdicts, all from one fresh clone of b8ce73f: partition SIGNOFF PASS, 29 passed, in
+  `make signoff` and in `signoff run --release`; top SIGNOFF PASS, 30 passed, in both. Top
+  setup +4.8 ps at SS and hold +10.7 ps; partition +30.6 ps and +7.9 ps. The release run
+  gives no verdict on the project's own rows in `signoff/pending`; they stay open below.
+- Listed misses (`signoff/pending`):
+  - Clock insertion: the top's registers' mean insertion at SS is 485.1 ps against the
+    own target of 381 ps (skew 34.3 ps, within 47.6 ps). The tree balances the top's
+    registers to the partitions' registers, about 196 ps deep inside each partition,
+    behind a trunk of 270 to 325 ps from the root mux in the middle of the strip; three
+    attempts reached about 433 ps together (`runs/top_18_clock_attempts.rst`).
+  - Route overflow: 5,254 tracks over the global router's adjusted capacity after the
+    tree's repair (M2 2,380, M4 1,477, M6 1,369), most at x = 350 to 400 um around the
+    channel between `u_bank1` and `u_bank2`, where design review R8 asks for none. The
+    detailed route closed with no violations.
+  - Cells: 67,734 standard cells after routing against 32,253 at synthesis, from setup and
+    hold repair, input hold pads, slew repeaters and the clock tree; the plan expected far
+    fewer.
+- Not checked: crosstalk, neither repaired nor analysed at either level. The router's
+  repairs against switching neighbours were left out because they added about 40,000
+  buffers to the top (run record *Top run 09: repair volume, scan clock buffer and the fill
+  buffer's grid*), and the sign-off command has no crosstalk analysis. Capture with
+  `test_mode` high and `scan_en` low is not timed as a mode of its own.
+- Changed since release 1.0 (runs 16 to 19): the L2 fill is registered at the pins, so a
+  miss takes a cycle more; the L2 accept is registered beside it, so a store frees its slot
+  and is acknowledged a cycle later; the partitions take M7 straps of their own (drop 4.77%
+  to 1.73%); the fill buffer's M6 grid keeps off its macros' edge; the load/store field's
+  pins stand 0.144 um apart; the routed repair keeps 15 ps of setup margin; the locked limits
+  count each macro's power once; the bench has a `parity` run that makes tag parity errors
+  through the tag macro's model, which catches partition mutant 26; and `make signoff` ends
+  with a summary of the project's own checks and fails only on what is not listed.
 
 ## Release 1.0
 
