@@ -9,20 +9,20 @@ you, with four bank partitions and 52 SRAM macros inside it, one clock at a
 time and one supply pair. The ports and their rules are in the interface
 document, and the design is in the specification.
 
-The bank partition is signed off. The top is not signed off yet. Its timing
-meets in sign-off on its latest layout, but that layout has not had a whole
-sign-off run, and some of the top's own targets are open (section Estimates
-and open points). The README keeps the current sign-off status and the
+Both levels are signed off in release 1.1: one ``make signoff`` of a clean
+checkout of the release commit gives SIGNOFF PASS for the partition and for
+the top. Some of the top's own targets are open (section Estimates and open
+points). The README keeps the sign-off status, the release notes and the
 measured figures, so these notes name only the figures that you need to place
 the strip, each with the run that made it. Unless a section names another run,
-the top's figures below come from run 19, which is run 18's placement and
-clock tree with a new repair on the routed wires (run record *Top run 19:
-setup margin in the repair on routed wires*). The pin positions and the flat
-timing across both levels come from run 18 (run record *Top runs 17 and 18:
-the load/store field's west end, and a wider field*), and the static drop
-comes from run 16 (run record *Top run 16: the static drop to the partitions
-and the fill buffer grid's M6 bends*), whose grid runs 17 to 19 keep. These
-figures can change with the next layout.
+the top's figures below come from run 19, the layout of release 1.1, which is
+run 18's placement and clock tree with a new repair on the routed wires (run
+record *Top run 19: setup margin in the repair on routed wires*). The pin
+positions come from run 18, whose pins run 19 keeps (run record *Top runs 17
+and 18: the load/store field's west end, and a wider field*), and the split of
+the static drop by layer comes from run 16 (run record *Top run 16: the static
+drop to the partitions and the fill buffer grid's M6 bends*), whose grid runs
+17 to 19 keep. These figures change with the next layout.
 
 Outline
 =======
@@ -86,9 +86,9 @@ a manifest that gives the size, checksum and commit of every file.
      - ``MANIFEST.csv``, which ``python3 scripts/handoff_manifest.py check
        FOLDER`` checks the folder against.
 
-The partition's views come from its signed-off layout. The top's GDS,
-netlist and SPEF come from the top's latest layout, which is not signed off,
-so check the commit in the manifest before you use them.
+The partition's views come from its signed-off layout, and the top's GDS,
+netlist and SPEF from the top's signed-off layout of release 1.1. The manifest
+gives the commit of every file: check it before you use them.
 
 Pins
 ====
@@ -362,8 +362,8 @@ The partition's insertion delay comes from the views of its signed-off layout
 485.1 ps in runs 18 and 19, against the top's own target of 381 ps. Three
 attempts at a shorter tree reach about 433 ps together and were not adopted
 (run record *Top clock insertion: three attempts against the 381 ps target*).
-Expect the mean to move with each layout until the top is signed off, and take
-it again from the signed-off views. The insertion of ``scan_clk`` has not been
+These are the figures of release 1.1's layout; expect the mean to move with
+the next layout, and take it again from that release's views. The insertion of ``scan_clk`` has not been
 reported on its own. It passes the same tree from the root mux, and the shift
 budgets of 3 ns at a 10 ns period leave ample room.
 
@@ -392,9 +392,9 @@ Setup is checked at SS with 30 ps of uncertainty and hold at SS and FF with
 ================================================ =============== ===============
 Timing of the top (estimates)                    Setup at SS     Hold
 ================================================ =============== ===============
-sign-off, run 19, worst of all modes and corners +4.8 ps         +10.7 ps
+sign-off, release 1.1, worst of modes, corners   +4.8 ps         +10.7 ps
 flow's extraction, run 19                        +16.0 ps        +18.2 ps at FF
-flat across both levels, run 18, every case met  +8.0 ps         +10.5 ps at FF
+flat across both levels, release run, every case +15.9 ps        +10.5 ps at FF
 ================================================ =============== ===============
 
 The repair on the routed wires keeps 15 ps of setup margin, because on run 18
@@ -473,8 +473,8 @@ ends in an INVx3 (1,389 flops) or a BUFx3 (1,388 flops) before its
 
 The top's lengths are those of run 19, whose 11,109 flops include the fill
 register and the registered L2 accept. The partition's lengths are those of its
-signed-off layout. The scan shift simulation of run 18, whose chains run 19
-keeps, shifted a pattern through all 40 chains from the pins. The top's chains are
+signed-off layout. The scan shift simulation of release 1.1's clean
+``make signoff`` shifted a pattern through all 40 chains from the pins. The top's chains are
 stitched by location after global placement and stitched again by clock leaf
 after the clock tree (run record *Top scan chains stitched again by clock
 leaf*), so their lengths come with each layout's stitching report.
@@ -530,17 +530,16 @@ view, and is an estimate: every timing figure of both levels, the partition's
 Liberty views, the clock arrivals above, the power and the static drop. The
 top's figures also rest on the partition's abstract and Liberty views.
 
-These points stay open until the top is signed off:
+These points are open in release 1.1, and ``signoff/pending`` lists the
+first three:
 
-- Run 19 has not had a whole sign-off run. Sign-off's size, placement,
-  routing, power and slack groups pass on it, and the ir and drc groups passed
-  on run 16. The README keeps the sign-off status, and ``signoff/pending``
-  lists every open item.
 - The mean clock arrival at the top's registers is 485.1 ps at SS against the
   top's own target of 381 ps (section Clock).
 - The global router leaves 5,254 tracks of overflow after the clock tree on
-  run 18's placement, where the design review asks for none (R8). The detailed
-  route of run 19 has no violations.
+  run 19 (run 18's placement), where the design review asks for none (R8). The
+  detailed route of run 19 has no violations.
+- The top holds 67,734 standard cells after routing against 32,253 at
+  synthesis, far more repair, hold and tree buffers than the plan expected.
 - Crosstalk is neither repaired nor analysed at either level (section Port
   budgets).
 - Capture with ``test_mode`` high and ``scan_en`` low is not timed as a mode
