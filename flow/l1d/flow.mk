@@ -273,3 +273,30 @@ clean-top-place: clean-top-cts
 		$(TOP_REPORTS)/congestion* $(TOP_REPORTS)/timing_grt_ss.rpt
 clean-top-floorplan: clean-top-place
 	rm -f $(TOP_RESULTS)/2_*
+
+# Cells of the top by cause, at each saved stage, and the hold paths of the final stage
+TOP_CENSUS = $(TOP_BUILD)/census
+TOP_CENSUS_STAGES = 3_place 4_cts 5_1_grt 5_3_route_before_repair
+
+.PHONY: census-top
+census-top:
+	mkdir -p $(TOP_CENSUS)
+	$(foreach stage,$(TOP_CENSUS_STAGES),\
+		CENSUS_STAGE=$(stage) CENSUS_SDC=$(if $(filter 5_3%,$(stage)),5_route,$(stage)) CENSUS_OUT=$(abspath $(TOP_CENSUS))/$(stage).tsv \
+		$(call top_run,scripts/cell_census.tcl,census_$(stage)) &&) true
+	CENSUS_STAGE=6_final CENSUS_PATHS=1 CENSUS_OUT=$(abspath $(TOP_CENSUS))/6_final.tsv \
+		$(call top_run,scripts/cell_census.tcl,census_6_final)
+	$(PYTHON) scripts/cell_census.py $(TOP_CENSUS)/6_final.tsv \
+		$(foreach stage,$(TOP_CENSUS_STAGES),--stage $(stage)=$(TOP_CENSUS)/$(stage).tsv) | tee $(TOP_CENSUS)/census.txt
+
+# Run a script on a saved stage with the flow's libraries and settings (TOP_SCRIPT, TOP_SCRIPT_LOG)
+.PHONY: top-script
+top-script:
+	$(call top_run,$(TOP_SCRIPT),$(or $(TOP_SCRIPT_LOG),top_script))
+
+# Power of the top's sign-off run by partition, cell class and threshold
+.PHONY: power-split-top
+power-split-top:
+	$(PYTHON) scripts/power_split.py build/signoff/l1d/power/instances.tsv $(TOP_CENSUS)/6_final.tsv \
+		--partition-mw $$($(PYTHON) -c "import json; print(json.load(open('build/signoff/l1d_bank/report.json'))['figures']['power_mw'])") \
+		| tee $(TOP_CENSUS)/power.txt
