@@ -33,6 +33,7 @@ export FLOW_HOME
 -include model/model.mk
 -include flow/l1d_bank/flow.mk
 -include flow/l1d/flow.mk
+-include scripts/coupling.mk
 
 # Build products; a flow include may set them first
 BANK_BUILD         ?= build/l1d_bank
@@ -126,7 +127,7 @@ early-l1d: $(TOP_SYNTH_NETLIST)
 	$(SIGNOFF) run signoff/l1d.toml -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/early_l1d
 
 # CI sequence
-CI_STEPS := kit check-withdrawn-kit design-json-check own-checks-test signoff-validate \
+CI_STEPS := kit check-withdrawn-kit design-json-check own-checks-test coupling-screen-test signoff-validate \
             signoff-function-l1d signoff-function-l1d_bank \
             ci-place-bank check-withdrawn-bank ci-equiv-bank \
             early-l1d_bank abstract-bank-early early-l1d ci-check-floorplan four-state
