@@ -18,7 +18,11 @@ set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # The setup margin covers the gap to sign-off's extraction: on run 18 sign-off read a path
 # into u_bank3/wr_install at -2.7 ps that this repair had left at +7.3 ps or more.
-repair_routed_timing -setup_margin 15 -hold_margin 3 \
+# A hold margin just under zero leaves out the repair's own padding of ends that meet hold
+# narrowly, against coupling and variation: on run 19 that padding was 4,727 of the top's
+# 10,431 hold cells, on ends that met hold by 9.6 ps or more before it. The tree and global
+# route stages repair hold with a 5 ps margin.
+repair_routed_timing -setup_margin 15 -hold_margin -0.1 \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 report_worst_slack -max
 report_worst_slack -min
