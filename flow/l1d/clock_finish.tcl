@@ -1,5 +1,8 @@
 # Top clock tree completion
 
+# Drive the root mux from the port's own buffer
+source [file join [file dirname [info script]] clock_root.tcl]
+
 # Stitch the top's chains again by clock leaf
 # Chains stitched on the placement hop between leaves at 9,419 of 10,435 links, and hold repair
 # then spent 2,840 buffers on them (runs/top_scan_restitch.rst).

@@ -160,7 +160,7 @@ top-images: $(TOP_RESULTS)/3_grt.def $(TOP_REPORTS)/congestion.tsv
 	  $(TOP_IMAGES)/placement.png
 
 # Clock tree: register tree, fill buffer and partition clock pins, then setup and hold repair
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/clock_prepare.tcl $(TOP_FLOW_DIR)/clock_finish.tcl $(TOP_FLOW_DIR)/scan_restitch.tcl $(TOP_FLOW_DIR)/port_hold.tcl $(TOP_FLOW_DIR)/timing_groups.tcl \
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/clock_prepare.tcl $(TOP_FLOW_DIR)/clock_finish.tcl $(TOP_FLOW_DIR)/clock_root.tcl $(TOP_FLOW_DIR)/scan_restitch.tcl $(TOP_FLOW_DIR)/port_hold.tcl $(TOP_FLOW_DIR)/timing_groups.tcl \
 		scripts/clock_report_top.tcl $(TOP_SDC)
 	@echo "== cts-top: clock tree"
 	$(TOP_ORFS) do-cts

@@ -66,7 +66,7 @@ export PRE_CTS_TCL       = $(DESIGN_DIR)/clock_prepare.tcl
 export POST_CTS_TCL      = $(DESIGN_DIR)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW      = 25
-export CTS_ARGS          = -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+export CTS_ARGS          = -root_buf BUFx12f_ASAP7_75t_SL -buf_list BUFx12f_ASAP7_75t_SL \
                            -sink_clustering_enable -repair_clock_nets \
                            $(if $(CTS_SKEW_OPTION),$(CTS_SKEW_OPTION) $(CTS_MAX_SKEW))
 export CLOCK_REPORT_TCL  = $(abspath $(DESIGN_DIR)/../../scripts/clock_report.tcl)
