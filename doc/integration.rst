@@ -305,10 +305,10 @@ current off the narrow pin.
 
 The drop analysis counts each macro's power once, as its Liberty view gives it
 with the additions of the locked limits (specification, section Power grid and
-IR drop). A partition then draws 43.36 mW at the workload in its own sign-off
+IR drop). A partition then draws 43.21 mW at the workload in its own sign-off
 run, and its own drop is 0.29% against its 0.6% share. The whole block draws
-218.5 mW at the workload on run 19, an estimate: 173.4 mW in the four
-partitions, about 23.1 mW in the fill buffer's register files and 22.0 mW in
+217.3 mW at the workload on run 21, an estimate: 172.9 mW in the four
+partitions, about 23.1 mW in the fill buffer's register files and 21.4 mW in
 the top's own cells. With each bump fed over its 16 um pad and each partition
 at 43.36 mW, sign-off's ir group gives these drops on run 16:
 
@@ -332,8 +332,10 @@ of the load/store field. ``l1d_clock_mux`` at the root of the block's clock
 tree selects ``scan_clk`` while ``test_mode`` is high and ``clk`` otherwise.
 One tree from that mux clocks the top's registers, the fill buffer macros and
 the ``clk`` pins of the four partitions, and the tree builder balances each
-partition pin against the insertion delay of the partition's views. The block
-has no other clock, no generated clock and no asynchronous input.
+partition pin against the insertion delay of the partition's views. The tree
+is built from SLVT buffers at both levels, the mux takes ``clk`` straight from
+the buffer at the pin, and the top's clock gates are SLVT ICGx4 cells. The
+block has no other clock, no generated clock and no asynchronous input.
 ``scan_clk`` enters through a BUFx4 at its pin.
 
 The port budgets count from the mean clock arrival at the block's registers.
@@ -347,23 +349,22 @@ output and wire delay.
 ============================================ ================== ==================
 Figure (estimates)                           SS                 FF
 ============================================ ================== ==================
-mean arrival at the top's registers          485.1 ps           292.2 ps
-earliest and latest of those registers       472.0 and 506.3 ps 280.4 and 309.9 ps
-skew of those registers                      34.3 ps            29.5 ps
-fill buffer clock pins against that mean     -4.5 to +2.5 ps    +1.0 to +6.2 ps
-partition ``clk`` pins                       283.4 to 308.8 ps  170.9 to 196.4 ps
-partition insertion delay, from its views    196.1 ps           117.2 ps
-partition registers against the top's mean   -5.6 to +19.9 ps   -4.1 to +21.4 ps
+mean arrival at the top's registers          402.1 ps           266.3 ps
+earliest and latest of those registers       383.7 and 425.6 ps 252.0 and 283.5 ps
+skew of those registers                      41.9 ps            31.4 ps
+fill buffer clock pins against that mean     -14.1 to -1.4 ps   -9.6 to +2.2 ps
+partition ``clk`` pins                       227.7 to 267.2 ps  153.9 to 186.5 ps
+partition insertion delay, from its views    170.9 ps           114.0 ps
+partition registers against the top's mean   -3.6 to +36.0 ps   +1.7 to +34.3 ps
 ============================================ ================== ==================
 
-The arrivals are those of run 19, from the clock report of its final stage.
-The partition's insertion delay comes from the views of its signed-off layout
-(commit 8794cbd). The mean arrival at SS was 500.7 ps in run 14 and is
-485.1 ps in runs 18 and 19, against the top's own target of 381 ps. Three
-attempts at a shorter tree reach about 433 ps together and were not adopted
-(run record *Top clock insertion: three attempts against the 381 ps target*).
-These are the figures of release 1.1's layout; expect the mean to move with
-the next layout, and take it again from that release's views. The insertion of ``scan_clk`` has not been
+The arrivals are those of run 21, from the clock report of its final stage,
+and the partition's insertion delay comes from the views of the partition
+layout that run 21 was built on, whose tree is SLVT (run record *Top run 21:
+hold padding, the clock trees and the spine's long nets*). The mean arrival
+at SS was 485.1 ps in release 1.1 and is 402.1 ps in run 21, against the top's
+own target of 381 ps. Expect the mean to move with the next layout, and take
+it again from that release's views. The insertion of ``scan_clk`` has not been
 reported on its own. It passes the same tree from the root mux, and the shift
 budgets of 3 ns at a 10 ns period leave ample room.
 

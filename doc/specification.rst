@@ -908,7 +908,9 @@ Clock gating
 
 ``l1d_clock_gate`` wraps ``ICGx1_ASAP7_75t_R`` (pins CLK, ENA, SE, GCLK). Each
 gate is enabled by the write of the register group behind it. Synthesis of
-commit 41c5367 gives 38 gates in a partition and 137 in the top.
+commit 41c5367 gives 38 gates in a partition and 137 in the top. The top's
+layout makes its gates ICGx4 SLVT cells before the clock tree is built, since
+each drives the root buffer of its own subtree.
 
 ================================================== =====================================
 Level                                              Gated register groups

@@ -3,31 +3,31 @@ l1d,bench_hit_latency_cycles,6
 l1d,bench_l2_requests_per_kcycle,1000
 l1d,bench_peak_sectors_per_kcycle,4000
 l1d,bench_sustained_loads_per_kcycle,3461
-l1d,cell_area_um2,9379.1
+l1d,cell_area_um2,8940.69
 l1d,core_area_um2,118748
 l1d,die_area_um2,119297
 l1d,excepted_endpoints,0
 l1d,exceptions,6
-l1d,hold_slack_ns,0.010718
+l1d,hold_slack_ns,0.003767
 l1d,period_ns,0.952
-l1d,power_mw,218.549
-l1d,setup_slack_ns,0.004783
+l1d,power_mw,217.34
+l1d,setup_slack_ns,0.006948
 l1d,synth_cells,32253
 l1d,timed_endpoints,52660
-l1d,wire_length_um,1.60506e+06
+l1d,wire_length_um,1.63205e+06
 l1d_bank,bench_hit_latency_cycles,6
 l1d_bank,bench_l2_requests_per_kcycle,1000
 l1d_bank,bench_peak_sectors_per_kcycle,4000
 l1d_bank,bench_sustained_loads_per_kcycle,3461
-l1d_bank,cell_area_um2,3136.96
+l1d_bank,cell_area_um2,3126.05
 l1d_bank,core_area_um2,10336.2
 l1d_bank,die_area_um2,17235.5
 l1d_bank,excepted_endpoints,0
 l1d_bank,exceptions,2
-l1d_bank,hold_slack_ns,0.00789
+l1d_bank,hold_slack_ns,0.010025
 l1d_bank,period_ns,0.952
-l1d_bank,power_mw,43.359
-l1d_bank,setup_slack_ns,0.030597
+l1d_bank,power_mw,43.2116
+l1d_bank,setup_slack_ns,0.046011
 l1d_bank,synth_cells,14561
 l1d_bank,timed_endpoints,21542
-l1d_bank,wire_length_um,168533
+l1d_bank,wire_length_um,169536

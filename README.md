@@ -102,6 +102,8 @@ of that day (`runs/clean_signoff.rst`).
 | `make handoff-trial` | reads the hand-off folder back into fresh timing sessions, as a new user would, and times each level and mode at SS |
 | `make latency-netlists` | the load-hit latency on the RTL and on the synthesized and routed netlists of both levels |
 | `make flat-timing-top`, `make scan-sim-top`, `make check-targets-top` | the top's flat timing, its 40-chain scan shift and the targets that sign-off does not measure |
+| `make census-top`, `make power-split-top` | the top's cells by the cause that put them there, at every saved stage, and its sign-off power by partition, cell class and threshold |
+| `make coupling-screen-bank`, `make coupling-screen-top` | a screen of each level's routed parasitics for the nets with the most coupling, with the slack at their sinks (not a crosstalk analysis) |
 
 CI runs `.ci/run`, which calls `make ci` from a fresh clone.
 
