@@ -233,3 +233,22 @@ every level and mode and printed::
 The top linked 67,742 instances and the partition 19,050. The top's +16.0 ps
 is the flow's extraction figure of run 19; sign-off reads +4.8 ps on the same
 layout.
+
+Release 1.2
+-----------
+
+``make handoff`` and ``make handoff-trial`` ran in the clone of the clean
+``make signoff`` of commit ae85e1a (release 1.2), after both levels' sign-off
+runs and beside their release runs, at 23:15 UTC on 2026-12-22. The package
+holds the layouts of that run (run 21's top and the partition with its SLVT
+tree). The trial read every level and mode and printed::
+
+   level     mode     setup ps    setup TNS
+   l1d       func         13.4          0.0
+   l1d       shift      6440.4          0.0
+   l1d_bank  func         41.8          0.0
+   l1d_bank  shift      6489.9          0.0
+   trial: every case read, linked and timed at SS
+
+The top linked 61,117 instances and the partition 18,919. Sign-off reads
++6.9 ps of setup on the top's layout and +46.0 ps on the partition's.

@@ -173,3 +173,26 @@ top-routed    top's routed netlist with the routed partition netlist         6  
 Each case ran 1,214 cycles, two more than at release 1.0, since the L2 fill is
 registered at the pins. It printed ``5 passed, 0 failed`` in 458 s. As before,
 the netlists run without delays and in two states.
+
+Release 1.2
+-----------
+
+``make latency-netlists`` with its default netlists, in the clone of the clean
+``make signoff`` of commit ae85e1a (release 1.2), on the netlists that run
+built: the top of run 21 and the partition with its SLVT tree, at seed 1 on 3
+jobs, beside both levels' release runs, from 22:56 to 23:15 UTC on
+2026-12-22:
+
+============  ============================================================  ======  ===========
+Case          Netlist                                                        Cycles  Time in all
+============  ============================================================  ======  ===========
+rtl           RTL of ae85e1a                                                 6       36 s
+bank-synth    partition's synthesized netlist in the top's RTL               6       164 s
+bank-routed   partition's routed netlist in the top's RTL                    6       247 s
+top-synth     top's synthesized netlist with the routed partition netlist    6       329 s
+top-routed    top's routed netlist with the routed partition netlist         6       359 s
+============  ============================================================  ======  ===========
+
+Each case ran 1,214 cycles, as at release 1.1. It printed ``5 passed, 0
+failed`` in 1,135 s, longer than at release 1.1 because the release runs
+shared the machine.

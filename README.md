@@ -20,73 +20,92 @@ in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.1 is commit b8ce73f, and both levels are signed off.** From a fresh clone of
-that commit with an empty build folder, on 2026-12-22 from 11:27 to 12:55 UTC
-(`runs/release_1_1.rst`), one `make signoff SIGNOFF_JOBS=12` and then one
-`signoff run --release` on each level gave SIGNOFF PASS every time, and the clone did not
-change between the first step and the last. The records of those runs land in the commit
-that follows b8ce73f, which changes only `runs/` and this README.
+**Release 1.2 is commit ae85e1a. Both levels are signed off by `make signoff`, and the
+partition's release run passed; the top's release run had not ended when these records
+landed.** From a fresh clone of that commit with an empty build folder, on 2026-12-22 from
+21:09 UTC (`runs/release_1_2.rst`), one `make signoff SIGNOFF_JOBS=12` gave SIGNOFF PASS on
+both levels, `signoff run --release` gave SIGNOFF PASS on the partition, and the clone did
+not change. The top's release run started at 22:56 and had passed 22 checks, drc and its
+timing audits still running, at 23:42. Its verdict is not part of this release's record, so
+release 1.2 is not cut in full: the next stop records it. The records of these runs land in
+the commit that follows ae85e1a, which changes only `runs/` and this README. Release 1.1
+stays commit b8ce73f; this job's baseline is its layout, rebuilt unchanged from commit
+6af6d27 at the start of the job (`runs/top_20_cell_census.rst`).
 
 - Partition: `make signoff` SIGNOFF PASS, 29 passed (`runs/l1d_bank_signoff_verdict.txt`);
   `signoff run --release` SIGNOFF PASS, 29 passed (`runs/l1d_bank_release_verdict.txt`).
-  Scan shift and targets pass. Mutants 30 of 30 and 20 of 20: the bench's `parity` run
-  now catches mutant 26 (`runs/mutant_survivors.rst`).
-- Top: `make signoff` SIGNOFF PASS, 30 passed (`runs/l1d_signoff_verdict.txt`);
-  `signoff run --release` SIGNOFF PASS, 30 passed (`runs/l1d_release_verdict.txt`). Flat
-  timing across both levels meets every case (`runs/top_flat_timing.txt`), and all 40
-  chains shift from the pins.
-- `make signoff` exited with status 0 and ended with its summary of own checks: 6 passed,
-  1 with listed misses only (the top's clock insertion, 485.1 ps against the own 381 ps,
-  row `top_targets`), 0 failed. Its exit status fails only on a failure that
-  `signoff/pending` does not list.
-- Every stage database, DEF, netlist and SPEF of both levels has the recorded checksum
-  (`runs/stage_checksums.txt`, now with the GDS sums of this run).
-- `make latency-netlists` on the netlists of that run: hit latency 6 on all five cases;
-  `make handoff` and `make handoff-trial` passed from the same clone.
+  Scan shift and targets pass. Mutants 30 of 30 and 20 of 20.
+- Top: `make signoff` SIGNOFF PASS, 30 passed (`runs/l1d_signoff_verdict.txt`), setup
+  +6.9 ps at SS and hold +3.8 ps. Flat timing across both levels meets every case
+  (`runs/top_flat_timing.txt`), and all 40 chains shift from the pins. The release run did
+  not end before these records (above).
+- `make signoff` ended with its summary of own checks: 6 passed, 1 with listed misses only
+  (the top's clock insertion, 402.1 ps against the own 381 ps, row `top_targets`), 0
+  failed. Its exit status was not captured (`runs/release_1_2.rst`).
+- `runs/stage_checksums.txt` holds this run's sums of every stage of both levels.
+- `make latency-netlists`, `make handoff` and `make handoff-trial` passed from the same
+  clone (figures in the table).
+- Targets of the area and power recovery (issue of release 1.2). Power, slack, insertion
+  and overflow come from the release run; the cell counts come from `make census-top` on
+  run 21, whose DEF and netlist the release run rebuilt byte for byte:
+
+  | Figure | Release 1.1 (run 19) | Target | Release 1.2 (run 21) |
+  |---|---|---|---|
+  | top standard cells after routing | 67,734 | at most 45,000 | 61,109 (missed) |
+  | top hold and delay cells | 12,798 (counted in `runs/top_20_cell_census.rst`) | down by half | 7,209, down 44% (missed) |
+  | block power at the workload | 218.55 mW | lower | 217.34 mW (top's own share 44.49 mW against 45.11) |
+  | global route overflow after the tree | 5,254 | 0 | 8,558 (missed) |
+  | registers' mean clock insertion at SS, skew | 485.1 ps, 34.3 ps | at most 381 ps, 47.6 ps | 402.1 ps (missed), 41.9 ps |
+  | top sign-off setup at SS | +4.8 ps | at least +4.8 ps | +6.9 ps |
+
 - Still open (`signoff/pending`, the project's own rows, which the release run neither
-  counts nor prints): the clock insertion; 5,254 tracks of global-route overflow after the
-  tree (design review R8 asks for none; the detailed route is clean); the routed cell count
-  against the plan. Crosstalk is a check that was not run (release notes below).
+  counts nor prints): the clock insertion, the overflow and the cell count, each with its
+  figure and what limits it; the hold cells are in the cell row. The attempts so far are
+  in `runs/top_18_clock_attempts.rst` and `runs/top_21_hold_and_clock.rst`, and the job
+  goes on for all three. Crosstalk is not analysed; a screen of the routed parasitics stands in
+  (release notes below).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Peak throughput | at least 3,988 sectors per 1,000 cycles | 4,000 | bench `test=workload`, in each level's sign-off run of release 1.1's clean `make signoff` | b8ce73f |
-| L2 request rate at full rate | one request a cycle | 1,000 requests per 1,000 cycles with the L2 always ready | bench `test=misses`, same runs | b8ce73f |
-| Load-hit latency, uncontended | at most 6 cycles | 6 in every bench run | same runs | b8ce73f |
-| Load-hit latency on every netlist | at most 6 cycles | 6 on the RTL and on every netlist of both levels of release 1.1 (run 19's top) | `make latency-netlists` in the release clone (`runs/hit_latency_netlists.rst`) | b8ce73f |
+| Peak throughput | at least 3,988 sectors per 1,000 cycles | 4,000 | bench `test=workload`, in each level's sign-off run of release 1.2's clean `make signoff` | ae85e1a |
+| L2 request rate at full rate | one request a cycle | 1,000 requests per 1,000 cycles with the L2 always ready | bench `test=misses`, same runs | ae85e1a |
+| Load-hit latency, uncontended | at most 6 cycles | 6 in every bench run | same runs | ae85e1a |
+| Load-hit latency on every netlist | at most 6 cycles | 6 on the RTL and on every netlist of both levels of release 1.2 (run 21's top) | `make latency-netlists` in the release clone (`runs/hit_latency_netlists.rst`) | ae85e1a |
 | Sustained rate under bank conflicts follows the queue depth | rises with depth | 2,901, 3,176 and 3,461 loads per 1,000 cycles at depth 2, 4 and 8 (built at 8) | `runs/queue_depth_rate.rst` | 41c5367 |
-| Partition sign-off | SIGNOFF PASS | PASS, 29 passed; release run PASS, 29 passed | release 1.1's clean `make signoff` and `signoff run --release` | b8ce73f |
-| Partition setup at SS, 0.952 ns, 5% derates | at least 0 | +30.6 ps | same | b8ce73f (layout of 8794cbd) |
-| Partition hold at FF | at least 0 | +7.9 ps | same | b8ce73f |
-| Partition static drop | at most 0.6% | 0.29% | same | b8ce73f |
-| Partition power at the workload | no figure given | 43.36 mW (macros 37.08 mW); an estimate, the memories have typical views only | same | b8ce73f |
-| Partition cells at synthesis | about 14,600 planned, at most 29,200 | 14,561 | same | b8ce73f |
-| Partition utilization | 54% | 54.6% of the floorplan's core | same | b8ce73f |
-| Partition clock insertion and skew at SS | no figure given | 202.1 ps and 23.8 ps | same | b8ce73f |
-| Top sign-off | SIGNOFF PASS | PASS, 30 passed (drc 3 of 3, ir 2 of 2, record 18 of 18); release run PASS, 30 passed | release 1.1's clean `make signoff` and `signoff run --release` | b8ce73f |
-| Top setup at SS, routed | at least 0 | +4.8 ps (sign-off); +16.0 ps (flow's extraction) | same; run 19 | b8ce73f |
-| Top hold, routed | at least 0 | +10.7 ps (sign-off) | same | b8ce73f |
-| Top static drop | at most 2.4% | 1.73% at the worst rail in release 1.1's clean run (ir, 2 of 2); 1.73% on VDD and 1.69% on VSS at the partitions on run 16, same grid, with the split by layer | same; `runs/top_16_partition_drop.rst` | b8ce73f |
-| Top drc and lvs | no violation beyond a stock block's | drc 3 of 3, lvs 7 of 7 | same | b8ce73f |
-| Flat timing across both levels | setup and hold met at SS and FF, both modes | every case met: +15.9 ps setup at SS, +10.5 ps hold at FF (func) | `make flat-timing-top` in release 1.1's clean run | b8ce73f |
-| Scan | 8 chains a partition, 8 at the top, 40 at the pins | all 40 chains shift from the pins (top chains of 1,388 and 1,389 flops, partition chains of 599 and 600) | `make scan-sim-top` in release 1.1's clean run | b8ce73f |
-| Top cells at synthesis | about 32,000 planned, at most 64,000 | 32,253 | same | b8ce73f |
-| Top detailed route | no violations | 0 | run 19, rebuilt in release 1.1's clean run | b8ce73f |
-| Top global route overflow | none (design review R8) | 5,254 tracks over the adjusted capacity after the tree's repair | same | b8ce73f |
-| Top clock insertion and skew at SS | own target: insertion at most 381 ps, skew at most 47.6 ps | 485.1 ps (missed) and 34.3 ps (29.5 ps at FF) | `make check-targets-top` in release 1.1's clean run | b8ce73f |
-| Strip aspect and channels | 5:1 to 6:1, channels at most 12 um | 795.3 x 150 um (5.30:1), 8 um channels | same | b8ce73f |
-| Top SLVT share | at most 25% of instances | 23.3% (15,805 of 67,734 cells) | same | b8ce73f |
-| Power at the workload | no figure given | 218.5 mW for the block, the partitions' own runs included; an estimate, since the memories have typical views only | sign-off power, run 19 | b8ce73f |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | each level's sign-off run, release 1.1's clean `make signoff` | b8ce73f |
-| Mutants | sign-off's bars | top 29 of 30 and 17 of 20; partition 30 of 30 and 20 of 20; survivors in `runs/mutant_survivors.rst` | same; the release runs give the same | b8ce73f |
-| Hand-off package and trial | every file read back and timed | top setup +16.0 ps (func), partition +26.9 ps (func) at SS from the package | `make handoff`, `make handoff-trial` in the release clone (`runs/handoff_trial.rst`) | b8ce73f |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 passed; release run PASS, 29 passed | release 1.2's clean `make signoff` and `signoff run --release` | ae85e1a |
+| Partition setup at SS, 0.952 ns, 5% derates | at least 0 | +46.0 ps | same | ae85e1a |
+| Partition hold at FF | at least 0 | +10.0 ps | same | ae85e1a |
+| Partition static drop | at most 0.6% | 0.29% | same | ae85e1a |
+| Partition power at the workload | no figure given | 43.21 mW; an estimate, the memories have typical views only | same | ae85e1a |
+| Partition cells at synthesis | about 14,600 planned, at most 29,200 | 14,561 | same | ae85e1a |
+| Partition utilization | 54% | 54.6% of the floorplan's core | same | ae85e1a |
+| Partition clock insertion and skew at SS | no figure given | 169.8 ps and 19.5 ps (SLVT tree; 170.9 ps in its slow view) | same | ae85e1a |
+| Top sign-off | SIGNOFF PASS | PASS, 30 passed (drc 3 of 3, ir 2 of 2, record 18 of 18); release run not ended when recorded | release 1.2's clean `make signoff` and `signoff run --release` | ae85e1a |
+| Top setup at SS, routed | at least 0 (this job: at least +4.8 ps) | +6.9 ps (sign-off); +14.9 ps (flow's extraction) | same; run 21 | ae85e1a |
+| Top hold, routed | at least 0 | +3.8 ps (sign-off) | same | ae85e1a |
+| Top static drop | at most 2.4% | 1.73% at the worst rail in release 1.2's clean run (ir, 2 of 2); 1.73% on VDD and 1.69% on VSS at the partitions on run 16, same grid, with the split by layer | same; `runs/top_16_partition_drop.rst` | ae85e1a |
+| Top drc and lvs | no violation beyond a stock block's | drc 3 of 3, lvs 7 of 7 | same | ae85e1a |
+| Flat timing across both levels | setup and hold met at SS and FF, both modes | every case met: +14.1 ps setup at SS, +8.1 ps hold at FF (func) | `make flat-timing-top` in release 1.2's clean run | ae85e1a |
+| Scan | 8 chains a partition, 8 at the top, 40 at the pins | all 40 chains shift from the pins (top chains of 1,388 and 1,389 flops, partition chains of 599 and 600) | `make scan-sim-top` in release 1.2's clean run | ae85e1a |
+| Top cells at synthesis | about 32,000 planned, at most 64,000 | 32,253 | same | ae85e1a |
+| Top detailed route | no violations | 0 | run 21, rebuilt in release 1.2's clean run | ae85e1a |
+| Top global route overflow | none (design review R8) | 8,558 tracks over the adjusted capacity after the tree's repair (missed; 5,254 in release 1.1) | same | ae85e1a |
+| Top clock insertion and skew at SS | own target: insertion at most 381 ps, skew at most 47.6 ps | 402.1 ps (missed; 485.1 ps in release 1.1) and 41.9 ps (31.4 ps at FF) | `make check-targets-top` in release 1.2's clean run | ae85e1a |
+| Strip aspect and channels | 5:1 to 6:1, channels at most 12 um | 795.3 x 150 um (5.30:1), 8 um channels | same | ae85e1a |
+| Top standard cells after routing (fill, decap and taps left out) | this job: at most 45,000 | 61,109 (missed; 67,734 in release 1.1) | `make census-top` on run 21 (`runs/top_21_hold_and_clock.rst`) | ae85e1a |
+| Top hold and delay cells | this job: half of release 1.1's 12,798 | 7,209, down 44% (missed) | same | ae85e1a |
+| Top SLVT share | at most 25% of instances | 24.5% (14,950 of 61,109 cells) | same | ae85e1a |
+| Power at the workload | no figure given (this job: lower than 218.55 mW) | 217.34 mW for the block, the partitions' own runs included (218.55 mW in release 1.1); an estimate, since the memories have typical views only | sign-off power, release 1.2's clean run | ae85e1a |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | each level's sign-off run, release 1.2's clean `make signoff` | ae85e1a |
+| Mutants | sign-off's bars | top 29 of 30 and 17 of 20; partition 30 of 30 and 20 of 20; survivors in `runs/mutant_survivors.rst` | same; the release runs give the same | ae85e1a |
+| Hand-off package and trial | every file read back and timed | top setup +13.4 ps (func), partition +41.8 ps (func) at SS from the package | `make handoff`, `make handoff-trial` in the release clone (`runs/handoff_trial.rst`) | ae85e1a |
 | Protocol models | no error | no error: 2,076,461 and 596,260 states | `make model` | 5b44375 |
-| Withdrawn 256x128 macro | reached by nothing | no netlist, database or library list reaches it | every CI run (15 steps passed in 607 s on a fresh clone of b8ce73f) | b8ce73f |
+| Withdrawn 256x128 macro | reached by nothing | no netlist, database or library list reaches it | every CI run (16 steps passed in 954 s on a fresh clone of ae85e1a, beside the release run) | ae85e1a |
 
-On this machine a whole run at 12 cores took about 6 minutes for the partition and 32 for
-the top, and release 1.1's clean `make signoff` took 48 minutes in all
-(`runs/release_1_1.rst`); the clean run of commit c675bff took 118 minutes on the machine
-of that day (`runs/clean_signoff.rst`).
+On this machine a whole run at 12 cores took about 10 minutes for the partition and 71 for
+the top in release 1.2's clean `make signoff` (its drc took 59 minutes and the timing
+check's two audit sessions about an hour each, on one thread), against 32 for the top in release 1.1
+(`runs/release_1_1.rst`, `runs/release_1_2.rst`).
 
 ## Running it
 
@@ -117,6 +136,56 @@ you give another count (for example `make signoff SIGNOFF_JOBS=12`). The
 partition's own drop script was retired, because the sign-off command's ir
 check judges the same drop. The specification (section Power grid and IR drop)
 keeps the split of the 3% budget, 0.6% in a partition and 2.4% at the top.
+
+## Release 1.2
+
+Release 1.2 is commit ae85e1a; the commit after it holds the records of its runs
+(`runs/release_1_2.rst`). It hands chip integration the same set of views as release 1.1,
+written by `make handoff` from that commit's clean build. The block's function, ports, pin
+positions on its load/store and L2 edges, outline and constraints are those of release
+1.1, and the bench is release 1.1's, held by the lock. The integration notes give the new
+clock figures and power.
+
+- Verdicts, all from one fresh clone of ae85e1a: partition SIGNOFF PASS, 29 passed, in
+  `make signoff` and in `signoff run --release`; top SIGNOFF PASS, 30 passed, in `make
+  signoff`, its release run not ended when recorded. Top setup +6.9 ps at SS and hold
+  +3.8 ps; partition +46.0 ps and +10.0 ps. The release run gives no verdict on the
+  project's own rows in `signoff/pending`; they stay open below.
+- Changed since release 1.1, and why:
+  - Both levels build their clock trees from SLVT buffers, the top's clock gates are SLVT
+    ICGx4 cells, and the top's root mux takes `clk` straight from the buffer at the pin,
+    where the tree builder had put two needless leaf buffers. The registers' mean insertion
+    at SS fell from 485.1 to 402.1 ps, and the partition's own tree from 196.1 to 170.9 ps.
+    The partition was signed off again on its new tree.
+  - The routed repair no longer pads ends that already meet hold (its hold margin is just
+    under zero). Together with the shorter clock, the top's hold and delay cells fell from
+    12,798 to 7,209, those on scan hops from 5,367 to 1,330.
+  - `make census-top` and `make power-split-top` count the top's cells by cause and split
+    its sign-off power (`runs/top_20_cell_census.rst`); `make coupling-screen-bank` and
+    `make coupling-screen-top` screen the routed parasitics for coupling
+    (`runs/coupling_screen.rst`), and CI runs the screen's test.
+- Tried and not adopted (`runs/top_21_hold_and_clock.rst`): holding the 3,204 longest
+  spine nets to M6 and M7 (the detailed route did not close), placement that keeps fewer of
+  its trial buffers (setup missed into `u_bank0`, or 1,152 cells saved for a moved
+  placement), an own H-tree to the partitions' clk pins (slower than the builder's tree
+  once routed, and two partitions outside the skew window), and the HB delay cells free at
+  every stage (more cells, more overflow).
+- Listed misses (`signoff/pending`), with what limits each:
+  - Clock insertion 402.1 ps against 381 ps: the partitions' clk pins are up to 390 um
+    from the root mux, and the tree reaches them 228 to 267 ps after the clk pin, before
+    the partition's own 170.9 ps.
+  - Cells 61,109 against 45,000, and hold and delay cells down 44%, not half: 15,225 setup
+    cells are repeaters on the spine's long nets, and 4,811 hold cells pad the inputs, whose
+    minimum delay is 0 ps against the registers' mean.
+  - Route overflow 8,558 tracks after the tree (5,254 in release 1.1), at both ends of the
+    load/store field on M2, M4 and M6; the detailed route is clean. No fix of this release
+    acts on it, and the figure moved by thousands of tracks with the placement alone.
+- Not checked: crosstalk is neither repaired nor analysed. The coupling screen flags 54
+  nets of the top (46 on hold, the worst at 9.3 ps of hold with 58% of its capacitance in
+  coupling) and 13 of the partition; it is a screen, not an analysis. Capture with
+  `test_mode` high and `scan_en` low is not timed as a mode of its own. Top sign-off hold is
+  narrower than in release 1.1 (+3.8 ps against +10.7 ps), since the routed repair's
+  padding is gone.
 
 ## Release 1.1
 
