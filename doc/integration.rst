@@ -9,7 +9,7 @@ you, with four bank partitions and 52 SRAM macros inside it, one clock at a
 time and one supply pair. The ports and their rules are in the interface
 document, and the design is in the specification.
 
-Both levels are signed off in release 1.1: one ``make signoff`` of a clean
+Both levels are signed off in release 1.2: one ``make signoff`` of a clean
 checkout of the release commit gives SIGNOFF PASS for the partition and for
 the top. Some of the top's own targets are open (section Estimates and open
 points). The README keeps the sign-off status, the release notes and the
@@ -22,7 +22,9 @@ positions come from run 18, whose pins run 19 keeps (run record *Top runs 17
 and 18: the load/store field's west end, and a wider field*), and the split of
 the static drop by layer comes from run 16 (run record *Top run 16: the static
 drop to the partitions and the fill buffer grid's M6 bends*), whose grid runs
-17 to 19 keep. These figures change with the next layout.
+17 to 19 keep. Run 21, the layout of release 1.2, keeps run 19's floorplan,
+pins, grid and scan chains, and the clock and power figures below come from
+it. These figures change with the next layout.
 
 Outline
 =======
@@ -531,16 +533,17 @@ view, and is an estimate: every timing figure of both levels, the partition's
 Liberty views, the clock arrivals above, the power and the static drop. The
 top's figures also rest on the partition's abstract and Liberty views.
 
-These points are open in release 1.1, and ``signoff/pending`` lists the
+These points are open in release 1.2, and ``signoff/pending`` lists the
 first three:
 
-- The mean clock arrival at the top's registers is 485.1 ps at SS against the
+- The mean clock arrival at the top's registers is 402.1 ps at SS against the
   top's own target of 381 ps (section Clock).
-- The global router leaves 5,254 tracks of overflow after the clock tree on
-  run 19 (run 18's placement), where the design review asks for none (R8). The
-  detailed route of run 19 has no violations.
-- The top holds 67,734 standard cells after routing against 32,253 at
-  synthesis, far more repair, hold and tree buffers than the plan expected.
+- The global router leaves 8,558 tracks of overflow after the clock tree on
+  run 21, where the design review asks for none (R8). The detailed route of
+  run 21 has no violations.
+- The top holds 61,109 standard cells after routing against 32,253 at
+  synthesis, most of them repeaters of the spine's long nets and hold cells of
+  the inputs.
 - Crosstalk is neither repaired nor analysed at either level (section Port
   budgets).
 - Capture with ``test_mode`` high and ``scan_en`` low is not timed as a mode

@@ -1614,11 +1614,11 @@ Points not settled yet
   clock tree, where the design review asks for none (R8,
   ``runs/top_17_field_congestion.rst``). The cut counts of the spine section
   were estimates that the placement exceeds by about half.
-- The mean clock arrival at the top's registers is 485.1 ps at SS on run 19,
-  against the top's own target of 381 ps, because the tree waits for the far
-  partitions, and the 5% derates on that depth take about 50 ps from every
-  path across the levels. Three attempts at a shorter tree reach about 433 ps
-  together and were not adopted (``runs/top_18_clock_attempts.rst``).
+- The mean clock arrival at the top's registers is 402.1 ps at SS on run 21
+  (485.1 ps on run 19), against the top's own target of 381 ps, because the
+  tree waits for the far partitions, and the 5% derates on that depth take
+  about 40 ps from every path across the levels. The attempts are in
+  ``runs/top_18_clock_attempts.rst`` and ``runs/top_21_hold_and_clock.rst``.
 - Crosstalk is neither repaired nor analysed at either level, so no timing
   figure of the block includes coupling delay.
 - The sustained rate against the queue depth was measured at depth 2, 4 and 8
