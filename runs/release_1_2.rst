@@ -2,12 +2,14 @@ Release 1.2: clean make signoff and release runs of commit ae85e1a
 ==================================================================
 
 Every step below ran in one fresh clone of commit ae85e1a with an empty build
-folder, on 2026-12-22 from 21:09 UTC. ``git status`` in the clone was empty
-before the first step and at 23:40, and ``HEAD`` stayed at ae85e1a. The
-top's release run had not ended when these records were written; its verdict
-is not part of them. CI ran on another fresh
-clone of ae85e1a beside the first half hour (16 steps passed, 0 failed, in
-954 s).
+folder, from 21:09 UTC on 2026-12-22 to 01:14 UTC on 2026-12-23. ``git status``
+in the clone was empty before the first step, at 23:40 and after the last,
+and ``HEAD`` stayed at ae85e1a. The top's release run was started first at
+22:56 and ended with the session at 23:42, after 22 checks; it was started
+again at 23:59 on the same build, whose stage checksums (``make
+stage-checksums``, recomputed before and after) had not changed, and passed.
+CI ran on another fresh clone of ae85e1a beside the first half hour (16 steps
+passed, 0 failed, in 954 s).
 
 ==============================================  ==========  ==============================================
 Step                                            Ended       Result
@@ -26,8 +28,8 @@ Step                                            Ended       Result
 ``make handoff``                                23:15:46    every file and the manifest
 ``make handoff-trial``                          23:16:15    every level and mode read and timed at SS
 ``signoff run ... l1d_bank.toml --release``     23:33:11    SIGNOFF PASS, 29 passed (-j 3, 2,220 s)
-``signoff run ... l1d.toml --release``          not ended   22 checks passed by 23:42; drc and the timing
-                                                            audits still running when the records landed
+``signoff run ... l1d.toml --release``          23:42       ended by the end of the session after 22 checks
+``signoff run ... l1d.toml --release``, again   01:13:48    SIGNOFF PASS, 30 passed (-j 12, 4,456 s)
 ==============================================  ==========  ==============================================
 
 
@@ -37,7 +39,11 @@ itself went on untouched, and its exit status was not captured. Its log ends
 with the summary below, which fails only on an unlisted failure. The
 partition's release run ran beside the top's on 3 jobs, with
 ``make latency-netlists``, ``make handoff`` and ``make handoff-trial``; none of
-these writes a file that a sign-off run reads.
+these writes a file that a sign-off run reads. The top's second release run
+ran alone in the clone; layout trials of the next changes ran beside it in
+other build folders, and none of them reads or writes the clone. Its verdict is
+``runs/l1d_release_verdict.txt``, and its figures equal those of the top's
+``make signoff`` run (setup +6.9 ps, hold +3.8 ps, 217.34 mW, record 18 of 18).
 
 The end of make signoff
 -----------------------

@@ -29,4 +29,4 @@ top_19_route_margin,2026-12-22,routed (sign-off slack),4.8,0.0,10.7,5254 after t
 clean_signoff_c675bff,2026-12-22,make signoff from a clean checkout: both levels SIGNOFF PASS (top is run 19 rebuilt),4.8,0.0,10.7,5254 after the tree,0 (router); sign-off drc 3 of 3,79368,67734
 release_1_1_b8ce73f,2026-12-22,make signoff and signoff run --release from a clean checkout: both levels SIGNOFF PASS in each (top is run 19 rebuilt),4.8,0.0,10.7,5254 after the tree,0 (router); sign-off drc 3 of 3,79368,67734
 top_21_hold_and_clock,2026-12-22,routed (sign-off slack from an --only run with --record),6.9,0.0,3.8,8558 after the tree,0 (router),78930,61109
-release_1_2_ae85e1a,2026-12-22,make signoff from a clean checkout: both levels SIGNOFF PASS (top is run 21 rebuilt); partition release run PASS; top release run not ended when recorded,6.9,0.0,3.8,8558 after the tree,0 (router); sign-off drc 3 of 3,78930,61109
+release_1_2_ae85e1a,2026-12-23,make signoff from a clean checkout: both levels SIGNOFF PASS (top is run 21 rebuilt); release runs PASS at both levels (the top's run again after a session end),6.9,0.0,3.8,8558 after the tree,0 (router); sign-off drc 3 of 3,78930,61109

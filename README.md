@@ -20,25 +20,26 @@ in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.2 is commit ae85e1a. Both levels are signed off by `make signoff`, and the
-partition's release run passed; the top's release run had not ended when these records
-landed.** From a fresh clone of that commit with an empty build folder, on 2026-12-22 from
-21:09 UTC (`runs/release_1_2.rst`), one `make signoff SIGNOFF_JOBS=12` gave SIGNOFF PASS on
-both levels, `signoff run --release` gave SIGNOFF PASS on the partition, and the clone did
-not change. The top's release run started at 22:56 and had passed 22 checks, drc and its
-timing audits still running, at 23:42. Its verdict is not part of this release's record, so
-release 1.2 is not cut in full: the next stop records it. The records of these runs land in
-the commit that follows ae85e1a, which changes only `runs/` and this README. Release 1.1
-stays commit b8ce73f; this job's baseline is its layout, rebuilt unchanged from commit
-6af6d27 at the start of the job (`runs/top_20_cell_census.rst`).
+**Release 1.2 is commit ae85e1a, cut in full: both levels are signed off by `make signoff`
+and by `signoff run --release`.** From a fresh clone of that commit with an empty build
+folder, from 21:09 UTC on 2026-12-22 to 01:14 UTC on 2026-12-23 (`runs/release_1_2.rst`),
+one `make signoff SIGNOFF_JOBS=12` gave SIGNOFF PASS on both levels, `signoff run
+--release` gave SIGNOFF PASS on the partition (29 passed) and on the top (30 passed), and the
+clone did not change. The top's release run was first ended by the end of a session after 22
+checks and then run again on the same build, whose stage checksums had not changed. The
+records of these runs land in the two commits that follow ae85e1a's integration notes, which
+change only `runs/` and this README. Release 1.1 stays commit b8ce73f; this job's baseline
+is its layout, rebuilt unchanged from commit 6af6d27 at the start of the job
+(`runs/top_20_cell_census.rst`).
 
 - Partition: `make signoff` SIGNOFF PASS, 29 passed (`runs/l1d_bank_signoff_verdict.txt`);
   `signoff run --release` SIGNOFF PASS, 29 passed (`runs/l1d_bank_release_verdict.txt`).
   Scan shift and targets pass. Mutants 30 of 30 and 20 of 20.
 - Top: `make signoff` SIGNOFF PASS, 30 passed (`runs/l1d_signoff_verdict.txt`), setup
   +6.9 ps at SS and hold +3.8 ps. Flat timing across both levels meets every case
-  (`runs/top_flat_timing.txt`), and all 40 chains shift from the pins. The release run did
-  not end before these records (above).
+  (`runs/top_flat_timing.txt`), and all 40 chains shift from the pins. `signoff run
+  --release` SIGNOFF PASS, 30 passed (`runs/l1d_release_verdict.txt`), with the same
+  figures.
 - `make signoff` ended with its summary of own checks: 6 passed, 1 with listed misses only
   (the top's clock insertion, 402.1 ps against the own 381 ps, row `top_targets`), 0
   failed. Its exit status was not captured (`runs/release_1_2.rst`).
@@ -80,7 +81,7 @@ stays commit b8ce73f; this job's baseline is its layout, rebuilt unchanged from 
 | Partition cells at synthesis | about 14,600 planned, at most 29,200 | 14,561 | same | ae85e1a |
 | Partition utilization | 54% | 54.6% of the floorplan's core | same | ae85e1a |
 | Partition clock insertion and skew at SS | no figure given | 169.8 ps and 19.5 ps (SLVT tree; 170.9 ps in its slow view) | same | ae85e1a |
-| Top sign-off | SIGNOFF PASS | PASS, 30 passed (drc 3 of 3, ir 2 of 2, record 18 of 18); release run not ended when recorded | release 1.2's clean `make signoff` and `signoff run --release` | ae85e1a |
+| Top sign-off | SIGNOFF PASS | PASS, 30 passed (drc 3 of 3, ir 2 of 2, record 18 of 18); release run PASS, 30 passed | release 1.2's clean `make signoff` and `signoff run --release` | ae85e1a |
 | Top setup at SS, routed | at least 0 (this job: at least +4.8 ps) | +6.9 ps (sign-off); +14.9 ps (flow's extraction) | same; run 21 | ae85e1a |
 | Top hold, routed | at least 0 | +3.8 ps (sign-off) | same | ae85e1a |
 | Top static drop | at most 2.4% | 1.73% at the worst rail in release 1.2's clean run (ir, 2 of 2); 1.73% on VDD and 1.69% on VSS at the partitions on run 16, same grid, with the split by layer | same; `runs/top_16_partition_drop.rst` | ae85e1a |
@@ -139,7 +140,7 @@ keeps the split of the 3% budget, 0.6% in a partition and 2.4% at the top.
 
 ## Release 1.2
 
-Release 1.2 is commit ae85e1a; the commit after it holds the records of its runs
+Release 1.2 is commit ae85e1a; the commits after it hold the records of its runs
 (`runs/release_1_2.rst`). It hands chip integration the same set of views as release 1.1,
 written by `make handoff` from that commit's clean build. The block's function, ports, pin
 positions on its load/store and L2 edges, outline and constraints are those of release
@@ -148,7 +149,7 @@ clock figures and power.
 
 - Verdicts, all from one fresh clone of ae85e1a: partition SIGNOFF PASS, 29 passed, in
   `make signoff` and in `signoff run --release`; top SIGNOFF PASS, 30 passed, in `make
-  signoff`, its release run not ended when recorded. Top setup +6.9 ps at SS and hold
+  signoff` and in `signoff run --release`. Top setup +6.9 ps at SS and hold
   +3.8 ps; partition +46.0 ps and +10.0 ps. The release run gives no verdict on the
   project's own rows in `signoff/pending`; they stay open below.
 - Changed since release 1.1, and why:
