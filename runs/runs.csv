@@ -30,3 +30,10 @@ clean_signoff_c675bff,2026-12-22,make signoff from a clean checkout: both levels
 release_1_1_b8ce73f,2026-12-22,make signoff and signoff run --release from a clean checkout: both levels SIGNOFF PASS in each (top is run 19 rebuilt),4.8,0.0,10.7,5254 after the tree,0 (router); sign-off drc 3 of 3,79368,67734
 top_21_hold_and_clock,2026-12-22,routed (sign-off slack from an --only run with --record),6.9,0.0,3.8,8558 after the tree,0 (router),78930,61109
 release_1_2_ae85e1a,2026-12-23,make signoff from a clean checkout: both levels SIGNOFF PASS (top is run 21 rebuilt); release runs PASS at both levels (the top's run again after a session end),6.9,0.0,3.8,8558 after the tree,0 (router); sign-off drc 3 of 3,78930,61109
+top_22_trial9_swelling,2026-12-23,routed (flow report; no sign-off run),18.0,0.0,7.3,2105 after the tree,0 (router),79288,66338
+top_22_trial11_bank_tree_run21_place,2026-12-23,routed (flow report; no sign-off run),41.0,0.0,3.7,8444 after the tree,0 (router),78939,61334
+top_22_trial13_bank_tree,2026-12-23,routed (flow report; no sign-off run),40.3,0.0,1.7,16753 after the tree,0 (router),79051,63480
+top_22_trial14_clock_m6_m7,2026-12-23,routed (flow report; no sign-off run),26.9,0.0,6.0,19533 after the tree,0 (router),79115,63512
+top_22_trial15_bank_tree_swelling,2026-12-23,routed (flow report; no sign-off run),22.0,0.0,-0.9,2656 after the tree,0 (router),79041,65011
+top_22_trial16_hb_at_global_route,2026-12-23,routed (flow report; no sign-off run),27.0,0.0,6.5,8558 after the tree,0 (router),78870,63723
+top_22_trial8_no_m2_rails,2026-12-23,global route after the tree (stopped there),n/a,n/a,n/a,9532 after the tree,not run,n/a,n/a

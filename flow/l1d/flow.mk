@@ -289,6 +289,19 @@ census-top:
 	$(PYTHON) scripts/cell_census.py $(TOP_CENSUS)/6_final.tsv \
 		$(foreach stage,$(TOP_CENSUS_STAGES),--stage $(stage)=$(TOP_CENSUS)/$(stage).tsv) | tee $(TOP_CENSUS)/census.txt
 
+# Reading of the global route after the tree: where the overflow is and which nets cross there
+# (runs/top_22_overflow_and_trunk.rst)
+TOP_READING = $(TOP_BUILD)/reading
+
+.PHONY: route-reading-top
+route-reading-top:
+	READING_STAGE=5_1_grt READING_DIR=$(abspath $(TOP_READING)) $(call top_run,scripts/route_reading.tcl,reading_5_1_grt)
+	@grep -q "^reading: 5_1_grt written" $(TOP_LOGS)/reading_5_1_grt.log \
+		|| (echo "route-reading-top: the dump did not finish"; exit 1)
+	$(PYTHON) scripts/route_reading.py $(TOP_READING) $(TOP_REPORTS)/congestion_post_recover_power.rpt \
+		> $(TOP_READING)/reading.txt
+	@cat $(TOP_READING)/reading.txt
+
 # Run a script on a saved stage with the flow's libraries and settings (TOP_SCRIPT, TOP_SCRIPT_LOG)
 .PHONY: top-script
 top-script:

@@ -61,10 +61,13 @@ is its layout, rebuilt unchanged from commit 6af6d27 at the start of the job
 
 - Still open (`signoff/pending`, the project's own rows, which the release run neither
   counts nor prints): the clock insertion, the overflow and the cell count, each with its
-  figure and what limits it; the hold cells are in the cell row. The attempts so far are
-  in `runs/top_18_clock_attempts.rst` and `runs/top_21_hold_and_clock.rst`, and the job
-  goes on for all three. Crosstalk is not analysed; a screen of the routed parasitics stands in
-  (release notes below).
+  figure and what limits it; the hold cells are in the cell row. Each has had at least three
+  attempts (`runs/top_18_clock_attempts.rst`, `runs/top_21_hold_and_clock.rst`,
+  `runs/top_22_overflow_and_trunk.rst`), and none reached its target without missing
+  another: the best overflow, 2,105 tracks, came with 5,229 more cells; the best hold count,
+  6,781, with 2,614 more cells; a partition tree 23 ps shorter left the top's insertion at
+  401.0 ps on a new placement. Crosstalk is not analysed; a screen of the routed parasitics
+  stands in (release notes below).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -165,6 +168,14 @@ clock figures and power.
     its sign-off power (`runs/top_20_cell_census.rst`); `make coupling-screen-bank` and
     `make coupling-screen-top` screen the routed parasitics for coupling
     (`runs/coupling_screen.rst`), and CI runs the screen's test.
+- Tried after the cut and not adopted (`runs/top_22_overflow_and_trunk.rst`, with a reading
+  of the overflow by `make route-reading-top`): the spine without its M2 rails (overflow
+  9,532), harder swelling of crowded cells in global placement (overflow 2,105, the detailed
+  route clean, but 66,338 cells), the partition's tree in four levels of BUFx16f and BUFx24
+  with SLVT clock gates (169.8 to 146.8 ps in the partition; the top 377.2 ps on run 21's
+  placement with skew 48.4 ps, 401.0 ps on a new one), the clock on M6 and M7 (388.5 ps,
+  skew 61.1 ps), four settings of the tree builder, and the HB delay cells free for the
+  global route's hold repair (6,781 hold and delay cells, 63,723 cells).
 - Tried and not adopted (`runs/top_21_hold_and_clock.rst`): holding the 3,204 longest
   spine nets to M6 and M7 (the detailed route did not close), placement that keeps fewer of
   its trial buffers (setup missed into `u_bank0`, or 1,152 cells saved for a moved
@@ -179,8 +190,11 @@ clock figures and power.
     cells are repeaters on the spine's long nets, and 4,811 hold cells pad the inputs, whose
     minimum delay is 0 ps against the registers' mean.
   - Route overflow 8,558 tracks after the tree (5,254 in release 1.1), at both ends of the
-    load/store field on M2, M4 and M6; the detailed route is clean. No fix of this release
-    acts on it, and the figure moved by thousands of tracks with the placement alone.
+    load/store field on M2, M4 and M6; the detailed route is clean. There the crossbars'
+    wires (2,678 nets across x = 370 um) hold the spine's horizontal layers at 96 to 98%,
+    while M6 above the partitions stays under 40% used from 40 um up, a detour the router
+    does not take for wires that repeaters hold in the spine. No fix of this release acts
+    on it, and the figure moves by thousands of tracks with the placement alone.
 - Not checked: crosstalk is neither repaired nor analysed. The coupling screen flags 54
   nets of the top (46 on hold, the worst at 9.3 ps of hold with 58% of its capacitance in
   coupling) and 13 of the partition; it is a screen, not an analysis. Capture with
