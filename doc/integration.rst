@@ -12,8 +12,8 @@ document, and the design is in the specification.
 Both levels are signed off in release 1.2: one ``make signoff`` of a clean
 checkout of the release commit gives SIGNOFF PASS for the partition and for
 the top. Some of the top's own targets are open (section Estimates and open
-points). The README keeps the sign-off status, the release notes and the
-measured figures, so these notes name only the figures that you need to place
+points). The README keeps the sign-off status and the measured figures, and
+the release notes keep each release's history, so these notes name only the figures that you need to place
 the strip, each with the run that made it. Unless a section names another run,
 the top's figures below come from run 19, the layout of release 1.1, which is
 run 18's placement and clock tree with a new repair on the routed wires (run
@@ -515,6 +515,12 @@ install bus carries no install tag or local number. The pins
 writes its tag entry from its allocation register. An abstract that still has
 them is out of date, and the top leaves its 156 inputs (four partitions of 39)
 open against it.
+
+.. figure:: ../runs/l1d_bank_routed.png
+   :alt: The routed bank partition
+
+   The routed bank partition, with its eight data SRAMs along the north edge
+   and its signal pins along the south edge.
 
 Every partition pin has an input or output delay of 400 ps in the functional
 mode and 3 ns in shift, counted from the mean clock arrival at the partition's
