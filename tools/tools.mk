@@ -18,6 +18,9 @@ PNR_CTS_SKEW_OPTION ?= -max_skew
 # Settings of the place-and-route tool kept in a layout's database, read by the top's floorplan
 PNR_SETTINGS ?= tools/pnr_settings.tcl
 
+# Layer rules of single nets, for the top's wire plan
+PNR_NET_LAYERS ?= tools/net_layers.tcl
+
 # Repair of timing and limits on a routed layout, run as a stage of its own
 PNR_ROUTE_ECO ?= tools/route_eco.tcl
 
