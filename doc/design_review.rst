@@ -18,6 +18,9 @@ that the design carries and the test or run that covers it.
 - Rows C1 to C5 come from a review of the two architecture changes made after
   the RTL freeze (section Changes after the RTL freeze), and row C6 from a
   review of the fix of C1.
+- Rows W1 to W10 come from a review of the wire plan of the spine (section
+  Wire plan of the spine), made before it was built by a reader who had only
+  the requirements, the specification and the plan.
 
 Tests are named as follows:
 
@@ -667,3 +670,137 @@ came from a monitor bound into the RTL for that purpose, which is not kept.
        (53 L2 stores, no unknown control output). A store accepted at the
        edge at which a reset takes effect: not covered, since no run puts an
        L2 accept there.
+
+Wire plan of the spine
+----------------------
+
+The wire plan (specification, sections Spine cuts, Spine tracks and Wire
+plan) holds the far banks' responses and events and the write and install bus
+to M6 and M7. It was reviewed before any build, against the requirements and
+the specification alone. The reader worked every case by hand from the
+specification's wire values and the kit's technology LEF, so the figures in
+the failing cases are the reader's estimates. The builds that cover each row
+are those of ``runs/top_23_wire_plan.rst``, judged at the global route after
+the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - The repairs stand a held wire's repeaters in the spine, under a trunk
+       that runs over the partitions, so each repeater adds an M7 drop and
+       climb and a via stack from M1 to M6. Byte 31 of bank 0's responses,
+       from x = 188 um to the field's byte 31 at x = 662 um, then takes about
+       290 ps of wire with one repeater, against the 250 ps that the plan
+       allows in cycle C6. The write bus to bank 0 takes about 345 ps.
+     - high
+     - The plan's delays are estimates, and the flow's timing on the global
+       route decides. The repairs see each held net with M6 and M7 values
+       and buffer it where the estimate asks. Repeater rows in the channels
+       between the partitions would change the floorplan's rows, taps and
+       grid, and are not part of this plan.
+     - ``runs/top_23_wire_plan.rst``: the global route's setup after its
+       repair was -48.5 to -112.4 ps on builds A to L against -45.0 ps on
+       run 21, and the routed builds D and K met setup in the flow
+       (+18.0 and +15.9 ps at SS). No sign-off run was made.
+   * - W2
+     - The M7 drops and the repeaters' via stacks are not counted. Between
+       x = 250 and 667 um the held nets need about 3,500 vertical crossings
+       at the partitions' south edge, against about 4,100 usable M7 tracks
+       there.
+     - high
+     - The acceptance is the global route after the tree, which counts every
+       layer. The route reading gives M7's use in the crowded windows.
+     - ``runs/top_23_wire_plan.rst``: vertical overflow 55 tracks of 2,322
+       on build D, none of it a window of its own. The detailed routes of
+       builds F and J failed on M6 shorts and V6 cut spacing, not on M7.
+   * - W3
+     - One track a logical net understates the demand. At 370 um run 21 used
+       about 4,090 tracks (the spine's three layers and 540 tracks over
+       bank 1) for 2,530 logical nets, 1.6 a net. At that ratio the plan's
+       65% at 370 um becomes about 105%.
+     - high
+     - The cut tables give the share of each bus and are no acceptance. The
+       specification states the ratio, and the plan is judged on the global
+       route's overflow, whose target is none (row R8).
+     - ``runs/top_23_wire_plan.rst``: build K left 1,620 tracks after the
+       tree, so the plan as built misses the acceptance.
+   * - W4
+     - A 0.288 um M6 strap keeps 0.072 um from a signal wire, so a VSS and
+       VDD pair blocks 13 tracks, not 12, and the partition's straps take
+       226 tracks. The spine's 891 M6 tracks include the top's own straps.
+     - medium
+     - The cut count takes a strap's clearance from its spacing rule, and the
+       specification gives the spine's usable M6 without its straps.
+     - ``scripts/cut_count.py`` on run 21's tables.
+   * - W5
+     - The partition's M6 contract was stated at seven cuts in the top's
+       coordinates, but one abstract stands at four places. Its own wire
+       takes 646 tracks at x = 31 um of the partition, which lands at
+       x = 617 um over bank 3, beside the east window.
+     - medium
+     - The contract is stated in the partition's own coordinates: its M6
+       signal wire takes at most 650 of the 1,453 tracks under any x, and
+       the top owns every other track between the straps.
+       ``scripts/cut_count.py --partition-m6-limit`` holds the abstract to it
+       along the whole width.
+     - The check passes on release 1.2's abstract (646 tracks) and fails
+       when given a limit of 480.
+   * - W6
+     - The top's M7 straps over the partitions shadow about a quarter of the
+       M7 tracks, so a held net that comes down on M7 onto a partition pin
+       under a strap needs an M6 jog.
+     - low
+     - No change. The partition pins are on M5 at the partition's south edge
+       and are reached from the spine below it, where the top's partition
+       straps do not run.
+     - ``runs/top_23_wire_plan.rst``: builds D and K routed with no
+       violations.
+   * - W7
+     - The 40 um release rule keeps pieces that it should free. A repeater
+       at x = 715 um on byte 31 of bank 3's responses leaves two held pieces
+       of about 54 um, one of them wholly in the spine in the east window.
+       The rule's distance was not defined, and pieces that the global
+       route's repair cuts after the release keep the rule.
+     - medium
+     - The distance is the half-perimeter of the piece's pins. The release
+       runs before each global route, and builds are made with 100 um and
+       40 um. Pieces that the global route's repair cuts keep the rule, and
+       this stays open.
+     - ``runs/top_23_wire_plan.rst``: builds F and J, with 40 um, keep 4,300
+       to 6,100 trunks and their detailed routes fail; builds D and K, with
+       100 um, keep 260 and route clean. Pieces cut after the release: not
+       covered yet.
+   * - W8
+     - The clock's own wires are left out of the count, and the clock, on M4
+       to M7, meets the held nets on M6 and M7 where they fill it.
+     - medium
+     - The cut count lists the clock nets at each cut (48 to 133 at the
+       field's cuts on run 21). The clock's insertion and skew are read on
+       each build.
+     - ``runs/top_23_wire_plan.rst``: routed skew 59.2 ps on build D with
+       339 late registers at the field's ends, 54.5 ps with twice the clock's
+       spacing (build K), against 41.9 ps on run 21. Not met.
+   * - W9
+     - The events of banks 0 and 1 seem to cross 667 um, which would make
+       them longer than byte 31 of the responses, and the section Timing
+       budgets still speaks of buffered M4 wire.
+     - low
+     - The 328 nets at 667 um are bank 3's own, whose pins start at
+       x = 586 um, so no count changes. The section Timing budgets now names
+       M6 for the held buses.
+     - ``scripts/cut_count.py`` by bank.
+   * - W10
+     - The plan had no acceptance figure and no check that held nets keep
+       their layers, and its delays were not marked as estimates.
+     - low
+     - The acceptance is no overflow at the global route after the tree,
+       and the delays are marked as estimates. The router reports the held
+       nets that leave their layers at the detailed route.
+     - not covered yet in CI.

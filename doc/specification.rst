@@ -1068,10 +1068,10 @@ table in the interface document.
    * - ``sweep_done``
      - 1 a bank
      - bank and cluster
-   * - Response bus
+   * - Response bus (``rsp_*``)
      - 269 a bank
      - bank and cluster
-   * - Event bus
+   * - Event bus (``mem_*``)
      - 64 a bank
      - bank and cluster
    * - L2 request port
@@ -1085,52 +1085,177 @@ table in the interface document.
      - east column and cluster
 
 The scan chains of each partition run straight down the spine to their pins on
-the south edge, and the top's chains end west of the load/store field, so no
-scan wire crosses a cut.
+the south edge, and the top's chains end west of the load/store field.
 
-Three cuts are counted. The west cut, at the channel between banks 1 and 2,
-carries everything for banks 0 and 1. The east cut, at the channel between
-banks 2 and 3, carries everything for bank 3 and the east column. The middle
-cut lies at the middle of the field. A byte-sliced bus crosses it with the half
-of its bytes that lie on the other side. For example, bytes 16 to 31 of the
-responses of banks 0 and 1 cross it eastward.
+The cut count below is measured on run 21's global route after the tree
+(``make route-reading-top``, then ``scripts/cut_count.py`` on its tables with
+the partition's abstract). Each net is traced back through the repairs'
+repeaters to its logical net, and a logical net crosses a cut when it has
+pins on both sides of it. Cuts at 200 and 770 um lie at the west edge of
+bank 1 and the east edge of bank 3, 303 and 667 um at the two ends of the
+load/store field, 370 and 630 um at the two windows where run 21 overflows,
+and 480 um at the middle of the field.
 
-============================= ========= ========= ========
-Wires in the cut (estimate)   West      Middle    East
-============================= ========= ========= ========
-Shared buses                  529       529       529
-Bank commands, sweep done     26        26        13
-Responses                     538       422       269
-Events                        128       128       64
-L2 request and fill           0         272       631
-Total                         1,221     1,377     1,506
-============================= ========= ========= ========
+============================================= ===== ===== ===== ===== ===== ===== =====
+Logical nets across the cut at x (um)         200   303   370   480   630   667   770
+============================================= ===== ===== ===== ===== ===== ===== =====
+responses and events of banks 0, 1 and 3      318   560   505   424   348   328   0
+write and install, reaching bank 0, 1 or 3    301   308   301   301   302   303   0
+responses and events of bank 2                0     45    71    147   29    0     0
+requests, commands and sweep                  230   239   244   270   236   237   1
+load/store ports                              0     238   216   156   18    38    0
+L2 request and fill ports                     0     0     0     0     0     210   356
+fill buffer read data                         0     25    38    78    170   206   243
+scan chains and other                         0     8     3     9     17    16    0
+the cluster's own logic                       72    676   1,152 654   1,000 751   35
+all                                           921   2,099 2,530 2,039 2,120 2,089 635
+nets as the repairs left them                 926   2,275 2,622 2,289 2,165 2,165 638
+============================================= ===== ===== ===== ===== ===== ===== =====
 
-The middle column assumes that the store-data slots are byte-sliced under the
-field, where the port pins write them, and that bank 2's response and
-write-data pins stand over the byte slices of the field.
+The cluster's own logic is the largest group at the field's ends. At 370 um
+the store buffer's registers alone have 477 nets across, and at 630 and 667 um
+the L2 interface's registers 216 and 301. The earlier estimate of 1,221 to
+1,506 wires counted only the buses between the levels and the L2 port, and it
+placed the worst cut at the east channel, where the measured count is 635.
 
 Spine tracks
 ------------
 
-=========== ============ ============== ======= ===============
-Layer       Pitch (um)   Tracks per um  Share   Usable per um
-=========== ============ ============== ======= ===============
-M2          0.036        22.2           20%     4.4
-M4          0.048        20.8           70%     14.6
-M6          0.064        15.6           65%     10.2
-All three                                       29.2
-=========== ============ ============== ======= ===============
+The router's grid gives each horizontal layer these tracks at every cut. The
+global router keeps 25% of M2 and 15% of the upper layers free (release 1.1's
+adjustments), which leaves the usable figures. M2 and M4 are closed over the
+partitions.
 
-M2 has seven tracks in each 0.27 um row, and the one on the row's supply rail is
-not counted. The widest cut, the east cut with 1,506 wires, needs about
-51.6 um of the 57 um spine on all three layers. On M4 and M6 alone (24.8 tracks
-per um) it would need 61 um, so the east cut depends on the M2 share.
+=========== ============ =========== ============ ===================
+Layer       Pitch (um)   Tracks      Top straps   Usable by the router
+=========== ============ =========== ============ ===================
+spine M2    0.036        1,477                    1,108
+spine M4    0.048        1,188                    1,010
+spine M6    0.064        891         80           689
+=========== ============ =========== ============ ===================
 
-These counts cover only the wires between the levels and the L2 port. The first
-global route of the top (``runs/top_03_route_first_placement.rst``) found the
-partition nets close to these counts and within the tracks, but the top's own
-nets across the cuts on a netlist of 44,574 cells overflowed the spine.
+The top's M6 straps stand in six VSS and VDD pairs across the spine, and a
+pair blocks about 13 tracks, since a 0.288 um strap keeps 0.072 um from a
+signal wire. Over a partition the top has M6 between the partition's 17 strap
+pairs (226 tracks) and its own M6 wire, which the abstract shows. The
+partition's wire varies along it, so the free tracks depend on the cut.
+
+============================================= ===== ===== ===== ===== ===== ===== =====
+M6 tracks over the partition at x (um)        200   303   370   480   630   667   770
+============================================= ===== ===== ===== ===== ===== ===== =====
+the partition's straps                        0     226   226   226   226   226   226
+the partition's own wire                      0     405   24    391   467   345   0
+free                                          1,453 822   1,203 836   760   882   1,227
+usable by the router (85%)                    1,235 699   1,023 711   646   750   1,043
+============================================= ===== ===== ===== ===== ===== ===== =====
+
+On run 21 the spine's three layers are used to 96 to 100% of their grid at
+370 um, while the top's wires over bank 1 there take about 540 of M6's free
+tracks, most of them within 30 um of the spine. That is about 4,090 tracks
+for 2,530 logical nets, or 1.6 tracks a net, since a net also turns, detours
+and meets the straps' vias. The cut counts below therefore give each bus's
+share of the demand, and only the global route decides whether it fits.
+
+Wire plan
+---------
+
+The long buses between the partitions and the cluster are held to M6 and M7
+by a plan, rather than left to the repairs in the spine. Their east-west runs
+then use M6 over the partitions as well as the spine's M6, and they come down
+on M7, while the rest of the spine keeps M2, M4 and M6.
+
+========================================= ============ =====================================
+Bus                                       Layers       Why
+========================================= ============ =====================================
+responses and events of banks 0, 1, 3     M6 and M7    longest wires (up to 475 um), and
+                                                       most of the crossings at 303 to
+                                                       480 um
+write and install, reaching bank 0, 1, 3  M6 and M7    broadcast to the far banks, 301 to
+                                                       308 wires at every cut
+responses and events of bank 2            M2 to M7     over their own byte slices
+requests, commands and sweep              M2 to M7     fan out to every bank from the
+                                                       ports' registers across the field
+ports, fill data, the cluster's logic     M2 to M7     short, or no partition on the way
+========================================= ============ =====================================
+
+Only the trunks of the held nets keep the layers. The plan is built in three
+stages of the flow, with ``BUS_PLAN=1``:
+
+- At the floorplan, the nets on the ``rsp_*``, ``mem_*`` and ``wr_*`` pins of
+  banks 0, 1 and 3 are found by name (1,305 nets) and given M6 and M7, so
+  that placement and its repairs estimate them with M6 and M7 values
+  (11.9 ohm/um and 0.176 fF/um on M6, against 32.3 ohm/um for the other
+  signal wires). Global placement's repairs, which run while the cells still
+  overlap, are kept off them, and the repairs after legalization buffer them.
+  A piece that a repair cuts from a held net takes the rule over.
+- Before each global route, the rule is dropped from every held piece whose
+  pins span less than 100 um (half-perimeter), so that the pins at the field
+  and at the partitions are reached on the lower layers.
+- After the tree, the clock's wires on M4 to M7 get twice their spacing
+  (``CLOCK_NDR_SPACING``), since the clock's leaves at the field's ends
+  otherwise meet the held wires' drops.
+
+Freeing only pieces under 40 um kept about 6,000 trunks, which filled the
+spine's M6 and stopped the detailed route (``runs/top_23_wire_plan.rst``).
+
+With the held buses, the count at each cut becomes this. Held nets may use
+both the spine's M6 and M6 over the partitions, and the others all three
+layers of the spine.
+
+============================================= ===== ===== ===== ===== ===== ===== =====
+Demand against usable tracks at x (um)        200   303   370   480   630   667   770
+============================================= ===== ===== ===== ===== ===== ===== =====
+held nets                                     619   868   806   725   650   631   0
+held nets over the partitions' usable M6      50%   124%  79%   102%  101%  84%   0%
+other nets                                    302   1,231 1,724 1,314 1,470 1,458 635
+all nets over all usable tracks               23%   60%   66%   58%   61%   59%   16%
+the same at 1.6 tracks a net                  36%   96%   106%  93%   98%   94%   26%
+============================================= ===== ===== ===== ===== ===== ===== =====
+
+At 303, 480 and 630 um the held nets fill M6 over the partitions and take up
+to 170 tracks of the spine's M6. At run 21's 1.6 tracks a net, every cut at
+the field stands at 93 to 106% of its usable tracks, against 96 to 100% of
+the spine's alone on run 21, so the count shows where the plan moves the
+demand, not that it fits. The plan is accepted only on a global route after
+the tree with no overflow, the target of row R8 of the design review.
+
+The delays below are estimates. The delay of an unbuffered wire of length *L*
+is about 0.5 *rcL²*. On M6 at SS that is 10 ps at 100 um, 42 ps at 200 um, 94 ps at 300 um and 167 ps at
+400 um, against 28 ps, 112 ps, 252 ps and 448 ps at the other signal wires'
+value. The longest held wire, from byte 31 of bank 0's responses to byte 31
+of the field, runs about 475 um east and 60 um up and down, about 535 um,
+which unbuffered takes about 300 ps. The top's part of cycle C6 is 400 ps
+(section Timing budgets), from which the response multiplexer, the setup of
+the port's response register and the skew take about 120 ps, so the wire may
+take about 250 ps with its driver. One repeater at its middle brings it to
+about 150 ps of wire and 25 ps of cell, so a held wire needs at most one or
+two repeaters where the same wire on M2 and M4 took four to six on run 21. The
+repairs stand them in the spine under the wire, since the channels between
+the partitions have no rows. The write and install bus reaches bank 0 about
+480 um west of the field's middle and needs the same. Wires of 200 um or less
+need none.
+
+The plan changes no function, no pin, no constraint and no budget: the hit
+latency stays at 6 cycles, and the 380 ps and 475 ps port delays are met by
+paths that do not cross the held wires. The clock keeps M4 to M7.
+
+Built this way (run 23's build K), the global route's overflow after the tree
+falls from 8,558 tracks to 1,620, and to 1,853 on a second placement, and the
+detailed route is clean. The setup repeaters stay at about four a held net,
+because the repairs after legalization buffer the held nets much as before,
+and the top's cells after routing stay at 61,111. The hold and delay cells
+(8,392), the registers' skew at SS (54.5 ps) and their mean insertion
+(405.9 ps) are worse than release 1.2's. Release 1.2's flow therefore keeps
+the plan off (``BUS_PLAN=0``).
+
+The partition's M6 contract is stated in the partition's own coordinates,
+since one abstract stands at four places. The partition keeps M6 for its 17
+strap pairs and for its own signal wire, which takes at most 650 of its 1,453
+M6 tracks under any x (646 at x = 31 um on release 1.2's abstract). The top
+owns every other M6 track over it. ``scripts/cut_count.py
+--partition-m6-limit 650`` holds an abstract to the contract along the
+partition's whole width, and a partition that fails it must be counted
+again.
 
 Pin fields
 ----------
@@ -1294,8 +1419,9 @@ transport. Cycle C2 runs from a top register in the cluster to the bank input
 register, and cycle C6 runs from the bank response register to the port
 response register. Out of the 922 ps that a cycle leaves after setup
 uncertainty, the top's part is about 60 ps from clock to output of the sending
-flop, 200 to 300 ps for up to 400 um of buffered M4 wire between the far end of
-the field and the far bank's pins, and about 70 ps for the broadcast fan-out
+flop, 200 to 300 ps for up to 400 um of buffered M4 wire (M6 for the buses
+that the wire plan holds) between the far end of the field and the far bank's
+pins, and about 70 ps for the broadcast fan-out
 or the response multiplexer and the clock skew between the levels, 340 to
 430 ps in all (estimate). The budget gives the top 400 ps and the partition the
 other 522 ps for its path from a pin to its first register, or from its last

@@ -8,6 +8,15 @@ source [file join [file dirname [info script]] clock_root.tcl]
 # then spent 2,840 buffers on them (runs/top_scan_restitch.rst).
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
+# Keep the held buses' drops off the clock's wires
+# The clock's leaves at the field's ends run where the wire plan's trunks come down on M7, and
+# without room of their own they arrived up to 40 ps late there (runs/top_23_wire_plan.rst).
+if {[info exists ::env(CLOCK_NDR_SPACING)] && $::env(CLOCK_NDR_SPACING) ne ""} {
+  create_ndr -name clock_spacing -spacing [list M4:M7 $::env(CLOCK_NDR_SPACING)]
+  assign_ndr -ndr clock_spacing -all_clocks
+  puts "clock: wires on M4 to M7 spaced $::env(CLOCK_NDR_SPACING)"
+}
+
 # Record the tree as built
 estimate_parasitics -placement
 set ::env(CLOCK_REPORT) $::env(REPORTS_DIR)/4_clock_tree.rpt

@@ -61,6 +61,8 @@ export TNS_END_PERCENT        = 100
 # repaired in the hook once the constraints have been read again against the built tree.
 export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_prepare.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock_finish.tcl
+# Clock wire spacing on M4 to M7, as a multiple of the layer's own (empty for none)
+export CLOCK_NDR_SPACING     ?=
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW           = 40
 export CTS_ARGS               = -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
@@ -70,7 +72,22 @@ export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 10
 export CLOCK_REPORT_TCL       = $(abspath $(DESIGN_DIR)/../../scripts/clock_report_top.tcl)
 
+# Wire plan of the spine (specification, section Wire plan), off in release 1.2's flow
+# BUS_PLAN=1 holds the far banks' responses, events and write bus to M6 and M7, keeps global
+# placement's repairs off them and frees their pin pieces before each global route.
+export BUS_PLAN              ?= 0
+export BUS_PLAN_BANKS        ?= u_bank0 u_bank1 u_bank3
+export BUS_PLAN_PINS         ?= rsp_* mem_* wr_*
+export BUS_PLAN_LAYERS       ?= M6-M7
+export BUS_PLAN_FILL_DATA    ?= 0
+export BUS_PLAN_PORTS        ?=
+export BUS_PLAN_RELEASE_SPAN ?= 100
+export BUS_PLAN_RELEASE_SPAN_PIN ?=
+export BUS_PLAN_UNBUFFERED_PLACEMENT ?= 1
+
 # Global and detailed route
+export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/bus_plan_release.tcl
+
 export FASTROUTE_TCL         = $(DESIGN_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -9,3 +9,6 @@ source [file join $flow_dir clock_plan.tcl]
 if {[info exists ::env(PNR_SETTINGS_TCL)] && $::env(PNR_SETTINGS_TCL) ne ""} {
   source $::env(PNR_SETTINGS_TCL)
 }
+
+# Hold the planned buses to their layers
+source [file join $flow_dir bus_plan.tcl]

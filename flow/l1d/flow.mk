@@ -42,6 +42,7 @@ TOP_ORFS = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set: include the to
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	CTS_SKEW_OPTION='$(PNR_CTS_SKEW_OPTION)' \
 	PNR_SETTINGS_TCL=$(if $(PNR_SETTINGS),$(abspath $(PNR_SETTINGS))) \
+	PNR_NET_LAYERS_TCL=$(if $(PNR_NET_LAYERS),$(abspath $(PNR_NET_LAYERS))) \
 	SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH_NETLIST)) \
 	SDC_FILE=$(abspath $(TOP_RESULTS)/1_2_yosys.sdc) \
 	TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
@@ -111,8 +112,8 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.
 
 # Floorplan, scan flops, L2 region, macros, taps and grid
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_DIR)/config.mk \
-		$(addprefix $(TOP_FLOW_DIR)/,pins.tcl strip.tcl floorplan_finish.tcl clock_plan.tcl flow_constraints.tcl) \
-		flow/common/scan_swap.tcl $(PNR_SETTINGS)
+		$(addprefix $(TOP_FLOW_DIR)/,pins.tcl strip.tcl floorplan_finish.tcl clock_plan.tcl flow_constraints.tcl bus_plan.tcl bus_plan_nets.tcl) \
+		flow/common/scan_swap.tcl $(PNR_SETTINGS) $(PNR_NET_LAYERS)
 	@echo "== place-top: floorplan, pins and scan flops"
 	$(TOP_ORFS) do-2_1_floorplan
 
@@ -125,13 +126,14 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_2_floorplan_macro.odb $(TOP_FLO
 	$(TOP_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # Global placement, scan stitching, repair and legalization
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(TOP_FLOW_DIR)/,anchors.tcl anchors_release.tcl place_finish.tcl) $(TOP_FLOW_DIR)/scan_chains.tcl $(TOP_FLOW_DIR)/place_repair.tcl \
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(TOP_FLOW_DIR)/,anchors.tcl anchors_release.tcl place_finish.tcl bus_plan_nets.tcl) $(TOP_FLOW_DIR)/scan_chains.tcl $(TOP_FLOW_DIR)/place_repair.tcl \
 		$(TOP_FLOW_DIR)/wire_rc.tcl
 	@echo "== place-top: placement"
 	$(TOP_ORFS) do-place
 
 # Global route of the placement, with its timing, layer overflow and congestion map
-$(TOP_RESULTS)/3_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/congestion.tcl $(TOP_FLOW_DIR)/fastroute.tcl
+$(TOP_RESULTS)/3_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/congestion.tcl $(TOP_FLOW_DIR)/fastroute.tcl \
+		$(TOP_FLOW_DIR)/bus_plan_release.tcl
 	@echo "== place-top: global route of the placement"
 	$(call top_run,$(TOP_FLOW_DIR)/global_route.tcl,3_grt)
 
@@ -168,8 +170,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/clock_prepa
 
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
+# Global route after the tree with its repair, to judge a layout before the detailed route
+.PHONY: grt-top
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/bus_plan_release.tcl
+	@echo "== grt-top: global route after the tree"
+	$(TOP_ORFS) do-5_1_grt
+	@grep -h "Total  *[0-9]" $(TOP_LOGS)/5_1_grt.log | tail -1
+
 # Global route with repair, detailed route and fill cells
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(PNR_ROUTE_ECO) $(PNR_VT_RECOVER)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/bus_plan_release.tcl $(PNR_ROUTE_ECO) $(PNR_VT_RECOVER)
 	@echo "== route-top: global and detailed route"
 	$(TOP_ORFS) do-route
 	@grep -h "Total  *[0-9]" $(TOP_LOGS)/5_1_grt.log | tail -1

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] bus_plan_release.tcl]
 
 # Route the placement as it stands, clock nets included, before the clock tree and hold
 # repair; the route is kept with its overflow so that the map shows where it lies.

@@ -4,6 +4,13 @@ set flow_dir [file dirname [info script]]
 source [file join $flow_dir anchors_release.tcl]
 source [file join $flow_dir scan_chains.tcl]
 
+# Free the planned nets for the repairs after legalization
+if {$::env(BUS_PLAN) && $::env(BUS_PLAN_UNBUFFERED_PLACEMENT)} {
+  source [file join $flow_dir bus_plan_nets.tcl]
+  unset_dont_touch $::bus_plan_timing_nets
+  puts "wire plan: [llength $::bus_plan_nets] nets free for the repairs"
+}
+
 # Buffer the scan clock at its pin
 # The flow buffers no clock port, and scan_clk would otherwise meet the root mux straight from
 # the pin. The buffer stands at the pin and is kept through the repairs.
