@@ -37,3 +37,21 @@ top_22_trial14_clock_m6_m7,2026-12-23,routed (flow report; no sign-off run),26.9
 top_22_trial15_bank_tree_swelling,2026-12-23,routed (flow report; no sign-off run),22.0,0.0,-0.9,2656 after the tree,0 (router),79041,65011
 top_22_trial16_hb_at_global_route,2026-12-23,routed (flow report; no sign-off run),27.0,0.0,6.5,8558 after the tree,0 (router),78870,63723
 top_22_trial8_no_m2_rails,2026-12-23,global route after the tree (stopped there),n/a,n/a,n/a,9532 after the tree,not run,n/a,n/a
+top_23_A_plan_100um,2026-12-23,global route after the tree (stopped there),-72.9,n/a,-5.6,4370 after the tree,not run,n/a,75677 at global route
+top_23_B_fill_data,2026-12-23,global route after the tree (stopped there),-53.4,n/a,4.8,12163 after the tree,not run,n/a,67014 at global route
+top_23_C_plan_40um,2026-12-23,global route after the tree (stopped there),-78.2,n/a,7.8,4350 after the tree,not run,n/a,71215 at global route
+top_23_D_placement_off,2026-12-23,routed (flow report; no sign-off run),18.0,0.0,5.9,2350 after the tree,0 (router),79023,63549
+top_23_D2_density_046,2026-12-23,global route after the tree (stopped there),-98.1,n/a,11.6,2603 after the tree,not run,n/a,69018 at global route
+top_23_E_requests,2026-12-23,global route after the tree (stopped there),-112.4,n/a,4.9,2999 after the tree,not run,n/a,67917 at global route
+top_23_F_40um,2026-12-23,detailed route stopped (216706 violations after two rounds),n/a,n/a,n/a,1756 after the tree,216706 (router),n/a,n/a
+top_23_G_fill_and_l2,2026-12-23,global route after the tree (detailed route stopped),-54.3,n/a,5.5,1734 after the tree,not run,n/a,64262 at global route
+top_23_G2_density_046,2026-12-23,global route after the tree (stopped there),-48.5,n/a,8.9,700 after the tree,not run,n/a,64400 at global route
+top_23_H_fill_40um,2026-12-23,global route after the tree (stopped there),-76.3,n/a,1.8,1454 after the tree,not run,n/a,63327 at global route
+top_23_I_fill_and_l2_100um,2026-12-23,global route after the tree (stopped there),-57.5,n/a,9.1,3484 after the tree,not run,n/a,64800 at global route
+top_23_J_pin_pieces,2026-12-23,detailed route stopped (174224 violations after two rounds),-56.0,n/a,9.6,2202 after the tree,174224 (router),n/a,63622 at global route
+top_23_J2_pin_pieces,2026-12-23,global route after the tree (stopped there),-66.7,n/a,4.6,2089 after the tree,not run,n/a,67862 at global route
+top_23_K_clock_spacing,2026-12-23,routed (flow report; no sign-off run),15.9,0.0,3.0,1620 after the tree,0 (router),78843,61111
+top_23_K2_density_046,2026-12-23,global route after the tree (stopped there),-71.3,n/a,5.4,1853 after the tree,not run,n/a,68213 at global route
+top_23_Kc_routed_tree_repair,2026-12-23,routed (flow report; no sign-off run),4.6,0.0,9.5,1620 after the tree,0 (router),n/a,61212
+top_23_L_pin_pieces_clock,2026-12-23,global route after the tree (stopped there),-55.4,n/a,9.5,1715 after the tree,not run,n/a,63865 at global route
+top_23_M_hold_margin_0,2026-12-23,routed (flow report; no sign-off run),15.6,0.0,8.7,1620 after the tree,0 (router),78956,62386

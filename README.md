@@ -17,7 +17,8 @@ and the build fails if one does.
 Sign-off below is release 1.2's clean `make signoff` from a fresh clone, whose build has run
 21's DEF and netlist byte for byte, and the release run is `signoff run --release` on that
 build. Targets marked (R) are those of release 1.2's area and power recovery, not of the
-specification.
+specification. The top's overflow, cell, hold-cell and clock targets are in the table of the
+wire plan below.
 
 | Figure | Target | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -35,11 +36,7 @@ specification.
 | Flat timing, both levels | met at SS and FF, both modes | every case, +14.1 ps setup at SS, +8.1 ps hold at FF (func) | `make flat-timing-top`, sign-off | ae85e1a |
 | Scan | 8 chains a partition, 8 at the top, 40 at the pins | all 40 shift from the pins | `make scan-sim-top`, sign-off | ae85e1a |
 | Top detailed route | no violations | 0 | run 21 | ae85e1a |
-| Top global route overflow after the tree | none (design review R8) | 8,558 tracks (missed) | run 21 | ae85e1a |
-| Top clock insertion and skew at SS | own target, at most 381 ps and 47.6 ps | 402.1 ps (missed), 41.9 ps | `make check-targets-top`, sign-off | ae85e1a |
 | Strip aspect and channels | 5:1 to 6:1, at most 12 um | 5.30:1, 8 um | sign-off | ae85e1a |
-| Top cells after routing, without fill, decap and taps | at most 45,000 (R) | 61,109 (missed) | `make census-top`, run 21 | ae85e1a |
-| Top hold and delay cells | half of release 1.1's 12,798 (R) | 7,209 (missed) | `make census-top`, run 21 | ae85e1a |
 | Top SLVT share | at most 25% | 24.5% | `make census-top`, run 21 | ae85e1a |
 | Block power at the workload | below release 1.1's 218.55 mW (R) | 217.34 mW (estimate) | sign-off | ae85e1a |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off | ae85e1a |
@@ -50,17 +47,38 @@ specification.
 
 ## Status
 
-Both levels are signed off, with SIGNOFF PASS in `make signoff` and in the release run.
-Three of the top's own targets stay open, and `signoff/pending` lists each with what limits
-it: the clock insertion, the route overflow and the cell count, which covers the hold cells.
-Crosstalk is not analysed, and a screen of the routed parasitics stands in. The release notes
-(`doc/release_notes.rst`) give the detail and the history of every release. The
-specification, the interface document, the design review and the integration notes are in
-`doc/` beside them.
+Release 1.2, commit ae85e1a, is current. Both levels are signed off, with SIGNOFF PASS in
+`make signoff` and in the release run. Three of the top's own targets stay open, and
+`signoff/pending` lists each with what limits it: the clock insertion, the route overflow and
+the cell count, which covers the hold cells. Crosstalk is not analysed, and a screen of the
+routed parasitics stands in. The release notes (`doc/release_notes.rst`) give the detail and
+the history of every release. The specification, the interface document, the design review
+and the integration notes are in `doc/` beside them.
 
-The figures come from release 1.2, commit ae85e1a. The records of its runs are in commits
-abb731f and cdc75ec, which change only `runs/` and this README. Release 1.1 is commit
-b8ce73f, and release 1.0 is commit e20020d.
+The figures above come from release 1.2. The records of its runs are in commits abb731f and
+cdc75ec, which change only `runs/` and this README. Release 1.1 is commit b8ce73f, and
+release 1.0 is commit e20020d.
+
+### Wire plan of the spine
+
+The specification's section Wire plan holds the far banks' responses, events and write bus
+to M6 and M7, and run 23 (`runs/top_23_wire_plan.rst`) built it in 19 variants. Its best build,
+K, clears most of the global route's overflow with a clean detailed route, but it has more
+hold and delay cells and more skew than release 1.2, and the coupling screen flags 151 top
+nets against 54. No release 1.3 is cut, and the flow keeps the plan off. `make signoff-top
+BUS_PLAN=1 CLOCK_NDR_SPACING='*2'` builds it. The figures are the flow's own, since no build
+had a sign-off run.
+
+| Figure | Target | Release 1.2 (run 21, ae85e1a) | Run 23, build K (be369c8, not adopted) |
+|---|---|---|---|
+| Top global route overflow after the tree's repair | none, with a clean detailed route (design review R8) | 8,558 tracks (missed), clean detailed route | 1,620 tracks, clean detailed route |
+| The same on a second placement of the settings | none or near it | 8,444 to 19,533 on run 22's other placements | 1,853 (placement density 0.46) |
+| Top cells after routing, without fill, decap and taps | at most 45,000 (R) | 61,109 (missed) | 61,111 |
+| Setup repeaters (`make census-top`) | counted by bus, and fewer | 15,225, of which 5,317 on the buses that the plan holds | 14,870, of which 5,226 on the held buses |
+| Top hold and delay cells | 6,399, half of release 1.1's (R), and no more than release 1.2's | 7,209 (missed) | 8,392 |
+| Registers' mean clock insertion and skew at SS | at most 381 ps and 47.6 ps (own target) | 402.1 ps (missed), 41.9 ps | 405.9 ps, 54.5 ps |
+| Top setup at SS and hold at FF after the wire plan | at least +4.8 ps and 0 | +6.9 ps, +3.8 ps (sign-off) | +15.9 ps, +3.0 ps (flow only) |
+| Block power at the workload after the wire plan | no higher than release 1.2's | 217.34 mW (estimate) | not measured |
 
 ## Running it
 
