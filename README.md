@@ -62,7 +62,7 @@ release 1.0 is commit e20020d.
 ### Wire plan of the spine
 
 The specification's section Wire plan holds the far banks' responses, events and write bus
-to M6 and M7, and run 23 (`runs/top_23_wire_plan.rst`) built it in 19 variants. Its best build,
+to M6 and M7, and run 23 (`runs/top_23_wire_plan.rst`) built it in 18 variants. Its best build,
 K, clears most of the global route's overflow with a clean detailed route, but it has more
 hold and delay cells and more skew than release 1.2, and the coupling screen flags 151 top
 nets against 54. No release 1.3 is cut, and the flow keeps the plan off. `make signoff-top
