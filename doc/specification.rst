@@ -1114,9 +1114,8 @@ nets as the repairs left them                 926   2,275 2,622 2,289 2,165 2,16
 
 The cluster's own logic is the largest group at the field's ends. At 370 um
 the store buffer's registers alone have 477 nets across, and at 630 and 667 um
-the L2 interface's registers 216 and 301. The earlier estimate of 1,221 to
-1,506 wires counted only the buses between the levels and the L2 port, and it
-placed the worst cut at the east channel, where the measured count is 635.
+the L2 interface's registers 216 and 301. The crowding lies at the field's
+ends, not at the channels beside bank 2.
 
 Spine tracks
 ------------

@@ -20,7 +20,10 @@ which 544,153 are shorts on M6 and 41,024 cut spacing on V6. Of the M6
 shorts, 541,451 (99.5%) lie in the spine, at y = 0 to 57 um, and 2,702 over
 the partitions. The worst places are M6 windows at y = 13 to 26 um between
 x = 390 and 540 um, "more nets than tracks". The route laid 922,059 um of M6
-against run 21's 360,716 um, and 19,057 nets meet in the M6 shorts. The rule
+against run 21's 360,716 um, and 19,057 nets meet in the M6 shorts. Those
+with the most are ``_12450_`` (912), ``_12451_`` (584), ``_12528_`` (475)
+and the repair's ``net114624`` (472). That build's databases were not kept,
+so their buses cannot be named now. The rule
 took whole nets, and the router hands a net's rule to every piece that a
 repair cuts from it, so the held set grew into thousands of short pieces in
 the cluster. Each of them climbed to M6 over its pins, and the pieces filled
@@ -285,7 +288,11 @@ after the release. Run 21 is release 1.2's layout.
 
 Setup and hold are the global route stage's worst slack on its own wire
 estimate after its repair, at SS and FF. Builds D, F, J and K were routed in
-detail, as was build M, and the routed figures below are the flow's own (``6_timing.rpt``,
+detail, as was build M. Builds D, K and M went to the detailed route with
+1,464 to 2,322 tracks of overflow left, against the rule of routing only a
+clean global route, because their cells and clock after routing decide
+whether the plan can be adopted, and builds F and J went to test whether
+their trunks route. The routed figures below are the flow's own (``6_timing.rpt``,
 ``6_clock.rpt`` and ``make census-top``), with run 21's from the same reports
 of its build. No build of this run had a sign-off run.
 
