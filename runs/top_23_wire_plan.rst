@@ -405,6 +405,44 @@ and all nets 14,629 against 14,948. In build D the legalized repair found
 1,590 slew violations and inserted 4,573 buffers in 2,451 nets. The M6 and
 M7 estimate did not make the repairs leave the held nets unbuffered.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Setup repeaters on the logical nets of each group (routed)
+     - Run 21
+     - Build K
+   * - responses and events of banks 0, 1 and 3 (held)
+     - 2,954
+     - 2,782
+   * - write and install bus to bank 0, 1 or 3 (held)
+     - 2,363
+     - 2,444
+   * - responses and events of bank 2
+     - 470
+     - 448
+   * - requests, commands and sweep
+     - 1,892
+     - 1,925
+   * - L2 request and fill ports
+     - 390
+     - 433
+   * - load/store ports
+     - 581
+     - 298
+   * - fill buffer read data
+     - 1,084
+     - 752
+   * - the cluster's own logic
+     - 5,148
+     - 5,509
+   * - scan chains and other
+     - 66
+     - 38
+   * - all
+     - 14,948
+     - 14,629
+
 The hold cells follow the placement. The global route's hold repair added
 4,508 buffers on run 21 and 4,635 to 12,474 in these builds, most of them on
 the load/store ports' store data and on the scan hops, whose padding is set
