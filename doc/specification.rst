@@ -1243,9 +1243,9 @@ falls from 8,558 tracks to 1,620, and to 1,853 on a second placement, and the
 detailed route is clean. The setup repeaters stay at about four a held net,
 because the repairs after legalization buffer the held nets much as before,
 and the top's cells after routing stay at 61,111. The hold and delay cells
-(8,392), the registers' skew at SS (54.5 ps) and their mean insertion
-(405.9 ps) are worse than release 1.2's. Release 1.2's flow therefore keeps
-the plan off (``BUS_PLAN=0``).
+(8,392), the registers' skew at SS (54.5 ps), their mean insertion
+(405.9 ps) and the sign-off setup at SS (+1.0 ps) are worse than release
+1.2's. Release 1.2's flow therefore keeps the plan off (``BUS_PLAN=0``).
 
 The partition's M6 contract is stated in the partition's own coordinates,
 since one abstract stands at four places. The partition keeps M6 for its 17

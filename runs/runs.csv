@@ -55,3 +55,4 @@ top_23_K2_density_046,2026-12-23,global route after the tree (stopped there),-71
 top_23_Kc_routed_tree_repair,2026-12-23,routed (flow report; no sign-off run),4.6,0.0,9.5,1620 after the tree,0 (router),n/a,61212
 top_23_L_pin_pieces_clock,2026-12-23,global route after the tree (stopped there),-55.4,n/a,9.5,1715 after the tree,not run,n/a,63865 at global route
 top_23_M_hold_margin_0,2026-12-23,routed (flow report; no sign-off run),15.6,0.0,8.7,1620 after the tree,0 (router),78956,62386
+top_23_K_signoff,2026-12-23,sign-off run on build K without GDS (SIGNOFF FAIL: drc and lvs could not run; record),1.0,0.0,6.4,1620 after the tree,not run (no GDS),n/a,61111

@@ -294,7 +294,7 @@ clean global route, because their cells and clock after routing decide
 whether the plan can be adopted, and builds F and J went to test whether
 their trunks route. The routed figures below are the flow's own (``6_timing.rpt``,
 ``6_clock.rpt`` and ``make census-top``), with run 21's from the same reports
-of its build. No build of this run had a sign-off run.
+of its build. Build K's sign-off run is below.
 
 .. list-table::
    :header-rows: 1
@@ -465,6 +465,40 @@ losing another figure, so no release 1.3 is cut, and the flow keeps the plan
 off (``BUS_PLAN=0``); build K's settings are ``BUS_PLAN=1
 CLOCK_NDR_SPACING=*2``.
 
+Sign-off run of build K
+-----------------------
+
+``signoff run signoff/l1d.toml -j 8`` ran on build K's folder from 06:20 UTC
+(3,571 s, excerpt in ``runs/top_23_build_k_signoff.txt``). It gave SIGNOFF
+FAIL with 26 checks passed. Three checks failed. drc and lvs could not run
+because no GDS had been streamed for the build (``make gds-top`` was not run
+on it), and record failed on the wire length, 1.515e+06 um against release
+1.2's recorded 1.632e+06 um, which a new layout is expected to move. Every
+other check passed, with these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off figure
+     - Release 1.2 (run 21)
+     - Build K
+   * - setup at SS
+     - +6.9 ps
+     - +1.0 ps
+   * - hold
+     - +3.8 ps
+     - +6.4 ps
+   * - block power at the workload
+     - 217.34 mW
+     - 216.4 mW
+   * - cell area
+     - 8,940.7 um2
+     - 8,853.9 um2
+
+Build K's sign-off setup is under the job's +4.8 ps, so it loses a figure
+that release 1.2 meets.
+
 The flow with the plan off
 --------------------------
 
@@ -490,8 +524,8 @@ Checks on bad inputs
 What is not done
 ----------------
 
-- No build of this run had a sign-off run, a flat timing run or a scan
-  shift run. Their figures are the flow's.
+- Only build K had a sign-off run, without drc and lvs (no GDS). No build
+  had a flat timing run or a scan shift run.
 - Build K2 was judged at the global route after the tree only.
 - Repeater rows in the channels between the partitions (row W1 of the design
   review) would change the floorplan's rows, taps and grid and were not

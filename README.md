@@ -64,10 +64,11 @@ release 1.0 is commit e20020d.
 The specification's section Wire plan holds the far banks' responses, events and write bus
 to M6 and M7, and run 23 (`runs/top_23_wire_plan.rst`) built it in 18 variants. Its best build,
 K, clears most of the global route's overflow with a clean detailed route, but it has more
-hold and delay cells and more skew than release 1.2, and the coupling screen flags 151 top
-nets against 54. No release 1.3 is cut, and the flow keeps the plan off. `make signoff-top
-BUS_PLAN=1 CLOCK_NDR_SPACING='*2'` builds it. The figures are the flow's own, since no build
-had a sign-off run.
+hold and delay cells and more skew than release 1.2, its sign-off setup is +1.0 ps, and the
+coupling screen flags 151 top nets against 54. Its sign-off run
+(`runs/top_23_build_k_signoff.txt`) ran without drc and lvs, since no GDS was streamed, and is
+no pass. No release 1.3 is cut, and the flow keeps the plan off. `make signoff-top BUS_PLAN=1
+CLOCK_NDR_SPACING='*2'` builds it.
 
 | Figure | Target | Release 1.2 (run 21, ae85e1a) | Run 23, build K (be369c8, not adopted) |
 |---|---|---|---|
@@ -77,8 +78,8 @@ had a sign-off run.
 | Setup repeaters (`make census-top`) | counted by bus, and fewer | 15,225, of which 5,317 on the buses that the plan holds | 14,870, of which 5,226 on the held buses |
 | Top hold and delay cells | 6,399, half of release 1.1's (R), and no more than release 1.2's | 7,209 (missed) | 8,392 |
 | Registers' mean clock insertion and skew at SS | at most 381 ps and 47.6 ps (own target) | 402.1 ps (missed), 41.9 ps | 405.9 ps, 54.5 ps |
-| Top setup at SS and hold at FF after the wire plan | at least +4.8 ps and 0 | +6.9 ps, +3.8 ps (sign-off) | +15.9 ps, +3.0 ps (flow only) |
-| Block power at the workload after the wire plan | no higher than release 1.2's | 217.34 mW (estimate) | not measured |
+| Top setup at SS and hold after the wire plan | at least +4.8 ps and 0 | +6.9 ps, +3.8 ps (sign-off) | +1.0 ps (missed), +6.4 ps (sign-off) |
+| Block power at the workload after the wire plan | no higher than release 1.2's | 217.34 mW (estimate) | 216.4 mW (estimate, sign-off) |
 
 ## Running it
 
