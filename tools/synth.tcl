@@ -58,7 +58,8 @@ set_design_rules -same_polarity
 set_reset_inputs rst_n
 
 # Read the RTL of the level
-set rtl [file join $root rtl]
+# A change after freeze reads a patched copy of rtl/ (eco/eco.mk)
+set rtl [setting SYNTH_RTL [file join $root rtl]]
 set sources [list $rtl/l1d_pkg.sv]
 if {$level eq "l1d_bank"} {
     lappend sources {*}[lsort [glob $rtl/l1d_bank*.sv]]
