@@ -34,6 +34,7 @@ export FLOW_HOME
 -include flow/l1d_bank/flow.mk
 -include flow/l1d/flow.mk
 -include scripts/coupling.mk
+-include eco/eco.mk
 
 # Build products; a flow include may set them first
 BANK_BUILD         ?= build/l1d_bank
