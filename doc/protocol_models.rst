@@ -30,6 +30,10 @@ the fixes below were checked against the rules as first written, for example::
        model/l1d_bank_pipeline.m INSTALL_IN_EMPTY_SLOT=true
 
 ``MODEL_THREADS`` and ``MODEL_LIMIT`` change the thread count and time limit.
+A run that must find a known fault sets ``MODEL_EXPECT`` to an extended regular
+expression. Such a run passes only when the checker stops at a counterexample
+whose failed check matches the expression. It fails when the checker finds no
+error, finds another one or reaches the time limit.
 
 .. list-table:: Runs of ``make model``
    :header-rows: 1
@@ -49,6 +53,18 @@ the fixes below were checked against the rules as first written, for example::
        PENDING_LIMIT=4``
      - tag entries with bad parity after reset and one parity error at any
        later time, up to four pending sectors
+   * - ``pipeline_e1``
+     - pipeline model, ``READ_UPSETS=true POISONED_WAYS_MATCH=true``
+     - one-read parity errors under release 1.2's match rule, which must give
+       the counterexample of fault E1
+   * - ``pipeline_read_parity``
+     - pipeline model, ``READ_UPSETS=true POISONED_WAYS_MATCH=false``
+     - one-read parity errors under release 1.3's match rule
+   * - ``pipeline_both_parity``
+     - pipeline model, ``NUMBERS=1 UPSETS=true READ_UPSETS=true
+       POISONED_WAYS_MATCH=false``
+     - stored and one-read parity errors together under release 1.3's match
+       rule, one line
 
 Message model
 =============
@@ -148,6 +164,14 @@ holds two bytes, and each copy carries a latest flag for each byte as in the
 message model. A sweep's ``sweep_done`` marks every outstanding read of its
 number as belonging to the earlier space, and such data must never be hit.
 
+Tag parity errors are modeled in two forms. With ``UPSETS`` the tag entries
+may have bad parity after reset, and one entry can take a soft error at any
+later time. Such an error stays in the entry until the next primary fill of
+its way rewrites it. With ``READ_UPSETS`` a good entry can be read with bad
+parity while the stored entry stays good. The error is put into the entry
+registered in C3, so only the op then in C4 sees it. It can strike a load, a
+store or a sweep step, on either way and any number of times in a run.
+
 Besides the checks of the message model that apply to one bank (``one way
 holds one line``, ``no tag twice in a set``, ``cached data is the latest``,
 the load hit asserts and the leak invariants), the pipeline model checks:
@@ -165,6 +189,8 @@ the load hit asserts and the leak invariants), the pipeline model checks:
    * - ``primary fill frees a free allocation register``, ``... another way's
        register``
      - a primary fill does not free exactly its own register (R6)
+   * - ``two ways hit one line``
+     - a load or store in C4 matches the line in more than one way (R2)
    * - ``no two allocation registers hold one way``, ``allocation register
        holds a pending way``
      - two registers stand for one way, or a register outlives its way's
@@ -178,8 +204,8 @@ Results
 =======
 
 Measured with ``make model`` from the project root, two threads, on the shared
-build machine while other work kept its load average near 11. The whole target
-took 4 min 16 s, compilation included:
+build machine with other work running. The whole target took 7 min 6 s,
+compilation included:
 
 .. list-table::
    :header-rows: 1
@@ -191,15 +217,27 @@ took 4 min 16 s, compilation included:
      - Verdict
    * - ``messages``
      - 2,076,461
-     - 128 s
+     - 142 s
      - no error
    * - ``pipeline``
      - 596,260
-     - 70 s
+     - 82 s
      - no error
    * - ``pipeline_parity``
      - 92,120
-     - 9 s
+     - 10 s
+     - no error
+   * - ``pipeline_e1``
+     - 19,548
+     - 1 s
+     - expected counterexample, ``no tag twice in a set``
+   * - ``pipeline_read_parity``
+     - 907,799
+     - 89 s
+     - no error
+   * - ``pipeline_both_parity``
+     - 215,970
+     - 15 s
      - no error
 
 Three counterexamples showed faults in the rules as first written. Each is
@@ -261,6 +299,95 @@ or two pending sectors:
      - allocation register already holds the victim way
      - 14,536
 
+One-read parity errors
+======================
+
+Fault E1 comes from a parity error that the ``pipeline_parity`` run cannot
+reach: one read of a tag entry returns bad parity while the entry itself stays
+good. Under release 1.2's rule a way matches while it has a valid or pending
+sector, poisoned or not. A way whose entry reads with bad parity is cleared
+and its pending sectors are poisoned, but they stay pending, so the way stays
+active while its stored entry still holds the line. A tag miss in that access
+allocates another way for the same line. Once the first way's entry reads good
+again, the line matches in two ways, the hit vector has two bits set and the
+encoded hit way can be wrong.
+
+Under release 1.3's rule a way matches only when its effective tag equals the
+request and the way holds a valid sector or a pending sector that is not
+poisoned. The parity clear, victim choice and install are as in release 1.2. A
+poisoned pending sector still keeps its way out of victim choice, and its fill
+clears pending and poison without writing data. ``POISONED_WAYS_MATCH=true``
+gives release 1.2's rule and is the default, so the ``messages``,
+``pipeline`` and ``pipeline_parity`` runs keep their behaviour and state counts.
+
+The ``pipeline_e1`` run stops at ``no tag twice in a set``. Its shortest trace,
+found with one thread, has five cycles. A load of sector 0 misses and allocates
+way 1, a load of sector 1 is a sector miss through way 1's allocation register,
+and the primary fill writes way 1's tag entry. The next load of sector 0 reads
+way 1's entry with bad parity, so way 1 is cleared but keeps its pending sector
+1, and way 0 is allocated for the same line. The check fails at the end of that
+cycle, because way 0's allocation register and way 1's good entry now hold the
+same tag and number.
+
+Release 1.3's rule lets a line be allocated while an earlier allocation of it
+is still live, also without any parity error. A store to the only pending
+sector of a freshly allocated way poisons it, so the way stops matching and
+the next load of that line allocates the other way. Invalidate-all does the
+same to every pending way. Two install reads of one sector are then
+outstanding for two ways, which the miss table allows because its entries are
+kept by ID. The check ``no tag twice in a set`` therefore compares only ways
+that can match (a valid sector or a pending sector that is not poisoned). With
+the check written over every way with a valid or pending sector, release
+1.3's rule failed it after 1,477 states (one thread) with this trace:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Effect
+   * - 1
+     - A load of line A, sector 0 enters C3.
+   * - 2
+     - The load misses and allocates way 1 (allocation register 0, primary
+       read). A full store to A, sector 0 enters C3.
+   * - 3
+     - The store matches way 1 through its register and poisons the pending
+       sector. A load of A, sector 0 enters C3.
+   * - 4
+     - Way 1 holds only a poisoned pending sector, so the load misses and
+       allocates way 0 (register 1). Both registers hold A.
+
+Such a way can never hold its line again. It gets a valid sector only from an
+install into a pending sector that is not poisoned, and a new pending sector
+only from a sector miss, which needs a match, or from an allocation, which
+needs a way with no pending sector and replaces the tag. Its poisoned fills
+write nothing, and its primary fill writes the tag into an empty way. No wrong
+response or install follows, so the check was restated and the rule is not at
+fault. The checks on data are unchanged, because they only look at valid
+sectors and at installs, and the new assert ``two ways hit one line`` checks
+every lookup in C4 directly.
+
+The ``pipeline_read_parity`` and ``pipeline_both_parity`` runs find no error.
+Further runs with ``check_model.sh`` and two threads checked release 1.3's
+rule at other sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Constants
+     - Result
+   * - ``POISONED_WAYS_MATCH=false``
+     - no error, 612,624 states, 67 s
+   * - ``NUMBERS=1 UPSETS=true PENDING_LIMIT=4 READ_UPSETS=true``
+     - no error, 2,477,706 states, 264 s
+   * - ``NUMBERS=1 PARTIAL_STORES=false UPSETS=true PENDING_LIMIT=4
+       READ_UPSETS=true``
+     - no error, 738,790 states, 83 s
+   * - ``UPSETS=true READ_UPSETS=true``
+     - no verdict within 300 s
+
 What the models leave out
 =========================
 
@@ -271,12 +398,22 @@ The sizes are cut to keep each model under five minutes. These limits apply:
   sectors of one line (``ADDRS=2``) take more than five minutes; a run of
   2.69 million states with two requests found no error before it was stopped.
   The pipeline model covers the sector rules.
-- The ``pipeline`` run allows at most two pending sectors at a time, and only
-  ``pipeline_parity`` has parity errors, with one line and full stores. With
-  three pending sectors and good parity a run explored 2.4 million states
-  before the 290 s limit, and with three pending sectors and parity errors a
-  run was stopped after 8.36 million states and 900 s. Neither found an error
-  in the part it explored.
+- The ``pipeline`` run allows at most two pending sectors at a time. Parity
+  errors are only in the pipeline model. ``pipeline_parity`` has stored errors
+  with one line, full stores and four pending sectors. ``pipeline_read_parity``
+  has read errors with two lines and two pending sectors.
+  ``pipeline_both_parity`` has both with one line and two pending sectors.
+  With three pending sectors and good parity a run explored 2.4 million
+  states before the 290 s limit, and with three pending sectors and parity
+  errors a run was stopped after 8.36 million states and 900 s. Neither found
+  an error in the part it explored. Runs with both forms of error and two
+  lines did not finish in 300 s (section One-read parity errors).
+- ``pipeline_parity`` keeps release 1.2's match rule, so release 1.3's rule
+  with stored errors alone is checked only as part of the runs that add read
+  errors.
+- A parity error is bad parity. A read that returns a wrong tag with good
+  parity (an even number of flipped bits in one parity group) is not
+  modeled, because the bank cannot detect it.
 - One bank and one set, so a sweep is one step and ``sweep_done`` comes from
   one bank. The four banks and their separate sweeps are not modeled.
 - No reset, so R5 and stray fills are not covered.
@@ -304,6 +441,9 @@ Decisions made in the models
 
 - A way whose allocation register is live is not checked for parity, because
   the register replaces its tag entry (Q13).
+- A read error is only put on a way with a valid or pending sector and no
+  live allocation register, under either match rule. On any other way bad parity changes nothing in
+  C4, and leaving those ways out keeps the state count down.
 - A permission-fault load hit leaves the PLRU bit alone, since such a hit
   changes no state.
 - The sweep counter moves on when its step is issued, so two idle slots never

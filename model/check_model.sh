@@ -11,6 +11,7 @@ shift 2
 build=${MODEL_BUILD:-build/model}
 threads=${MODEL_THREADS:-2}
 limit=${MODEL_LIMIT:-300}
+expect=${MODEL_EXPECT:-}
 
 fail() {
     echo "model $name: FAIL, $1"
@@ -54,8 +55,22 @@ seconds=$(( $(date +%s) - start ))
 [ $status -eq 124 ] && fail "no verdict within $limit s"
 states=$(sed -n 's/^[[:space:]]*\([0-9][0-9]*\) states, \([0-9][0-9]*\) rules fired.*/\1/p' "$build/$name.log" | tail -n 1)
 [ -n "$states" ] || fail "no state count in $build/$name.log (exit $status)"
+what=$(grep -m 1 -A 2 "error trace for" "$build/$name.log" | sed -n '3s/^[[:space:]]*//p')
+
+# A run with MODEL_EXPECT set passes only on a counterexample whose failed
+# check matches that pattern, so a fault that the model must find stays found.
+if [ -n "$expect" ]; then
+    if [ $status -eq 0 ] && grep -q "No error found" "$build/$name.log"; then
+        fail "no counterexample after $states states, expected $expect"
+    fi
+    [ -n "$what" ] || fail "no error trace in $build/$name.log (exit $status)"
+    echo "$what" | grep -Eq -- "$expect" \
+        || fail "$what after $states states, expected $expect (trace in $build/$name.log)"
+    echo "model $name: PASS, expected counterexample, $what after $states states, $seconds s"
+    exit 0
+fi
+
 if [ $status -ne 0 ] || ! grep -q "No error found" "$build/$name.log"; then
-    what=$(grep -m 1 -A 2 "error trace for" "$build/$name.log" | sed -n '3s/^[[:space:]]*//p')
     fail "${what:-error} after $states states (trace in $build/$name.log)"
 fi
 echo "model $name: PASS, $states states, $seconds s"

@@ -13,6 +13,10 @@ const
   PARTIAL_STORES: true;
   UPSETS: false;
 
+  -- Any read of a good tag entry may return bad parity, any number of times
+  -- in a run, while the stored entry stays good.
+  READ_UPSETS: false;
+
   -- An install loads its fill's permissions into the live allocation register
   -- of its way. False gives the rule without that load.
   ALLOC_TAKES_PERM: true;
@@ -24,6 +28,11 @@ const
   -- The top may put a fill install into the slot left empty after a partial
   -- store. True reads the issue priority of the top literally.
   INSTALL_IN_EMPTY_SLOT: false;
+
+  -- A way with a valid or pending sector matches, poisoned or not. False
+  -- gives release 1.3's rule, in which a way with no valid sector and only
+  -- poisoned pending sectors matches nothing.
+  POISONED_WAYS_MATCH: true;
 
 type
   WayId: scalarset(WAYS);
@@ -143,6 +152,16 @@ begin
   return exists s: SectorId do flags[w][s].pending endexists;
 end;
 
+function HoldsLine(w: WayId): boolean;
+begin
+  if POISONED_WAYS_MATCH then
+    return Occupied(w);
+  endif;
+  return exists s: SectorId do
+    flags[w][s].valid | (flags[w][s].pending & !flags[w][s].poison)
+  endexists;
+end;
+
 -- An allocation register replaces its way's macro entry; a macro entry with
 -- bad parity stands for nothing.
 function Effective(w: WayId; m: Macro): Macro;
@@ -162,7 +181,7 @@ function Matches(w: WayId; m: Macro; n: NumberId): boolean;
 var e: Macro;
 begin
   e := Effective(w, m);
-  return e.good & Occupied(w) & e.number = n;
+  return e.good & HoldsLine(w) & e.number = n;
 end;
 
 function Hits(n: NumberId): boolean;
@@ -174,6 +193,8 @@ function HitWay(n: NumberId): WayId;
 begin
   for w: WayId do
     if Matches(w, c4macro[w], n) then
+      assert !exists v: WayId do v != w & Matches(v, c4macro[v], n) endexists
+        "two ways hit one line";
       return w;
     endif;
   endfor;
@@ -675,6 +696,19 @@ ruleset w: WayId do
   end;
 endruleset;
 
+-- A read error corrupts the entry registered in C3 and leaves the macro
+-- good. Ways with a live register or with nothing valid or pending are left
+-- out, because their bad parity changes nothing in C4.
+ruleset w: WayId do
+  rule "tag read upset"
+    READ_UPSETS & !isundefined(c4macro[w].good)
+    & !HasReg(w) & Occupied(w) & c4macro[w].good
+  ==>
+  begin
+    c4macro[w].good := false;
+  end;
+endruleset;
+
 -- invariants, checked after every clock
 
 function LineNumber(w: WayId): NumberId;
@@ -697,9 +731,12 @@ begin
   return a.good & b.good & a.number = b.number;
 end;
 
+-- Only ways that can match are compared. Under release 1.3's rule a way whose
+-- pending sectors are all poisoned holds no line, although its entry or
+-- register keeps the tag until its fills return.
 invariant "no tag twice in a set"
   forall v: WayId do forall w: WayId do
-    (v != w & Occupied(v) & Occupied(w)) -> !SameLine(v, w)
+    (v != w & HoldsLine(v) & HoldsLine(w)) -> !SameLine(v, w)
   endforall endforall;
 
 invariant "no line filled for a number's earlier space"

@@ -17,4 +17,11 @@ model: model-tools
 	$(MODEL_CHECK) pipeline model/l1d_bank_pipeline.m || status=1; \
 	$(MODEL_CHECK) pipeline_parity model/l1d_bank_pipeline.m \
 		NUMBERS=1 PARTIAL_STORES=false UPSETS=true PENDING_LIMIT=4 || status=1; \
+	MODEL_EXPECT='no tag twice in a set|two ways hit one line|one way holds one line|cached data is the latest|load hit returned' \
+	$(MODEL_CHECK) pipeline_e1 model/l1d_bank_pipeline.m \
+		READ_UPSETS=true POISONED_WAYS_MATCH=true || status=1; \
+	$(MODEL_CHECK) pipeline_read_parity model/l1d_bank_pipeline.m \
+		READ_UPSETS=true POISONED_WAYS_MATCH=false || status=1; \
+	$(MODEL_CHECK) pipeline_both_parity model/l1d_bank_pipeline.m \
+		NUMBERS=1 UPSETS=true READ_UPSETS=true POISONED_WAYS_MATCH=false || status=1; \
 	exit $$status
