@@ -21,6 +21,9 @@ that the design carries and the test or run that covers it.
 - Rows W1 to W10 come from a review of the wire plan of the spine (section
   Wire plan of the spine), made before it was built by a reader who had only
   the requirements, the specification and the plan.
+- Rows E1 and E2 are the faults that a reading of the frozen RTL against the
+  specification found after release 1.2, and rows V1 to V6 come from the
+  reviews of their fixes (section Changes after release 1.2).
 
 Tests are named as follows:
 
@@ -804,3 +807,117 @@ the tree.
        and the delays are marked as estimates. The router reports the held
        nets that leave their layers at the detailed route.
      - not covered yet in CI.
+
+Changes after release 1.2
+-------------------------
+
+Two faults of the frozen RTL were found by reading it against the
+specification and the interface document. No run of the release 1.2 bench
+reaches either. Their fixes are patches in ``eco/`` on copies of ``rtl/``, made
+as engineering changes (specification, section Engineering changes). The bench
+runs that cover them are the extended ``parity`` and ``misses`` runs of the
+patched bench, which fail on release 1.2's RTL and on its routed netlists
+(``runs/eco_25_changes.rst``).
+
+Each fix was reviewed by a reader who had only the requirements, the
+specification and the patch. The first fix of E1 refused the allocation on such
+a tag miss. Its review (rows V1 and V2) and its timing on the routed partition
+(row V6) led to the fix given here, which had a review of its own (row V5). The
+first fix of E2 fed the take of the offered entry into the 64-entry choice; its
+review (row V3) led to the fix given here, reviewed again (row V4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - One bank, one set, one global ID. Loads of lines F, A, C and D fill
+       ways 0, 2, 1 and 3. A load of A sector 1 misses its sector in way 2
+       and its fill R1 is held. A load of A sector 2 reads way 2's tag with
+       one bit inverted, so way 2's valid bits are cleared and sector 1 is
+       poisoned but stays pending. The tag miss allocates way 1 for A. Once
+       that fill writes A's tag, way 2 reads good and still matches through
+       its pending sector, so ways 1 and 2 both hit and the hit way is
+       encoded as 3. A load of A sector 3 then sets pending on way 3, whose
+       fill writes A's data into line D, and a load of D sector 3 returns A's
+       data with status OK.
+     - high (data corruption)
+     - A way matches only if it holds a valid sector or a pending sector that
+       is not poisoned (specification, sections Lookup and Tag parity
+       errors). The cleared way matches nothing, so A is held in way 1
+       alone. An assertion in the lookup checks that at most one such way
+       hits.
+     - ``test=parity`` of the patched bench (sets 20 and 21): "a response
+       whose data is another line's" on release 1.2's RTL and routed
+       netlists, pass on the patched RTL. ``make model``, run
+       ``pipeline_e1``: the counterexample on release 1.2's rule.
+   * - E2
+     - Entries 1 to 63 of the miss table are busy and entry 0 is offered. No
+       read takes it in that cycle, for example because the L2 request queue
+       is full. The table leaves the offered entry out of the next choice,
+       finds nothing and drops its offer, and it keeps leaving entry 0 out
+       while it holds index 0. The read at the head of its FIFO, and every
+       event behind it, waits while an entry is free. When the last free
+       entry is another one, it is offered only every other cycle.
+     - medium (performance)
+     - The table keeps an offered entry that no read takes, and masks entry
+       0 only while it offers something, since a table that offers nothing
+       holds index 0 (specification, section Misses, L2 and the fill
+       buffer). Two assertions check the take and the index.
+     - ``test=misses`` of the patched bench: "a read that waits while an
+       entry is free" on release 1.2's RTL and routed netlists (entry 37:
+       9 edges against at most 8; entry 0: no read in 48 edges), pass on
+       the patched RTL.
+   * - V1
+     - Review of the first fix of E1: refusing the allocation contradicts
+       the specification's "a tag miss allocates a way" and "the access
+       carries on as if the entry were absent".
+     - medium
+     - The fix given in row E1 keeps both rules.
+     - This review table.
+   * - V2
+     - Review of the first fix of E1: the assertion on the hit bits was not
+       limited to lookups.
+     - low
+     - The hit bits are zero outside a compare, and the assertion now checks
+       the ways that hold a line.
+     - RTL assertion in every bench run.
+   * - V3
+     - Review of the first fix of E2: the take of the offered entry entered
+       the 64-entry choice from the L2 interface, a new path on a top that
+       has 6.9 ps of setup slack at SS.
+     - medium
+     - The take now reaches only the load enable of the seven offer flops.
+     - Timing of the top's ECO, not built yet.
+   * - V4
+     - Review of the fix of E2: an entry that frees while nothing is on
+       offer waits one cycle, and a take while nothing is offered would give
+       entry 0 out twice.
+     - low
+     - The one-cycle wait is in the specification. A take needs an offer at
+       the head of the FIFO, and an assertion checks it.
+     - RTL assertion in every bench run.
+   * - V5
+     - Review of the fix of E1, on an error that stays in the word, errors in
+       two ways, a store that poisons a fresh allocation, sweeps and
+       invalidates, and the held fill. The protocol model found that a store
+       which poisons the only pending sector of a fresh allocation leaves the
+       way matching nothing, so the line can be allocated a second time while
+       its first allocation register is live.
+     - open
+     - The review had not ended when this table was written. No wrong
+       response or install follows from the second allocation in the model.
+     - ``make model``, runs ``pipeline_read_parity`` and
+       ``pipeline_both_parity``; ``test=parity``.
+   * - V6
+     - The first fix of E1 put the parity result into the allocation decision
+       behind the free allocation register. On the routed partition that path
+       came to -73.4 ps of setup slack (run 25, attempt 1).
+     - high (timing)
+     - The fix given in row E1 adds one gate behind each way's hit instead.
+     - ``runs/eco_25_changes.rst``: attempts 2 to 4.

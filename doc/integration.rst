@@ -526,6 +526,23 @@ Every partition pin has an input or output delay of 400 ps in the functional
 mode and 3 ns in shift, counted from the mean clock arrival at the partition's
 registers. The specification derives the split in its section Timing budgets.
 
+Changes after release 1.2
+-------------------------
+
+Release 1.3 fixes two faults as engineering changes on release 1.2's routed
+layouts (design review, rows E1 and E2). When it is cut, you take anew:
+
+- the partition's GDS, its Liberty at SS, TT and FF, its netlist and its SPEF;
+- the top's GDS, netlist and SPEF, and the hand-off SDC of both levels.
+
+These stay as in release 1.2, and the change is built to keep them: the
+partition's pins, their order and the LEF outline, what its abstract leaves
+open on M6 to the top (the partition's ECO routes on M2 to M5 only), every
+port, and the placement and clock tree of both levels.
+
+The block has no spare cells, so a change made after its base layers are fixed
+in a chip would have to be an all-layer ECO. That is an open point.
+
 Estimates and open points
 =========================
 
@@ -554,3 +571,5 @@ first three:
   budgets).
 - Capture with ``test_mode`` high and ``scan_en`` low is not timed as a mode
   of its own.
+- The block has no spare cells, so a change after its base layers are fixed is
+  an all-layer ECO (section Changes after release 1.2).

@@ -8,6 +8,81 @@ ASAP7, is a commit of this repository. It hands chip integration the views that
 A level counts as signed off only when the machine's ``signoff`` command gives
 SIGNOFF PASS.
 
+Release 1.3, in progress
+========================
+
+Release 1.2 stays current. Two faults of its frozen RTL were found by reading it
+against the specification (design review, rows E1 and E2), and each is being
+fixed as an engineering change (specification, section Engineering changes).
+``runs/eco_25_changes.rst`` records the work so far:
+
+- The fixes are patches in ``eco/``. The patched bench's ``parity`` and
+  ``misses`` runs fail on release 1.2's RTL and routed netlists, each with its
+  fault's message, and all 12 runs pass on the patched RTL in Verilator.
+- The pipeline model finds E1 as a counterexample on release 1.2's rule and no
+  error with the fix (``make model``).
+- The partition's layout ECO (``make eco-bank``) adds 27 patch cells and 4
+  repair buffers to release 1.2's routed database, moves no start cell and
+  routes clean, but its worst setup slack in the partition's own timing falls
+  from +102.3 ps to +69.2 ps. Sign-off reads the same path at +53.7 ps on
+  release 1.2, so about +20 ps is expected against the target of +44 ps. It has
+  had no sign-off run.
+- The top's ECO, the ECO sign-off configurations, the partition's ECO views
+  and GDS, and the release run are not built.
+
+Wire plan of the spine
+----------------------
+
+The specification's section Wire plan holds the far banks' responses, events
+and write bus to M6 and M7, and run 23 (``runs/top_23_wire_plan.rst``) built it
+in 18 variants. Its best build, K, clears most of the global route's overflow
+with a clean detailed route, but it has more hold and delay cells and more skew
+than release 1.2, its sign-off setup is +1.0 ps, and the coupling screen flags
+151 top nets against 54. Its sign-off run (``runs/top_23_build_k_signoff.txt``)
+ran without drc and lvs, since no GDS was streamed, and is no pass. No release
+1.3 is cut, and the flow keeps the plan off. ``make signoff-top BUS_PLAN=1
+CLOCK_NDR_SPACING='*2'`` builds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.2 (run 21, ae85e1a)
+     - Run 23, build K (be369c8, not adopted)
+   * - Top global route overflow after the tree's repair
+     - none, with a clean detailed route (design review R8)
+     - 8,558 tracks (missed), clean detailed route
+     - 1,620 tracks, clean detailed route
+   * - The same on a second placement of the settings
+     - none or near it
+     - 8,444 to 19,533 on run 22's other placements
+     - 1,853 (placement density 0.46)
+   * - Top cells after routing, without fill, decap and taps
+     - at most 45,000 (R)
+     - 61,109 (missed)
+     - 61,111
+   * - Setup repeaters (``make census-top``)
+     - counted by bus, and fewer
+     - 15,225, of which 5,317 on the buses that the plan holds
+     - 14,870, of which 5,226 on the held buses
+   * - Top hold and delay cells
+     - 6,399, half of release 1.1's (R), and no more than release 1.2's
+     - 7,209 (missed)
+     - 8,392
+   * - Registers' mean clock insertion and skew at SS
+     - at most 381 ps and 47.6 ps (own target)
+     - 402.1 ps (missed), 41.9 ps
+     - 405.9 ps, 54.5 ps
+   * - Top setup at SS and hold after the wire plan
+     - at least +4.8 ps and 0
+     - +6.9 ps, +3.8 ps (sign-off)
+     - +1.0 ps (missed), +6.4 ps (sign-off)
+   * - Block power at the workload after the wire plan
+     - no higher than release 1.2's
+     - 217.34 mW (estimate)
+     - 216.4 mW (estimate, sign-off)
+
 Release 1.2
 ===========
 

@@ -422,7 +422,10 @@ Lookup
 
 Way *w* of the set matches a request when its effective tag equals the
 request's {tag, local number} and the way has at least one valid or pending
-sector. The effective tag of a way is the tag in its allocation register when
+sector. From release 1.3 a pending sector counts here only if it is not
+poisoned (design review, row E1): a way that holds only poisoned pending
+sectors holds no line, since those sectors' fills install nothing. Such a way
+still counts as pending when a victim is chosen. The effective tag of a way is the tag in its allocation register when
 one is live for that set and way, and otherwise the macro entry, provided that
 its parity is good. An allocation register replaces its way's macro entry,
 its permissions included, so the old tag in the macro cannot match after the
@@ -529,6 +532,13 @@ its way's valid bits and poisons its pending sectors, and the access carries on
 as if the entry were absent. The error is not reported at the ports. The next
 access to the line misses and reads it again from the L2.
 
+The cleared way keeps its tag entry and its pending sectors until their fills
+arrive. In release 1.2 such a way still matched through its pending sectors
+once its entry read good again, so a line that a tag miss had meanwhile
+allocated in another way sat in two ways (design review, row E1). From release
+1.3 the way matches nothing while it holds only poisoned pending sectors, so
+the line is held in the new way alone.
+
 Parity is not checked on a way whose allocation register is live, because the
 register replaces the entry. The macro contents are not reset, so checking
 them there would drop the fill of a cold way after reset.
@@ -576,7 +586,18 @@ one bank reach the L2 in issue order, and requests to one address are ordered
 at the L2. A read takes a free miss-table entry when it enters the queue, since
 ``l2_req_id`` must hold from then until the L2 accepts the read. The entry is
 written in the next cycle. While no entry is free, the read waits at the head
-of its FIFO. A store goes out with its data and mask from its slot. A read
+of its FIFO.
+
+The miss table offers one free entry at a time, registered. An offered entry
+that no read takes stays on offer, and the next entry is chosen, lowest first,
+only once the offered one is taken. While no entry is free the table offers
+nothing and holds index 0. An entry that frees can be taken from the second
+cycle after its end, so a read may wait one cycle while an entry is free. In
+release 1.2 the offered entry was left out of the next choice even when no read
+took it, so the last free entry was withheld, or offered every other cycle
+(design review, row E2).
+
+A store goes out with its data and mask from its slot. A read
 selects no slot, so its data and mask are zero. A denied store leaves its FIFO
 without an L2 request. An L2 request, once presented, stays unchanged until the
 L2 accepts it.
@@ -1727,6 +1748,56 @@ At freeze the partition outline is 185.328 x 93 um. The routed partition fills
 54.6% of it (``runs/l1d_bank_signoff_verdict.txt``), so this outline can join
 the locked limits. With it the strip is 795.312 x 150 um (5.30:1), with 8 um
 channels, a 6 um west end and a 24 um east column.
+
+Engineering changes
+===================
+
+A change after the RTL freeze is made as an engineering change order (ECO) on
+the routed databases that ``make`` rebuilds for the release, so that the frozen
+RTL, testbench, constraints and flow scripts keep rebuilding that release byte
+for byte. You make one as follows:
+
+1. Write the RTL fix as a patch in ``eco/``, applied by ``make`` to a copy of
+   ``rtl/``, and the testbench change as a patch of its own, written from this
+   specification by someone other than the fix's author. Each extended run must
+   fail on the frozen RTL and netlists and pass on the patched ones.
+2. Have the fix reviewed before any ECO is built, by a reader who has only the
+   requirements, this specification and the patch.
+3. Synthesize the patched RTL as the level's reference netlist.
+4. Find the nets of the routed netlist that carry the RTL wires that the fix
+   changes. The frozen and the patched RTL are simulated as generic gates beside
+   the routed cells on shared inputs, and every net that is reused is proved
+   equal to its RTL wire by a combinational equivalence check. The patch moves
+   the loads of each such cut net to a new driver, built from nets that carry
+   unchanged wires, and leaves the old driver in place.
+5. Synthesize the patch alone against its budget: each input arrives when its
+   net does on the routed start, and each output is required when the loads it
+   takes over are, and carries their pin capacitance twice over.
+6. Place the patch cells in free sites at the centre of the cells they connect,
+   with every start cell held, repair the patched nets alone, route them again
+   below the layers that the level leaves to its parent, and restore fill and
+   decap.
+
+The budget of each change is the synthesized patch plus the repair of its
+outputs:
+
+============================  ==============================  ==============================
+Figure                        E1, partition                   E2, top
+============================  ==============================  ==============================
+Cut nets (RTL wires)          4 (``hit`` of each way)         8 (``candidate[0]`` and the
+                                                              D inputs of the 7 offer flops)
+Patch cells, synthesized      27 from 48 generic gates        20 from 15 generic gates
+Nets read by the patch        52                              22
+Loads moved                   24, from 4 nets                 from 8 nets
+Cells added                   at most 35 (27 and 8 for        at most 30
+                              repair)
+Start cells removed, resized  0 (fill and decap cells give    0
+                              way in a 1.5 um window)
+Nets rerouted                 at most 100                     at most 60
+============================  ==============================  ==============================
+
+The figures come from ``make eco-bank`` and from the cone of E2, which is not
+built yet (``runs/eco_25_changes.rst``).
 
 Points not settled yet
 ======================

@@ -17,8 +17,8 @@ and the build fails if one does.
 Sign-off below is release 1.2's clean `make signoff` from a fresh clone, whose build has run
 21's DEF and netlist byte for byte, and the release run is `signoff run --release` on that
 build. Targets marked (R) are those of release 1.2's area and power recovery, not of the
-specification. The top's overflow, cell, hold-cell and clock targets are in the table of the
-wire plan below.
+specification. The top's overflow, cell, hold-cell and clock targets are in the release notes, with run 23's
+wire plan (section Wire plan of the spine).
 
 | Figure | Target | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -59,27 +59,19 @@ The figures above come from release 1.2. The records of its runs are in commits 
 cdc75ec, which change only `runs/` and this README. Release 1.1 is commit b8ce73f, and
 release 1.0 is commit e20020d.
 
-### Wire plan of the spine
+### Release 1.3, in progress
 
-The specification's section Wire plan holds the far banks' responses, events and write bus
-to M6 and M7, and run 23 (`runs/top_23_wire_plan.rst`) built it in 18 variants. Its best build,
-K, clears most of the global route's overflow with a clean detailed route, but it has more
-hold and delay cells and more skew than release 1.2, its sign-off setup is +1.0 ps, and the
-coupling screen flags 151 top nets against 54. Its sign-off run
-(`runs/top_23_build_k_signoff.txt`) ran without drc and lvs, since no GDS was streamed, and is
-no pass. No release 1.3 is cut, and the flow keeps the plan off. `make signoff-top BUS_PLAN=1
-CLOCK_NDR_SPACING='*2'` builds it.
-
-| Figure | Target | Release 1.2 (run 21, ae85e1a) | Run 23, build K (be369c8, not adopted) |
-|---|---|---|---|
-| Top global route overflow after the tree's repair | none, with a clean detailed route (design review R8) | 8,558 tracks (missed), clean detailed route | 1,620 tracks, clean detailed route |
-| The same on a second placement of the settings | none or near it | 8,444 to 19,533 on run 22's other placements | 1,853 (placement density 0.46) |
-| Top cells after routing, without fill, decap and taps | at most 45,000 (R) | 61,109 (missed) | 61,111 |
-| Setup repeaters (`make census-top`) | counted by bus, and fewer | 15,225, of which 5,317 on the buses that the plan holds | 14,870, of which 5,226 on the held buses |
-| Top hold and delay cells | 6,399, half of release 1.1's (R), and no more than release 1.2's | 7,209 (missed) | 8,392 |
-| Registers' mean clock insertion and skew at SS | at most 381 ps and 47.6 ps (own target) | 402.1 ps (missed), 41.9 ps | 405.9 ps, 54.5 ps |
-| Top setup at SS and hold after the wire plan | at least +4.8 ps and 0 | +6.9 ps, +3.8 ps (sign-off) | +1.0 ps (missed), +6.4 ps (sign-off) |
-| Block power at the workload after the wire plan | no higher than release 1.2's | 217.34 mW (estimate) | 216.4 mW (estimate, sign-off) |
+Two faults of the frozen RTL were found after release 1.2 (design review, rows E1 and E2). E1
+lets a one-read tag parity error leave a line in two ways of a partition's set, so a load can
+return another line's data with status OK. E2 makes the top's miss table withhold its last
+free entry. The fixes are patches in `eco/` that make applies to copies of `rtl/` and `tb/`,
+and the extended `parity` and `misses` runs fail on release 1.2's RTL and routed netlists and
+pass on the patched RTL (`runs/eco_25_changes.rst`). The partition's layout ECO is built by
+`make eco-bank` on release 1.2's routed database, with no start cell moved and a clean route,
+but its setup slack falls by 33 ps in the partition's own timing, which leaves about +20 ps on
+the path that sign-off reads at +53.7 ps, against a target of +44 ps. The top's ECO, the ECO
+sign-off configurations and the release run are not built yet, so release 1.2 stays current.
+`signoff/pending` lists the open items, and the release notes give the wire plan's results.
 
 ## Running it
 
