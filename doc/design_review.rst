@@ -903,17 +903,25 @@ review (row V3) led to the fix given here, reviewed again (row V4).
        the head of the FIFO, and an assertion checks it.
      - RTL assertion in every bench run.
    * - V5
-     - Review of the fix of E1, on an error that stays in the word, errors in
-       two ways, a store that poisons a fresh allocation, sweeps and
-       invalidates, and the held fill. The protocol model found that a store
-       which poisons the only pending sector of a fresh allocation leaves the
-       way matching nothing, so the line can be allocated a second time while
-       its first allocation register is live.
-     - open
-     - The review had not ended when this table was written. No wrong
-       response or install follows from the second allocation in the model.
+     - Review of the fix of E1. No sequence breaks it, but a store that
+       poisons the only pending sector of a fresh allocation leaves the way
+       matching nothing, so the next load of the line is a tag miss that
+       evicts a valid line and takes a second allocation register, where
+       release 1.2 gave a sector or secondary miss. Four such pairs on one
+       line take every way of the set and every allocation register of the
+       bank until the fills return. The same follows a sweep or an
+       invalidate of all. Data, status and order are unaffected. The review
+       also asked whether the new assertion fires outside a lookup and
+       whether the raw hit bits reach other logic: the hit bits are zero
+       unless a load or store compares, and they reach only the C4
+       decision.
+     - medium (performance)
+     - Open. A bit a way that a parity clear, sweep or invalidate sets and an
+       allocation clears (128 flops a bank) would keep stores as in release
+       1.2. The rate is not measured.
      - ``make model``, runs ``pipeline_read_parity`` and
-       ``pipeline_both_parity``; ``test=parity``.
+       ``pipeline_both_parity`` (the model's first form of "no tag twice in
+       a set" failed on the store case); not in the bench.
    * - V6
      - The first fix of E1 put the parity result into the allocation decision
        behind the free allocation register. On the routed partition that path

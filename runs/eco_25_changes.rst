@@ -79,7 +79,10 @@ specification's wording, and attempt 1 below found it too slow, so the fix was
 replaced by the one in row E1. The first fix of E2 was revised after its review
 and reviewed again, with no sequence found that breaks it. The review of the
 current fix of E1 was started after attempts 2 to 4 had been built, which is
-against the order that the issue asks for. Its result is not in this record.
+against the order that the issue asks for. It found no sequence that breaks the
+fix, and one performance regression (design review, row V5): a store that
+poisons the only pending sector of a fresh allocation makes the next load of
+the line a tag miss that takes a second way and allocation register.
 
 Cones
 -----
