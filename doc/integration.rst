@@ -571,5 +571,7 @@ first three:
   budgets).
 - Capture with ``test_mode`` high and ``scan_en`` low is not timed as a mode
   of its own.
+- The transitions of ``scan_en`` between shift and capture are not timed,
+  since both modes hold it constant.
 - The block has no spare cells, so a change after its base layers are fixed is
   an all-layer ECO (section Changes after release 1.2).

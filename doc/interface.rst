@@ -142,13 +142,15 @@ Transfers
 
 A transfer takes place at each rising edge of ``clk`` at which valid and ready
 are both high. ``req{p}_ready`` is a register output and never depends on
-``req{p}_valid`` in the same cycle. Ready can be low in any cycle. The cache
-puts no rule on a request that has not been accepted, so the load/store unit
-and the L2 may change or withdraw it. Only the fields at the transfer count.
-In a cycle in which a port's valid is low, you can leave its other fields
-unknown. A ready load/store port loads them into a free entry in every cycle
-but keeps them only at a transfer. The cache itself holds an L2 request
-unchanged from the cycle in which it presents it until the L2 accepts it.
+``req{p}_valid`` in the same cycle. Ready is low only while the logic is in
+reset, while the port's skid buffer is full, and in the store cases of section
+Stores at the ports. The cache puts no rule on a request that has not been
+accepted, so the load/store unit and the L2 may change or withdraw it. Only the
+fields at the transfer count. In a cycle in which a port's valid is low, you
+can leave its other fields unknown. A ready load/store port loads them into a
+free entry in every cycle but keeps them only at a transfer. The cache itself
+holds an L2 request unchanged from the cycle in which it presents it until the
+L2 accepts it.
 
 ``l2_fill_ready`` is high in every cycle out of reset in this design, but the
 L2 must still wait for it. When the L2 holds ``l2_req_ready`` low, the request
@@ -175,7 +177,8 @@ both of the port's slots are busy, which bounds one port's store rate
 (specification, section Store path). A port with two stores held by the L2
 accepts no request of any kind, loads included, until the L2 has taken one of
 them and its slot is free. A port that sends no store keeps ready high while
-its skid buffer has room.
+its skid buffer has room. A store with an all-zero mask is legal, changes no
+byte and goes to the L2 with mask 0 like any other store.
 
 Responses
 =========
@@ -352,8 +355,9 @@ Order and conflicts
        acknowledgement misses, unless a miss that ran after the sweep has
        filled the sector again. Other global IDs are not affected.
    * - Control packet against port 0 traffic
-     - The packet stays at port 0's head until it is acknowledged, and the
-       requests behind it on port 0 wait too. Only one recycle or invalidate
+     - The packet stays at port 0's head until it has been carried out, and
+       the requests behind it on port 0 wait too. Their responses can come
+       before the packet's acknowledgement. Only one recycle or invalidate
        runs at a time, and an invalidate-all waits while one runs.
    * - Set-sweep-interval against traffic
      - The data seen by requests does not change, only the rate of forced

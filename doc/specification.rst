@@ -367,11 +367,10 @@ slot and entry for one cycle after the transfer, because the accept is
 registered at the pins (section L2 request queue).
 
 A port holds at most two stores between acceptance and the release of their
-slots. One port can sustain about 0.18 stores a cycle when the L2 takes every
-request (estimate: two slots over a round trip of about eleven cycles from
-acceptance to the release). A port with two stores held by a stalled L2
-accepts nothing, loads included, until the L2 has taken one of them and its
-slot has been released.
+slots. One port can sustain about 0.17 stores a cycle when the L2 takes every
+request (two slots over a round trip of twelve cycles from acceptance to the
+release). A port with two stores held by a stalled L2 accepts nothing, loads
+included, until the L2 has taken one of them and its slot has been released.
 
 Order
 -----
@@ -706,9 +705,10 @@ equals that of the live fill. A later second fill finds the entry no longer
 waiting, but only until a new read takes the same ID: the ID carries no
 generation, so a duplicate fill that arrives after the ID was reused is taken
 as the new read's fill (design review, row C5). The L2 must therefore send one
-fill for each read. The fill register adds one cycle to every miss, and a load miss whose
-entry is the only one ready is answered on its port 8 cycles after its fill is
-accepted. Hits are not affected.
+fill for each read. The fill register adds one cycle to every miss. A fill
+accepted at edge *f* whose entry is the only one ready answers its load at edge
+*f* + 8, the edge at which the load/store unit samples the response. Hits are
+not affected.
 
 ========================================= ===== ======================================
 Register                                  Bits  Content
@@ -787,9 +787,10 @@ queued requests and events of every number.
 Age order and mapping
 ---------------------
 
-The numbers are kept in an exact age order. Every mapped head that is at a
-port marks its number as used in each cycle, whether it leaves or waits, so the
-number that a waiting request needs is never the least recently used one.
+The numbers are kept in an exact age order. Every load or store at a port head
+whose global ID is mapped marks its number as used in each cycle, whether it
+leaves or waits, so the number that a waiting request needs is never the least
+recently used one. Control packets and refused requests mark none.
 Numbers used in the same cycle keep their order among themselves. A new mapping
 becomes the most recently used number, and the request that waited for it is
 at the head of its port and the first to use it.
@@ -813,10 +814,10 @@ Control packets
 ===============
 
 A control packet is a request with the control opcode on port 0. Its command
-is in address bits [1:0]. A packet waits at port 0's head until it can be
-carried out and stays there until it is acknowledged, so the requests behind it
-on port 0 wait too. Its acknowledgement is an ordinary response with the
-packet's tag.
+is in address bits [1:0]. A packet stays at port 0's head until it has been
+carried out, and the requests behind it on port 0 wait too. Their responses can
+come before the packet's acknowledgement, which is an ordinary response with
+the packet's tag.
 
 - Invalidate-all issues the invalidate-all operation in all four banks in one
   cycle and is acknowledged once it has issued. It waits while a recycle or an
@@ -1703,14 +1704,15 @@ failing cases.
    * - Drain of a recycled or invalidated number
      - A flush of every request that had left its port, then a zero count.
    * - Age order of the numbers
-     - Every mapped head at a port marks its number each cycle, leaving or
-       waiting. A new mapping is the most recent number.
+     - Every load or store at a port head with a mapped global ID marks its
+       number each cycle, leaving or waiting. A new mapping is the most recent
+       number.
    * - Global ID of a recycled number
      - Kept until the recycle ends, so every L2 request of the old number
        carries the old global ID.
    * - Invalidate-one-space
      - Drains its number, then sweeps, and keeps the mapping. Port 0 holds the
-       packet until the acknowledgement.
+       packet until it has been carried out.
    * - Invalidate-all
      - First priority. It stops port grants and cancels installs until it
        issues in all four banks in one cycle.

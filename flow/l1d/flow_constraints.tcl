@@ -4,7 +4,8 @@
 # The flow leaves scan_en free so that the shift paths get hold repair, but scan_en only
 # changes with the chains stopped and the 10 ns shift clock selected; timed in one 952 ps
 # cycle from its 380 ps budget it would pull every scan enable buffer into setup repair.
-# This constraint stays in the flow; sign-off times scan_en in the shift mode.
+# This constraint stays in the flow; sign-off holds scan_en constant in both modes and
+# times no path from it.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 

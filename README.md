@@ -23,7 +23,7 @@ wire plan (section Wire plan of the spine).
 | Figure | Target | Measured | Run | Commit |
 |---|---|---|---|---|
 | Peak throughput | at least 3,988 sectors per 1,000 cycles | 4,000 | bench `test=workload`, sign-off | ae85e1a |
-| L2 request rate | one request a cycle | 1,000 requests per 1,000 cycles, L2 always ready | bench `test=misses`, sign-off | ae85e1a |
+| L2 request rate | one request a cycle, the four ports missing in four different banks, L2 always ready | 1,000 requests per 1,000 cycles | bench `test=misses`, sign-off | ae85e1a |
 | Load-hit latency, uncontended | at most 6 cycles | 6 in every bench run and on every netlist | sign-off, `make latency-netlists` | ae85e1a |
 | Rate under bank conflicts | rises with queue depth | 2,901, 3,176 and 3,461 loads per 1,000 cycles at depth 2, 4 and 8 (built at 8) | `runs/queue_depth_rate.rst` | 41c5367 |
 | Sign-off | SIGNOFF PASS | partition 29 passed, top 30 passed | sign-off, release run | ae85e1a |
