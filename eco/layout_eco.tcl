@@ -29,6 +29,13 @@ foreach inst [$block getInsts] {
 }
 note "start: [dict size $start_cells] cells in [setting ECO_START]"
 
+# Record every start net's wiring, by its length and its number of wire entries
+set start_wires {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { dict set start_wires [$net getName] "[$wire getLength]/[$wire length]" }
+}
+
 # Start the incremental global route before any edit, so that it follows them
 set_routing_layers -signal [setting ECO_SIGNAL_LAYERS] -clock [setting ECO_CLOCK_LAYERS]
 set_global_routing_layer_adjustment [setting ECO_SIGNAL_LAYERS] 0.25
@@ -243,6 +250,21 @@ lassign [split [setting ECO_SIGNAL_LAYERS] -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed 7 \
     -output_drc [setting ECO_DRC] -verbose 1
 check_wiring
+
+# Count the nets whose wiring changed, against the change's budget
+# The router rips up any wire outside the layers it is given, so a wrong range reroutes
+# every net that used the layers left out.
+set rerouted 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    set now [expr {$wire eq "NULL" ? "" : "[$wire getLength]/[$wire length]"}]
+    set name [$net getName]
+    if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $now} { incr rerouted }
+}
+note "route: $rerouted nets rerouted against a budget of [setting ECO_REROUTE_LIMIT]"
+if {$rerouted > [setting ECO_REROUTE_LIMIT]} {
+    utl::error ECO 7 "eco: $rerouted nets rerouted, over the budget of [setting ECO_REROUTE_LIMIT]"
+}
 
 # Check again that no start cell moved
 set moved 0

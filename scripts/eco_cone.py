@@ -511,11 +511,28 @@ class Stimulus:
     # strongly to zeros or to ones.
     BIAS = [0.5, 0.5, 0.5, 0.5, 0.9, 0.1, 0.97, 0.03, 0.99, 0.01, 0.995, 0.005, 0.75, 0.25, 0.999, 0.001]
 
+    # Share of patterns in which a group of bits (a register or macro pin bus) takes a share of
+    # its own. With one share for every bit of a pattern, all four tag ways compare equal
+    # together, or none does, so a fix that tells the ways apart changes no sink.
+    DEVIATE = 0.3
+
+    @staticmethod
+    def generator(*key):
+        digest = hashlib.sha256(repr(key).encode()).digest()
+        return np.random.default_rng(int.from_bytes(digest[:8], "little"))
+
+    def share(self, key):
+        group = re.sub(r"\[\d+\]", "", repr(key))
+        if group not in self.cache:
+            generator = self.generator(self.seed, "group", group)
+            own = generator.random((WORDS, 64)) < self.DEVIATE
+            shares = np.array(self.BIAS)[generator.integers(0, len(self.BIAS), (WORDS, 64))]
+            self.cache[group] = np.where(own, shares, np.array(self.BIAS[:WORDS])[:, None])
+        return self.cache[group]
+
     def word(self, key):
         if key not in self.cache:
-            digest = hashlib.sha256(repr((self.seed, key)).encode()).digest()
-            generator = np.random.default_rng(int.from_bytes(digest[:8], "little"))
-            bits = generator.random((WORDS, 64)) < np.array(self.BIAS[:WORDS])[:, None]
+            bits = self.generator(self.seed, key).random((WORDS, 64)) < self.share(key)
             weights = np.uint64(1) << np.arange(64, dtype=np.uint64)
             self.cache[key] = (bits.astype(np.uint64) * weights).sum(axis=1, dtype=np.uint64)
         return self.cache[key]
@@ -948,6 +965,9 @@ def analyse(args):
     changed = [s for s in new.sinks if s in old.sinks
                and not np.array_equal(new_values[new.sinks[s]], old_values[old.sinks[s]])]
     progress(f"{len(changed)} sinks change in the patched RTL")
+    if args.cut and not changed:
+        raise SystemExit("eco_cone: no sink tells the patched RTL from the frozen one on these patterns, "
+                         "so the patch could not be checked")
     result = {"mismatched": mismatched[:200], "unmatched": unmatched[:200], "changed_sinks": len(changed),
               "changed": changed[:200]}
 
@@ -1104,6 +1124,9 @@ def analyse(args):
             progress(f"patch module {args.patch_name} written to {args.patch_module}")
     with open(args.report, "w") as report:
         json.dump(result, report, indent=1, default=str)
+    if args.cut and worse:
+        raise SystemExit(f"eco_cone: {len(worse)} sinks of the patched cells are unequal to the patched RTL, "
+                         f"such as {', '.join(worse[:5])}")
 
 
 if __name__ == "__main__":
