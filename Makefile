@@ -15,6 +15,8 @@ SIGNOFF_JOBS ?= 8
 # recorded layouts and their checksums were made with this count
 REBUILD_THREADS := 4
 LEVELS      := l1d_bank l1d
+# Sign-off configurations of release 1.3's engineering change, on the patched copies
+ECO_LEVELS  := l1d_bank_eco l1d_eco
 
 # CI limits: each step, and the whole sequence (seconds)
 CI_STEP_TIMEOUT ?= 3600
@@ -104,17 +106,21 @@ design-json-check:
 # Sign-off configurations
 signoff-validate:
 	@echo "== signoff-validate: configurations and locked files"
-	$(foreach level,$(LEVELS),$(SIGNOFF) validate signoff/$(level).toml &&) $(SIGNOFF) lock
+	$(foreach level,$(LEVELS) $(ECO_LEVELS),$(SIGNOFF) validate signoff/$(level).toml &&) $(SIGNOFF) lock
 
 # Synthesis of both levels (rules in the tools include)
 synth: synth-bank synth-top
 
-# Function checks from the sources
-signoff-function: $(addprefix signoff-function-,$(LEVELS))
+# Function checks from the sources, on the frozen and on the patched RTL and bench
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
-$(addprefix signoff-function-,$(LEVELS)): signoff-function-%:
-	@echo "== signoff-function-$*: lock, design, bench and mutants"
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_$*
+signoff-function: $(addprefix signoff-function-,$(LEVELS) $(ECO_LEVELS))
+
+$(addprefix signoff-function-,$(ECO_LEVELS)): eco-src
+
+$(addprefix signoff-function-,$(LEVELS) $(ECO_LEVELS)): signoff-function-%:
+	@echo "== signoff-function-$*: lock, design, bench, mutants and coverage"
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_$*
 
 # Constraints and taps before routing
 early: $(addprefix early-,$(LEVELS))
@@ -173,14 +179,15 @@ ci:
 # with its figure.
 OWN_CHECKS_DIR ?= build/checks
 OWN_CHECK = OWN_CHECKS_DIR=$(abspath $(OWN_CHECKS_DIR)) bash scripts/own_check.sh
-OWN_CHECK_NAMES := scan-sim-bank check-targets-bank signoff-l1d_bank \
-                   check-targets-top flat-timing-top scan-sim-top signoff-l1d
+OWN_CHECK_NAMES = scan-sim-bank check-targets-bank signoff-l1d_bank \
+                  check-targets-top flat-timing-top scan-sim-top signoff-l1d $(ECO_OWN_CHECK_NAMES)
 
 .PHONY: signoff own-checks
 signoff:
 	rm -rf $(OWN_CHECKS_DIR)
 	$(MAKE) --no-print-directory signoff-bank || echo "signoff: signoff-bank failed, see the summary"
 	$(MAKE) --no-print-directory signoff-top || echo "signoff: signoff-top failed, see the summary"
+	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory own-checks
 
 # The summary alone, on the logs that the last make signoff left

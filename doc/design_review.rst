@@ -811,20 +811,24 @@ the tree.
 Changes after release 1.2
 -------------------------
 
-Two faults of the frozen RTL were found by reading it against the
-specification and the interface document. No run of the release 1.2 bench
-reaches either. Their fixes are patches in ``eco/`` on copies of ``rtl/``, made
-as engineering changes (specification, section Engineering changes). The bench
-runs that cover them are the extended ``parity`` and ``misses`` runs of the
-patched bench, which fail on release 1.2's RTL and on its routed netlists
-(``runs/eco_25_changes.rst``).
+Four faults of the frozen RTL were found by reading it against the
+specification, the interface document and the requirements. No run of the
+release 1.2 bench reaches any of them. Their fixes are patches in ``eco/`` on
+copies of ``rtl/``, made as engineering changes (specification, section
+Engineering changes). The bench runs that cover them are the extended
+``parity``, ``misses`` and ``recycle`` runs of the patched bench, which fail on
+release 1.2's RTL, and a structural check of the top's netlist for E4
+(``runs/eco_25_changes.rst``, ``runs/eco_26_release_1_3.rst``).
 
 Each fix was reviewed by a reader who had only the requirements, the
 specification and the patch. The first fix of E1 refused the allocation on such
 a tag miss. Its review (rows V1 and V2) and its timing on the routed partition
 (row V6) led to the fix given here, which had a review of its own (row V5). The
 first fix of E2 fed the take of the offered entry into the 64-entry choice; its
-review (row V3) led to the fix given here, reviewed again (row V4).
+review (row V3) led to the fix given here, reviewed again (row V4). The fixes of
+E3 and E4 had one review together (rows V7 to V9), which came after the first
+layout runs of release 1.3 had started. Its one change to the RTL, in an
+assertion, leaves the synthesized netlist byte for byte as it was.
 
 .. list-table::
    :header-rows: 1
@@ -873,6 +877,39 @@ review (row V3) led to the fix given here, reviewed again (row V4).
        entry is free" on release 1.2's RTL and routed netlists (entry 37:
        9 edges against at most 8; entry 0: no read in 48 edges), pass on
        the patched RTL.
+   * - E3
+     - All 16 local numbers are mapped. Port 2 presents a load with a new
+       global ID X, and ports 0, 1 and 3 present loads with further new IDs
+       back to back. The context table takes up the unmapped ID of the
+       lowest-numbered port that waits, and ports 0 and 1 each present their
+       next new ID while the other's recycle runs, so one of them always wins.
+       X has no response after 4,000 cycles, and port 3 waits in the same
+       way.
+     - high (a port hangs)
+     - A two-bit pointer holds the port taken up last, and the search starts
+       after it, so a waiting ID is taken up after at most three others
+       (specification, sections Context table and recycling and Bounds). An
+       assertion checks that a capture takes a port that waits.
+     - ``test=recycle`` of the patched bench, for each port as the waiting
+       one: "a new global ID that waits past its turn" on release 1.2's RTL
+       and on the RTL with E1 and E2 alone, pass with the fix (the waiting
+       load answered after at most 217 cycles).
+   * - E4
+     - The requirements ask for clock gates on the bank pipelines and the fill
+       buffer. Both clock pins of each fill buffer register file run from the
+       ungated root, and its read and write enables stop neither, so the four
+       macros draw their clock power in every cycle (23.13 mW of the block's
+       217.34 mW at the workload, run 19, an estimate on typical views).
+     - medium (power)
+     - Each register file's write clock is gated by the write decision, which
+       is made from registers alone, and its read clock by the miss table's
+       read stage, through
+       ``l1d_clock_gate`` (specification, section Clock gating). The read
+       output holds between reads, since its clock has no edge then.
+     - ``make eco-check-fill-gates-test``: the structural check fails on
+       release 1.2's netlist with 8 ungated clock pins, and passes on release
+       1.3's synthesized and routed netlists. Every bench run, with the fill
+       latency timed in ``test=misses`` (answer at edge f + 8).
    * - V1
      - Review of the first fix of E1: refusing the allocation contradicts
        the specification's "a tag miss allocates a way" and "the access
@@ -893,7 +930,7 @@ review (row V3) led to the fix given here, reviewed again (row V4).
        has 6.9 ps of setup slack at SS.
      - medium
      - The take now reaches only the load enable of the seven offer flops.
-     - Timing of the top's ECO, not built yet.
+     - Timing of release 1.3's top run (``runs/eco_26_release_1_3.rst``).
    * - V4
      - Review of the fix of E2: an entry that frees while nothing is on
        offer waits one cycle, and a take while nothing is offered would give
@@ -929,3 +966,32 @@ review (row V3) led to the fix given here, reviewed again (row V4).
      - high (timing)
      - The fix given in row E1 adds one gate behind each way's hit instead.
      - ``runs/eco_25_changes.rst``: attempts 2 to 4.
+   * - V7
+     - Review of the fix of E3: its assertion sampled the first clock edge,
+       when the reset flop and the state are unknown, so a four-state
+       simulation failed at that edge.
+     - medium
+     - The assertion skips the first edge, as every other assertion of the
+       RTL does.
+     - ``make eco-four-state`` (four-state reset check of the patched RTL).
+   * - V8
+     - Review of the fix of E3: the interface document gave neither the order
+       in which waiting ports take up new IDs nor how long one waits.
+     - low
+     - The interface document (section Order and conflicts, row Recycling a
+       local number) and the specification (sections Context table and
+       recycling and Bounds) give the rule and its bound. The review worked
+       the bound through and found it exact, three take-ups, each of which can
+       be a whole recycle.
+     - ``test=recycle`` of the patched bench.
+   * - V9
+     - Review of the fix of E4: the specification still had the register
+       files' clocks on the root and their enables in place of gates, and its
+       macro power figures assumed an edge in every cycle.
+     - low
+     - The specification (sections Memories, Clock gating and Power grid and
+       IR drop) describes the gates, and the power figures are marked as full
+       rate. The review found no functional difference at the ports or at the
+       fill buffer's read data in lockstep runs against the RTL without the
+       gates.
+     - ``runs/eco_26_release_1_3.rst`` (fill buffer power before and after).

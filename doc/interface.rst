@@ -339,9 +339,12 @@ Order and conflicts
        head until a number is free. With none free, the least recently used
        number loses its global ID at once, and its lines are swept after its
        requests have drained. The new global ID is mapped when the sweep has
-       finished. A request never hits a line that was filled for another
-       global ID. A later request for the old global ID is handled as one
-       with no number.
+       finished. One new global ID is taken up at a time, round-robin over
+       the ports, starting after the port taken up last (port 0 first after
+       reset), so a new ID at a port head waits for at most three take-ups
+       of other ports' new IDs, each of which can be a whole recycle. A
+       request never hits a line that was filled for another global ID. A
+       later request for the old global ID is handled as one with no number.
    * - Invalidate-all against traffic
      - While the invalidate-all is pending, no load or store is granted in
        any bank. A request that runs in a bank before the invalidate-all can

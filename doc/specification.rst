@@ -109,8 +109,9 @@ slice each, and holds 64 sectors. Its row is the L2 read ID. A fill is taken
 into registers at the pins as it is accepted and written into the fill buffer
 from them in the next cycle (section Fill write). A row is read no earlier than
 the third cycle after its write, so the register file never has to return a row
-that it writes in the same cycle. The read data holds between reads and is used
-in the next cycle without a staging register. The macros hold every sector
+that it writes in the same cycle. Both clocks of each register file are gated
+(section Clock gating). The read data holds between reads and is used in the
+next cycle without a staging register. The macros hold every sector
 inverted, because the fill data register has only inverted outputs and drives
 them directly. The read inverts the data back. The inversion saves an
 inverter on each of the 256 data bits, and it was made only to keep the top
@@ -329,6 +330,11 @@ The priorities above give these bounds.
   round-robin, so an entry that stays ready is launched within 64 launches.
 - A forced sweep step that is due goes ahead of any install, so a stream of
   installs cannot stretch a sweep.
+- A new global ID that waits at its port head is taken up after at most three
+  take-ups of other ports' new IDs. With all 16 numbers mapped and the three
+  other ports presenting new IDs back to back, each take-up is one recycle
+  (50 cycles with the L2 answering in two), and the waiting load was answered
+  at most 217 cycles after it was accepted (``test=recycle``, seed 1).
 - An invalidate-all waits at most for the empty slots after partial stores
   that were already issued. In the testbench's control run, with no other
   traffic, it was acknowledged 4 cycles after the packet's port register
@@ -765,8 +771,9 @@ recycled:
 
 Requests for the new global ID wait at their port head until then. Only one
 recycle or invalidate-one-space runs at a time, and one unmapped global ID is
-taken up at a time. A local number is therefore never reused before its sweep
-has finished and its requests have drained.
+taken up at a time, round-robin over the ports, starting after the port taken
+up last (port 0 first after reset). A local number is therefore never reused
+before its sweep has finished and its requests have drained.
 
 Drain of a number
 -----------------
@@ -929,8 +936,9 @@ Clock gating
 ============
 
 ``l1d_clock_gate`` wraps ``ICGx1_ASAP7_75t_R`` (pins CLK, ENA, SE, GCLK). Each
-gate is enabled by the write of the register group behind it. Synthesis of
-commit 41c5367 gives 38 gates in a partition and 137 in the top. The top's
+gate is enabled by the write of the register group behind it, or by the read or
+write of the macro port behind it. Synthesis of release 1.3's RTL gives 38
+gates in a partition and 147 in the top. The top's
 layout makes its gates ICGx4 SLVT cells before the clock tree is built, since
 each drives the root buffer of its own subtree.
 
@@ -946,7 +954,10 @@ top                                                each skid buffer entry, each 
                                                    entry, each miss-table entry, each
                                                    global ID register, each L2 request
                                                    queue entry, the miss-table write
-                                                   register, each port's response data
+                                                   register, each port's response data,
+                                                   the write clock (``wclk``) and the
+                                                   read clock (``rclk``) of each fill
+                                                   buffer register file
 ================================================== =====================================
 
 No gate enable depends on a port input of the same cycle. The clock tree
@@ -967,9 +978,11 @@ the skid buffer's count or the slot's busy flag. One loaded in a cycle
 without a transfer therefore stays free and is never read. A ready port
 always has a free entry and a free slot.
 
-The fill buffer macros have their own read and write enables. The write
-enable comes from the fill registers and the waiting flags, and the fill data
-register has no gate (section Fill write).
+A fill buffer register file's write clock is enabled by the registered write
+decision (``fill_write``, from the fill registers and the waiting flags), and
+its read clock by the miss table's read stage (``s2_valid``). The read port
+sees no edge between reads, so its output holds the last word read. The fill
+data register has no gate (section Fill write).
 
 Floorplan
 =========
@@ -1322,7 +1335,9 @@ add 0.2 mW to each ``fakeram_256x64``, which brings it to its 3 mW at full
 rate before any data pin, and nothing to the ``fakeram_32x46`` and the fill buffer's
 ``fakeregfile_64x64``, whose clock pins alone put them over their 1 mW and
 2 mW. For these two macros the Liberty view, not the specification, sets the
-power. Until commit 18e8b4e the full-rate figures were added on top of the
+power. These are figures at full rate. The fill buffer's clocks are gated, so
+at the workload its register files draw clock power only in the cycles that
+read or write them. Until commit 18e8b4e the full-rate figures were added on top of the
 Liberty power, so each macro counted about twice (69.78 mW for a partition and
 about 7.8 mW for each fill buffer macro).
 
@@ -1754,52 +1769,54 @@ channels, a 6 um west end and a 24 um east column.
 Engineering changes
 ===================
 
-A change after the RTL freeze is made as an engineering change order (ECO) on
-the routed databases that ``make`` rebuilds for the release, so that the frozen
-RTL, testbench, constraints and flow scripts keep rebuilding that release byte
-for byte. You make one as follows:
+A change after the RTL freeze leaves the frozen RTL, testbench, constraints and
+flow scripts as they are, so that ``make`` keeps rebuilding the release byte for
+byte. You make one as follows:
 
 1. Write the RTL fix as a patch in ``eco/``, applied by ``make`` to a copy of
    ``rtl/``, and the testbench change as a patch of its own, written from this
    specification by someone other than the fix's author. Each extended run must
-   fail on the frozen RTL and netlists and pass on the patched ones.
-2. Have the fix reviewed before any ECO is built, by a reader who has only the
-   requirements, this specification and the patch.
+   fail on the frozen RTL and pass on the patched one.
+2. Have the fix reviewed by a reader who has only the requirements, this
+   specification and the patch.
 3. Synthesize the patched RTL as the level's reference netlist.
-4. Find the nets of the routed netlist that carry the RTL wires that the fix
-   changes. The frozen and the patched RTL are simulated as generic gates beside
-   the routed cells on shared inputs, and every net that is reused is proved
-   equal to its RTL wire by a combinational equivalence check. The patch moves
-   the loads of each such cut net to a new driver, built from nets that carry
-   unchanged wires, and leaves the old driver in place.
-5. Synthesize the patch alone against its budget: each input arrives when its
-   net does on the routed start, and each output is required when the loads it
-   takes over are, and carries their pin capacitance twice over.
-6. Place the patch cells in free sites at the centre of the cells they connect,
-   with every start cell held, repair the patched nets alone, route them again
-   below the layers that the level leaves to its parent, and restore fill and
-   decap.
+4. Lay the level out, by an ECO on its routed database where the fix can be
+   cut in at nets of that database, or else by a new run of the level's flow on
+   the patched netlist, in a folder of its own.
+5. Sign the level off with its own configuration, which has the release's
+   limits and a ``[frozen]`` table against the release's layout.
 
-The budget of each change is the synthesized patch plus the repair of its
-outputs:
+An ECO finds the nets of the routed netlist that carry the RTL wires that the
+fix changes, each proved equal to its wire by a combinational equivalence
+check, and moves their loads to a patch built from nets that carry unchanged
+wires. The patch is synthesized against the arrival and required times of its
+nets, placed in free sites with every start cell held, and routed on the
+level's own layers. A level is laid out anew instead when its change adds clock
+gates, which only the clock tree builder balances, or when a changed wire has
+no net of its own in the routed netlist, so that no cut reaches every path that
+the fix changes.
 
-============================  ==============================  ==============================
-Figure                        E1, partition                   E2, top
-============================  ==============================  ==============================
-Cut nets (RTL wires)          4 (``hit`` of each way)         8 (``candidate[0]`` and the
-                                                              D inputs of the 7 offer flops)
-Patch cells, synthesized      27 from 48 generic gates        20 from 15 generic gates
-Nets read by the patch        52                              22
-Loads moved                   24, from 4 nets                 from 8 nets
-Cells added                   at most 35 (27 and 8 for        at most 30
-                              repair)
-Start cells removed, resized  0 (fill and decap cells give    0
-                              way in a 1.5 um window)
-Nets rerouted                 at most 100                     at most 60
-============================  ==============================  ==============================
+Release 1.3 holds four changes (design review, section Changes after release
+1.2):
 
-The figures come from ``make eco-bank`` and from the cone of E2, which is not
-built yet (``runs/eco_25_changes.rst``).
+======  =========  ==========================================  ==================================
+Change  Level      Fix                                         Layout
+======  =========  ==========================================  ==================================
+E1      partition  a way hits only while it has a valid        new run: synthesis folded the
+                   sector or a pending sector that no store    way's activity into the sector
+                   has poisoned                                tests, so the ECO at the hit nets
+                                                               fails the equivalence check
+E2      top        the miss table keeps an offered entry that  new run, with E3 and E4
+                   no read took
+E3      top        new global IDs are taken up round-robin     new run: its pointer joins a scan
+                   over the ports                              chain
+E4      top        clock gates on the fill buffer's read and   new run: the tree builder places
+                   write clocks                                and balances the gates
+======  =========  ==========================================  ==================================
+
+Both new runs keep release 1.2's outline, ports and pin shapes, which
+sign-off's ``[frozen]`` check compares. ``runs/eco_26_release_1_3.rst``
+records the partition's ECO and both runs.
 
 Points not settled yet
 ======================

@@ -6,7 +6,8 @@
 
 ECO_DIR        ?= build/eco
 ECO_SRC        := $(ECO_DIR)/src
-ECO_RTL_PATCHES := eco/e1_tag_parity.patch eco/e2_miss_entry.patch
+ECO_RTL_PATCHES := eco/e1_tag_parity.patch eco/e2_miss_entry.patch eco/e3_context_turn.patch \
+	eco/e4_fill_clock_gates.patch
 ECO_TB_PATCHES  := $(wildcard eco/bench_*.patch)
 
 # Patched copies of rtl/ and tb/, made anew whenever a source or a patch changes
@@ -69,7 +70,7 @@ ECO_PREFIX_l1d_bank := eco_e1
 ECO_PREFIX_l1d := eco_e2
 
 # Find where each fix meets the routed netlist and write its patch module
-$(ECO_DIR)/%/cone.json: scripts/eco_cone.py $(ECO_GATES)/%_frozen.json $(ECO_GATES)/%_patched.json
+$(ECO_DIR)/%/cone.json: scripts/eco_cone.py $(ECO_GATES)/%_frozen.json $(ECO_GATES)/%_patched.json eco/eco.mk
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_cone.py --netlist $(ECO_START_$*).v --liberty $(ECO_LIBERTY) $(ECO_MACROS) \
 		$(if $(filter l1d,$*),--macro "l1d_bank:$$($(PYTHON) scripts/eco_cone.py --outputs-of $(ECO_GATES)/l1d_bank_frozen.json l1d_bank)") \
@@ -90,9 +91,11 @@ $(ECO_DIR)/%/patch.sdc: $(ECO_DIR)/%/cone.json eco/patch_budget.tcl
 $(ECO_DIR)/%/table.tcl: $(ECO_DIR)/%/patch_mapped.v scripts/eco_table.py
 	$(PYTHON) scripts/eco_table.py --report $(ECO_DIR)/$*/cone.json --netlist $< --prefix $(ECO_PREFIX_$*) --tcl $@
 
-# Layout ECO on the routed start, below the layers that the level keeps
+# Layout ECO on the routed start, on the level's own routing layers
+# The router rips up every wire outside the layers that it is given, so these are the
+# partition flow's own, M2 to M6 and the clock from M4.
 ECO_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-ECO_LAYERS_l1d_bank := ECO_SIGNAL_LAYERS=M2-M5 ECO_CLOCK_LAYERS=M4-M5
+ECO_LAYERS_l1d_bank := ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 ECO_REROUTE_LIMIT=120
 
 $(ECO_DIR)/l1d_bank/eco.odb: $(ECO_DIR)/l1d_bank/table.tcl eco/layout_eco.tcl
 	L1D_SKIP_DRIVERS=1 PLATFORM_DIR=$(abspath $(KIT_DIR)) ECO_LIBRARIES=flow/common/libraries.tcl \
@@ -121,3 +124,219 @@ eco-timing-bank: $(ECO_DIR)/l1d_bank/eco.odb
 	    L1D_SKIP_DRIVERS=1 PLATFORM_DIR=$(abspath $(KIT_DIR)) $(PNR) -exit -no_init -threads 4 eco/eco_timing.tcl \
 	        > $(ECO_DIR)/l1d_bank/timing_$$(basename $$db .odb).rpt 2>&1 || exit 1; \
 	    grep "eco timing:" $(ECO_DIR)/l1d_bank/timing_$$(basename $$db .odb).rpt; done
+
+# Final files of the partition's layout ECO, as a variant of the partition's flow
+# The flow's final step reads the ECO database as its filled layout and writes the final
+# database, DEF, netlist and parasitics. Release 1.3 does not take this layout (below).
+ECO_LAYOUT_RESULTS := $(BANK_BUILD)/results/asap7/l1d_bank/eco
+ECO_LAYOUT_REPORTS := $(BANK_BUILD)/reports/asap7/l1d_bank/eco
+
+$(ECO_LAYOUT_RESULTS)/6_final.odb: $(ECO_DIR)/l1d_bank/eco.odb
+	@echo "== eco-bank-final: final files of the ECO layout in $(@D)"
+	rm -rf $(@D) $(ECO_LAYOUT_REPORTS)
+	mkdir -p $(@D)
+	cp $< $(@D)/6_1_fill.odb
+	cp $(BANK_RESULTS)/5_route.sdc $(@D)/5_route.sdc
+	cp $(BANK_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
+	$(BANK_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	@head -3 $(ECO_LAYOUT_REPORTS)/6_timing.rpt
+
+.PHONY: eco-bank-final
+eco-bank-final: $(ECO_LAYOUT_RESULTS)/6_final.odb
+
+# Release 1.3's partition: a new run of its flow on the patched RTL, as a variant
+# The layout ECO of E1 fails sign-off's equivalence check. Synthesis folded the way's
+# activity into the sector tests (sector_pending, load_sector_miss), so no net of the routed
+# partition carries them, and a patch at the hit nets leaves those paths on the frozen rule
+# (runs/eco_26_release_1_3.rst).
+ECO_BANK_VARIANT := r13
+ECO_BANK_RESULTS := $(BANK_BUILD)/results/asap7/l1d_bank/$(ECO_BANK_VARIANT)
+ECO_BANK_REPORTS := $(BANK_BUILD)/reports/asap7/l1d_bank/$(ECO_BANK_VARIANT)
+ECO_BANK_VIEWS   := $(ECO_DIR)/l1d_bank/abstract
+ECO_BANK_FLOW     = $(BANK_FLOW) FLOW_VARIANT=$(ECO_BANK_VARIANT) \
+	-o $(abspath $(ECO_BANK_RESULTS))/1_2_yosys.v -o $(abspath $(ECO_BANK_RESULTS))/1_2_yosys.sdc
+
+$(ECO_BANK_RESULTS)/1_2_yosys.v: $(ECO_DIR)/l1d_bank/synth/l1d_bank.v
+	@mkdir -p $(@D)
+	cp $< $@
+	rm -f $(ECO_BANK_RESULTS)/1_synth.odb
+
+$(ECO_BANK_RESULTS)/1_2_yosys.sdc: constraints/l1d_bank.func.sdc constraints/l1d_bank.drive.sdc
+	@mkdir -p $(@D)
+	echo "source $(abspath constraints/l1d_bank.func.sdc)" > $@
+	rm -f $(ECO_BANK_RESULTS)/1_synth.odb
+
+.PHONY: eco-bank-run
+eco-bank-run: $(ECO_BANK_RESULTS)/1_2_yosys.v $(ECO_BANK_RESULTS)/1_2_yosys.sdc bank-kit
+	@echo "== eco-bank-run: partition of release 1.3 in $(ECO_BANK_RESULTS)"
+	$(ECO_BANK_FLOW) SYNTH_NETLIST_FILES=$(abspath $(ECO_DIR)/l1d_bank/synth/l1d_bank.v) \
+		$(abspath $(ECO_BANK_RESULTS))/6_final.gds $(abspath $(ECO_BANK_RESULTS))/6_final.v
+	@head -3 $(ECO_BANK_REPORTS)/6_timing.rpt
+	@cat $(ECO_BANK_REPORTS)/6_clock.rpt
+
+ifeq ($(wildcard $(ECO_BANK_RESULTS)/6_final.gds),)
+$(ECO_BANK_RESULTS)/6_final.odb $(ECO_BANK_RESULTS)/6_final.def $(ECO_BANK_RESULTS)/6_final.v \
+$(ECO_BANK_RESULTS)/6_final.gds: | eco-bank-run
+	@true
+endif
+
+# Views of release 1.3's partition for the top, each corner in a session of its own
+$(ECO_BANK_VIEWS)/l1d_bank_%.lib: $(ECO_BANK_RESULTS)/6_final.odb $(BANK_DIR)/views.tcl flow/common/libraries.tcl \
+		constraints/l1d_bank.func.sdc
+	@mkdir -p $(@D)
+	LIBRARY_CORNER=$* L1D_SKIP_DRIVERS=1 VIEWS_DIR=$(abspath $(ECO_BANK_VIEWS)) \
+		RESULTS_DIR=$(abspath $(ECO_BANK_RESULTS)) REPORTS_DIR=$(abspath $(ECO_BANK_REPORTS)) \
+		PLATFORM_DIR=$(abspath $(KIT_DIR)) SDC_FILE=$(abspath constraints/l1d_bank.func.sdc) \
+		$(PNR) -exit -no_init -threads 4 $(BANK_DIR)/views.tcl > $(ECO_BANK_VIEWS)/views_$*.log 2>&1 \
+		|| (tail -20 $(ECO_BANK_VIEWS)/views_$*.log; exit 1)
+	@grep "^views:" $(ECO_BANK_VIEWS)/views_$*.log
+
+$(ECO_BANK_VIEWS)/l1d_bank.lef: $(ECO_BANK_VIEWS)/l1d_bank_SS.lib $(ECO_BANK_RESULTS)/6_final.def scripts/open_abstract_layer.py
+	$(PYTHON) scripts/open_abstract_layer.py --layer M6 $(ECO_BANK_VIEWS)/l1d_bank_closed.lef \
+		$(ECO_BANK_RESULTS)/6_final.def $@
+
+$(ECO_BANK_VIEWS)/l1d_bank.v: $(ECO_BANK_RESULTS)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: eco-views-bank
+eco-views-bank: $(foreach corner,$(BANK_CORNERS),$(ECO_BANK_VIEWS)/l1d_bank_$(corner).lib) \
+	$(ECO_BANK_VIEWS)/l1d_bank.v $(ECO_BANK_VIEWS)/l1d_bank.lef
+	@cmp -s $(ECO_BANK_VIEWS)/l1d_bank.lef $(BANK_VIEWS)/l1d_bank.lef \
+		&& echo "eco-views-bank: the partition's LEF equals release 1.2's" \
+		|| echo "eco-views-bank: the partition's LEF differs from release 1.2's"
+
+# New run of the top on the patched RTL and the ECO partition's views
+# The top's changes add clock gates, which the clock tree must balance, so the top is laid
+# out anew by its own flow in a build folder of its own (specification, section
+# Engineering changes). The run repeats every stage of release 1.2's flow.
+ECO_TOP_BUILD   := $(ECO_DIR)/l1d
+ECO_TOP_RESULTS := $(ECO_TOP_BUILD)/results/asap7/l1d/base
+ECO_TOP_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) \
+	TOP_BUILD=$(ECO_TOP_BUILD) BANK_ABSTRACT=$(ECO_BANK_VIEWS) BANK_GDS=$(ECO_BANK_RESULTS)/6_final.gds \
+	TOP_BANK_CHAINS=$(ECO_BANK_REPORTS)/scan_chains.rpt
+
+.PHONY: eco-top eco-top-views clean-eco-top
+clean-eco-top:
+	$(ECO_TOP_MAKE) clean-top
+
+# Take the ECO partition's current views into the top's run
+eco-top-views: eco-views-bank
+	$(ECO_TOP_MAKE) top-bank-views
+
+eco-top: $(ECO_TOP_BUILD)/synth/l1d.v
+	@test -f $(ECO_TOP_BUILD)/abstract/l1d_bank.lef || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-top-views
+	$(ECO_TOP_MAKE) $(ECO_TOP_RESULTS)/3_grt.def $(ECO_TOP_BUILD)/reports/asap7/l1d/base/timing_place_ss.rpt
+	$(ECO_TOP_MAKE) gds-top top-images-routed
+
+# Fill buffer clock gates: every register file clock pin behind a gate in release 1.3's
+# netlists, and the check seen to fail on release 1.2's synthesized top
+.PHONY: eco-check-fill-gates eco-check-fill-gates-routed eco-check-fill-gates-test
+eco-check-fill-gates: $(ECO_TOP_BUILD)/synth/l1d.v scripts/check_fill_gates.py
+	@echo "== eco-check-fill-gates: $<"
+	$(PYTHON) scripts/check_fill_gates.py $<
+
+eco-check-fill-gates-routed: $(ECO_TOP_RESULTS)/6_final.v scripts/check_fill_gates.py
+	@echo "== eco-check-fill-gates-routed: $<"
+	$(PYTHON) scripts/check_fill_gates.py $<
+
+eco-check-fill-gates-test: $(TOP_SYNTH_NETLIST) scripts/check_fill_gates.py
+	@echo "== eco-check-fill-gates-test: release 1.2's $< must fail"
+	@$(PYTHON) scripts/check_fill_gates.py $< > $(ECO_DIR)/fill_gates_release.log 2>&1; code=$$?; \
+	    tail -2 $(ECO_DIR)/fill_gates_release.log; \
+	    if (( code == 1 )) && grep -q "FAIL 8 fill buffer clock pins reach the root" $(ECO_DIR)/fill_gates_release.log; then \
+	        echo "eco-check-fill-gates-test: release 1.2 fails as expected"; \
+	    else echo "eco-check-fill-gates-test: FAIL release 1.2's netlist did not fail the check (exit $$code)"; exit 1; fi
+
+# Release 1.3 partition's own checks: scan shift through every chain and the targets
+ECO_BANK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) \
+	BANK_RESULTS=$(ECO_BANK_RESULTS) BANK_REPORTS=$(ECO_BANK_REPORTS)
+
+.PHONY: eco-scan-sim-bank eco-check-targets-bank eco-scan-sim-top eco-check-targets-top eco-flat-timing-top
+eco-scan-sim-bank:
+	$(ECO_BANK_MAKE) scan-sim-bank
+
+eco-check-targets-bank:
+	$(ECO_BANK_MAKE) check-targets-bank
+
+# Release 1.3 top's own checks
+eco-scan-sim-top:
+	$(ECO_TOP_MAKE) scan-sim-top
+
+eco-check-targets-top:
+	$(ECO_TOP_MAKE) check-targets-top
+
+eco-flat-timing-top:
+	$(ECO_TOP_MAKE) flat-timing-top
+
+# Four-state reset check of the patched RTL
+.PHONY: eco-four-state
+eco-four-state: $(ECO_RTL)/.stamp
+	FOUR_STATE_RTL=$(ECO_RTL) $(MAKE) --no-print-directory four-state FOUR_STATE_DIR=$(ECO_DIR)/four_state
+
+# Hold ECO on release 1.3's routed top, then its final files again
+# Flat timing of both levels read the one end below at -0.1 ps (func) and -0.7 ps (shift) of
+# hold at FF, which the top's own repair had left met (runs/eco_26_release_1_3.rst).
+ECO_TOP_HOLD_PINS := u_store_buffer.g_slot[2].mask_value[23]$$_DFF_P_/D
+ECO_TOP_HOLD_CELL := HB1xp67_ASAP7_75t_R
+
+# The routed start keeps an M5 spacing and end-of-line violation against VDD where net33713
+# reaches u_bank2/scan_in[4]. The VDD strap at x = 574.592 um overlaps that pin by 4 nm and ends
+# 96 nm below it, so the strap's end is cut back to y = 56.5 um, as release 1.2's grid cut it
+# to 54.833 um, and the net is routed again.
+ECO_TOP_REROUTE := net33713
+ECO_TOP_TRIM    := VDD M5 574.592 56.5
+
+.PHONY: eco-top-hold
+eco-top-hold:
+	@if [ -f $(ECO_TOP_RESULTS)/5_5_before_hold_eco.odb ]; then \
+	    echo "eco-top-hold: $(ECO_TOP_RESULTS)/5_route.odb already holds the hold ECO"; exit 0; fi; \
+	cp $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_RESULTS)/5_5_before_hold_eco.odb && \
+	HOLD_ECO_PINS='$(ECO_TOP_HOLD_PINS)' HOLD_ECO_CELL=$(ECO_TOP_HOLD_CELL) HOLD_ECO_REROUTE='$(ECO_TOP_REROUTE)' HOLD_ECO_TRIM='$(ECO_TOP_TRIM)' \
+	    $(ECO_TOP_MAKE) top-script TOP_SCRIPT=eco/hold_eco.tcl TOP_SCRIPT_LOG=5_6_hold_eco && \
+	grep -q "^hold eco: wrote" $(ECO_TOP_BUILD)/logs/asap7/l1d/base/5_6_hold_eco.log || \
+	    { echo "eco-top-hold: the hold ECO did not finish"; mv $(ECO_TOP_RESULTS)/5_5_before_hold_eco.odb $(ECO_TOP_RESULTS)/5_route.odb; exit 1; }; \
+	grep "^hold eco:" $(ECO_TOP_BUILD)/logs/asap7/l1d/base/5_6_hold_eco.log; \
+	$(ECO_TOP_MAKE) clean-top-final && $(ECO_TOP_MAKE) gds-top top-images-routed
+
+# Release 1.3 from the patched RTL through both levels' sign-off runs
+# Each level's own checks run first and its whole sign-off run last, as for release 1.2. The
+# partition's layout ECO of E1 is not part of it (eco-bank, at the top of this file).
+ECO_OWN_CHECK_NAMES := eco-scan-sim-bank eco-check-targets-bank signoff-l1d_bank_eco \
+                       eco-check-fill-gates-routed eco-check-targets-top eco-flat-timing-top eco-scan-sim-top \
+                       signoff-l1d_eco
+
+.PHONY: eco-signoff eco-signoff-bank eco-signoff-top clean-eco-bank
+clean-eco-bank:
+	rm -rf $(ECO_DIR)/l1d_bank/synth $(ECO_BANK_RESULTS) $(ECO_BANK_REPORTS) $(BANK_BUILD)/logs/asap7/l1d_bank/$(ECO_BANK_VARIANT) \
+		$(BANK_BUILD)/objects/asap7/l1d_bank/$(ECO_BANK_VARIANT) $(ECO_BANK_VIEWS)
+
+eco-signoff-bank: clean-eco-bank
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) $(ECO_DIR)/l1d_bank/synth/l1d_bank.v
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) eco-bank-run
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) eco-views-bank eco-src
+	status=0; \
+	$(OWN_CHECK) eco-scan-sim-bank $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-scan-sim-bank || status=1; \
+	$(OWN_CHECK) eco-check-targets-bank $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-check-targets-bank || status=1; \
+	while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
+		echo "eco-signoff-bank: another whole sign-off run is going, waiting"; sleep 60; done; \
+	$(OWN_CHECK) signoff-l1d_bank_eco $(SIGNOFF) run signoff/l1d_bank_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/l1d_bank_eco || status=1; \
+	exit $$status
+
+eco-signoff-top: clean-eco-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) eco-top-views eco-src
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) eco-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) eco-top-hold
+	status=0; \
+	$(OWN_CHECK) eco-check-fill-gates-routed $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-check-fill-gates-routed || status=1; \
+	$(OWN_CHECK) eco-check-targets-top $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-check-targets-top || status=1; \
+	$(OWN_CHECK) eco-flat-timing-top $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-flat-timing-top || status=1; \
+	$(OWN_CHECK) eco-scan-sim-top $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-scan-sim-top || status=1; \
+	while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
+		echo "eco-signoff-top: another whole sign-off run is going, waiting"; sleep 60; done; \
+	$(OWN_CHECK) signoff-l1d_eco $(SIGNOFF) run signoff/l1d_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/l1d_eco || status=1; \
+	exit $$status
+
+eco-signoff:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-signoff-bank || echo "eco-signoff: eco-signoff-bank failed, see the summary"
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-signoff-top || echo "eco-signoff: eco-signoff-top failed, see the summary"

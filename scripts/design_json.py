@@ -39,6 +39,10 @@ LEVELS = {
     },
 }
 
+# Release 1.3's engineering change: the same files, patched by make into this copy
+ECO_SOURCE = "build/eco/src"
+ECO_PATCH_DIR = "eco"
+
 SOURCE_SUFFIXES = (".sv", ".v")
 HEADER_SUFFIXES = (".svh", ".vh")
 
@@ -196,6 +200,32 @@ def describe(level, rtl_units, model_units, bench_units, owner):
     }
 
 
+def eco_paths(design):
+    """The description of the patched copy: every rtl/ and tb/ path moved under ECO_SOURCE."""
+    for patch in sorted((ROOT / ECO_PATCH_DIR).glob("*.patch")):
+        for line in patch.read_text().splitlines():
+            if line.startswith(("--- /dev/null", "+++ /dev/null")):
+                sys.exit(f"design_json: {patch.relative_to(ROOT)} adds or removes a file, which the ECO description cannot follow")
+
+    def moved(path):
+        if path.startswith(("rtl/", "tb/")):
+            return f"{ECO_SOURCE}/{path}"
+        return path
+
+    eco = json.loads(json.dumps(design))
+    eco["generated"] = (f"written by {GENERATOR} (make design-json) from rtl/ and tb/ as patched by make "
+                        f"into {ECO_SOURCE} (make eco-src); edit the generator, not this file")
+    eco["files"] = [moved(path) for path in eco["files"]]
+    eco["inc"] = [moved(path) for path in eco["inc"]]
+    eco["bench"]["files"] = [moved(path) for path in eco["bench"]["files"]]
+    eco["bench"]["inc"] = [moved(path) for path in eco["bench"]["inc"]]
+
+    # Leave out the patched bench's look inside the RTL, which sign-off's bench may not take and
+    # its netlist builds cannot link; make eco-bench keeps it
+    eco["bench"]["defines"] = ["L1D_TB_NETLIST"]
+    return eco
+
+
 def main():
     check = "--check" in sys.argv[1:]
     rtl_units = [read_unit(p) for p in sources("rtl")]
@@ -213,16 +243,18 @@ def main():
             print(f"design_json: no module {level} in rtl/, so {target.relative_to(ROOT)} is not written")
             stale += 1
             continue
-        text = json.dumps(design, indent=2) + "\n"
-        if check:
-            if not target.is_file() or target.read_text() != text:
-                print(f"design_json: {target.relative_to(ROOT)} differs from what {GENERATOR} writes")
-                stale += 1
-            continue
-        target.parent.mkdir(exist_ok=True)
-        target.write_text(text)
-        print(f"design_json: wrote {target.relative_to(ROOT)} "
-              f"({len(design['files'])} RTL files, {len(design['bench']['files'])} bench files)")
+        for name, description in ((level, design), (f"{level}_eco", eco_paths(design))):
+            target = ROOT / "designs" / f"{name}.json"
+            text = json.dumps(description, indent=2) + "\n"
+            if check:
+                if not target.is_file() or target.read_text() != text:
+                    print(f"design_json: {target.relative_to(ROOT)} differs from what {GENERATOR} writes")
+                    stale += 1
+                continue
+            target.parent.mkdir(exist_ok=True)
+            target.write_text(text)
+            print(f"design_json: wrote {target.relative_to(ROOT)} "
+                  f"({len(description['files'])} RTL files, {len(description['bench']['files'])} bench files)")
     return 1 if stale else 0
 
 

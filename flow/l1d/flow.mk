@@ -15,6 +15,7 @@ BANK_LEF      ?= $(BANK_ABSTRACT)/l1d_bank.lef
 BANK_LIB      ?= $(BANK_ABSTRACT)/l1d_bank_SS.lib
 BANK_GDS      ?= build/l1d_bank/results/asap7/l1d_bank/base/6_final.gds
 TOP_BANK_CORNERS = SS TT FF
+TOP_BANK_CHAINS ?= build/l1d_bank/reports/asap7/l1d_bank/base/scan_chains.rpt
 
 # The run takes a copy of the views, so that new ones written meanwhile change no stage
 TOP_BANK_DIR = $(TOP_BUILD)/abstract
@@ -239,7 +240,7 @@ flat-timing-top: $(TOP_RESULTS)/6_final.v
 scan-sim-top: $(TOP_RESULTS)/6_final.v $(TOP_BANK_NETLIST)
 	SCAN_TOP_NETLIST=$(abspath $<) SCAN_TOP_CHAINS=$(abspath $(TOP_REPORTS))/scan_chains.rpt \
 		SCAN_BANK_NETLIST=$(abspath $(TOP_BANK_NETLIST)) \
-		SCAN_BANK_CHAINS=$(abspath build/l1d_bank/reports/asap7/l1d_bank/base/scan_chains.rpt) \
+		SCAN_BANK_CHAINS=$(abspath $(TOP_BANK_CHAINS)) \
 		SCAN_WORK=$(abspath $(TOP_BUILD))/scan_sim PLATFORM_DIR=$(abspath $(KIT_DIR)) \
 		bash scripts/scan_shift_sim_top.sh
 
