@@ -58,7 +58,7 @@ help:
 	@echo "  design-json-check     fail if the committed design descriptions are not what the generator writes"
 	@echo "  signoff-validate      read both sign-off configurations, and compare the locked files"
 	@echo "  synth                 synthesize both levels"
-	@echo "  signoff-function      sign-off checks lock, design, bench and mutants on each level"
+	@echo "  signoff-function      sign-off checks lock, design, bench, mutants and coverage on each level, frozen and patched"
 	@echo "  bench, bench-sim      every testbench run in Verilator, or in the simulator"
 	@echo "  four-state            four-state simulation: no control output unknown after reset"
 	@echo "  model                 the two protocol models (outside CI)"
@@ -135,9 +135,10 @@ early-l1d: $(TOP_SYNTH_NETLIST)
 
 # CI sequence
 CI_STEPS := kit check-withdrawn-kit design-json-check own-checks-test coupling-screen-test signoff-validate \
-            signoff-function-l1d signoff-function-l1d_bank \
+            signoff-function-l1d signoff-function-l1d_bank signoff-function-l1d_eco signoff-function-l1d_bank_eco \
             ci-place-bank check-withdrawn-bank ci-equiv-bank \
-            early-l1d_bank abstract-bank-early early-l1d ci-check-floorplan four-state
+            early-l1d_bank abstract-bank-early early-l1d ci-check-floorplan four-state \
+            eco-check-fill-gates-test eco-check-fill-gates eco-four-state
 
 ci:
 	@mkdir -p $(CI_LOGS); \
