@@ -8,27 +8,36 @@ ASAP7, is a commit of this repository. It hands chip integration the views that
 A level counts as signed off only when the machine's ``signoff`` command gives
 SIGNOFF PASS.
 
-Release 1.3, in progress
-========================
+Release 1.3, signed off, not cut
+================================
 
-Release 1.2 stays current. Two faults of its frozen RTL were found by reading it
-against the specification (design review, rows E1 and E2), and each is being
-fixed as an engineering change (specification, section Engineering changes).
-``runs/eco_25_changes.rst`` records the work so far:
+Release 1.3 fixes four faults of release 1.2's frozen RTL (design review, rows
+E1 to E4) as engineering changes (specification, section Engineering
+changes). ``runs/eco_25_changes.rst`` and ``runs/eco_26_release_1_3.rst``
+record the work.
 
-- The fixes are patches in ``eco/``. The patched bench's ``parity`` and
-  ``misses`` runs fail on release 1.2's RTL and routed netlists, each with its
-  fault's message, and all 12 runs pass on the patched RTL in Verilator.
-- The pipeline model finds E1 as a counterexample on release 1.2's rule and no
-  error with the fix (``make model``).
-- The partition's layout ECO (``make eco-bank``) adds 27 patch cells and 4
-  repair buffers to release 1.2's routed database, moves no start cell and
-  routes clean, but its worst setup slack in the partition's own timing falls
-  from +102.3 ps to +69.2 ps. Sign-off reads the same path at +53.7 ps on
-  release 1.2, so about +20 ps is expected against the target of +44 ps. It has
-  had no sign-off run.
-- The top's ECO, the ECO sign-off configurations, the partition's ECO views
-  and GDS, and the release run are not built.
+- E1 (partition): a way hits only while it has a valid sector or a pending
+  sector that no store has poisoned, so a one-read tag parity error can no
+  longer leave a line in two ways. The patched bench's ``parity`` run fails on
+  release 1.2 and passes on release 1.3, and the pipeline model finds E1 on
+  release 1.2's rule and no error with the fix (``make model``).
+- E2 (top): the miss table keeps an offered entry that no read took, so its
+  last free entry stays on offer (``misses`` run).
+- E3 (top): new global IDs are taken up round-robin over the ports, so a new
+  ID at a port head waits for at most three take-ups of other ports' IDs
+  (``recycle`` run, each port as the waiting one).
+- E4 (top): the fill buffer's read and write clocks are gated. The fill
+  buffer's power at the workload falls from 23.13 mW to 3.55 mW (estimates,
+  typical views), and the fill latency is unchanged.
+
+Both levels are new runs of their flows on the patched RTL. The partition's
+layout ECO of E1 fails sign-off's equivalence check, since no net of the routed
+partition carries the sector tests that the fix changes, and the top's clock
+gates need the clock tree builder. The partition's whole sign-off run gives
+SIGNOFF PASS with 29 checks, and the top's is in ``runs/eco_26_release_1_3.rst``.
+No release run (``signoff run --release``) has been made, so release 1.2 stays
+the release that is cut. The partition's clock skew (31.1 ps against its own
+target of 30 ps) is listed in ``signoff/pending``.
 
 Wire plan of the spine
 ----------------------

@@ -56,3 +56,6 @@ top_23_Kc_routed_tree_repair,2026-12-23,routed (flow report; no sign-off run),4.
 top_23_L_pin_pieces_clock,2026-12-23,global route after the tree (stopped there),-55.4,n/a,9.5,1715 after the tree,not run,n/a,63865 at global route
 top_23_M_hold_margin_0,2026-12-23,routed (flow report; no sign-off run),15.6,0.0,8.7,1620 after the tree,0 (router),78956,62386
 top_23_K_signoff,2026-12-23,sign-off run on build K without GDS (SIGNOFF FAIL: drc and lvs could not run; record),1.0,0.0,6.4,1620 after the tree,not run (no GDS),n/a,61111
+eco_26_bank_layout_eco,2026-12-23,partition layout ECO of E1 on M2 to M5 (sign-off --only run: equiv and rtl FAIL with 793 registers; 2311 nets rerouted),23.9,0.0,10.0,n/a,0 (router),3128.6,14490 at synthesis
+eco_26_bank_r13,2026-12-23,release 1.3 partition: new run of the flow on the patched RTL (whole sign-off run: SIGNOFF PASS; record),42.2,0.0,4.3,n/a,0 (router); sign-off drc 3 of 3,3136.5,14499 at synthesis
+eco_26_top_r13,2026-12-23,release 1.3 top: new run on the patched RTL with the hold ECO (whole sign-off run: SIGNOFF PASS; record),6.7,0.0,4.4,9138 after the tree,0 (router); sign-off drc 3 of 3,9102.4,64044

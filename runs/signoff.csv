@@ -48,3 +48,20 @@ l1d_bank_eco,setup_slack_ns,0.042187
 l1d_bank_eco,synth_cells,14499
 l1d_bank_eco,timed_endpoints,21542
 l1d_bank_eco,wire_length_um,168481
+l1d_eco,bench_hit_latency_cycles,6
+l1d_eco,bench_l2_requests_per_kcycle,1000
+l1d_eco,bench_new_id_wait_cycles,217
+l1d_eco,bench_peak_sectors_per_kcycle,4000
+l1d_eco,bench_sustained_loads_per_kcycle,3461
+l1d_eco,cell_area_um2,9102.44
+l1d_eco,core_area_um2,118748
+l1d_eco,die_area_um2,119297
+l1d_eco,excepted_endpoints,0
+l1d_eco,exceptions,6
+l1d_eco,hold_slack_ns,0.004351
+l1d_eco,period_ns,0.952
+l1d_eco,power_mw,211.077
+l1d_eco,setup_slack_ns,0.006665
+l1d_eco,synth_cells,32048
+l1d_eco,timed_endpoints,52684
+l1d_eco,wire_length_um,1.62246e+06

@@ -55,33 +55,61 @@ routed parasitics stands in. The release notes (`doc/release_notes.rst`) give th
 the history of every release. The specification, the interface document, the design review
 and the integration notes are in `doc/` beside them.
 
-The figures above come from release 1.2. The records of its runs are in commits abb731f and
-cdc75ec, which change only `runs/` and this README. Release 1.1 is commit b8ce73f, and
+The figures above come from release 1.2, and those of release 1.3 follow below. The records of
+release 1.2's runs are in commits abb731f and cdc75ec, which change only `runs/` and this README. Release 1.1 is commit b8ce73f, and
 release 1.0 is commit e20020d.
 
-### Release 1.3, in progress
+### Release 1.3
 
-Two faults of the frozen RTL were found after release 1.2 (design review, rows E1 and E2). E1
-lets a one-read tag parity error leave a line in two ways of a partition's set, so a load can
-return another line's data with status OK. E2 makes the top's miss table withhold its last
-free entry. The fixes are patches in `eco/` that make applies to copies of `rtl/` and `tb/`,
-and the extended `parity` and `misses` runs fail on release 1.2's RTL and routed netlists and
-pass on the patched RTL (`runs/eco_25_changes.rst`). The partition's layout ECO is built by
-`make eco-bank` on release 1.2's routed database, with no start cell moved and a clean route,
-but its setup slack falls by 33 ps in the partition's own timing, which leaves about +20 ps on
-the path that sign-off reads at +53.7 ps, against a target of +44 ps. The top's ECO, the ECO
-sign-off configurations and the release run are not built yet, so release 1.2 stays current.
-`signoff/pending` lists the open items, and the release notes give the wire plan's results.
+Release 1.3 fixes four faults of the frozen RTL (design review, rows E1 to E4). E1 let a
+one-read tag parity error leave a line in two ways of a set, so that a load could return another
+line's data with status OK. E2 made the miss table withhold its last free entry. E3 let two
+ports that present new global IDs back to back hold off the other two without bound. E4 left the
+fill buffer's register files clocked in every cycle, where the requirements ask for clock gates.
+The fixes are patches in `eco/` that make applies to copies of `rtl/` and `tb/`, which stay as
+frozen. The extended `parity`, `misses` and `recycle` runs fail on release 1.2's RTL and pass on
+the patched RTL, and a structural check fails release 1.2's netlist on its 8 ungated fill buffer
+clock pins (`runs/eco_25_changes.rst`, `runs/eco_26_release_1_3.rst`).
+
+Both levels are new runs of their flows on the patched RTL, not ECOs on release 1.2's routed
+databases. The partition's layout ECO of E1 routes clean but fails sign-off's equivalence check,
+because no net of the routed partition carries the sector tests that the fix changes. The top's
+clock gates need the clock tree builder. The layout ECO stays in `eco/` outside `make signoff`
+and CI, and `make eco-bank` builds it, as at commit 048dfe6. Release 1.3 has no release run yet, so
+release 1.2 is still the release that is cut.
+
+| Figure | Target | Release 1.3 | Run | Commit |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | partition 29 passed, top 30 passed | run 26, whole runs | 048dfe6 |
+| Setup at SS, 0.952 ns | at least 0 | partition +42.2 ps, top +6.7 ps | run 26, sign-off | 048dfe6 |
+| Hold | at least 0 | partition +4.3 ps, top +4.4 ps | run 26, sign-off | 048dfe6 |
+| Flat timing, both levels | met at SS and FF, both modes | every case, +0.1 ps hold at FF (shift) | `make eco-flat-timing-top` | 048dfe6 |
+| Fill buffer clock pins | every pin behind a clock gate | 8 of 8 (release 1.2: 0 of 8) | `make eco-check-fill-gates-routed` | 048dfe6 |
+| Fill buffer power at the workload | below release 1.2's | 3.55 mW, against 23.13 mW (estimate) | run 26, sign-off power | 048dfe6 |
+| Block power at the workload | below release 1.1's 218.55 mW (R) | 211.08 mW (estimate; release 1.2: 217.34 mW) | run 26, sign-off | 048dfe6 |
+| New global ID at a port head | taken up after at most three others | at most 3, answered within 217 cycles | bench `test=recycle` | 048dfe6 |
+| Top clock insertion at SS | at most 381 ps | 379.3 ps, skew 45.2 ps | `make eco-check-targets-top` | 048dfe6 |
+| Partition clock skew at SS | at most 30 ps | 31.1 ps (listed miss) | `make eco-check-targets-bank` | 048dfe6 |
+| Scan | 40 chains shift from the pins | all 40 | `make eco-scan-sim-top` | 048dfe6 |
+
+![Release 1.3's routed top](runs/l1d_1_3_routed.png)
+
+`make eco-signoff` builds both levels of release 1.3 and runs their own checks and whole
+sign-off runs, and `make signoff` runs it after release 1.2's. `signoff/pending` lists the
+partition's clock skew and the ECO that release 1.3 does not use.
 
 ## Running it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: kit set-up and withdrawn-macro check, sign-off lock, design and bench checks on both levels, the partition through global placement with its checks, equivalence of that netlist, early sign-off on both levels, floorplan and scan targets |
+| `make ci` | the test command: kit set-up and withdrawn-macro check, sign-off lock, design, bench, mutant and coverage checks on both levels of release 1.2 and of release 1.3's patched RTL and bench, the partition through global placement with its checks, equivalence of that netlist, early sign-off on both levels, floorplan and scan targets, the fill buffer clock gate check and the four-state reset check of the patched RTL |
 | `make bench` | every testbench run in Verilator (`make bench-sim` in the simulator) |
 | `make model` | the two protocol models (outside CI) |
 | `make place-bank`, `make place-top` | each level through placement (the top also through global route) |
-| `make signoff` | both levels from clean builds to GDS, then each level's own checks (scan shift, targets, flat timing at the top) and last its whole sign-off run |
+| `make signoff` | both levels from clean builds to GDS, then each level's own checks (scan shift, targets, flat timing at the top) and last its whole sign-off run, for release 1.2 and then for release 1.3 |
+| `make eco-signoff` | release 1.3 alone: the patched RTL through both levels' layouts, their own checks and whole sign-off runs |
+| `make eco-bench` | every testbench run on release 1.3's patched RTL with the patched bench |
+| `make eco-check-fill-gates`, `make eco-four-state` | release 1.3's fill buffer clock gates in its synthesized top, and its four-state reset check |
 | `make signoff-bank`, `make signoff-top` | the same for one level; the top takes the partition's current views |
 | `make handoff` | LEF, Liberty at three corners, netlists, SPEF, GDS and plain SDC by mode of both levels, the kit set-up script and a manifest, in `build/handoff` |
 | `make handoff-trial` | reads the hand-off folder back into fresh timing sessions, as a new user would, and times each level and mode at SS |
