@@ -892,8 +892,9 @@ assertion, leaves the synthesized netlist byte for byte as it was.
        assertion checks that a capture takes a port that waits.
      - ``test=recycle`` of the patched bench, for each port as the waiting
        one: "a new global ID that waits past its turn" on release 1.2's RTL
-       and on the RTL with E1 and E2 alone, pass with the fix (the waiting
-       load answered after at most 217 cycles).
+       and on the RTL with E1 and E2 alone, and on release 1.2's routed
+       netlists, pass with the fix and on release 1.3's routed netlists (the
+       waiting load answered after at most 217 cycles).
    * - E4
      - The requirements ask for clock gates on the bank pipelines and the fill
        buffer. Both clock pins of each fill buffer register file run from the

@@ -5,7 +5,7 @@
 # counts as a failure.
 
 ECO_BENCH_NETLIST_DIR   ?= $(ECO_DIR)/bench_netlists
-ECO_BENCH_NETLIST_RUNS  ?= parity misses
+ECO_BENCH_NETLIST_RUNS  ?= parity misses recycle
 ECO_BENCH_NETLIST_JOBS  ?= 3
 ECO_BENCH_NETLIST_SEED  ?= 1
 ECO_BENCH_NETLIST_LIMIT ?= 900
@@ -23,6 +23,7 @@ ECO_BENCH_NETLIST_MAKEFLAGS ?= OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 # Message by which each run on release 1.2 must fail
 eco_fault_parity := a response whose data is another line's
 eco_fault_misses := a read that waits while an entry is free
+eco_fault_recycle := a new global ID that waits past its turn
 
 .PHONY: eco-bench-netlists
 

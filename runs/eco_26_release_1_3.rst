@@ -102,15 +102,25 @@ can kill the mutant. The RTL keeps it.
 drew of release 1.3's routed top (``TOP_BUILD=build/eco/l1d``), scaled to
 1,200 pixels and reduced to 256 colours.
 
+``make eco-bench-netlists`` played the extended ``parity``, ``misses`` and
+``recycle`` runs on the routed netlists of both levels (``ECO_TOP_NETLIST`` and
+``ECO_BANK_NETLIST`` naming release 1.3's), in 519 s::
+
+   eco-bench-netlists: expected failure release-routed parity: a response whose data is another line's
+   eco-bench-netlists: expected failure release-routed misses: a read that waits while an entry is free
+   eco-bench-netlists: expected failure release-routed recycle: a new global ID that waits past its turn
+   eco-bench-netlists: PASS r13-routed parity
+   eco-bench-netlists: PASS r13-routed misses
+   eco-bench-netlists: PASS r13-routed recycle
+
 Not run or not met
 ------------------
 
 - No release run (``signoff run --release``) of either level.
 - ``make signoff`` as a whole, from a clean checkout, was not run. Its release
   1.3 steps ran one by one in the working build, as above.
-- The netlist bench and latency runs (``make eco-bench-netlists``,
-  ``make latency-netlists``) on release 1.3's routed netlists, and the coupling
-  screen of its layouts.
+- The latency runs (``make latency-netlists``) on release 1.3's routed
+  netlists, and the coupling screen of its layouts.
 
 - The partition's own clock target: skew 31.1 ps at SS against 30 ps
   (``make eco-check-targets-bank``).
