@@ -8,8 +8,8 @@ ASAP7, is a commit of this repository. It hands chip integration the views that
 A level counts as signed off only when the machine's ``signoff`` command gives
 SIGNOFF PASS.
 
-Release 1.3, signed off, not cut
-================================
+Release 1.3
+===========
 
 Release 1.3 fixes four faults of release 1.2's frozen RTL (design review, rows
 E1 to E4) as engineering changes (specification, section Engineering
@@ -33,11 +33,13 @@ record the work.
 Both levels are new runs of their flows on the patched RTL. The partition's
 layout ECO of E1 fails sign-off's equivalence check, since no net of the routed
 partition carries the sector tests that the fix changes, and the top's clock
-gates need the clock tree builder. The partition's whole sign-off run gives
-SIGNOFF PASS with 29 checks, and the top's is in ``runs/eco_26_release_1_3.rst``.
-No release run (``signoff run --release``) has been made, so release 1.2 stays
-the release that is cut. The partition's clock skew (31.1 ps against its own
-target of 30 ps) is listed in ``signoff/pending``.
+gates need the clock tree builder. The whole sign-off runs give SIGNOFF PASS,
+the partition with 29 checks and the top with 30 (setup +6.7 ps at SS, hold
++4.4 ps, 211.08 mW at the workload, an estimate), and the release runs give
+SIGNOFF PASS with 30 and 31. Release 1.3 is commit 4afaaf7. Its levels were
+built and checked step by step in one working build, and ``make signoff`` has
+not yet run it from a clean checkout. The partition's clock skew (31.1 ps
+against its own target of 30 ps) is listed in ``signoff/pending``.
 
 Wire plan of the spine
 ----------------------

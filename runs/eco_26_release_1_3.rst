@@ -113,10 +113,14 @@ drew of release 1.3's routed top (``TOP_BUILD=build/eco/l1d``), scaled to
    eco-bench-netlists: PASS r13-routed misses
    eco-bench-netlists: PASS r13-routed recycle
 
+The release runs (``signoff run ... --release``) on the same builds give
+SIGNOFF PASS, the partition with 30 checks and the top with 31, the record check
+passing 19 of 19 on each (``runs/l1d_bank_eco_release_verdict.txt``,
+``runs/l1d_eco_release_verdict.txt``).
+
 Not run or not met
 ------------------
 
-- No release run (``signoff run --release``) of either level.
 - ``make signoff`` as a whole, from a clean checkout, was not run. Its release
   1.3 steps ran one by one in the working build, as above.
 - The latency runs (``make latency-netlists``) on release 1.3's routed

@@ -47,17 +47,21 @@ wire plan (section Wire plan of the spine).
 
 ## Status
 
-Release 1.2, commit ae85e1a, is current. Both levels are signed off, with SIGNOFF PASS in
-`make signoff` and in the release run. Three of the top's own targets stay open, and
-`signoff/pending` lists each with what limits it: the clock insertion, the route overflow and
-the cell count, which covers the hold cells. Crosstalk is not analysed, and a screen of the
-routed parasitics stands in. The release notes (`doc/release_notes.rst`) give the detail and
-the history of every release. The specification, the interface document, the design review
-and the integration notes are in `doc/` beside them.
+Release 1.3, commit 4afaaf7, is current. Both of its levels are signed off, with SIGNOFF PASS
+in each level's whole sign-off run and in its release run (section Release 1.3 below). Its
+levels were built and checked step by step in one working build, and `make signoff` has not
+yet run it from a clean checkout. Release 1.2, commit ae85e1a, was signed off with SIGNOFF PASS
+in `make signoff` from a fresh clone and in the release run. `signoff/pending` lists the
+targets that stay open with what limits them: the top's route overflow and cell count (both
+releases), its clock insertion (release 1.2 only), the partition's clock skew and the ECO that
+release 1.3 does not use. Crosstalk is not analysed, and a screen of the routed parasitics
+stands in. The release notes (`doc/release_notes.rst`) give the detail and the history of every
+release. The specification, the interface document, the design review and the integration
+notes are in `doc/` beside them.
 
-The figures above come from release 1.2, and those of release 1.3 follow below. The records of
-release 1.2's runs are in commits abb731f and cdc75ec, which change only `runs/` and this README. Release 1.1 is commit b8ce73f, and
-release 1.0 is commit e20020d.
+The table above gives release 1.2's figures, and release 1.3's follow below. The records of
+release 1.2's runs are in commits abb731f and cdc75ec, which change only `runs/` and this
+README. Release 1.1 is commit b8ce73f, and release 1.0 is commit e20020d.
 
 ### Release 1.3
 
@@ -75,12 +79,13 @@ Both levels are new runs of their flows on the patched RTL, not ECOs on release 
 databases. The partition's layout ECO of E1 routes clean but fails sign-off's equivalence check,
 because no net of the routed partition carries the sector tests that the fix changes. The top's
 clock gates need the clock tree builder. The layout ECO stays in `eco/` outside `make signoff`
-and CI, and `make eco-bank` builds it, as at commit 048dfe6. Release 1.3 has no release run yet, so
-release 1.2 is still the release that is cut.
+and CI, and `make eco-bank` builds it, as at commit 048dfe6. Both levels' release runs (`signoff
+run ... --release`) give SIGNOFF PASS, the partition with 30 checks and the top with 31
+(`runs/l1d_bank_eco_release_verdict.txt`, `runs/l1d_eco_release_verdict.txt`).
 
 | Figure | Target | Release 1.3 | Run | Commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | partition 29 passed, top 30 passed | run 26, whole runs | 048dfe6 |
+| Sign-off | SIGNOFF PASS | partition 29 passed, top 30 passed; release runs 30 and 31 | run 26, whole and release runs | 048dfe6 |
 | Setup at SS, 0.952 ns | at least 0 | partition +42.2 ps, top +6.7 ps | run 26, sign-off | 048dfe6 |
 | Hold | at least 0 | partition +4.3 ps, top +4.4 ps | run 26, sign-off | 048dfe6 |
 | Flat timing, both levels | met at SS and FF, both modes | every case, +0.1 ps hold at FF (shift) | `make eco-flat-timing-top` | 048dfe6 |
