@@ -123,7 +123,7 @@ partition's clock skew and the ECO that release 1.3 does not use.
 | `make census-top`, `make power-split-top` | the top's cells by the cause that put them there, at every saved stage, and its sign-off power by partition, cell class and threshold |
 | `make coupling-screen-bank`, `make coupling-screen-top` | a screen of each level's routed parasitics for the nets with the most coupling, with the slack at their sinks (not a crosstalk analysis) |
 
-CI runs `.ci/run`, which calls `make ci` from a fresh clone.
+CI runs `.ci/run`, which calls `make ci` from a fresh clone. On a fresh clone of commit 63e72d4 with an empty HOME, its 21 steps passed in 1,014 s, within the aim of 20 minutes; the four function checks took 833 s of it.
 
 `make signoff` runs each level's own scripts first and its whole sign-off run last, so that
 nothing writes a level's files after sign-off has judged them. Every stage takes
