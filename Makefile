@@ -68,7 +68,12 @@ help:
 	@echo "  signoff               every level from a clean build through its sign-off run, then the summary"
 	@echo "  own-checks            the summary of own checks and sign-off runs that make signoff left in $(OWN_CHECKS_DIR)"
 	@echo "  own-checks-test       the summary on made-up logs: listed misses pass, other failures fail"
-	@echo "  stage-checksums       sha256 of each stage's database and final files of both levels"
+	@echo "  stage-checksums       sha256 of each stage's database and final files of both levels, releases 1.2 and 1.3"
+	@echo "  eco-signoff           release 1.3's two levels (new runs on the patched RTL), own checks and sign-off runs"
+	@echo "  eco-bank-patch        the partition's patch of E1: the changed registers' cones over release 1.2's netlist"
+	@echo "  eco-bank-final        the partition's layout ECO of E1 on release 1.2's routed database, to GDS"
+	@echo "  eco-signoff-bank-layout  the layout ECO's [frozen] exceptions checked, then its whole sign-off run"
+	@echo "  eco-scan-sim-bank-layout scan shift through the layout ECO's netlist"
 	@echo "  handoff               partition and top views, GDS, SDC by mode, kit script and MANIFEST.csv in $(HANDOFF)"
 	@echo "  handoff-trial         time both levels from the files in $(HANDOFF) alone, with the kit copy's cells"
 	@echo "  early                 constraints and taps of the placed bank and of the synthesized top"
@@ -106,7 +111,7 @@ design-json-check:
 # Sign-off configurations
 signoff-validate:
 	@echo "== signoff-validate: configurations and locked files"
-	$(foreach level,$(LEVELS) $(ECO_LEVELS),$(SIGNOFF) validate signoff/$(level).toml &&) $(SIGNOFF) lock
+	$(foreach level,$(LEVELS) $(ECO_LEVELS) l1d_bank_layout_eco,$(SIGNOFF) validate signoff/$(level).toml &&) $(SIGNOFF) lock
 
 # Synthesis of both levels (rules in the tools include)
 synth: synth-bank synth-top
@@ -203,9 +208,11 @@ own-checks-test:
 
 # Checksums of every stage's database of both levels, for comparing a rebuild line by line
 .PHONY: stage-checksums
+STAGE_CHECKSUM_LEVELS = l1d_bank=build/l1d_bank/results/asap7/l1d_bank/base l1d=build/l1d/results/asap7/l1d/base \
+	l1d_bank_r13=$(ECO_BANK_RESULTS) l1d_eco=build/eco/l1d/results/asap7/l1d/base
 stage-checksums:
-	@echo "== stage-checksums: build/l1d_bank and build/l1d"
-	bash scripts/stage_checksums.sh build
+	@echo "== stage-checksums: both levels of release 1.2 and of release 1.3"
+	bash scripts/stage_checksums.sh build $(STAGE_CHECKSUM_LEVELS)
 
 # Hand-off views of both levels, from the final layouts
 HANDOFF ?= build/handoff

@@ -93,11 +93,34 @@ $(ECO_DIR)/%/table.tcl: $(ECO_DIR)/%/patch_mapped.v scripts/eco_table.py
 
 # Layout ECO on the routed start, on the level's own routing layers
 # The router rips up every wire outside the layers that it is given, so these are the
-# partition flow's own, M2 to M6 and the clock from M4.
+# partition flow's own, M2 to M6 and the clock from M4. The partition's patch of E1 is too
+# large for a route of the touched nets alone (4,556 violations left), so every signal net
+# is routed again on its global route. The repair keeps 150 ps in hand on the placed wires,
+# splits touched nets past a fanout of 20 (a set's write enable drove 29 new cells), and
+# repairs once more on the routed wires, where the start cells that drive a touched net may
+# be sized in place (runs/eco_27_partition_layout_eco.rst).
 ECO_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-ECO_LAYERS_l1d_bank := ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 ECO_REROUTE_LIMIT=120
+ECO_LAYERS_l1d_bank := ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 ECO_REROUTE_ALL=1 ECO_MAX_FANOUT=20 \
+	ECO_SETUP_MARGIN=150 ECO_ROUTED_ROUNDS=1 ECO_ROUTED_MARGIN=40 ECO_ROUTED_SIZE_START=1
 
-$(ECO_DIR)/l1d_bank/eco.odb: $(ECO_DIR)/l1d_bank/table.tcl eco/layout_eco.tcl
+# The partition's patch: the changed registers' fan-in cones of the patched RTL's synthesized
+# netlist, laid over the routed netlist (specification, section Engineering changes). The
+# tool proves the patched netlist equal to the synthesized one at every register, clock
+# gate, macro input and output port by ABC's cec before it writes the table.
+ECO_RECTIFY := $(ECO_DIR)/l1d_bank/rectify
+$(ECO_RECTIFY)/table.tcl: scripts/eco_rectify.py scripts/eco_cone.py $(ECO_START_l1d_bank).v \
+		$(ECO_DIR)/l1d_bank/synth/l1d_bank.v
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_rectify.py --old $(ECO_START_l1d_bank).v --new $(ECO_DIR)/l1d_bank/synth/l1d_bank.v \
+		--liberty $(ECO_LIBERTY) $(ECO_MACROS) --top l1d_bank --prefix eco_e1 --ignore-sink 'port scan_.*' \
+		--tcl $@ --report $(@D)/report.json --netlist $(@D)/patched.v --work $(@D)/cec \
+		> $(@D)/rectify.log 2>&1 || (tail -20 $(@D)/rectify.log; exit 1)
+	@grep "patch:\|round" $(@D)/rectify.log
+
+.PHONY: eco-bank-patch
+eco-bank-patch: $(ECO_RECTIFY)/table.tcl
+
+$(ECO_DIR)/l1d_bank/eco.odb: $(ECO_RECTIFY)/table.tcl eco/layout_eco.tcl
 	L1D_SKIP_DRIVERS=1 PLATFORM_DIR=$(abspath $(KIT_DIR)) ECO_LIBRARIES=flow/common/libraries.tcl \
 	ECO_START=$(ECO_START_l1d_bank).odb ECO_SDC=$(ECO_SDC_l1d_bank) ECO_TABLES=$< \
 	ECO_REPORT=$(@D)/eco.rpt ECO_DRC=$(@D)/drc.rpt ECO_OUT=$@ $(ECO_LAYERS_l1d_bank) \
@@ -128,27 +151,52 @@ eco-timing-bank: $(ECO_DIR)/l1d_bank/eco.odb
 # Final files of the partition's layout ECO, as a variant of the partition's flow
 # The flow's final step reads the ECO database as its filled layout and writes the final
 # database, DEF, netlist and parasitics. Release 1.3 does not take this layout (below).
-ECO_LAYOUT_RESULTS := $(BANK_BUILD)/results/asap7/l1d_bank/eco
-ECO_LAYOUT_REPORTS := $(BANK_BUILD)/reports/asap7/l1d_bank/eco
+ECO_LAYOUT_VARIANT ?= eco
+ECO_LAYOUT_DB      ?= $(ECO_DIR)/l1d_bank/eco.odb
+ECO_LAYOUT_RESULTS := $(BANK_BUILD)/results/asap7/l1d_bank/$(ECO_LAYOUT_VARIANT)
+ECO_LAYOUT_REPORTS := $(BANK_BUILD)/reports/asap7/l1d_bank/$(ECO_LAYOUT_VARIANT)
 
-$(ECO_LAYOUT_RESULTS)/6_final.odb: $(ECO_DIR)/l1d_bank/eco.odb
+$(ECO_LAYOUT_RESULTS)/6_final.odb: $(ECO_LAYOUT_DB)
 	@echo "== eco-bank-final: final files of the ECO layout in $(@D)"
 	rm -rf $(@D) $(ECO_LAYOUT_REPORTS)
 	mkdir -p $(@D)
 	cp $< $(@D)/6_1_fill.odb
 	cp $(BANK_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 	cp $(BANK_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
-	$(BANK_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(BANK_FLOW) FLOW_VARIANT=$(ECO_LAYOUT_VARIANT) do-6_final.sdc do-6_report do-gds
 	@head -3 $(ECO_LAYOUT_REPORTS)/6_timing.rpt
 
 .PHONY: eco-bank-final
 eco-bank-final: $(ECO_LAYOUT_RESULTS)/6_final.odb
 
+# The cells that the patch removes, as the [frozen] exceptions of the layout ECO's sign-off
+# configuration: written by eco-bank-except, compared by eco-bank-except-check
+ECO_LAYOUT_CONFIG := signoff/l1d_bank_layout_eco.toml
+.PHONY: eco-bank-except eco-bank-except-check eco-signoff-bank-layout
+eco-bank-except: $(ECO_RECTIFY)/table.tcl
+	$(PYTHON) scripts/eco_frozen_except.py --report $(ECO_RECTIFY)/report.json --config $(ECO_LAYOUT_CONFIG)
+
+eco-bank-except-check: $(ECO_RECTIFY)/table.tcl
+	$(PYTHON) scripts/eco_frozen_except.py --report $(ECO_RECTIFY)/report.json --config $(ECO_LAYOUT_CONFIG) --check
+
+# Scan shift through every chain of the layout ECO's netlist: the ECO keeps release 1.2's chains
+.PHONY: eco-scan-sim-bank-layout
+eco-scan-sim-bank-layout: $(ECO_LAYOUT_RESULTS)/6_final.odb
+	SCAN_NETLIST=$(abspath $(ECO_LAYOUT_RESULTS))/6_final.v SCAN_CHAINS=$(abspath $(BANK_REPORTS))/scan_chains.rpt \
+		SCAN_WORK=$(abspath $(ECO_DIR))/l1d_bank/scan_sim_layout PLATFORM_DIR=$(abspath $(KIT_DIR)) \
+		bash scripts/scan_shift_sim.sh
+
+# Whole sign-off run of the partition's layout ECO of E1, after its exceptions are checked
+eco-signoff-bank-layout: eco-bank-final eco-bank-except-check
+	while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
+		echo "eco-signoff-bank-layout: another whole sign-off run is going, waiting"; sleep 60; done
+	$(SIGNOFF) run $(ECO_LAYOUT_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/l1d_bank_layout_eco
+
 # Release 1.3's partition: a new run of its flow on the patched RTL, as a variant
-# The layout ECO of E1 fails sign-off's equivalence check. Synthesis folded the way's
-# activity into the sector tests (sector_pending, load_sector_miss), so no net of the routed
-# partition carries them, and a patch at the hit nets leaves those paths on the frozen rule
-# (runs/eco_26_release_1_3.rst).
+# The first layout ECO of E1, cut at the hit nets, failed sign-off's equivalence check, since
+# synthesis had folded the way's activity into the sector tests (runs/eco_26_release_1_3.rst).
+# The layout ECO by the changed registers' cones (eco-bank-final above) passes it, and no top
+# has been laid out on it yet (runs/eco_27_partition_layout_eco.rst).
 ECO_BANK_VARIANT := r13
 ECO_BANK_RESULTS := $(BANK_BUILD)/results/asap7/l1d_bank/$(ECO_BANK_VARIANT)
 ECO_BANK_REPORTS := $(BANK_BUILD)/reports/asap7/l1d_bank/$(ECO_BANK_VARIANT)
@@ -251,6 +299,28 @@ eco-check-fill-gates-test: $(TOP_SYNTH_NETLIST) scripts/check_fill_gates.py
 # Release 1.3 partition's own checks: scan shift through every chain and the targets
 ECO_BANK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) \
 	BANK_RESULTS=$(ECO_BANK_RESULTS) BANK_REPORTS=$(ECO_BANK_REPORTS)
+
+# Release 1.3's hand-off and latency runs: the release 1.2 targets, given release 1.3's files
+ECO_HANDOFF ?= build/handoff_1_3
+ECO_HANDOFF_FILES = HANDOFF=$(ECO_HANDOFF) HANDOFF_TRIAL_LOGS=$(ECO_HANDOFF)_trial BANK_VIEWS=$(ECO_BANK_VIEWS) \
+	BANK_RESULTS=$(ECO_BANK_RESULTS) TOP_BUILD=$(ECO_TOP_BUILD) BANK_ABSTRACT=$(ECO_BANK_VIEWS) \
+	BANK_GDS=$(ECO_BANK_RESULTS)/6_final.gds TOP_BANK_CHAINS=$(ECO_BANK_REPORTS)/scan_chains.rpt
+ECO_LATENCY_FILES = LATENCY_DIR=$(ECO_DIR)/latency LATENCY_BANK_SYNTH=$(ECO_DIR)/l1d_bank/synth/l1d_bank.v \
+	LATENCY_BANK_ROUTED=$(ECO_BANK_VIEWS)/l1d_bank.v LATENCY_TOP_SYNTH=$(ECO_TOP_BUILD)/synth/l1d.v \
+	LATENCY_TOP_ROUTED=$(ECO_TOP_BUILD)/results/asap7/l1d/base/6_final.v LATENCY_TOP_BANK=$(ECO_TOP_BUILD)/abstract/l1d_bank.v \
+	LATENCY_CASES="bank-synth bank-routed top-synth top-routed"
+
+.PHONY: eco-handoff eco-handoff-trial eco-latency-netlists
+# The top's GDS is taken as it stands, never remade here: make eco-signoff builds it.
+eco-handoff:
+	@test -s $(ECO_TOP_RESULTS)/6_final.gds || { echo "eco-handoff: $(ECO_TOP_RESULTS)/6_final.gds is missing: run make eco-signoff first"; exit 1; }
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff $(ECO_HANDOFF_FILES) -o $(ECO_TOP_RESULTS)/6_final.gds
+
+eco-handoff-trial:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-trial $(ECO_HANDOFF_FILES)
+
+eco-latency-netlists:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) latency-netlists $(ECO_LATENCY_FILES)
 
 .PHONY: eco-scan-sim-bank eco-check-targets-bank eco-scan-sim-top eco-check-targets-top eco-flat-timing-top
 eco-scan-sim-bank:
