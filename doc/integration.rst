@@ -529,16 +529,24 @@ registers. The specification derives the split in its section Timing budgets.
 Changes after release 1.2
 -------------------------
 
-Release 1.3 fixes two faults as engineering changes on release 1.2's routed
-layouts (design review, rows E1 and E2). When it is cut, you take anew:
+Release 1.3 fixes four faults (design review, rows E1 to E4). Both its levels
+are new runs of their flows on the patched RTL, so from release 1.3 you take
+anew:
 
-- the partition's GDS, its Liberty at SS, TT and FF, its netlist and its SPEF;
-- the top's GDS, netlist and SPEF, and the hand-off SDC of both levels.
+- the partition's GDS, its Liberty at SS, TT and FF, its netlist, its SPEF and
+  its LEF, whose M6 obstructions follow the new run's wires;
+- the top's GDS, netlist and SPEF, and the hand-off SDC of both levels
+  (``make eco-handoff``).
 
-These stay as in release 1.2, and the change is built to keep them: the
-partition's pins, their order and the LEF outline, what its abstract leaves
-open on M6 to the top (the partition's ECO routes on M2 to M5 only), every
-port, and the placement and clock tree of both levels.
+These stay as in release 1.2, and sign-off's ``[frozen]`` check compares them
+at both levels: every port, the partition's pins, their order and the LEF
+outline.
+
+The partition's layout ECO of E1 (run 27) keeps release 1.2's placement and
+clock tree as well, and routes every signal net again. It is not in release
+1.3: should a later release take it, its GDS, Liberty, netlist, SPEF and LEF
+would be taken anew, and its M6 has not yet been compared with the top's wires
+over the partitions.
 
 The block has no spare cells, so a change made after its base layers are fixed
 in a chip would have to be an all-layer ECO. That is an open point.

@@ -1780,21 +1780,38 @@ byte. You make one as follows:
 2. Have the fix reviewed by a reader who has only the requirements, this
    specification and the patch.
 3. Synthesize the patched RTL as the level's reference netlist.
-4. Lay the level out, by an ECO on its routed database where the fix can be
-   cut in at nets of that database, or else by a new run of the level's flow on
-   the patched netlist, in a folder of its own.
+4. Lay the level out by an ECO on its routed database, as below, or by a new
+   run of the level's flow on the patched netlist, in a folder of its own, where
+   the change adds clock gates.
 5. Sign the level off with its own configuration, which has the release's
    limits and a ``[frozen]`` table against the release's layout.
 
-An ECO finds the nets of the routed netlist that carry the RTL wires that the
-fix changes, each proved equal to its wire by a combinational equivalence
-check, and moves their loads to a patch built from nets that carry unchanged
-wires. The patch is synthesized against the arrival and required times of its
-nets, placed in free sites with every start cell held, and routed on the
-level's own layers. A level is laid out anew instead when its change adds clock
-gates, which only the clock tree builder balances, or when a changed wire has
-no net of its own in the routed netlist, so that no cut reaches every path that
-the fix changes.
+An ECO on a routed database follows the changed registers' fan-in cones
+(``scripts/eco_rectify.py``). Register names match between the routed netlist
+and the patched RTL's synthesized netlist, and gate and net names do not. Both
+netlists are simulated on the same values at every register output, macro
+output and input port, and a register, clock gate, macro input or output port
+whose input differs is changed. From each changed sink the patch walks back
+through both netlists at once: where a routed cell has the synthesized cell's
+function, with like pins swapped where that helps, the routed cell is kept and
+rewired in place, or copied when another load still needs its old output; where
+a synthesized net has an equal routed net, proved by a combinational
+equivalence check of both cones, that net is read; elsewhere the synthesized
+cell is copied. The patched netlist is then proved equal to the synthesized one
+at every sink, group by group, and each group that the proof finds unequal is
+walked again. The cells left without loads are removed.
+
+The ECO's budget is that walk's count, made before the layout: cells added,
+pins rewired and cells removed, and the nets that these touch. The layout adds
+the repair's buffers and sizes on the touched paths to it, each counted. The
+patch's cells go into free sites, fill taken out around them, with every start
+cell held FIRM through placement and repair, so that no start cell moves; the
+repair may size or buffer only the patch's cells, and in one round on the
+routed wires also the start cells that drive a touched net, in place. Where the
+router's repair of the touched nets alone does not close, every signal net is
+routed again on its global route, and the clock nets keep their wires unless
+the router moves them, which the ECO counts. A level is laid out anew instead
+when its change adds clock gates, which only the clock tree builder balances.
 
 Release 1.3 holds four changes (design review, section Changes after release
 1.2):
@@ -1802,10 +1819,10 @@ Release 1.3 holds four changes (design review, section Changes after release
 ======  =========  ==========================================  ==================================
 Change  Level      Fix                                         Layout
 ======  =========  ==========================================  ==================================
-E1      partition  a way hits only while it has a valid        new run: synthesis folded the
-                   sector or a pending sector that no store    way's activity into the sector
-                   has poisoned                                tests, so the ECO at the hit nets
-                                                               fails the equivalence check
+E1      partition  a way hits only while it has a valid        release 1.3: new run; the layout
+                   sector or a pending sector that no store    ECO of run 27 (below) is signed
+                   has poisoned                                off at its level and not yet
+                                                               taken by a top
 E2      top        the miss table keeps an offered entry that  new run, with E3 and E4
                    no read took
 E3      top        new global IDs are taken up round-robin     new run: its pointer joins a scan
@@ -1816,7 +1833,27 @@ E4      top        clock gates on the fill buffer's read and   new run: the tree
 
 Both new runs keep release 1.2's outline, ports and pin shapes, which
 sign-off's ``[frozen]`` check compares. ``runs/eco_26_release_1_3.rst``
-records the partition's ECO and both runs.
+records the first layout ECO of E1, cut at the hit nets, which failed the
+equivalence check, and both new runs.
+
+The partition's layout ECO of E1 by the changed registers' cones
+(``make eco-bank-final``, signed off by ``signoff/l1d_bank_layout_eco.toml``,
+``runs/eco_27_partition_layout_eco.rst``) has this budget, derived by the walk
+before the layout, and these counts:
+
+=========================  ==========================================  ==========================================
+Item                       Budget (the walk, before the layout)        Run 27 (sign-off's ``[frozen]`` figures)
+=========================  ==========================================  ==========================================
+Cells added                the patch's 1,871, and the repair's         2,597: 1,768 of the patch's (the repair
+                           buffers and sizes on the touched paths      took out 103 again) and 829 of the repair
+Cells removed              1,639, those left without loads             1,639, the ``[frozen]`` exceptions
+Start cells resized        0 by the walk; the routed repair may size   0
+                           a start cell that drives a touched net
+Start cells moved          0                                           0
+Pins rewired               1,889                                       1,889
+Nets rerouted              every signal net (16,238)                   14,634, 38 of them clock nets that the
+                                                                       router moved
+=========================  ==========================================  ==========================================
 
 Points not settled yet
 ======================

@@ -186,6 +186,12 @@ eco-scan-sim-bank-layout: $(ECO_LAYOUT_RESULTS)/6_final.odb
 		SCAN_WORK=$(abspath $(ECO_DIR))/l1d_bank/scan_sim_layout PLATFORM_DIR=$(abspath $(KIT_DIR)) \
 		bash scripts/scan_shift_sim.sh
 
+# The partition's own targets (utilization, SLVT share, clock) on the layout ECO
+.PHONY: eco-check-targets-bank-layout
+eco-check-targets-bank-layout: $(ECO_LAYOUT_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets-bank \
+		BANK_RESULTS=$(ECO_LAYOUT_RESULTS) BANK_REPORTS=$(ECO_LAYOUT_REPORTS)
+
 # Whole sign-off run of the partition's layout ECO of E1, after its exceptions are checked
 eco-signoff-bank-layout: eco-bank-final eco-bank-except-check
 	while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
