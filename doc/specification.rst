@@ -1820,9 +1820,9 @@ Release 1.3 holds four changes (design review, section Changes after release
 Change  Level      Fix                                         Layout
 ======  =========  ==========================================  ==================================
 E1      partition  a way hits only while it has a valid        release 1.3: new run; the layout
-                   sector or a pending sector that no store    ECO of run 27 (below) is signed
-                   has poisoned                                off at its level and not yet
-                                                               taken by a top
+                   sector or a pending sector that no store    ECO of run 27 (below) passes its
+                   has poisoned                                sign-off run but for its setup
+                                                               goal, and no top takes it yet
 E2      top        the miss table keeps an offered entry that  new run, with E3 and E4
                    no read took
 E3      top        new global IDs are taken up round-robin     new run: its pointer joins a scan
@@ -1837,7 +1837,7 @@ records the first layout ECO of E1, cut at the hit nets, which failed the
 equivalence check, and both new runs.
 
 The partition's layout ECO of E1 by the changed registers' cones
-(``make eco-bank-final``, signed off by ``signoff/l1d_bank_layout_eco.toml``,
+(``make eco-bank-final``, judged by ``signoff/l1d_bank_layout_eco.toml``,
 ``runs/eco_27_partition_layout_eco.rst``) has this budget, derived by the walk
 before the layout, and these counts:
 

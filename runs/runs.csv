@@ -59,3 +59,8 @@ top_23_K_signoff,2026-12-23,sign-off run on build K without GDS (SIGNOFF FAIL: d
 eco_26_bank_layout_eco,2026-12-23,partition layout ECO of E1 on M2 to M5 (sign-off --only run: equiv and rtl FAIL with 793 registers; 2311 nets rerouted),23.9,0.0,10.0,n/a,0 (router),3128.6,14490 at synthesis
 eco_26_bank_r13,2026-12-23,release 1.3 partition: new run of the flow on the patched RTL (whole sign-off run: SIGNOFF PASS; record),42.2,0.0,4.3,n/a,0 (router); sign-off drc 3 of 3,3136.5,14499 at synthesis
 eco_26_top_r13,2026-12-23,release 1.3 top: new run on the patched RTL with the hold ECO (whole sign-off run: SIGNOFF PASS; record),6.7,0.0,4.4,9138 after the tree,0 (router); sign-off drc 3 of 3,9102.4,64044
+eco_27_bank_layout_eco_b,2026-12-24,partition layout ECO of E1 by the changed registers' cones; every signal net routed again (sign-off --only equiv and slack: equiv PASS; setup FAIL at 29 endpoints),-11.2,-125.7,8.4,n/a,0 (router),..,..
+eco_27_bank_layout_eco_d,2026-12-24,as b with a repair margin of 150 ps and one repair on the routed wires (sign-off --only slack: 1 endpoint from rst_n),-9.8,-9.8,8.5,n/a,0 (router),..,..
+eco_27_bank_layout_eco_g,2026-12-24,as d on the table that takes an input port's own net last (sign-off --only slack: 1 endpoint from rst_n),-0.3,-0.3,10.1,n/a,0 (router),..,..
+eco_27_bank_layout_eco_j,2026-12-24,as g with touched nets split past a fanout of 12 (sign-off --only slack),-12.2,-156.2,9.8,n/a,0 (router),..,..
+eco_27_bank_layout_eco,2026-12-24,as g with touched nets split past a fanout of 20 (trial k; make eco-bank-final; whole sign-off run with --record: goals open on setup),24.0,0.0,10.1,n/a,0 (router); sign-off drc 3 of 3,3227.2,19865 placed
