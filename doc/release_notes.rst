@@ -30,16 +30,115 @@ record the work.
   buffer's power at the workload falls from 23.13 mW to 3.55 mW (estimates,
   typical views), and the fill latency is unchanged.
 
-Both levels are new runs of their flows on the patched RTL. The partition's
-layout ECO of E1 fails sign-off's equivalence check, since no net of the routed
-partition carries the sector tests that the fix changes, and the top's clock
-gates need the clock tree builder. The whole sign-off runs give SIGNOFF PASS,
-the partition with 29 checks and the top with 30 (setup +6.7 ps at SS, hold
-+4.4 ps, 211.08 mW at the workload, an estimate), and the release runs give
-SIGNOFF PASS with 30 and 31. Release 1.3 is commit 4afaaf7. Its levels were
-built and checked step by step in one working build, and ``make signoff`` has
-not yet run it from a clean checkout. The partition's clock skew (31.1 ps
-against its own target of 30 ps) is listed in ``signoff/pending``.
+Both levels are new runs of their flows on the patched RTL, not ECOs on release
+1.2's routed databases: the top's clock gates need the clock tree builder, and
+the partition's first layout ECO, cut at the hit nets, failed sign-off's
+equivalence check. Release 1.3 is commit 4afaaf7.
+
+Cut and verdicts
+----------------
+
+A fresh clone of commit c67ccaf, which changes only the README after 4afaaf7,
+with an empty build folder, ran ``make signoff``, both levels' release runs,
+``make latency-netlists``, ``make handoff`` and ``make handoff-trial`` on
+2026-12-24 from 02:15 UTC, and did not change (``runs/release_1_3.rst``).
+``make signoff`` rebuilt release 1.2's stages byte for byte as
+``runs/stage_checksums.txt`` had them, and release 1.3's layouts byte for byte
+as run 26 had built them, and ended with 13 own checks passed, 2 listed misses
+and none failed. The release runs give SIGNOFF PASS, the partition with 30
+checks and the top with 31. The latency and hand-off runs were given
+release 1.3's files on the command line; ``make eco-latency-netlists``, ``make
+eco-handoff`` and ``make eco-handoff-trial`` do that since commit e86db8e.
+
+.. list-table:: Release 1.3 against the ECO's own targets (release runs)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.2
+     - Release 1.3
+   * - Extended bench runs (``parity``, ``misses``, ``recycle``)
+     - fail on release 1.2, pass on the fixed netlists
+     - fail, each with its fault's message
+     - pass on the routed netlists of both levels (run 26)
+   * - Sign-off
+     - SIGNOFF PASS, the same limits
+     - partition 29, top 30 passed
+     - partition 30, top 31 passed
+   * - Partition setup at SS, hold at FF
+     - at least +44.0 ps, +8.0 ps
+     - +46.0 ps, +10.0 ps
+     - +42.2 ps, +4.3 ps (both missed)
+   * - Top setup at SS, hold at FF
+     - at least +4.9 ps, +1.8 ps
+     - +6.9 ps, +3.8 ps
+     - +6.7 ps, +4.4 ps
+   * - Load-hit latency on every netlist
+     - 6
+     - 6
+     - 6 on the four synthesized and routed netlists
+   * - Block power at the workload (estimate)
+     - no higher than 217.34 mW
+     - 217.34 mW
+     - 211.08 mW
+   * - Static drop, partition and top
+     - at most 0.6% and 2.4%
+     - 0.29%, 1.73%
+     - 0.29%, 1.76%
+   * - Scan, flat timing, drc and lvs
+     - as release 1.2
+     - met
+     - met (``make signoff``'s own checks and the sign-off runs)
+   * - Coupling screen, flagged nets
+     - compared with release 1.2
+     - partition 13, top 54
+     - partition 40, top 4
+   * - Cells moved, ECO budget
+     - 0, within the budget the specification derives
+     - none
+     - not applicable: new runs
+
+Release 1.3's partition misses the ECO's setup and hold targets, which its
+configuration does not hold since it is a new run and not the ECO; its flagged
+nets in the coupling screen are all on hold, where its slack is 4.3 ps.
+
+The partition's layout ECO
+--------------------------
+
+Run 27 (``runs/eco_27_partition_layout_eco.rst``) built the partition's layout
+ECO of E1 on release 1.2's routed database again, from the registers: the
+patched RTL's synthesized cones of every changed register, clock gate and
+macro input, laid over the routed netlist and proved equal to it by ABC's
+``cec`` before the layout (1,871 cells added, 1,889 pins rewired, 1,639 cells
+removed). It passes sign-off's equivalence check, moves no start cell, routes
+clean with every signal net routed again, and meets setup and hold at the
+partition: setup +24.0 ps at SS and hold +10.1 ps at FF, against the ECO's
+own +44.0 ps and +8.0 ps, so its setup goal is listed. Its whole sign-off run
+(``runs/l1d_bank_layout_eco_signoff_verdict.txt``) passes 29 checks, the fault
+that takes E1 out of its patch included, and gives SIGNOFF OPEN on that goal:
+the ECO is not signed off. The extended ``parity`` run passes on its netlist.
+No top has been laid out on its views, so release 1.3
+does not take it.
+
+Still listed
+------------
+
+- The partition's clock skew, 31.1 ps against its own 30 ps
+  (``eco_bank_clock``).
+- The ECO that release 1.3 does not take (``eco_bank_layout``), and the layout
+  ECO's setup goal, +24.0 ps against +44.0 ps
+  (``l1d_bank_layout_eco:goals:setup_slack_ns``).
+- The top's route overflow and cell count (``top_route_overflow``,
+  ``top_cells``), and release 1.2's top clock insertion (``top_targets``).
+
+Not checked
+-----------
+
+- Crosstalk: a screen of the routed parasitics stands in.
+- Release 1.3's sign-off configurations have no ``[[fault]]`` and no goals;
+  only the layout ECO's has them.
+- The layout ECO's abstract and its M6 against the top's wires over the
+  partitions: no top was laid out on it.
 
 Wire plan of the spine
 ----------------------

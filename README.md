@@ -47,61 +47,64 @@ wire plan (section Wire plan of the spine).
 
 ## Status
 
-Release 1.3, commit 4afaaf7, is current. Both of its levels are signed off, with SIGNOFF PASS
-in each level's whole sign-off run and in its release run (section Release 1.3 below). Its
-levels were built and checked step by step in one working build, and `make signoff` has not
-yet run it from a clean checkout. Release 1.2, commit ae85e1a, was signed off with SIGNOFF PASS
-in `make signoff` from a fresh clone and in the release run. `signoff/pending` lists the
-targets that stay open with what limits them: the top's route overflow and cell count (both
-releases), its clock insertion (release 1.2 only), the partition's clock skew and the ECO that
-release 1.3 does not use. Crosstalk is not analysed, and a screen of the routed parasitics
-stands in. The release notes (`doc/release_notes.rst`) give the detail and the history of every
-release. The specification, the interface document, the design review and the integration
-notes are in `doc/` beside them.
+Release 1.3, commit 4afaaf7, is current. A clean `make signoff` from a fresh clone of commit
+c67ccaf, which changes only this README after 4afaaf7, rebuilt both releases and ended with 13
+own checks passed, 2 listed misses and none failed, and both levels' release runs (`signoff run
+... --release`) give SIGNOFF PASS (`runs/release_1_3.rst`). Release 1.3's levels are new runs of
+their flows on the patched RTL, so its partition is not held to the ECO's own targets, and misses
+two of them (below). The partition's layout ECO of E1 on release 1.2's routed database (run 27)
+passes 29 checks of its whole sign-off run, moves no start cell and is equal to the patched RTL, but
+misses the ECO's own setup target (+24.0 ps against +44.0 ps, listed), so its verdict is SIGNOFF
+OPEN and it is not signed off. No top stands on it yet, so it is not in release 1.3. Release 1.2, commit
+ae85e1a, stays buildable and signed off. `signoff/pending` lists the targets that stay open with
+what limits them. Crosstalk is not analysed, and a screen of the routed parasitics stands in.
+The release notes (`doc/release_notes.rst`) give the detail and the history of every release.
+The specification, the interface document, the design review and the integration notes are in
+`doc/` beside them.
 
-The table above gives release 1.2's figures, and release 1.3's follow below. The records of
-release 1.2's runs are in commits abb731f and cdc75ec, which change only `runs/` and this
-README. Release 1.1 is commit b8ce73f, and release 1.0 is commit e20020d.
+The table above gives release 1.2's figures, and release 1.3's follow below. Release 1.1 is
+commit b8ce73f, and release 1.0 is commit e20020d.
 
 ### Release 1.3
 
-Release 1.3 fixes four faults of the frozen RTL (design review, rows E1 to E4). E1 let a
-one-read tag parity error leave a line in two ways of a set, so that a load could return another
-line's data with status OK. E2 made the miss table withhold its last free entry. E3 let two
-ports that present new global IDs back to back hold off the other two without bound. E4 left the
-fill buffer's register files clocked in every cycle, where the requirements ask for clock gates.
-The fixes are patches in `eco/` that make applies to copies of `rtl/` and `tb/`, which stay as
-frozen. The extended `parity`, `misses` and `recycle` runs fail on release 1.2's RTL and pass on
-the patched RTL, and a structural check fails release 1.2's netlist on its 8 ungated fill buffer
-clock pins (`runs/eco_25_changes.rst`, `runs/eco_26_release_1_3.rst`).
+Release 1.3 fixes four faults of the frozen RTL (design review, rows E1 to E4): E1 let a one-read
+tag parity error leave a line in two ways of a set, so that a load could return another line's
+data with status OK; E2 made the miss table withhold its last free entry; E3 let two ports that
+present new global IDs back to back hold off the other two without bound; E4 left the fill
+buffer's register files clocked in every cycle. The fixes are patches in `eco/` that make applies
+to copies of `rtl/` and `tb/`, which stay as frozen (`runs/eco_25_changes.rst`,
+`runs/eco_26_release_1_3.rst`). The ECO's own targets come from its issue; the layout ECO's
+configuration (`signoff/l1d_bank_layout_eco.toml`) holds those of the partition as goals.
 
-Both levels are new runs of their flows on the patched RTL, not ECOs on release 1.2's routed
-databases. The partition's layout ECO of E1 routes clean but fails sign-off's equivalence check,
-because no net of the routed partition carries the sector tests that the fix changes. The top's
-clock gates need the clock tree builder. The layout ECO stays in `eco/` outside `make signoff`
-and CI, and `make eco-bank` builds it, as at commit 048dfe6. Both levels' release runs (`signoff
-run ... --release`) give SIGNOFF PASS, the partition with 30 checks and the top with 31
-(`runs/l1d_bank_eco_release_verdict.txt`, `runs/l1d_eco_release_verdict.txt`).
-
-| Figure | Target | Release 1.3 | Run | Commit |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | partition 29 passed, top 30 passed; release runs 30 and 31 | run 26, whole and release runs | 048dfe6 |
-| Setup at SS, 0.952 ns | at least 0 | partition +42.2 ps, top +6.7 ps | run 26, sign-off | 048dfe6 |
-| Hold | at least 0 | partition +4.3 ps, top +4.4 ps | run 26, sign-off | 048dfe6 |
-| Flat timing, both levels | met at SS and FF, both modes | every case, +0.1 ps hold at FF (shift) | `make eco-flat-timing-top` | 048dfe6 |
-| Fill buffer clock pins | every pin behind a clock gate | 8 of 8 (release 1.2: 0 of 8) | `make eco-check-fill-gates-routed` | 048dfe6 |
-| Fill buffer power at the workload | below release 1.2's | 3.55 mW, against 23.13 mW (estimate) | run 26, sign-off power | 048dfe6 |
-| Block power at the workload | below release 1.1's 218.55 mW (R) | 211.08 mW (estimate; release 1.2: 217.34 mW) | run 26, sign-off | 048dfe6 |
-| New global ID at a port head | taken up after at most three others | at most 3, answered within 217 cycles | bench `test=recycle` | 048dfe6 |
-| Top clock insertion at SS | at most 381 ps | 379.3 ps, skew 45.2 ps | `make eco-check-targets-top` | 048dfe6 |
-| Partition clock skew at SS | at most 30 ps | 31.1 ps (listed miss) | `make eco-check-targets-bank` | 048dfe6 |
-| Scan | 40 chains shift from the pins | all 40 | `make eco-scan-sim-top` | 048dfe6 |
+| Figure | Target (the ECO's own) | Release 1.3 (new runs) | Layout ECO of E1 (partition) | Run | Commit |
+|---|---|---|---|---|---|
+| Extended bench runs | fail on release 1.2's RTL and netlists, pass on the fixed ones | `parity`, `misses`, `recycle` fail on 1.2 and pass on 1.3's routed netlists | `parity` passes on its netlist (fails on 1.2's) | run 26; run 27, `make eco-bench-netlists` | 048dfe6; e86db8e |
+| Sign-off | SIGNOFF PASS, same limits | partition 30, top 31 passed in the release runs; `make signoff` from a fresh clone | SIGNOFF OPEN: 29 passed, the setup goal open (listed), the fault that takes E1 out caught | release runs; run 27 | c67ccaf; e86db8e |
+| Equivalence with the patched RTL | every netlist equal | pass at both levels | pass | sign-off equiv | c67ccaf; e86db8e |
+| Cells moved | 0 | (new runs) | 0 | sign-off frozen | e86db8e |
+| Cells added, removed, sized; nets rerouted | within the budget the specification derives | (new runs) | 2,597 added, 1,639 removed, 0 sized, 14,634 nets rerouted, within the walk's budget (specification, section Engineering changes) | run 27 | e86db8e |
+| Partition setup at SS, hold | at least +44.0 ps, +8.0 ps | +42.2 ps, +4.3 ps (both missed) | +24.0 ps (missed, listed), +10.1 ps | release run; run 27 | c67ccaf; e86db8e |
+| Top setup at SS, hold | at least +4.9 ps, +1.8 ps | +6.7 ps, +4.4 ps | (no top) | release run | c67ccaf |
+| Load-hit latency | 6 on every netlist | 6 on all five | 6 | `make latency-netlists` | c67ccaf; e86db8e |
+| Scan | chains shift from the pins | all 40 | the partition's 8 | `make eco-scan-sim-top`, `make eco-scan-sim-bank-layout` | c67ccaf; e86db8e |
+| Flat timing, both levels | met at SS and FF, both modes | every case | (no top) | `make eco-flat-timing-top` | c67ccaf |
+| Block power at the workload | no higher than 217.34 mW | 211.08 mW (estimate) | partition 44.32 mW (release 1.2: 43.21 mW) | release runs; run 27 | c67ccaf; e86db8e |
+| Static drop | partition at most 0.6%, top 2.4% | 0.29%, 1.76% | 0.29% | release runs; run 27 | c67ccaf; e86db8e |
+| Fill buffer clock pins | every pin behind a clock gate | 8 of 8 (release 1.2: 0 of 8) | | `make eco-check-fill-gates-routed` | c67ccaf |
+| Coupling screen, flagged nets | compared with release 1.2 (13 and 54) | partition 40, top 4 | 24 | `make coupling-screen-bank`, `-top` | e86db8e |
+| Top clock insertion at SS | at most 381 ps | 379.3 ps, skew 45.2 ps | | `make eco-check-targets-top` | c67ccaf |
+| Partition clock skew at SS | at most 30 ps | 31.1 ps (listed miss) | 20.3 ps, the start's tree unchanged | `make eco-check-targets-bank`, `-bank-layout` | c67ccaf; bfc5634 |
 
 ![Release 1.3's routed top](runs/l1d_1_3_routed.png)
 
 `make eco-signoff` builds both levels of release 1.3 and runs their own checks and whole
-sign-off runs, and `make signoff` runs it after release 1.2's. `signoff/pending` lists the
-partition's clock skew and the ECO that release 1.3 does not use.
+sign-off runs, and `make signoff` runs it after release 1.2's. `make eco-signoff-bank-layout`
+builds the partition's layout ECO and runs its whole sign-off run (`runs/eco_27_partition_layout_eco.rst`).
+`make eco-handoff`, `make eco-handoff-trial` and `make eco-latency-netlists` run the hand-off, its
+trial and the latency runs on release 1.3's files; release 1.3's cut ran the release 1.2 targets
+with those files named on the command line (`runs/release_1_3.rst`).
+
+![The layout ECO of E1 on release 1.2's routed partition](runs/l1d_bank_layout_eco.png)
 
 ## Running it
 
@@ -114,6 +117,8 @@ partition's clock skew and the ECO that release 1.3 does not use.
 | `make signoff` | both levels from clean builds to GDS, then each level's own checks (scan shift, targets, flat timing at the top) and last its whole sign-off run, for release 1.2 and then for release 1.3 |
 | `make eco-signoff` | release 1.3 alone: the patched RTL through both levels' layouts, their own checks and whole sign-off runs |
 | `make eco-bench` | every testbench run on release 1.3's patched RTL with the patched bench |
+| `make eco-bank-final`, `make eco-signoff-bank-layout` | the partition's layout ECO of E1 on release 1.2's routed database, to GDS, and its whole sign-off run |
+| `make eco-handoff`, `make eco-handoff-trial`, `make eco-latency-netlists` | the hand-off, its trial and the latency runs on release 1.3's files |
 | `make eco-check-fill-gates`, `make eco-four-state` | release 1.3's fill buffer clock gates in its synthesized top, and its four-state reset check |
 | `make signoff-bank`, `make signoff-top` | the same for one level; the top takes the partition's current views |
 | `make handoff` | LEF, Liberty at three corners, netlists, SPEF, GDS and plain SDC by mode of both levels, the kit set-up script and a manifest, in `build/handoff` |
@@ -123,7 +128,7 @@ partition's clock skew and the ECO that release 1.3 does not use.
 | `make census-top`, `make power-split-top` | the top's cells by the cause that put them there, at every saved stage, and its sign-off power by partition, cell class and threshold |
 | `make coupling-screen-bank`, `make coupling-screen-top` | a screen of each level's routed parasitics for the nets with the most coupling, with the slack at their sinks (not a crosstalk analysis) |
 
-CI runs `.ci/run`, which calls `make ci` from a fresh clone. On a fresh clone of commit 63e72d4 with an empty HOME, its 21 steps passed in 1,014 s, within the aim of 20 minutes; the four function checks took 833 s of it.
+CI runs `.ci/run`, which calls `make ci` from a fresh clone. On a fresh clone of commit fda2b33 with an empty HOME, its 21 steps passed in 1,296 s, with a release run and layout sessions sharing the machine; on commit 63e72d4 alone they took 1,014 s, within the aim of 20 minutes.
 
 `make signoff` runs each level's own scripts first and its whole sign-off run last, so that
 nothing writes a level's files after sign-off has judged them. Every stage takes
