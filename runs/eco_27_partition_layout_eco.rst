@@ -127,6 +127,12 @@ row for the new configuration yet; the same run with ``--record`` is
 
    SIGNOFF OPEN l1d_bank_layout_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, record
 
+``make eco-bank-except-check`` compares the configuration's ``[frozen]``
+exceptions with the patch's report. On a copy of the configuration with one of
+the 1,639 names taken out it failed (exit 1)::
+
+   eco_frozen_except: FAIL /tmp/bad.toml does not list the 1639 removed cells of /var/cache/l1d-scratch/s28/rect3/report.json
+
 The open item is the ECO's setup goal, listed in ``signoff/pending``; every
 other check passes, ``[frozen]`` with 7 of 7 items (placement allowing the
 1,639 removed cells and nothing else) and ``faults`` with the patch that takes
