@@ -128,7 +128,7 @@ with those files named on the command line (`runs/release_1_3.rst`).
 | `make census-top`, `make power-split-top` | the top's cells by the cause that put them there, at every saved stage, and its sign-off power by partition, cell class and threshold |
 | `make coupling-screen-bank`, `make coupling-screen-top` | a screen of each level's routed parasitics for the nets with the most coupling, with the slack at their sinks (not a crosstalk analysis) |
 
-CI runs `.ci/run`, which calls `make ci` from a fresh clone. On a fresh clone of commit fda2b33 with an empty HOME, its 21 steps passed in 1,296 s, with a release run and layout sessions sharing the machine; on commit 63e72d4 alone they took 1,014 s, within the aim of 20 minutes.
+CI runs `.ci/run`, which calls `make ci` from a fresh clone. On a fresh clone of commit cbde406 with an empty HOME, its 21 steps passed in 1,106 s, within the aim of 20 minutes.
 
 `make signoff` runs each level's own scripts first and its whole sign-off run last, so that
 nothing writes a level's files after sign-off has judged them. Every stage takes
