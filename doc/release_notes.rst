@@ -117,8 +117,8 @@ own +44.0 ps and +8.0 ps, so its setup goal is listed. Its whole sign-off run
 (``runs/l1d_bank_layout_eco_signoff_verdict.txt``) passes 29 checks, the fault
 that takes E1 out of its patch included, and gives SIGNOFF OPEN on that goal:
 the ECO is not signed off. The extended ``parity`` run passes on its netlist.
-No top has been laid out on its views, so release 1.3
-does not take it.
+A first top run on its views stopped in detailed route with
+348 violations, so release 1.3 does not take it.
 
 Still listed
 ------------
@@ -138,7 +138,8 @@ Not checked
 - Release 1.3's sign-off configurations have no ``[[fault]]`` and no goals;
   only the layout ECO's has them.
 - The layout ECO's abstract and its M6 against the top's wires over the
-  partitions: no top was laid out on it.
+  partitions: the one top run on it stopped in detailed route, and its
+  violations were not read.
 
 Wire plan of the spine
 ----------------------

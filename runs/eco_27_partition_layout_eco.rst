@@ -177,6 +177,19 @@ Own checks on the layout ECO's netlist:
   1.2's routed netlists with "a response whose data is another line's" and
   passes on the ECO's.
 
+A top on the ECO's views
+------------------------
+
+At the end of the session, ``make eco-top`` ran in a scratch build folder with
+the ECO's views (written by the views rule of ``eco/eco.mk`` with
+``ECO_BANK_RESULTS`` and ``ECO_BANK_VIEWS`` naming the ECO and a folder of
+their own) and release 1.3's synthesized top, from 06:20 to 06:47 UTC. Its
+detailed route stopped with 348 violations after 23 rounds ("Design has
+unrouted nets"), most of them shorts and spacing on M2 and M4, where release
+1.3's top on the new run's views routes clean. Nothing after the route ran,
+and the cause was not read; the ECO's views have the same outline and pins,
+and M6 obstructions that follow its rerouted wires.
+
 Not run or not met
 ------------------
 
@@ -184,10 +197,10 @@ Not run or not met
   ``signoff/pending`` (``l1d_bank_layout_eco:goals:setup_slack_ns``). The new
   cells sit on the tag compare's path to the pending and poison bits, placed
   in the free sites beside cells that keep their places.
-- No top has been laid out on the ECO's views, so release 1.3 keeps its new
-  partition run, and the ECO's abstract and its M6 have not been compared with
-  the top's wires over the partitions. Its flat timing with a top, and its
-  place in the top's clock tree, were not run.
+- The one top run on the ECO's views did not close its detailed route (348
+  violations, above), so release 1.3 keeps its new partition run. The ECO's
+  abstract and its M6 have not been compared with release 1.2's, and its flat
+  timing with a top was not run.
 - The patch is large, 1,871 cells, and the walk rewires a frozen cell only
   where its function matches a synthesized one; a patch that re-drives a few
   nets of each set's next state would be far smaller, and the resubstitution

@@ -64,3 +64,4 @@ eco_27_bank_layout_eco_d,2026-12-24,as b with a repair margin of 150 ps and one 
 eco_27_bank_layout_eco_g,2026-12-24,as d on the table that takes an input port's own net last (sign-off --only slack: 1 endpoint from rst_n),-0.3,-0.3,10.1,n/a,0 (router),..,..
 eco_27_bank_layout_eco_j,2026-12-24,as g with touched nets split past a fanout of 12 (sign-off --only slack),-12.2,-156.2,9.8,n/a,0 (router),..,..
 eco_27_bank_layout_eco,2026-12-24,as g with touched nets split past a fanout of 20 (trial k; make eco-bank-final; whole sign-off run with --record: goals open on setup),24.0,0.0,10.1,n/a,0 (router); sign-off drc 3 of 3,3227.2,19865 placed
+eco_27_top_on_layout_eco,2026-12-24,release 1.3's top laid out anew on the layout ECO's views (scratch; detailed route stopped: 348 violations after 23 rounds),..,..,..,..,348 (router),..,..

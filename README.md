@@ -55,7 +55,8 @@ their flows on the patched RTL, so its partition is not held to the ECO's own ta
 two of them (below). The partition's layout ECO of E1 on release 1.2's routed database (run 27)
 passes 29 checks of its whole sign-off run, moves no start cell and is equal to the patched RTL, but
 misses the ECO's own setup target (+24.0 ps against +44.0 ps, listed), so its verdict is SIGNOFF
-OPEN and it is not signed off. No top stands on it yet, so it is not in release 1.3. Release 1.2, commit
+OPEN and it is not signed off. A first top run on its views stopped in detailed route (348
+violations), so it is not in release 1.3. Release 1.2, commit
 ae85e1a, stays buildable and signed off. `signoff/pending` lists the targets that stay open with
 what limits them. Crosstalk is not analysed, and a screen of the routed parasitics stands in.
 The release notes (`doc/release_notes.rst`) give the detail and the history of every release.
