@@ -27,6 +27,9 @@ PNR_ROUTE_ECO ?= tools/route_eco.tcl
 # Swap of SLVT cells with setup slack to spare to LVT on the repaired route
 PNR_VT_RECOVER ?= tools/vt_recover.tcl
 
+# The tool's own steps of a layout ECO by a patched netlist (eco/layout_eco_netlist.tcl)
+PNR_ECO_STEPS ?= tools/eco_layout_steps.tcl
+
 # Simulation
 SIM          ?= poppy
 SIM_FLAGS    ?= sim --threads $(THREADS)
