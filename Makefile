@@ -111,7 +111,7 @@ design-json-check:
 # Sign-off configurations
 signoff-validate:
 	@echo "== signoff-validate: configurations and locked files"
-	$(foreach level,$(LEVELS) $(ECO_LEVELS) l1d_bank_layout_eco,$(SIGNOFF) validate signoff/$(level).toml &&) $(SIGNOFF) lock
+	$(foreach level,$(LEVELS) $(ECO_LEVELS) l1d_bank_layout_eco l1d_layout_eco,$(SIGNOFF) validate signoff/$(level).toml &&) $(SIGNOFF) lock
 
 # Synthesis of both levels (rules in the tools include)
 synth: synth-bank synth-top
@@ -194,6 +194,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-bank || echo "signoff: signoff-bank failed, see the summary"
 	$(MAKE) --no-print-directory signoff-top || echo "signoff: signoff-top failed, see the summary"
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-layout-signoff
 	$(MAKE) --no-print-directory own-checks
 
 # The summary alone, on the logs that the last make signoff left

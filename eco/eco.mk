@@ -148,11 +148,43 @@ eco-timing-bank: $(ECO_DIR)/l1d_bank/eco.odb
 	        > $(ECO_DIR)/l1d_bank/timing_$$(basename $$db .odb).rpt 2>&1 || exit 1; \
 	    grep "eco timing:" $(ECO_DIR)/l1d_bank/timing_$$(basename $$db .odb).rpt; done
 
+# The partition's layout ECO by its patched netlist (run 28)
+# The patch tool's patched netlist (above) is taken into release 1.2's routed partition by the
+# place-and-route tool's own ECO steps (tools/eco_layout_steps.tcl), run by
+# eco/layout_eco_netlist.tcl with every start cell held in place. The tool pairs the patched
+# netlist's cells with the routed ones and keeps far more of them than the cone walk's table
+# (446 cells added and 179 removed in a scratch run, against 1,871 and 1,639). The routes keep
+# the partition's M6 wires inside release 1.2's abstract obstructions there (ECO_KEEPOUT), so
+# that the top's wires over the partitions stay legal; late paths then get threshold swaps in
+# their footprints, start cells included, each counted as resized.
+ECO_KEEPOUT_l1d_bank := $(ECO_DIR)/l1d_bank/keepout_m6.tcl
+$(ECO_KEEPOUT_l1d_bank): $(BANK_VIEWS)/l1d_bank.lef scripts/abstract_keepout.py scripts/abstract_contract.py eco/eco.mk
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/abstract_keepout.py --open-layer M6 --strip 0.032 $< $@
+
+ECO_NETLIST_STEPS := eco/layout_eco_netlist.tcl $(PNR_ECO_STEPS)
+ECO_NETLIST_l1d_bank := ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 ECO_SETUP_MARGIN=30 ECO_ROUTED_REPAIR=1 \
+	ECO_ROUTED_MARGIN=25 ECO_HOLD_MARGIN=5 ECO_VT_MARGIN=60 ECO_SEED=7 ECO_CLOCK_NDR_OFF=1
+ECO_NETLIST_DIR_l1d_bank := $(ECO_DIR)/l1d_bank/netlist_eco
+
+$(ECO_NETLIST_DIR_l1d_bank)/eco.odb: $(ECO_RECTIFY)/table.tcl $(ECO_KEEPOUT_l1d_bank) $(ECO_NETLIST_STEPS)
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(abspath $(KIT_DIR)) ECO_LIBRARIES=flow/common/libraries.tcl ECO_TOOL_STEPS=$(PNR_ECO_STEPS) \
+	ECO_START=$(ECO_START_l1d_bank).odb ECO_SDC=$(ECO_SDC_l1d_bank) ECO_NETLIST=$(ECO_RECTIFY)/patched.v \
+	ECO_KEEPOUT=$(ECO_KEEPOUT_l1d_bank) ECO_REPORT=$(@D)/eco.rpt ECO_JSON=$(@D)/eco.json ECO_DRC=$(@D)/drc.rpt \
+	ECO_OUT=$@ $(ECO_NETLIST_l1d_bank) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_DONT_USE="$(BANK_DONT_USE)" \
+		$(PNR) -exit -no_init -threads $(REBUILD_THREADS) eco/layout_eco_netlist.tcl > $(@D)/eco.log 2>&1 \
+		|| (tail -20 $(@D)/eco.log; exit 1)
+	@grep -v "^resized:" $(@D)/eco.rpt
+
+.PHONY: eco-bank-netlist
+eco-bank-netlist: $(ECO_NETLIST_DIR_l1d_bank)/eco.odb
+
 # Final files of the partition's layout ECO, as a variant of the partition's flow
 # The flow's final step reads the ECO database as its filled layout and writes the final
 # database, DEF, netlist and parasitics. Release 1.3 does not take this layout (below).
 ECO_LAYOUT_VARIANT ?= eco
-ECO_LAYOUT_DB      ?= $(ECO_DIR)/l1d_bank/eco.odb
+ECO_LAYOUT_DB      ?= $(ECO_NETLIST_DIR_l1d_bank)/eco.odb
 ECO_LAYOUT_RESULTS := $(BANK_BUILD)/results/asap7/l1d_bank/$(ECO_LAYOUT_VARIANT)
 ECO_LAYOUT_REPORTS := $(BANK_BUILD)/reports/asap7/l1d_bank/$(ECO_LAYOUT_VARIANT)
 
@@ -173,11 +205,11 @@ eco-bank-final: $(ECO_LAYOUT_RESULTS)/6_final.odb
 # configuration: written by eco-bank-except, compared by eco-bank-except-check
 ECO_LAYOUT_CONFIG := signoff/l1d_bank_layout_eco.toml
 .PHONY: eco-bank-except eco-bank-except-check eco-signoff-bank-layout
-eco-bank-except: $(ECO_RECTIFY)/table.tcl
-	$(PYTHON) scripts/eco_frozen_except.py --report $(ECO_RECTIFY)/report.json --config $(ECO_LAYOUT_CONFIG)
+eco-bank-except: $(ECO_LAYOUT_DB)
+	$(PYTHON) scripts/eco_frozen_except.py --report $(<D)/eco.json --config $(ECO_LAYOUT_CONFIG)
 
-eco-bank-except-check: $(ECO_RECTIFY)/table.tcl
-	$(PYTHON) scripts/eco_frozen_except.py --report $(ECO_RECTIFY)/report.json --config $(ECO_LAYOUT_CONFIG) --check
+eco-bank-except-check: $(ECO_LAYOUT_DB)
+	$(PYTHON) scripts/eco_frozen_except.py --report $(<D)/eco.json --config $(ECO_LAYOUT_CONFIG) --check
 
 # Scan shift through every chain of the layout ECO's netlist: the ECO keeps release 1.2's chains
 .PHONY: eco-scan-sim-bank-layout
@@ -380,7 +412,7 @@ eco-top-hold:
 # partition's layout ECO of E1 is not part of it (eco-bank, at the top of this file).
 ECO_OWN_CHECK_NAMES := eco-scan-sim-bank eco-check-targets-bank signoff-l1d_bank_eco \
                        eco-check-fill-gates-routed eco-check-targets-top eco-flat-timing-top eco-scan-sim-top \
-                       signoff-l1d_eco
+                       signoff-l1d_eco $(ECO_LAYOUT_OWN_CHECK_NAMES)
 
 .PHONY: eco-signoff eco-signoff-bank eco-signoff-top clean-eco-bank
 clean-eco-bank:
@@ -416,3 +448,172 @@ eco-signoff-top: clean-eco-top
 eco-signoff:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-signoff-bank || echo "eco-signoff: eco-signoff-bank failed, see the summary"
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-signoff-top || echo "eco-signoff: eco-signoff-top failed, see the summary"
+
+# ---------------------------------------------------------------------------------------------
+# The top's layout ECO of E2 on release 1.2's routed top (run 28)
+# The top's fixes E3 and E4 are not in it (E4's clock gates need a new clock tree), so its
+# reference is the RTL patched with E1 and E2 alone, in a copy of its own (build/eco_e12).
+# The patch tool walks the changed registers' cones as for the partition; the partition is a
+# block there, read through its output pins.
+ECO12_DIR      := build/eco_e12
+ECO12_PATCHES  := eco/e1_tag_parity.patch eco/e2_miss_entry.patch
+ECO12_BENCH    := eco/bench_e1_e2.patch
+ECO12_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ECO_DIR=$(ECO12_DIR) \
+	ECO_SYNTH_DIR=$(ECO12_DIR) ECO_RTL_PATCHES="$(ECO12_PATCHES)" ECO_TB_PATCHES="$(ECO12_BENCH)"
+
+.PHONY: eco12-src eco12-synth-top
+eco12-src:
+	$(ECO12_MAKE) eco-src
+
+eco12-synth-top:
+	$(ECO12_MAKE) $(ECO12_DIR)/l1d/synth/l1d.v
+
+ECO12_RECTIFY := $(ECO12_DIR)/l1d/rectify
+# The routed top is read as it stands and is no prerequisite, so that this rule never reaches
+# the top's flow: make rebuilds it with the release's own targets.
+$(ECO12_RECTIFY)/patched.v: scripts/eco_rectify.py scripts/eco_cone.py $(ECO_GATES)/l1d_bank_frozen.json
+	@test -s $(ECO_START_l1d).v || { echo "eco-top-patch: $(ECO_START_l1d).v is missing: build release 1.2's top first"; exit 1; }
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco12-synth-top
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_rectify.py --old $(ECO_START_l1d).v --new $(ECO12_DIR)/l1d/synth/l1d.v \
+		--liberty $(ECO_LIBERTY) $(ECO_MACROS) \
+		--macro "l1d_bank:$$($(PYTHON) scripts/eco_cone.py --outputs-of $(ECO_GATES)/l1d_bank_frozen.json l1d_bank)" \
+		--top l1d --prefix eco_e2 --ignore-sink 'port scan_.*' \
+		--tcl $(@D)/table.tcl --report $(@D)/report.json --netlist $@ --work $(@D)/cec \
+		> $(@D)/rectify.log 2>&1 || (tail -20 $(@D)/rectify.log; exit 1)
+	@grep "patch:\|round" $(@D)/rectify.log
+
+.PHONY: eco-top-patch
+eco-top-patch: $(ECO12_RECTIFY)/patched.v
+
+# Views of the partition's layout ECO, each corner in a session of its own, and its LEF with
+# M6 opened to the top as release 1.2's is
+ECO_LAYOUT_VIEWS := $(ECO_DIR)/l1d_bank/abstract_layout
+.PHONY: eco-views-bank-layout eco-abstract-contract eco-abstract-contract-test
+eco-views-bank-layout: $(ECO_LAYOUT_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-views-bank \
+		ECO_BANK_RESULTS=$(ECO_LAYOUT_RESULTS) ECO_BANK_REPORTS=$(ECO_LAYOUT_REPORTS) ECO_BANK_VIEWS=$(ECO_LAYOUT_VIEWS)
+
+# The top's routing over the partitions stays legal: the partition's size, pins and obstructions
+# below M6 are release 1.2's, and its M6 metal lies inside release 1.2's M6 obstructions
+eco-abstract-contract: eco-views-bank-layout
+	$(PYTHON) scripts/abstract_contract.py --open-layer M6 $(BANK_VIEWS)/l1d_bank.lef $(ECO_LAYOUT_VIEWS)/l1d_bank.lef \
+		--changed-def $(ECO_LAYOUT_RESULTS)/6_final.def --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+
+# The check fails on a bad input: release 1.2's own wiring against its abstract with every other
+# M6 obstruction taken out
+eco-abstract-contract-test:
+	@mkdir -p $(ECO_DIR)/contract_test
+	awk '/^  OBS/ { obs = 1 } obs && /LAYER/ { m6 = ($$2 == "M6") } m6 && /RECT/ && (n++ % 2) { next } { print }' \
+		$(BANK_VIEWS)/l1d_bank.lef > $(ECO_DIR)/contract_test/l1d_bank_cut.lef
+	@if $(PYTHON) scripts/abstract_contract.py --open-layer M6 $(ECO_DIR)/contract_test/l1d_bank_cut.lef $(BANK_VIEWS)/l1d_bank.lef \
+		--changed-def $(BANK_RESULTS)/6_final.def --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef; then \
+		echo "eco-abstract-contract-test: FAIL the check passed an abstract with M6 obstructions taken out"; exit 1; \
+	else echo "eco-abstract-contract-test: the check fails on the cut abstract, as it should"; fi
+
+# The layout ECO on the top's routed database, with the partition's layout ECO's SS view
+ECO_TOP_LAYOUT_BUILD   := $(ECO_DIR)/l1d_layout_eco
+ECO_TOP_LAYOUT_RESULTS := $(ECO_TOP_LAYOUT_BUILD)/results/asap7/l1d/base
+ECO_TOP_LAYOUT_REPORTS := $(ECO_TOP_LAYOUT_BUILD)/reports/asap7/l1d/base
+ECO_NETLIST_l1d := ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_SETUP_MARGIN=20 ECO_ROUTED_REPAIR=0 \
+	ECO_VT_MARGIN=0 ECO_SEED=7
+ECO_NETLIST_DIR_l1d := $(ECO_DIR)/l1d/netlist_eco
+
+$(ECO_NETLIST_DIR_l1d)/eco.odb: $(ECO12_RECTIFY)/patched.v $(ECO_NETLIST_STEPS) flow/l1d/eco_libraries.tcl \
+		$(ECO_LAYOUT_VIEWS)/l1d_bank_SS.lib
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(abspath $(KIT_DIR)) ECO_LIBRARIES=flow/l1d/eco_libraries.tcl ECO_BANK_LIB=$(ECO_LAYOUT_VIEWS)/l1d_bank_SS.lib \
+	ECO_RC=flow/l1d/wire_rc.tcl ECO_TOOL_STEPS=$(PNR_ECO_STEPS) \
+	ECO_START=$(ECO_START_l1d).odb ECO_SDC=$(ECO_SDC_l1d) ECO_NETLIST=$< \
+	ECO_REPORT=$(@D)/eco.rpt ECO_JSON=$(@D)/eco.json ECO_DRC=$(@D)/drc.rpt \
+	ECO_OUT=$@ $(ECO_NETLIST_l1d) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_DONT_USE="$(TOP_DONT_USE)" \
+		$(PNR) -exit -no_init -threads $(REBUILD_THREADS) eco/layout_eco_netlist.tcl > $(@D)/eco.log 2>&1 \
+		|| (tail -20 $(@D)/eco.log; exit 1)
+	@grep -v "^resized:" $(@D)/eco.rpt
+
+.PHONY: eco-top-netlist eco-top-final
+eco-top-netlist: $(ECO_NETLIST_DIR_l1d)/eco.odb
+
+# Final files of the top's layout ECO in a build folder of its own: the flow's final steps read
+# the ECO database as the filled layout, with the partition's layout ECO views and GDS
+ECO_TOP_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(REBUILD_THREADS) \
+	TOP_BUILD=$(ECO_TOP_LAYOUT_BUILD) BANK_ABSTRACT=$(ECO_LAYOUT_VIEWS) BANK_GDS=$(ECO_LAYOUT_RESULTS)/6_final.gds \
+	TOP_BANK_CHAINS=$(BANK_REPORTS)/scan_chains.rpt TOP_SYNTH_NETLIST=$(ECO12_DIR)/l1d/synth/l1d.v
+
+$(ECO_TOP_LAYOUT_RESULTS)/6_final.odb: $(ECO_NETLIST_DIR_l1d)/eco.odb
+	@echo "== eco-top-final: final files of the top's layout ECO in $(@D)"
+	rm -rf $(ECO_TOP_LAYOUT_BUILD)
+	mkdir -p $(@D)
+	cp $< $(@D)/6_1_fill.odb
+	cp $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(@D)/
+	mkdir -p $(ECO_TOP_LAYOUT_REPORTS)
+	cp $(TOP_REPORTS)/scan_chains.rpt $(ECO_TOP_LAYOUT_REPORTS)/
+	$(ECO_TOP_LAYOUT_MAKE) top-bank-views
+	$(ECO_TOP_LAYOUT_MAKE) eco-top-final-steps
+	@head -4 $(ECO_TOP_LAYOUT_REPORTS)/6_timing.rpt
+
+eco-top-final: $(ECO_TOP_LAYOUT_RESULTS)/6_final.odb
+
+# The flow's final steps, in the build folder that the caller names (TOP_BUILD)
+.PHONY: eco-top-final-steps
+eco-top-final-steps:
+	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
+
+# The top's [frozen] exceptions, from the top's layout ECO report
+ECO_TOP_LAYOUT_CONFIG := signoff/l1d_layout_eco.toml
+.PHONY: eco-top-except eco-top-except-check
+eco-top-except: $(ECO_NETLIST_DIR_l1d)/eco.odb
+	$(PYTHON) scripts/eco_frozen_except.py --report $(<D)/eco.json --config $(ECO_TOP_LAYOUT_CONFIG)
+
+eco-top-except-check: $(ECO_NETLIST_DIR_l1d)/eco.odb
+	$(PYTHON) scripts/eco_frozen_except.py --report $(<D)/eco.json --config $(ECO_TOP_LAYOUT_CONFIG) --check
+
+# The top layout ECO's own checks: scan shift through all 40 chains from the pins, the clock and
+# outline targets, and flat timing across both levels with the partition's layout ECO
+ECO_TOP_LAYOUT_CHECKS = $(ECO_TOP_LAYOUT_MAKE) TOP_BANK_CHAINS=$(BANK_REPORTS)/scan_chains.rpt
+.PHONY: eco-scan-sim-top-layout eco-check-targets-top-layout eco-flat-timing-top-layout eco-signoff-top-layout
+eco-scan-sim-top-layout:
+	$(ECO_TOP_LAYOUT_CHECKS) scan-sim-top -o $(ECO_TOP_LAYOUT_RESULTS)/6_final.v
+
+eco-check-targets-top-layout:
+	$(ECO_TOP_LAYOUT_CHECKS) check-targets-top -o $(ECO_TOP_LAYOUT_RESULTS)/6_final.def
+
+eco-flat-timing-top-layout:
+	$(ECO_TOP_LAYOUT_CHECKS) flat-timing-top -o $(ECO_TOP_LAYOUT_RESULTS)/6_final.v
+
+# Whole sign-off run of the top's layout ECO, after its exceptions are checked
+eco-signoff-top-layout: eco-top-final eco-top-except-check
+	while pgrep -af "signoff[.]cli" | grep -v -e "--only" -e "--early" > /dev/null; do \
+		echo "eco-signoff-top-layout: another whole sign-off run is going, waiting"; sleep 60; done
+	$(SIGNOFF) run $(ECO_TOP_LAYOUT_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/l1d_layout_eco
+
+# Both layout ECOs (run 28) from release 1.2's routed databases through their sign-off runs:
+# the partition's ECO of E1 with its views and the check of its M6 contract, then the top's ECO
+# of E2 on those views. Each level's own checks run first and its whole sign-off run last.
+ECO_LAYOUT_OWN_CHECK_NAMES := eco-abstract-contract eco-scan-sim-bank-layout eco-check-targets-bank-layout \
+                              signoff-l1d_bank_layout_eco eco-check-targets-top-layout eco-flat-timing-top-layout \
+                              eco-scan-sim-top-layout signoff-l1d_layout_eco
+ECO_SUB = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: eco-layout-signoff eco-layout-signoff-bank eco-layout-signoff-top
+eco-layout-signoff-bank:
+	$(ECO_SUB) THREADS=$(REBUILD_THREADS) eco-bank-final eco-src
+	status=0; \
+	$(OWN_CHECK) eco-abstract-contract $(ECO_SUB) eco-abstract-contract || status=1; \
+	$(OWN_CHECK) eco-scan-sim-bank-layout $(ECO_SUB) eco-scan-sim-bank-layout || status=1; \
+	$(OWN_CHECK) eco-check-targets-bank-layout $(ECO_SUB) eco-check-targets-bank-layout || status=1; \
+	$(OWN_CHECK) signoff-l1d_bank_layout_eco $(ECO_SUB) eco-signoff-bank-layout || status=1; \
+	exit $$status
+
+eco-layout-signoff-top:
+	$(ECO_SUB) THREADS=$(REBUILD_THREADS) eco-top-final eco12-src
+	status=0; \
+	$(OWN_CHECK) eco-check-targets-top-layout $(ECO_SUB) eco-check-targets-top-layout || status=1; \
+	$(OWN_CHECK) eco-flat-timing-top-layout $(ECO_SUB) eco-flat-timing-top-layout || status=1; \
+	$(OWN_CHECK) eco-scan-sim-top-layout $(ECO_SUB) eco-scan-sim-top-layout || status=1; \
+	$(OWN_CHECK) signoff-l1d_layout_eco $(ECO_SUB) eco-signoff-top-layout || status=1; \
+	exit $$status
+
+eco-layout-signoff:
+	$(ECO_SUB) eco-layout-signoff-bank || echo "eco-layout-signoff: eco-layout-signoff-bank failed, see the summary"
+	$(ECO_SUB) eco-layout-signoff-top || echo "eco-layout-signoff: eco-layout-signoff-top failed, see the summary"

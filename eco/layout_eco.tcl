@@ -11,7 +11,7 @@ source [setting ECO_LIBRARIES]
 read_db [setting ECO_START]
 set ::clock_tree_built 1
 read_sdc [setting ECO_SDC]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [setting ECO_RC $::env(PLATFORM_DIR)/setRC.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report [open [setting ECO_REPORT] w]
@@ -34,6 +34,20 @@ set start_wires {}
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { dict set start_wires [$net getName] "[$wire getLength]/[$wire length]" }
+}
+
+# Keep the partition's wires on its open layer inside the released abstract's obstructions
+# there: the rest of that layer is the top's, whose wires run over the partition. The area is
+# set as routing obstructions for the time of the ECO's routes and removed before the write.
+set keepouts {}
+if {[setting ECO_KEEPOUT none] ne "none"} {
+    source [setting ECO_KEEPOUT]
+    set keepout_layer [[ord::get_db_tech] findLayer $eco_keepout_layer]
+    if {$keepout_layer eq "NULL"} { utl::error ECO 11 "eco: no layer $eco_keepout_layer" }
+    foreach rect $eco_keepout {
+        lappend keepouts [odb::dbObstruction_create $block $keepout_layer {*}$rect]
+    }
+    note "keepout: [llength $keepouts] rectangles of $eco_keepout_layer kept out of the routes"
 }
 
 # Start the incremental global route before any edit, so that it follows them
@@ -359,14 +373,31 @@ foreach name $touched {
 if {$gone} { note "route: $gone touched nets were removed by the repair" }
 # An ECO too large for the router's repair of the touched nets alone routes every signal net
 # again on its global route, the clock nets' wires kept.
+# ECO_KEEP_WIRES names a list of nets (eco_keep_wires) whose wires stay as they are unless the
+# ECO touches them: with a keep-out, the nets that have wires on the open layer keep them there.
 if {[setting ECO_REROUTE_ALL 0]} {
+    set keep_wires [dict create]
+    if {[setting ECO_KEEP_WIRES none] ne "none"} {
+        source [setting ECO_KEEP_WIRES]
+        foreach name $eco_keep_wires {
+            dict set keep_wires $name 1
+            dict set keep_wires [string map {\\ {}} $name] 1
+        }
+    }
+    set touched_now [dict create]
+    foreach name $touched { dict set touched_now $name 1 }
     set count 0
+    set kept 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND CLOCK}} { continue }
+        if {[dict exists $keep_wires [$net getName]] && ![dict exists $touched_now [$net getName]]} {
+            incr kept
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr count }
     }
-    note "route: the wires of all $count signal nets removed, clock nets kept"
+    note "route: the wires of $count signal nets removed, clock nets and $kept untouched nets kept"
 }
 note "route: [llength $touched] nets to route"
 global_route -end_incremental
@@ -507,6 +538,9 @@ if {[llength $moved]} {
     utl::error ECO 6 "eco: [llength $moved] start cells moved"
 }
 
+foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+}
 write_db [setting ECO_OUT]
 note "wrote [setting ECO_OUT]"
 close $report

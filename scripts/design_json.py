@@ -42,6 +42,9 @@ LEVELS = {
 # Release 1.3's engineering change: the same files, patched by make into this copy
 ECO_SOURCE = "build/eco/src"
 ECO_PATCH_DIR = "eco"
+# The top's layout ECO of E2 on release 1.2's routed top: the copy with fixes E1 and E2 alone
+# (make eco12-src), since the top's fixes E3 and E4 are not in that ECO
+ECO12_SOURCE = "build/eco_e12/src"
 
 SOURCE_SUFFIXES = (".sv", ".v")
 HEADER_SUFFIXES = (".svh", ".vh")
@@ -200,8 +203,8 @@ def describe(level, rtl_units, model_units, bench_units, owner):
     }
 
 
-def eco_paths(design):
-    """The description of the patched copy: every rtl/ and tb/ path moved under ECO_SOURCE."""
+def eco_paths(design, source=ECO_SOURCE, target="eco-src"):
+    """The description of a patched copy: every rtl/ and tb/ path moved under the copy's folder."""
     for patch in sorted((ROOT / ECO_PATCH_DIR).glob("*.patch")):
         for line in patch.read_text().splitlines():
             if line.startswith(("--- /dev/null", "+++ /dev/null")):
@@ -209,12 +212,12 @@ def eco_paths(design):
 
     def moved(path):
         if path.startswith(("rtl/", "tb/")):
-            return f"{ECO_SOURCE}/{path}"
+            return f"{source}/{path}"
         return path
 
     eco = json.loads(json.dumps(design))
     eco["generated"] = (f"written by {GENERATOR} (make design-json) from rtl/ and tb/ as patched by make "
-                        f"into {ECO_SOURCE} (make eco-src); edit the generator, not this file")
+                        f"into {source} (make {target}); edit the generator, not this file")
     eco["files"] = [moved(path) for path in eco["files"]]
     eco["inc"] = [moved(path) for path in eco["inc"]]
     eco["bench"]["files"] = [moved(path) for path in eco["bench"]["files"]]
@@ -243,7 +246,10 @@ def main():
             print(f"design_json: no module {level} in rtl/, so {target.relative_to(ROOT)} is not written")
             stale += 1
             continue
-        for name, description in ((level, design), (f"{level}_eco", eco_paths(design))):
+        descriptions = [(level, design), (f"{level}_eco", eco_paths(design))]
+        if level == "l1d":
+            descriptions.append((f"{level}_layout_eco", eco_paths(design, ECO12_SOURCE, "eco12-src")))
+        for name, description in descriptions:
             target = ROOT / "designs" / f"{name}.json"
             text = json.dumps(description, indent=2) + "\n"
             if check:

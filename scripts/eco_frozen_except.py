@@ -3,8 +3,10 @@
 """Write the cells that a layout ECO's patch removes into the except list of the [frozen]
 table of its sign-off configuration, between the markers that this script owns.
 
-The cells are those that scripts/eco_rectify.py found without loads once the changed
-registers' cones were laid in, as its report lists them. With --check, the configuration is
+The cells are those that the layout ECO's report lists as removed (the report of
+scripts/eco_rectify.py, or the JSON report of eco/layout_eco_netlist.tcl). Start cells that the
+ECO resized in place are not listed: sign-off's [frozen] check, keeping placement and clock
+tree, takes a resized cell as no change and fails an exception that matches none (run 28). With --check, the configuration is
 compared with the report and nothing is written; a difference fails.
 """
 
@@ -25,12 +27,13 @@ def block(cells):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--report", required=True, help="report.json of scripts/eco_rectify.py")
+    parser.add_argument("--report", required=True, help="report of the ECO's removed (and resized) cells")
     parser.add_argument("--config", required=True, help="sign-off configuration with the markers")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
     with open(args.report) as handle:
-        cells = sorted(json.load(handle)["cells_removed"])
+        report = json.load(handle)
+    cells = sorted(report["cells_removed"])
     with open(args.config) as handle:
         text = handle.read()
     if text.count(BEGIN) != 1 or text.count(END) != 1:
