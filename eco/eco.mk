@@ -158,7 +158,7 @@ eco-timing-bank: $(ECO_DIR)/l1d_bank/eco.odb
 # that the top's wires over the partitions stay legal; late paths then get threshold swaps in
 # their footprints, start cells included, each counted as resized.
 ECO_KEEPOUT_l1d_bank := $(ECO_DIR)/l1d_bank/keepout_m6.tcl
-$(ECO_KEEPOUT_l1d_bank): $(BANK_VIEWS)/l1d_bank.lef scripts/abstract_keepout.py scripts/abstract_contract.py eco/eco.mk
+$(ECO_KEEPOUT_l1d_bank): $(BANK_VIEWS)/l1d_bank.lef scripts/abstract_keepout.py scripts/abstract_contract.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/abstract_keepout.py --open-layer M6 --strip 0.032 $< $@
 
@@ -486,19 +486,33 @@ $(ECO12_RECTIFY)/patched.v: scripts/eco_rectify.py scripts/eco_cone.py $(ECO_GAT
 .PHONY: eco-top-patch
 eco-top-patch: $(ECO12_RECTIFY)/patched.v
 
-# Views of the partition's layout ECO, each corner in a session of its own, and its LEF with
-# M6 opened to the top as release 1.2's is
+# Views of the partition's layout ECO, each corner in a session of its own, drawn from its own
+# layout in a folder of their own; its LEF drawn with M6 opened to the top as release 1.2's is
+ECO_LAYOUT_DRAWN := $(ECO_DIR)/l1d_bank/abstract_layout_drawn
 ECO_LAYOUT_VIEWS := $(ECO_DIR)/l1d_bank/abstract_layout
-.PHONY: eco-views-bank-layout eco-abstract-contract eco-abstract-contract-test
-eco-views-bank-layout: $(ECO_LAYOUT_RESULTS)/6_final.odb
+.PHONY: eco-views-bank-layout eco-views-bank-layout-drawn eco-abstract-contract eco-abstract-contract-test
+eco-views-bank-layout-drawn: $(ECO_LAYOUT_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-views-bank \
-		ECO_BANK_RESULTS=$(ECO_LAYOUT_RESULTS) ECO_BANK_REPORTS=$(ECO_LAYOUT_REPORTS) ECO_BANK_VIEWS=$(ECO_LAYOUT_VIEWS)
+		ECO_BANK_RESULTS=$(ECO_LAYOUT_RESULTS) ECO_BANK_REPORTS=$(ECO_LAYOUT_REPORTS) ECO_BANK_VIEWS=$(ECO_LAYOUT_DRAWN)
 
 # The top's routing over the partitions stays legal: the partition's size, pins and obstructions
 # below M6 are release 1.2's, and its M6 metal lies inside release 1.2's M6 obstructions
-eco-abstract-contract: eco-views-bank-layout
-	$(PYTHON) scripts/abstract_contract.py --open-layer M6 $(BANK_VIEWS)/l1d_bank.lef $(ECO_LAYOUT_VIEWS)/l1d_bank.lef \
+eco-abstract-contract: eco-views-bank-layout-drawn
+	$(PYTHON) scripts/abstract_contract.py --open-layer M6 $(BANK_VIEWS)/l1d_bank.lef $(ECO_LAYOUT_DRAWN)/l1d_bank.lef \
 		--changed-def $(ECO_LAYOUT_RESULTS)/6_final.def --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+
+# The views that the top and the hand-off take: the drawn Liberty, netlist and parasitics, and
+# release 1.2's LEF, once the contract holds. The drawn LEF grows the ECO's own M6 wires by
+# 50 nm, as release 1.2's does, so where a wire runs at a released obstruction's edge it reaches
+# up to 34 nm past it, onto the top's wires' spacing; sign-off's routing check of the top's
+# layout ECO found 50 such markers over u_bank1 and u_bank2 (run 28). Release 1.2's obstructions
+# cover all of the ECO's M6 metal, and the top was routed against them.
+eco-views-bank-layout: eco-abstract-contract
+	@mkdir -p $(ECO_LAYOUT_VIEWS)
+	cp -p $(ECO_LAYOUT_DRAWN)/l1d_bank.v $(foreach corner,$(BANK_CORNERS),$(ECO_LAYOUT_DRAWN)/l1d_bank_$(corner).lib \
+		$(ECO_LAYOUT_DRAWN)/l1d_bank_$(corner).spef) $(ECO_LAYOUT_VIEWS)/
+	cp -p $(BANK_VIEWS)/l1d_bank.lef $(ECO_LAYOUT_VIEWS)/l1d_bank.lef
+	@echo "eco-views-bank-layout: $(ECO_LAYOUT_VIEWS) holds the drawn timing views and release 1.2's LEF"
 
 # The check fails on a bad input: release 1.2's own wiring against its abstract with every other
 # M6 obstruction taken out
@@ -599,7 +613,7 @@ ECO_SUB = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 eco-layout-signoff-bank:
 	$(ECO_SUB) THREADS=$(REBUILD_THREADS) eco-bank-final eco-src
 	status=0; \
-	$(OWN_CHECK) eco-abstract-contract $(ECO_SUB) eco-abstract-contract || status=1; \
+	$(OWN_CHECK) eco-abstract-contract $(ECO_SUB) eco-views-bank-layout || status=1; \
 	$(OWN_CHECK) eco-scan-sim-bank-layout $(ECO_SUB) eco-scan-sim-bank-layout || status=1; \
 	$(OWN_CHECK) eco-check-targets-bank-layout $(ECO_SUB) eco-check-targets-bank-layout || status=1; \
 	$(OWN_CHECK) signoff-l1d_bank_layout_eco $(ECO_SUB) eco-signoff-bank-layout || status=1; \
@@ -617,3 +631,11 @@ eco-layout-signoff-top:
 eco-layout-signoff:
 	$(ECO_SUB) eco-layout-signoff-bank || echo "eco-layout-signoff: eco-layout-signoff-bank failed, see the summary"
 	$(ECO_SUB) eco-layout-signoff-top || echo "eco-layout-signoff: eco-layout-signoff-top failed, see the summary"
+
+# The extended runs of fixes E1 and E2 on both layout ECOs' netlists, with the bench of their
+# own copy: release 1.2's routed netlists must fail them, the layout ECOs' pass
+.PHONY: eco-bench-netlists-layout
+eco-bench-netlists-layout:
+	$(ECO12_MAKE) eco-bench-netlists ECO_BENCH_NETLIST_RUNS="parity misses" ECO_NETLIST_CASE=layout-eco \
+		ECO_BENCH_NETLIST_DIR=$(ECO12_DIR)/bench_netlists_layout \
+		ECO_TOP_NETLIST=$(ECO_TOP_LAYOUT_RESULTS)/6_final.v ECO_BANK_NETLIST=$(ECO_LAYOUT_RESULTS)/6_final.v
