@@ -639,3 +639,18 @@ eco-bench-netlists-layout:
 	$(ECO12_MAKE) eco-bench-netlists ECO_BENCH_NETLIST_RUNS="parity misses" ECO_NETLIST_CASE=layout-eco \
 		ECO_BENCH_NETLIST_DIR=$(ECO12_DIR)/bench_netlists_layout \
 		ECO_TOP_NETLIST=$(ECO_TOP_LAYOUT_RESULTS)/6_final.v ECO_BANK_NETLIST=$(ECO_LAYOUT_RESULTS)/6_final.v
+
+# Hand-off of both layout ECOs: the release 1.2 targets, given the layout ECOs' files
+ECO_LAYOUT_HANDOFF ?= build/handoff_layout_eco
+ECO_LAYOUT_HANDOFF_FILES = HANDOFF=$(ECO_LAYOUT_HANDOFF) HANDOFF_TRIAL_LOGS=$(ECO_LAYOUT_HANDOFF)_trial \
+	BANK_VIEWS=$(ECO_LAYOUT_VIEWS) BANK_RESULTS=$(ECO_LAYOUT_RESULTS) TOP_BUILD=$(ECO_TOP_LAYOUT_BUILD) \
+	BANK_ABSTRACT=$(ECO_LAYOUT_VIEWS) BANK_GDS=$(ECO_LAYOUT_RESULTS)/6_final.gds TOP_BANK_CHAINS=$(BANK_REPORTS)/scan_chains.rpt
+
+.PHONY: eco-handoff-layout eco-handoff-trial-layout
+# The GDS files are taken as they stand, never remade here
+eco-handoff-layout:
+	@test -s $(ECO_TOP_LAYOUT_RESULTS)/6_final.gds || { echo "eco-handoff-layout: $(ECO_TOP_LAYOUT_RESULTS)/6_final.gds is missing: run make eco-layout-signoff first"; exit 1; }
+	$(ECO_SUB) handoff $(ECO_LAYOUT_HANDOFF_FILES) -o $(ECO_TOP_LAYOUT_RESULTS)/6_final.gds
+
+eco-handoff-trial-layout:
+	$(ECO_SUB) handoff-trial $(ECO_LAYOUT_HANDOFF_FILES)
