@@ -542,11 +542,23 @@ These stay as in release 1.2, and sign-off's ``[frozen]`` check compares them
 at both levels: every port, the partition's pins, their order and the LEF
 outline.
 
-The partition's layout ECO of E1 (run 27) keeps release 1.2's placement and
-clock tree as well, and routes every signal net again. It is not in release
-1.3: should a later release take it, its GDS, Liberty, netlist, SPEF and LEF
-would be taken anew, and its M6 has not yet been compared with the top's wires
-over the partitions.
+The layout ECOs of run 28, of E1 on release 1.2's routed partition and of E2 on
+release 1.2's routed top, keep release 1.2's placement and clock tree at both
+levels as well. They are signed off but not yet cut as a release, and the top's
+ECO holds E1 and E2 alone. Should a release take them, chip integration takes
+anew:
+
+- the partition's GDS, its Liberty at SS, TT and FF, its netlist and its SPEF;
+- the top's GDS, netlist and SPEF.
+
+And these stay as in release 1.2: every port, the partition's pins, their
+order and its LEF, which the layout ECO hands on as release 1.2's. Its M6
+metal lies inside release 1.2's M6 obstructions, so the top's wires over the
+partitions stay legal (``make eco-abstract-contract`` compares the ECO's drawn
+LEF and its DEF with release 1.2's abstract: size, pins and the obstructions
+below M6 equal, and no M6 metal outside). A LEF drawn from the ECO's own wires,
+grown by 50 nm as release 1.2's are, reaches up to 34 nm past release 1.2's
+obstructions where a wire runs at their edge, so it is not handed on.
 
 The block has no spare cells, so a change made after its base layers are fixed
 in a chip would have to be an all-layer ECO. That is an open point.

@@ -102,44 +102,61 @@ Release 1.3's partition misses the ECO's setup and hold targets, which its
 configuration does not hold since it is a new run and not the ECO; its flagged
 nets in the coupling screen are all on hold, where its slack is 4.3 ps.
 
-The partition's layout ECO
---------------------------
+The layout ECOs
+---------------
 
 Run 27 (``runs/eco_27_partition_layout_eco.rst``) built the partition's layout
-ECO of E1 on release 1.2's routed database again, from the registers: the
-patched RTL's synthesized cones of every changed register, clock gate and
-macro input, laid over the routed netlist and proved equal to it by ABC's
-``cec`` before the layout (1,871 cells added, 1,889 pins rewired, 1,639 cells
-removed). It passes sign-off's equivalence check, moves no start cell, routes
-clean with every signal net routed again, and meets setup and hold at the
-partition: setup +24.0 ps at SS and hold +10.1 ps at FF, against the ECO's
-own +44.0 ps and +8.0 ps, so its setup goal is listed. Its whole sign-off run
-(``runs/l1d_bank_layout_eco_signoff_verdict.txt``) passes 29 checks, the fault
-that takes E1 out of its patch included, and gives SIGNOFF OPEN on that goal:
-the ECO is not signed off. The extended ``parity`` run passes on its netlist.
-A first top run on its views stopped in detailed route with
-348 violations, so release 1.3 does not take it.
+ECO of E1 on release 1.2's routed database from the registers: the patched
+RTL's synthesized cones of every changed register, clock gate and macro input,
+laid over the routed netlist and proved equal to it by ABC's ``cec`` before the
+layout (1,871 cells added, 1,889 pins rewired, 1,639 cells removed). It passed
+equivalence and moved no start cell, but missed its setup goal (+24.0 ps
+against +44.0 ps), and, as run 28 found, put 24,679 pieces of M6 metal where the
+top routes over the partitions.
+
+Run 28 (``runs/eco_28_layout_ecos.rst``) takes the same proved patched netlist
+into release 1.2's routed partition with the place-and-route tool's own ECO
+step, which keeps far more of the routed cells (886 added, 179 removed), holds
+the partition's M6 inside release 1.2's abstract obstructions and swaps
+thresholds in place on the late paths (269 start cells). Its whole sign-off run
+gives SIGNOFF PASS (``runs/l1d_bank_layout_eco_signoff_verdict.txt``): setup
++50.5 ps at SS and hold +9.3 ps at FF, against the ECO's own +44.0 ps and
++8.0 ps, with no start cell moved. The top's layout ECO of E2 on release 1.2's
+routed top, with the partition ECO's views and the RTL patched with E1 and E2
+alone, adds 36 cells and removes 9. Its whole sign-off run gives SIGNOFF PASS
+(``runs/l1d_layout_eco_signoff_verdict.txt``): setup +8.8 ps and hold +3.8 ps,
+against +4.9 ps and +1.8 ps, with no start cell moved; its block power at the
+workload, 230.89 mW (estimate), is over release 1.2's 217.34 mW, listed. The extended
+``parity`` and ``misses`` runs fail on release 1.2's routed netlists and pass on
+both layout ECOs' netlists.
+
+Neither layout ECO is cut as a release yet: they were signed off in the working
+build, and ``make signoff``, which now builds and signs them off after release
+1.3's new runs, has not run from a fresh clone with them. The top's ECO holds
+E1 and E2 alone; E3 and E4 are in release 1.3's new runs only.
 
 Still listed
 ------------
 
-- The partition's clock skew, 31.1 ps against its own 30 ps
-  (``eco_bank_clock``).
-- The ECO that release 1.3 does not take (``eco_bank_layout``), and the layout
-  ECO's setup goal, +24.0 ps against +44.0 ps
-  (``l1d_bank_layout_eco:goals:setup_slack_ns``).
+- The partition's clock skew of release 1.3's new run, 31.1 ps against its own
+  30 ps (``eco_bank_clock``).
+- The ECO that release 1.3 does not take yet (``eco_bank_layout``): the layout
+  ECOs of run 28, not cut from a fresh clone, the top's without E3 and E4.
+- The layout ECOs' block power at the workload, 230.89 mW against release
+  1.2's 217.34 mW (``eco_layout_power``).
 - The top's route overflow and cell count (``top_route_overflow``,
-  ``top_cells``), and release 1.2's top clock insertion (``top_targets``).
+  ``top_cells``), and release 1.2's top clock insertion (``top_targets``), which
+  the top's layout ECO keeps.
 
 Not checked
 -----------
 
 - Crosstalk: a screen of the routed parasitics stands in.
 - Release 1.3's sign-off configurations have no ``[[fault]]`` and no goals;
-  only the layout ECO's has them.
-- The layout ECO's abstract and its M6 against the top's wires over the
-  partitions: the one top run on it stopped in detailed route, and its
-  violations were not read.
+  only the layout ECOs' have them.
+- Wires beside the partition's 13 clock trunks in the layout ECO may lie 32 nm
+  from them, where the trunks' rule asks 64 nm; no coupling figure of the clock
+  was read.
 
 Wire plan of the spine
 ----------------------

@@ -1801,17 +1801,37 @@ cell is copied. The patched netlist is then proved equal to the synthesized one
 at every sink, group by group, and each group that the proof finds unequal is
 walked again. The cells left without loads are removed.
 
-The ECO's budget is that walk's count, made before the layout: cells added,
-pins rewired and cells removed, and the nets that these touch. The layout adds
-the repair's buffers and sizes on the touched paths to it, each counted. The
-patch's cells go into free sites, fill taken out around them, with every start
-cell held FIRM through placement and repair, so that no start cell moves; the
-repair may size or buffer only the patch's cells, and in one round on the
-routed wires also the start cells that drive a touched net, in place. Where the
-router's repair of the touched nets alone does not close, every signal net is
-routed again on its global route, and the clock nets keep their wires unless
-the router moves them, which the ECO counts. A level is laid out anew instead
-when its change adds clock gates, which only the clock tree builder balances.
+The walk's patched netlist, the routed netlist with the proved patch laid in,
+is then taken into the level's routed database by the place-and-route tool's
+own ECO step, which pairs its cells with the routed ones by name and function:
+cells and wires that still serve stay, the cells that the netlist no longer has
+are removed, and the new cells go into free sites beside every start cell,
+which stays FIRM throughout, so that none moves. The paths that the new cells
+touch are repaired on placed and then on extracted wires, and late paths may
+then take threshold swaps in each cell's footprint, start cells included, which
+move no cell and leave the wires as they are; every swapped start cell counts
+as resized. The fill is put back and the supplies connected.
+
+On the partition the routes keep M6 inside release 1.2's abstract obstructions
+there, which is what the top, routed over the four instances, relies on: the
+rest of M6 is set as routing obstructions in strips one track (32 nm) high,
+which the router spaces from as from narrow wires, and the clock trunks'
+non-default rule is set aside for the routes and given back after them, so
+that the clock keeps its wires. A check compares the changed partition's LEF
+and M6 metal with release 1.2's abstract: size, pins and the obstructions below
+M6 equal, and no M6 metal outside release 1.2's M6 obstructions. Once it
+holds, the partition hands on release 1.2's LEF, which covers all of its M6
+metal, with its own Liberty, netlist and parasitics; a LEF drawn from the ECO's
+own wires would reach past release 1.2's obstructions onto the top's spacing.
+The top's layout ECO then runs on its own routed database with those views. A level is laid out anew instead when its change adds clock gates,
+which only the clock tree builder balances.
+
+The ECO's budget is derived before the layout from the walk: the patch's cells
+added and removed are the most that the layout may add and remove for the
+patch, the repair's buffers come on top of them, start cells may be resized
+only by threshold swaps, none may move, and the nets rerouted are at most every
+signal net on the partition (its own routes) and the patch's touched nets and
+the nets beside them on the top.
 
 Release 1.3 holds four changes (design review, section Changes after release
 1.2):
@@ -1820,11 +1840,11 @@ Release 1.3 holds four changes (design review, section Changes after release
 Change  Level      Fix                                         Layout
 ======  =========  ==========================================  ==================================
 E1      partition  a way hits only while it has a valid        release 1.3: new run; the layout
-                   sector or a pending sector that no store    ECO of run 27 (below) passes its
-                   has poisoned                                sign-off run but for its setup
-                                                               goal, and no top takes it yet
-E2      top        the miss table keeps an offered entry that  new run, with E3 and E4
-                   no read took
+                   sector or a pending sector that no store    ECO of run 28 (below), signed off,
+                   has poisoned                                not yet cut as a release
+E2      top        the miss table keeps an offered entry that  release 1.3: new run, with E3 and
+                   no read took                                E4; the layout ECO of run 28 on
+                                                               release 1.2's top, not yet cut
 E3      top        new global IDs are taken up round-robin     new run: its pointer joins a scan
                    over the ports                              chain
 E4      top        clock gates on the fill buffer's read and   new run: the tree builder places
@@ -1836,24 +1856,24 @@ sign-off's ``[frozen]`` check compares. ``runs/eco_26_release_1_3.rst``
 records the first layout ECO of E1, cut at the hit nets, which failed the
 equivalence check, and both new runs.
 
-The partition's layout ECO of E1 by the changed registers' cones
-(``make eco-bank-final``, judged by ``signoff/l1d_bank_layout_eco.toml``,
-``runs/eco_27_partition_layout_eco.rst``) has this budget, derived by the walk
-before the layout, and these counts:
+The layout ECOs of run 28 (``make eco-bank-final`` and ``make eco-top-final``,
+judged by ``signoff/l1d_bank_layout_eco.toml`` and ``signoff/l1d_layout_eco.toml``,
+``runs/eco_28_layout_ecos.rst``) have these budgets, derived by the walk before
+the layout, and these counts; run 27, the partition's first layout ECO by the
+walk's own table, is in ``runs/eco_27_partition_layout_eco.rst``:
 
-=========================  ==========================================  ==========================================
-Item                       Budget (the walk, before the layout)        Run 27 (sign-off's ``[frozen]`` figures)
-=========================  ==========================================  ==========================================
-Cells added                the patch's 1,871, and the repair's         2,597: 1,768 of the patch's (the repair
-                           buffers and sizes on the touched paths      took out 103 again) and 829 of the repair
-Cells removed              1,639, those left without loads             1,639, the ``[frozen]`` exceptions
-Start cells resized        0 by the walk; the routed repair may size   0
-                           a start cell that drives a touched net
-Start cells moved          0                                           0
-Pins rewired               1,889                                       1,889
-Nets rerouted              every signal net (16,238)                   14,634, 38 of them clock nets that the
-                                                                       router moved
-=========================  ==========================================  ==========================================
+=========================  ==========================  ===========================  ==========================  ==========================
+Item                       Partition budget (the       Partition, run 28            Top budget (the walk of     Top, run 28 (sign-off's
+                           walk of E1)                 (sign-off's ``[frozen]``)    E2)                         ``[frozen]``)
+=========================  ==========================  ===========================  ==========================  ==========================
+Cells added                the patch's 1,871, and the  886                          the patch's 121, and the    36
+                           repair's buffers                                         repair's buffers
+Cells removed              1,639                       179                          100                         9
+Start cells resized        threshold swaps alone       269                          0 (no swaps)                0
+Start cells moved          0                           0                            0                           0
+Nets rerouted              every signal net (16,238)   2,412                        the 333 touched nets and    111
+                                                                                    their neighbours
+=========================  ==========================  ===========================  ==========================  ==========================
 
 Points not settled yet
 ======================

@@ -53,18 +53,18 @@ l1d_bank_layout_eco,bench_l2_requests_per_kcycle,1000
 l1d_bank_layout_eco,bench_new_id_wait_cycles,217
 l1d_bank_layout_eco,bench_peak_sectors_per_kcycle,4000
 l1d_bank_layout_eco,bench_sustained_loads_per_kcycle,3461
-l1d_bank_layout_eco,cell_area_um2,3227.24
+l1d_bank_layout_eco,cell_area_um2,3189.62
 l1d_bank_layout_eco,core_area_um2,10336.2
 l1d_bank_layout_eco,die_area_um2,17235.5
 l1d_bank_layout_eco,excepted_endpoints,0
 l1d_bank_layout_eco,exceptions,2
-l1d_bank_layout_eco,hold_slack_ns,0.010061
+l1d_bank_layout_eco,hold_slack_ns,0.009257
 l1d_bank_layout_eco,period_ns,0.952
-l1d_bank_layout_eco,power_mw,44.3155
-l1d_bank_layout_eco,setup_slack_ns,0.023984
+l1d_bank_layout_eco,power_mw,44.2383
+l1d_bank_layout_eco,setup_slack_ns,0.050509
 l1d_bank_layout_eco,synth_cells,14499
 l1d_bank_layout_eco,timed_endpoints,21542
-l1d_bank_layout_eco,wire_length_um,201364
+l1d_bank_layout_eco,wire_length_um,174201
 l1d_eco,bench_hit_latency_cycles,6
 l1d_eco,bench_l2_requests_per_kcycle,1000
 l1d_eco,bench_new_id_wait_cycles,217
@@ -82,3 +82,19 @@ l1d_eco,setup_slack_ns,0.006665
 l1d_eco,synth_cells,32048
 l1d_eco,timed_endpoints,52684
 l1d_eco,wire_length_um,1.62246e+06
+l1d_layout_eco,bench_hit_latency_cycles,6
+l1d_layout_eco,bench_l2_requests_per_kcycle,1000
+l1d_layout_eco,bench_peak_sectors_per_kcycle,4000
+l1d_layout_eco,bench_sustained_loads_per_kcycle,3461
+l1d_layout_eco,cell_area_um2,8942.95
+l1d_layout_eco,core_area_um2,118748
+l1d_layout_eco,die_area_um2,119297
+l1d_layout_eco,excepted_endpoints,0
+l1d_layout_eco,exceptions,6
+l1d_layout_eco,hold_slack_ns,0.003767
+l1d_layout_eco,period_ns,0.952
+l1d_layout_eco,power_mw,230.889
+l1d_layout_eco,setup_slack_ns,0.008807
+l1d_layout_eco,synth_cells,31830
+l1d_layout_eco,timed_endpoints,52660
+l1d_layout_eco,wire_length_um,1.63242e+06

@@ -51,12 +51,14 @@ Release 1.3, commit 4afaaf7, is current. A clean `make signoff` from a fresh clo
 c67ccaf, which changes only this README after 4afaaf7, rebuilt both releases and ended with 13
 own checks passed, 2 listed misses and none failed, and both levels' release runs (`signoff run
 ... --release`) give SIGNOFF PASS (`runs/release_1_3.rst`). Release 1.3's levels are new runs of
-their flows on the patched RTL, so its partition is not held to the ECO's own targets, and misses
-two of them (below). The partition's layout ECO of E1 on release 1.2's routed database (run 27)
-passes 29 checks of its whole sign-off run, moves no start cell and is equal to the patched RTL, but
-misses the ECO's own setup target (+24.0 ps against +44.0 ps, listed), so its verdict is SIGNOFF
-OPEN and it is not signed off. A first top run on its views stopped in detailed route (348
-violations), so it is not in release 1.3. Release 1.2, commit
+their flows on the patched RTL, where the requirements ask for ECOs on release 1.2's routed
+databases, so its partition is not held to the ECO's own targets, and misses two of them (below).
+The layout ECOs of run 28 are those ECOs: E1 on release 1.2's routed partition and E2 on release
+1.2's routed top with the partition ECO's views. The partition's gives SIGNOFF PASS in its whole
+sign-off run, meets every ECO target, moves no start cell and keeps its M6 inside release 1.2's
+abstract, so the top's wires over it stay legal; the top's gives SIGNOFF PASS too (31 checks) and meets its setup and hold targets, but its block power at the workload, 230.89 mW, is over release 1.2's 217.34 mW (listed, `eco_layout_power`). They were signed off in
+the working build, not cut from a fresh clone, so release 1.3 stays as cut, and the top's ECO
+holds E1 and E2 alone, without E3 and E4 (`runs/eco_28_layout_ecos.rst`). Release 1.2, commit
 ae85e1a, stays buildable and signed off. `signoff/pending` lists the targets that stay open with
 what limits them. Crosstalk is not analysed, and a screen of the routed parasitics stands in.
 The release notes (`doc/release_notes.rst`) give the detail and the history of every release.
@@ -74,38 +76,41 @@ data with status OK; E2 made the miss table withhold its last free entry; E3 let
 present new global IDs back to back hold off the other two without bound; E4 left the fill
 buffer's register files clocked in every cycle. The fixes are patches in `eco/` that make applies
 to copies of `rtl/` and `tb/`, which stay as frozen (`runs/eco_25_changes.rst`,
-`runs/eco_26_release_1_3.rst`). The ECO's own targets come from its issue; the layout ECO's
-configuration (`signoff/l1d_bank_layout_eco.toml`) holds those of the partition as goals.
+`runs/eco_26_release_1_3.rst`). The ECO's own targets come from its issue; the layout ECOs'
+configurations (`signoff/l1d_bank_layout_eco.toml`, `signoff/l1d_layout_eco.toml`) hold them as goals.
 
-| Figure | Target (the ECO's own) | Release 1.3 (new runs) | Layout ECO of E1 (partition) | Run | Commit |
+| Figure | Target (the ECO's own) | Release 1.3 (new runs) | Layout ECOs, run 28 (partition E1; top E2) | Run | Commit |
 |---|---|---|---|---|---|
-| Extended bench runs | fail on release 1.2's RTL and netlists, pass on the fixed ones | `parity`, `misses`, `recycle` fail on 1.2 and pass on 1.3's routed netlists | `parity` passes on its netlist (fails on 1.2's) | run 26; run 27, `make eco-bench-netlists` | 048dfe6; e86db8e |
-| Sign-off | SIGNOFF PASS, same limits | partition 30, top 31 passed in the release runs; `make signoff` from a fresh clone | SIGNOFF OPEN: 29 passed, the setup goal open (listed), the fault that takes E1 out caught | release runs; run 27 | c67ccaf; e86db8e |
-| Equivalence with the patched RTL | every netlist equal | pass at both levels | pass | sign-off equiv | c67ccaf; e86db8e |
-| Cells moved | 0 | (new runs) | 0 | sign-off frozen | e86db8e |
-| Cells added, removed, sized; nets rerouted | within the budget the specification derives | (new runs) | 2,597 added, 1,639 removed, 0 sized, 14,634 nets rerouted, within the walk's budget (specification, section Engineering changes) | run 27 | e86db8e |
-| Partition setup at SS, hold | at least +44.0 ps, +8.0 ps | +42.2 ps, +4.3 ps (both missed) | +24.0 ps (missed, listed), +10.1 ps | release run; run 27 | c67ccaf; e86db8e |
-| Top setup at SS, hold | at least +4.9 ps, +1.8 ps | +6.7 ps, +4.4 ps | (no top) | release run | c67ccaf |
-| Load-hit latency | 6 on every netlist | 6 on all five | 6 | `make latency-netlists` | c67ccaf; e86db8e |
-| Scan | chains shift from the pins | all 40 | the partition's 8 | `make eco-scan-sim-top`, `make eco-scan-sim-bank-layout` | c67ccaf; e86db8e |
-| Flat timing, both levels | met at SS and FF, both modes | every case | (no top) | `make eco-flat-timing-top` | c67ccaf |
-| Block power at the workload | no higher than 217.34 mW | 211.08 mW (estimate) | partition 44.32 mW (release 1.2: 43.21 mW) | release runs; run 27 | c67ccaf; e86db8e |
-| Static drop | partition at most 0.6%, top 2.4% | 0.29%, 1.76% | 0.29% | release runs; run 27 | c67ccaf; e86db8e |
-| Fill buffer clock pins | every pin behind a clock gate | 8 of 8 (release 1.2: 0 of 8) | | `make eco-check-fill-gates-routed` | c67ccaf |
-| Coupling screen, flagged nets | compared with release 1.2 (13 and 54) | partition 40, top 4 | 24 | `make coupling-screen-bank`, `-top` | e86db8e |
-| Top clock insertion at SS | at most 381 ps | 379.3 ps, skew 45.2 ps | | `make eco-check-targets-top` | c67ccaf |
-| Partition clock skew at SS | at most 30 ps | 31.1 ps (listed miss) | 20.3 ps, the start's tree unchanged | `make eco-check-targets-bank`, `-bank-layout` | c67ccaf; bfc5634 |
+| Extended bench runs | fail on release 1.2's RTL and netlists, pass on the fixed ones | `parity`, `misses`, `recycle` fail on 1.2 and pass on 1.3's routed netlists | `parity`, `misses` fail on 1.2's routed netlists and pass on both layout ECOs' | run 26; run 28, `make eco-bench-netlists-layout` | 048dfe6; 1c54ae9 |
+| Sign-off | SIGNOFF PASS, same limits | partition 30, top 31 passed in the release runs; `make signoff` from a fresh clone | partition SIGNOFF PASS, 30 passed; top SIGNOFF PASS, 31 passed (working build, no release run) | release runs; run 28 | c67ccaf; 1c54ae9 |
+| Equivalence with the patched RTL | every netlist equal | pass at both levels | pass at both levels (top: the RTL with E1 and E2) | sign-off equiv | c67ccaf; 1c54ae9 |
+| Cells moved | 0 | (new runs) | 0 at both levels | sign-off frozen | 1c54ae9 |
+| Cells added, removed, sized; nets rerouted | within the budget the specification derives | (new runs) | partition 886, 179, 269 (threshold swaps), 2,412 nets; top 36, 9, 0, 111 nets; within the budgets (specification, section Engineering changes) | run 28 | 1c54ae9 |
+| Partition setup at SS, hold | at least +44.0 ps, +8.0 ps | +42.2 ps, +4.3 ps (both missed) | +50.5 ps, +9.3 ps | release run; run 28 | c67ccaf; 1c54ae9 |
+| Top setup at SS, hold | at least +4.9 ps, +1.8 ps | +6.7 ps, +4.4 ps | +8.8 ps, +3.8 ps | release run; run 28 | c67ccaf; 1c54ae9 |
+| M6 over the partitions | the top's routing stays legal | (new LEF, new top route) | partition M6 metal inside release 1.2's M6 obstructions: 0 pieces outside (run 27: 24,679) | `make eco-abstract-contract` | 1c54ae9 |
+| Load-hit latency | 6 on every netlist | 6 on all five | 6 on all four | `make latency-netlists` | c67ccaf; 1c54ae9 |
+| Scan | chains shift from the pins | all 40 | all 40 | `make eco-scan-sim-top-layout` | c67ccaf; 1c54ae9 |
+| Flat timing, both levels | met at SS and FF, both modes | every case | every case | `make eco-flat-timing-top-layout` | c67ccaf; 1c54ae9 |
+| Block power at the workload | no higher than 217.34 mW | 211.08 mW (estimate) | 230.89 mW (estimate), over the target (listed); partition 44.24 mW (release 1.2: 43.21 mW) | release runs; run 28 | c67ccaf; 1c54ae9 |
+| Static drop | partition at most 0.6%, top 2.4% | 0.29%, 1.76% | 0.29%, 1.81% | release runs; run 28 | c67ccaf; 1c54ae9 |
+| Fill buffer clock pins | every pin behind a clock gate | 8 of 8 (release 1.2: 0 of 8) | 0 of 8: E4 is not in the layout ECO | `make eco-check-fill-gates-routed` | c67ccaf |
+| Coupling screen, flagged nets | compared with release 1.2 (13 and 54) | partition 40, top 4 | partition 10, top 65 | `make coupling-screen-bank`, `-top` | 1c54ae9 |
+| Top clock insertion at SS | at most 381 ps | 379.3 ps, skew 45.2 ps | 402.1 ps, release 1.2's tree (listed, `top_targets`) | `make eco-check-targets-top-layout` | c67ccaf; 1c54ae9 |
+| Partition clock skew at SS | at most 30 ps | 31.1 ps (listed miss) | 21.4 ps (release 1.2: 19.5 ps) | `make eco-check-targets-bank`, `-bank-layout` | c67ccaf; 1c54ae9 |
 
 ![Release 1.3's routed top](runs/l1d_1_3_routed.png)
 
 `make eco-signoff` builds both levels of release 1.3 and runs their own checks and whole
-sign-off runs, and `make signoff` runs it after release 1.2's. `make eco-signoff-bank-layout`
-builds the partition's layout ECO and runs its whole sign-off run (`runs/eco_27_partition_layout_eco.rst`).
+sign-off runs, and `make eco-layout-signoff` then builds both layout ECOs of run 28 from release
+1.2's routed databases and runs theirs; `make signoff` runs both after release 1.2's.
 `make eco-handoff`, `make eco-handoff-trial` and `make eco-latency-netlists` run the hand-off, its
 trial and the latency runs on release 1.3's files; release 1.3's cut ran the release 1.2 targets
 with those files named on the command line (`runs/release_1_3.rst`).
 
-![The layout ECO of E1 on release 1.2's routed partition](runs/l1d_bank_layout_eco.png)
+![The layout ECO of E1 on release 1.2's routed partition (run 28)](runs/l1d_bank_layout_eco.png)
+
+![The layout ECO of E2 on release 1.2's routed top (run 28)](runs/l1d_layout_eco.png)
 
 ## Running it
 
